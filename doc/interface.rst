@@ -1,0 +1,380 @@
+Grison-IMD interface
+====================
+
+This document gives what is seen at the ports and registers of ``grison_imd``.
+A testbench can be written from it alone, together with the algorithm in
+:doc:`algorithm`. Every port is registered inside the block, and no input
+reaches an output without passing a register.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 14 56
+
+   * - signal
+     - dir
+     - clock
+     - meaning
+   * - ``clk_core``
+     - in
+     -
+     - Engine clock, 1.0 GHz.
+   * - ``rst_core_n``
+     - in
+     - clk_core
+     - Synchronous active-low reset of the engine domain.
+   * - ``cu_valid``, ``cu_ready``
+     - in, out
+     - clk_core
+     - CU input handshake. A beat transfers at a rising edge where both are 1.
+   * - ``cu_first``
+     - in
+     - clk_core
+     - 1 on beat 0 of a CU.
+   * - ``cu_data[63:0]``
+     - in
+     - clk_core
+     - Eight 8-bit original samples.
+   * - ``cu_desc[31:0]``
+     - in
+     - clk_core
+     - CU descriptor, taken with beat 0 only.
+   * - ``above_valid``, ``above_ready``
+     - in, out
+     - clk_core
+     - Row-above handshake.
+   * - ``above_col[7:0]``
+     - in
+     - clk_core
+     - CU column of the line word, 0 to 239.
+   * - ``above_half``
+     - in
+     - clk_core
+     - 0 for samples 0 to 7 of the line word, 1 for samples 8 to 15.
+   * - ``above_data[63:0]``
+     - in
+     - clk_core
+     - Eight 8-bit reconstructed samples of the bottom row of the CU above.
+   * - ``rec_valid``, ``rec_ready``
+     - out, in
+     - clk_core
+     - Final reconstruction handshake.
+   * - ``rec_last``
+     - out
+     - clk_core
+     - 1 on beat 31 of a CU.
+   * - ``rec_data[63:0]``
+     - out
+     - clk_core
+     - Eight reconstructed samples.
+   * - ``ec_valid``, ``ec_ready``
+     - out, in
+     - clk_core
+     - Entropy-coder handshake.
+   * - ``ec_data[63:0]``
+     - out
+     - clk_core
+     - Header or four quantized levels.
+   * - ``ec_side[15:0]``
+     - out
+     - clk_core
+     - Beat type, prediction unit, last beat and CU column.
+   * - ``clk_cfg``
+     - in
+     -
+     - Configuration clock, 500 MHz, ``clk_core`` divided by two with rising
+       edges aligned.
+   * - ``rst_cfg_n``
+     - in
+     - clk_cfg
+     - Synchronous active-low reset of the configuration domain.
+   * - ``cfg_*``
+     - in/out
+     - clk_cfg
+     - AXI4-Lite slave, 12-bit address, 32-bit data.
+   * - ``scan_en``
+     - in
+     -
+     - Scan shift enable. Held at 0 in functional mode.
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - in, out
+     -
+     - Scan chain ends. ``scan_out`` is 0 until scan insertion.
+
+Sample packing
+~~~~~~~~~~~~~~
+
+Every 64-bit sample beat carries sample ``i`` (``i`` = 0 to 7, left to
+right) in bits ``[8i+7:8i]`` as an unsigned 8-bit value. Every 64-bit level
+beat carries level ``j`` (``j`` = 0 to 3) in bits ``[16j+15:16j]`` as a
+two's-complement 16-bit value.
+
+CU input
+--------
+
+A CU is 32 beats in raster order. Beat ``b`` holds row ``b >> 1`` and
+columns ``8*(b & 1)`` to ``8*(b & 1) + 7``. ``cu_first`` is 1 on beat 0 and
+0 on the other 31 beats. ``cu_desc`` is sampled on beat 0 and ignored on the
+others.
+
+.. list-table:: CU descriptor
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - bits
+     - field
+     - meaning
+   * - ``[7:0]``
+     - ``column``
+     - CU column in the line, 0 to 239.
+   * - ``[13:8]``
+     - ``qp``
+     - Quantization parameter, 0 to 63.
+   * - ``[14]``
+     - ``left_avail``
+     - The left neighbour (the previous CU of this engine) is available.
+   * - ``[15]``
+     - ``above_avail``
+     - The CU above is available. Line word ``column`` is read.
+   * - ``[16]``
+     - ``above_right_avail``
+     - The CU above and to the right is available. Line word ``column + 1``
+       is read.
+   * - ``[17]``
+     - ``below_left_avail``
+     - Must be 0. The engine serves 16x16 CTUs in raster order, so the CU
+       below and to the left is never coded first. The bit is treated as 0,
+       and a 1 sets ``STATUS.DESC_ERR``.
+   * - ``[27:18]``
+     - ``lambda_mant``
+     - Lambda mantissa.
+   * - ``[31:28]``
+     - ``lambda_exp``
+     - Lambda exponent. Lambda is ``lambda_mant * 2^lambda_exp / 16``.
+
+A beat with ``cu_first`` = 1 always starts a new CU. If it arrives before the
+previous CU has its 32 beats, the partial CU is dropped and
+``STATUS.SYNC_ERR`` is set. After a core reset the port discards beats until
+one with ``cu_first`` = 1. ``cu_ready`` is 0 while ``CTRL.ENABLE`` is 0, while
+no CU slot is free, and during a core reset. The engine holds up to four CUs:
+two in process (search and rate-distortion stages) and two buffered.
+
+Row-above input
+---------------
+
+A line word is the bottom row of the CU above, 16 samples. It is sent as two
+beats with the same ``above_col``, ``above_half`` = 0 first. The word is
+written into the line RAM after its second beat. ``above_ready`` is 0 while an
+assembled word waits to be written, while the line RAM word at that column
+still holds a word that no CU has read, and during a core reset.
+
+A CU reads line word ``column`` only if ``above_avail`` is 1 and word
+``column + 1`` only if ``above_right_avail`` is 1. The reference build of a CU
+waits until the words that it reads have been written, and reading a word
+frees it. A word marked unavailable is neither waited for nor read. The SoC
+must therefore send a line word only if a CU of the next row served by this
+engine will read it, or that word blocks the next write to its column.
+
+A core reset clears every written flag and drops a half-assembled word. After
+a core reset the SoC restarts the CU row at its first CU and sends that row's
+line words again.
+
+Reconstruction output
+---------------------
+
+Each CU gives 32 beats in the same order as the CU input, with ``rec_last`` on
+beat 31. CUs leave in the order in which they arrived. ``rec_data`` is the
+reconstruction of the winning partition, clipped to 0 to 255.
+
+Entropy-coder output
+--------------------
+
+Each CU gives one header beat and then 64 level beats. ``rec_*`` and ``ec_*``
+are independent streams, and either can be held by its ready without stalling
+the other until the engine runs out of output slots.
+
+.. list-table:: ``ec_side``
+   :header-rows: 1
+   :widths: 14 86
+
+   * - bits
+     - meaning
+   * - ``[1:0]``
+     - Beat type: 1 header, 2 levels.
+   * - ``[5:2]``
+     - Prediction unit of the levels: 0 square, 1 to 4 horizontal strips top
+       to bottom, 5 to 8 vertical strips left to right. 0 in the header.
+   * - ``[6]``
+     - 1 on the last beat of the CU.
+   * - ``[7]``
+     - 0.
+   * - ``[15:8]``
+     - CU column from the descriptor.
+
+.. list-table:: Header beat ``ec_data``
+   :header-rows: 1
+   :widths: 14 86
+
+   * - bits
+     - meaning
+   * - ``[1:0]``
+     - Partition: 0 square, 1 four horizontal 16x4 strips, 2 four vertical
+       4x16 strips.
+   * - ``[7:2]``
+     - 0.
+   * - ``[13:8]``
+     - Mode of the first prediction unit of the partition.
+   * - ``[19:14]``, ``[25:20]``, ``[31:26]``
+     - Modes of the second to fourth strip. 0 for the square.
+   * - ``[63:32]``
+     - Cost of the winning partition, 32-bit unsigned.
+
+The level beats follow in prediction-unit order. For the square, beat ``k``
+holds coefficients ``4k`` to ``4k+3`` of the 16x16 block in raster order (row
+``k >> 2``). For horizontal strips, strip ``s`` takes beats ``16s`` to
+``16s+15`` and its 16x4 block (16 wide, 4 high) is in raster order. For
+vertical strips, strip ``s`` takes beats ``16s`` to ``16s+15`` and beat
+``16s + r`` holds row ``r`` of its 4x16 block (4 wide, 16 high).
+
+Configuration registers
+-----------------------
+
+Addresses are byte addresses of 32-bit registers. ``cfg_wstrb`` is honoured
+per byte for RW fields. A read or write of an address outside the map returns
+``SLVERR`` (2'b10) and has no effect. All other responses are ``OKAY``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 10 14 48
+
+   * - address
+     - register
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ``CTRL``
+     - RW
+     - 0x00000000
+     - ``[0] ENABLE``: the engine accepts CUs. ``[1] STATS_CLEAR``: writing 1
+       clears ``CU_COUNT`` and ``TURNAROUND_MAX``, reads 0.
+   * - 0x004
+     - ``STATUS``
+     - RO, W1C
+     - 0x00000000
+     - ``[0] BUSY`` (RO): a CU is held or an output is pending.
+       ``[8] DESC_ERR`` (W1C): a descriptor had ``below_left_avail`` = 1.
+       ``[9] SYNC_ERR`` (W1C): a CU was cut short by ``cu_first``.
+   * - 0x008
+     - ``CAPABILITY``
+     - RO
+     - see fields
+     - ``[7:0]`` LANES. ``[15:8]`` CU size, 16. ``[23:16]`` version, 1.
+   * - 0x00C
+     - ``CU_COUNT``
+     - RO
+     - 0
+     - CUs whose entropy-coder packet has been sent.
+   * - 0x010
+     - ``TURNAROUND_MAX``
+     - RO
+     - 0
+     - Largest strip turnaround seen, in clk_core cycles.
+   * - 0x014
+     - ``CU_PERIOD``
+     - RO
+     - 0
+     - clk_core cycles between the last two starts of the rate-distortion
+       stage.
+   * - 0x018
+     - ``SCRATCH``
+     - RW
+     - 0x00000000
+     - No function.
+
+Core status (``BUSY``, the error bits, ``CU_COUNT``, ``TURNAROUND_MAX`` and
+``CU_PERIOD``) lives in the engine domain. While ``rst_core_n`` acts it reads
+as its reset value, and the error bits and counters are cleared.
+
+AXI4-Lite behaviour
+~~~~~~~~~~~~~~~~~~~
+
+The slave holds one write and one read at a time. ``cfg_awready`` and
+``cfg_wready`` are 1 while the slave has no write in progress, and each falls
+after its own handshake, so the address and the data may arrive in either
+order or together. A write takes effect at the rising edge at which the later
+of its two handshakes completes, and ``cfg_bvalid`` rises at that same edge.
+Both readies return to 1 at the edge at which the response handshake
+completes. ``cfg_arready`` is 1 while no read is in progress. The register is
+sampled at the edge at which the read address handshake completes, and
+``cfg_rvalid`` rises at that edge with that value. ``cfg_arready`` returns to
+1 at the edge at which the read response handshake completes.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - A read address handshake at the same edge as the write to that
+       register takes effect.
+     - The read returns the value from before the write.
+   * - A W1C write to ``STATUS`` at the same edge as the engine sets that bit.
+     - The bit stays 1.
+   * - ``STATS_CLEAR`` at the same edge as a counter update.
+     - The counter reads 0 afterwards. The update is lost.
+   * - ``CTRL.ENABLE`` cleared during beat 0 to 31 of a CU.
+     - That CU is taken whole, and ``cu_ready`` is 0 from the next CU.
+       Every accepted CU is processed and sent.
+   * - A CU arrives as a slot frees.
+     - The freed slot can take the CU's beat 0 at the edge after the slot is
+       freed. The order is then free, and only the throughput is specified.
+   * - A line word write meets the read of the same column.
+     - A write waits while the column holds an unread word. The read of the
+       word that was already there completes first, and the new word is
+       written afterwards.
+   * - A line word write and the read of another column.
+     - Both proceed. The order is free.
+   * - ``rec`` and ``ec`` outputs of one CU.
+     - Independent. The order between the two streams is free.
+
+Resets
+------
+
+Each domain has its own active-low synchronous reset, and a reset of one
+domain leaves the other running. Let edge *k* be the first rising edge of the
+domain's clock at which its reset pin is sampled 0, and edge *m* the first
+later edge at which it is sampled 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - output
+     - value
+   * - ``cu_ready``, ``above_ready``, ``rec_valid``, ``ec_valid``
+     - 0 after edge *k* through edge *m*. After edge *m* ``above_ready`` is
+       1, ``cu_ready`` is ``CTRL.ENABLE``, and ``rec_valid`` and ``ec_valid``
+       are 0 until a new CU has been processed.
+   * - ``cfg_awready``, ``cfg_wready``, ``cfg_arready``, ``cfg_bvalid``,
+       ``cfg_rvalid``
+     - 0 after edge *k* through edge *m*. After edge *m* the three readies
+       are 1 and both valids are 0.
+
+No handshake completes at edges *k* + 1 to *m*. A transfer offered in the
+first cycle after edge *m* completes at edge *m* + 1 and is processed.
+
+A core reset drops every accepted CU, every line word and written flag, any
+half-assembled word and every pending output. Both outputs restart at a packet
+boundary with the next CU, and the CU port waits for ``cu_first``.
+Configuration registers keep their values.
+
+A configuration reset returns every configuration register to its reset value
+and drops an AXI transfer in progress without a response. ``CTRL.ENABLE``
+becomes 0, so the engine finishes the CUs that it has accepted and then keeps
+``cu_ready`` at 0.
