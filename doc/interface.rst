@@ -170,8 +170,10 @@ written into the line RAM after its second beat. ``above_ready`` is 0 while an
 assembled word waits to be written, while the line RAM word at that column
 still holds a word that no CU has read, and during a core reset.
 
-A CU reads line word ``column`` only if ``above_avail`` is 1 and word
-``column + 1`` only if ``above_right_avail`` is 1. The reference build of a CU
+Each line word is read from the RAM once. A CU reads word ``column + 1`` if
+``above_right_avail`` is 1. It takes its above word from the previous CU's
+above-right read when that CU was at ``column - 1`` and read it, and otherwise
+reads word ``column`` if ``above_avail`` is 1. The reference build of a CU
 waits until the words that it reads have been written, and reading a word
 frees it. A word marked unavailable is neither waited for nor read. The SoC
 must therefore send a line word only if a CU of the next row served by this
@@ -209,7 +211,7 @@ the other until the engine runs out of output slots.
    * - ``[6]``
      - 1 on the last beat of the CU.
    * - ``[7]``
-     - 0.
+     - Always 0.
    * - ``[15:8]``
      - CU column from the descriptor.
 
@@ -223,7 +225,7 @@ the other until the engine runs out of output slots.
      - Partition: 0 square, 1 four horizontal 16x4 strips, 2 four vertical
        4x16 strips.
    * - ``[7:2]``
-     - 0.
+     - Always 0.
    * - ``[13:8]``
      - Mode of the first prediction unit of the partition.
    * - ``[19:14]``, ``[25:20]``, ``[31:26]``

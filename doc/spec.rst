@@ -1,0 +1,816 @@
+Grison-IMD specification
+========================
+
+Grison-IMD chooses the intra prediction of one 16x16 luma coding unit (CU)
+for an AVS2 broadcast encoder. For each CU it evaluates the square partition
+and the two short-distance strip partitions (four 16x4 horizontal strips or
+four 4x16 vertical strips) over the standard's 33 luma modes. It returns the
+winning partition with its modes and quantized levels to the entropy coder,
+and its final reconstruction to the encoder. The engine is one flat ASAP7
+hard macro with six fakeram SRAM macros, closed at 1.0 GHz. The level, the
+top module and the sign-off configuration are all named ``grison_imd``.
+
+A rough search ranks all 33 modes of each of the nine prediction units (PU)
+by 4x4 Hadamard SATD. The rate-distortion (RDO) stage then codes the two
+best modes of every PU. It transforms, quantizes, dequantizes and
+reconstructs each strip before the next strip predicts from it, and it
+compares SSD plus lambda-weighted estimated bits as a 32-bit unsigned
+saturating cost. Transforms, quantizer scales, rounding offsets and the
+rate table are bit-exact against the C model, and :doc:`algorithm` gives
+them. The ports and registers are specified in :doc:`interface`, and the
+unit boundaries in :doc:`units`.
+
+Place in the encoder
+--------------------
+
+The encoder carries four instances. Each serves every fourth CTU row of the
+picture, one row at a time in raster order, so the four rows of a wavefront
+are coded side by side. The left neighbour of a CU is the previous CU of the
+same engine. The row above comes from the engine that serves the row above,
+through the SoC and the row-above port.
+
+.. list-table:: Load of one instance at 4K and 60 frames/s
+   :header-rows: 1
+   :widths: 60 40
+
+   * - quantity
+     - value
+   * - CUs per row (3,840 / 16)
+     - 240
+   * - CU rows per frame (2,160 / 16)
+     - 135
+   * - rows of the busiest instance (ceil(135 / 4))
+     - 34
+   * - CUs per second of the busiest instance (34 x 240 x 60)
+     - 489,600
+   * - cycles available per CU at 1.0 GHz
+     - 2,042
+   * - cycles needed per CU at 8 lanes (the requirement)
+     - 1,152
+
+The required period uses 56% of the cycles available. The rest covers the
+lag of each row behind the row above and back-pressure at the outputs.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 38 14
+
+   * - unit
+     - modules
+     - function
+     - cells (estimate)
+   * - reference builder
+     - ``imd_ref_builder``
+     - Reads the line words of the CU in the search, keeps its left column
+       (the original right column of the previous CU), applies the
+       standard's availability and padding rules, and holds the reference
+       arrays and the DC, plane and bilinear parameters of the nine PUs.
+     - 3,500
+   * - prediction lanes
+     - ``imd_pred_lane`` (LANES copies), ``imd_pred_array``
+     - Each lane predicts one row of a 4x4 block a cycle for the mode in
+       progress, subtracts its own copy of the original samples and forms
+       the block's Hadamard SATD in four cycles.
+     - 3,000 a lane
+   * - RDO predictor
+     - ``imd_pred_rdo``
+     - The same interpolator, 16 samples wide, with its own reference
+       registers and parameter logic for the CU in RDO. A strip predicts
+       from the winning reconstruction of the strip before it.
+     - 6,000
+   * - SATD search
+     - ``imd_satd_search``
+     - Adds the block SATDs of each PU across the lanes and keeps the two
+       lowest-cost modes of each PU.
+     - 2,500
+   * - forward transform and quantizer
+     - ``imd_fwd_xq``
+     - 16x16, 16x4 and 4x16 integer transforms in the standard's stage order
+       and shifts, the secondary transform where the standard applies it,
+       quantization and the level-bit estimate.
+     - 12,000
+   * - inverse path, reconstruction and cost
+     - ``imd_inv_rec``
+     - Dequantization, inverse transforms, reconstruction with clipping,
+       SSD and the cost SSD + lambda x bits.
+     - 12,000
+   * - RDO buffers
+     - in ``imd_fwd_xq`` and ``imd_inv_rec``
+     - The 16x16 transpose store of the square, and the levels and
+       reconstruction of both candidates of the strip in progress.
+     - 8,000
+   * - decision control
+     - ``imd_decision``
+     - Sequences the 18 RDO candidates, selects per strip and per
+       partition, owns the SRAM slots and formats both outputs.
+     - 2,500
+   * - configuration
+     - ``imd_cfg_regs``
+     - AXI4-Lite slave on clk_cfg with control, status, capability and
+       performance counters.
+     - 1,000
+   * - ports and wrappers
+     - ``imd_cu_in``, ``imd_above_in``, ``imd_rec_out``, ``imd_ec_out``,
+       ``imd_sram_128x64``, ``imd_sram_256x128``, ``imd_clock_gate``
+     - Valid/ready ports with registered outputs, and the SRAM and clock
+       gate wrappers.
+     - 2,000
+
+The estimates add up to 67,500 cells at 6 lanes, 73,500 at 8 and 85,500 at
+12, with about 16,000 flops at 8 lanes. These are estimates, and the first
+synthesis replaces them.
+
+Lane count
+~~~~~~~~~~
+
+``LANES`` is a parameter of ``grison_imd`` from 6 to 12, planned at 8 and
+readable in ``CAPABILITY``. It is set after the first synthesis to the value
+whose cell count comes nearest 50,000. Every value meets the throughput
+requirement (see the schedule below), so the choice only sets the size. The
+estimates put even 6 lanes above 50,000 cells. If the measured count at the
+chosen value is still off, the planned size is corrected to the measured one.
+No function is cut and no logic is added to reach a size.
+
+Schedule
+--------
+
+The engine works on two CUs at once. The search ranks the modes of CU n+1
+while RDO codes CU n, and the loading of later CUs and the output of earlier
+ones overlap both stages. The CU period is therefore the longer of the two
+stages.
+
+A mode covers 48 block jobs of four cycles each, 16 block positions in each
+of the three partitions. Jobs are dealt to the lanes in contiguous runs
+ordered by position, so a lane serves at most three positions and holds the
+original samples of each. A mode takes 4 x ceil(48 / LANES) cycles. In the
+search, the strips after the first and the CU's left column are predicted
+from original samples, because their reconstruction is not known yet. RDO
+uses only reconstructed samples.
+
+.. list-table:: Search and CU period by lane count (cycles)
+   :header-rows: 1
+   :widths: 10 14 14 16 14 16 16
+
+   * - LANES
+     - a mode
+     - 33 modes
+     - search stage
+     - CU period
+     - 9,216 / LANES
+     - margin
+   * - 6
+     - 32
+     - 1,056
+     - 1,136
+     - 1,136
+     - 1,536
+     - 400
+   * - 7
+     - 28
+     - 924
+     - 1,004
+     - 1,004
+     - 1,316
+     - 312
+   * - 8
+     - 24
+     - 792
+     - 872
+     - 872
+     - 1,152
+     - 280
+   * - 9
+     - 24
+     - 792
+     - 872
+     - 872
+     - 1,024
+     - 152
+   * - 10
+     - 20
+     - 660
+     - 740
+     - 740
+     - 921
+     - 181
+   * - 11
+     - 20
+     - 660
+     - 740
+     - 740
+     - 837
+     - 97
+   * - 12
+     - 16
+     - 528
+     - 608
+     - 608
+     - 768
+     - 160
+
+The search stage adds at most 80 cycles to the 33 modes for the original
+load, the reference build, the pipeline drain and the last top-two update.
+The requirement allows 1,152 cycles at 8 lanes and 9,216 / LANES below
+that. The design holds 9,216 / LANES at every lane count, which is tighter
+than the requirement above 8 lanes and is the goal that sign-off checks
+(cycles per CU times LANES at most 9,216). Note that 9 and 11 lanes run no
+faster than 8 and 10.
+
+.. list-table:: RDO stage (cycles, the same at every lane count)
+   :header-rows: 1
+   :widths: 70 30
+
+   * - step
+     - cycles
+   * - left column load (16 reads of ``u_rec_best_ram``)
+     - 16
+   * - square, two candidates, levels written at one RAM word a cycle
+     - about 170
+   * - eight strips, each two candidates of 4 rows plus a turnaround of at
+       most 28 (8 x 36)
+     - at most 288
+   * - partition decision and hand-off
+     - about 30
+   * - RDO stage
+     - about 504
+
+The RDO stage is shorter than the search stage at every lane count (504
+against 608 at 12 lanes), so the search sets the CU period.
+
+Strip loop
+~~~~~~~~~~
+
+The strip turnaround counts from the cycle in which the last prediction row
+of a strip's second candidate is registered (cycle 0) to the cycle in which
+the first prediction row of the next strip is registered. It must not exceed
+28 cycles. The depth of the loop is fixed by the transform, quantizer,
+inverse and reconstruction path, so the stages are balanced inside the
+tables below and none may be added. The secondary transform, where the
+standard applies it, is fitted into the margin.
+
+.. list-table:: Horizontal strips (16x4)
+   :header-rows: 1
+   :widths: 58 12 30
+
+   * - step
+     - cycles
+     - last row done at
+   * - residual and forward 16-point row transform
+     - 3
+     - 3
+   * - forward 4-point column transform, one coefficient row a cycle
+     - 1
+     - rows at 4 to 7
+   * - quantization
+     - 2
+     - 9
+   * - dequantization
+     - 2
+     - 11
+   * - inverse 4-point column transform, bottom row first
+     - 1
+     - rows 3 to 0 at 12 to 15
+   * - inverse 16-point row transform
+     - 2
+     - 17
+   * - reconstruction (add and clip)
+     - 1
+     - 18
+   * - SSD of the row and accumulation
+     - 2
+     - 20
+   * - cost and comparison with the first candidate
+     - 2
+     - 22
+   * - reference select for the next strip
+     - 1
+     - 23
+   * - first prediction row of the next strip
+     - 3
+     - 26
+   * - margin
+     - 2
+     - 28
+
+Vertical strips keep the standard's order of stages, forward 4-point then
+16-point and inverse 16-point then 4-point, with the same cycle counts per
+stage. Their reference for the next strip is the right column, which the
+last inverse stage produces first.
+
+.. list-table:: Vertical strips (4x16)
+   :header-rows: 1
+   :widths: 58 12 30
+
+   * - step
+     - cycles
+     - last column done at
+   * - residual and forward 4-point row transform
+     - 3
+     - 3
+   * - forward 16-point column transform, one coefficient column a cycle
+     - 1
+     - columns at 4 to 7
+   * - quantization
+     - 2
+     - 9
+   * - dequantization
+     - 2
+     - 11
+   * - inverse 16-point column transform, one column a cycle
+     - 1
+     - 12
+   * - inverse 4-point row transform, right column first
+     - 2
+     - columns 3 to 0 at 14 to 17
+   * - reconstruction (add and clip)
+     - 1
+     - 18
+   * - SSD of the column and accumulation
+     - 2
+     - 20
+   * - cost and comparison with the first candidate
+     - 2
+     - 22
+   * - reference select for the next strip
+     - 1
+     - 23
+   * - first prediction column of the next strip
+     - 3
+     - 26
+   * - margin
+     - 2
+     - 28
+
+Level bits are summed from cycle 6 onward, so lambda x bits is ready before
+the SSD. Both candidates' levels and reconstruction stay in registers until
+the comparison, and only the winner is written to RAM (16 level words and 8
+reconstruction words per strip, inside the partition's slot).
+
+Memories
+--------
+
+Each macro has one port and takes one access a cycle. Read data is
+registered in the wrapper beside the macro's pin edge, because the macro's
+read takes 218 ps plus wire, so a read issued in cycle *t* is seen in cycle
+*t* + 2. The wrapper of ``fakeram7_128x64`` carries its own behavioural
+model, because the kit ships an empty stub. The kit's Liberty models of both
+macros are typical only (0.7 V, 25 C) and are used unchanged at every
+corner, so every timing figure through a macro is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 12 18 34
+
+   * - instance
+     - macro
+     - words x bits
+     - slots
+     - contents
+   * - ``u_line_ram``
+     - ``fakeram_256x128``
+     - 256 x 128
+     - 240 line words
+     - Row-above line. A word is the 16 bottom samples of one CU column,
+       addressed by the column that the row-above port carries.
+   * - ``u_cu_ram``
+     - ``fakeram7_128x64``
+     - 128 x 64
+     - four of 32 words
+     - Input CUs, 8 samples a word in raster order. The slots form a ring.
+   * - ``u_rec_cand_ram``
+     - ``fakeram7_128x64``
+     - 128 x 64
+     - four of 32 words
+     - Candidate reconstructions.
+   * - ``u_rec_best_ram``
+     - ``fakeram7_128x64``
+     - 128 x 64
+     - four of 32 words
+     - Best reconstruction of the CU in RDO and of the CU being sent.
+   * - ``u_lvl_cand_ram``
+     - ``fakeram7_128x64``
+     - 128 x 64
+     - two of 64 words
+     - Candidate levels, four 16-bit levels a word.
+   * - ``u_lvl_best_ram``
+     - ``fakeram7_128x64``
+     - 128 x 64
+     - two of 64 words
+     - Best levels of the CU in RDO and of the CU being sent.
+
+Each line word has a written flag, which makes the line flow-controlled. A
+CU's reference build waits until the words that it reads are written, and a
+write waits (``above_ready`` low) until the word that it replaces has been
+read. A word is read once. The search passes it to the RDO predictor with
+the CU, and the reference builder keeps a CU's above-right word as the above
+word of the next CU in the row. The rules seen at the ports are given in
+:doc:`interface`.
+
+A CU holds its ``u_cu_ram`` slot from loading until its RDO ends, so two CUs
+are in process while two more are buffered. The reconstruction and level
+slots take the roles below and change roles by pointer, so a winner is never
+copied.
+
+.. list-table:: Slot roles
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - role
+     - reconstruction (32 words)
+     - levels (64 words)
+   * - square, candidate 0
+     - one slot
+     - one slot
+   * - square, candidate 1
+     - one slot
+     - one slot
+   * - horizontal partition (strip winners)
+     - one slot
+     - the losing square candidate's slot
+   * - vertical partition (strip winners)
+     - one slot
+     - one slot
+   * - CU being sent, also the left column of the CU in RDO
+     - one slot
+     - one slot
+
+The four level slots are exactly enough, because the square's comparison
+frees one of its two slots before the first horizontal strip is written. An
+RDO stage therefore starts only with three free level slots.
+
+.. list-table:: Accesses per CU against the shortest CU period (608 cycles)
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - RAMs
+     - accesses
+     - per CU
+   * - ``u_line_ram``
+     - one word written, at most two read
+     - 3
+   * - ``u_cu_ram``
+     - 32 written, 32 search reads, at most 128 RDO reads
+     - 192
+   * - reconstruction pair
+     - 128 RDO writes, 16 left-column reads, 32 output reads
+     - 176
+   * - level pair
+     - 256 RDO writes, 64 output reads
+     - 320
+
+A unit that needs more than 8 samples a cycle keeps its own registers. The
+lanes hold the original samples of their blocks (2,048 bits in all), and
+the RDO path holds the originals of the PU that it codes, loaded while the
+previous PU finishes.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - clock
+     - period
+     - source
+   * - ``clk_core``
+     - 1.0 ns
+     - Input pin. Engine, ports except AXI4-Lite, and all SRAMs.
+   * - ``clk_cfg``
+     - 2.0 ns
+     - Input pin, made by the SoC clock controller as ``clk_core`` divided
+       by two with rising edges aligned. AXI4-Lite slave and registers.
+
+The constraints give both clocks the same origin, so every path between them
+is timed as a synchronous 1.0 ns path and no synchronizer is used. The two
+clocks share no path inside the block, so 50 ps of inter-clock uncertainty is
+added in both directions, and hold is repaired against it. The SoC must
+deliver the two rising edges within 50 ps of each other at the pins at every
+corner. Both trees are built to the same insertion delay at their sinks. The
+AXI4-Lite port is timed against ``clk_cfg`` at the boundary.
+
+.. list-table:: Timing corners and margins
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - value
+   * - setup and hold
+     - SS, 0.63 V, 100 C
+   * - hold
+     - FF, 0.77 V, 0 C
+   * - on-chip variation
+     - 5% derate
+   * - clock uncertainty
+     - 30 ps setup, 8 ps hold, plus 50 ps between the two clocks
+   * - threshold voltage
+     - SLVT at most 28% of cells, LVT and RVT free
+
+Resets and modes
+----------------
+
+Each domain has its own active-low reset, synchronous to its clock
+(``rst_core_n`` and ``rst_cfg_n``). The pin is registered once per domain
+and then fanned out. The ready and valid output flops of each port take the
+pin directly, so that no port accepts a transfer while the logic behind it
+is in reset. A reset of one domain leaves the other running. A core reset
+drops every accepted CU, every line word with its written flag and every
+pending output, and the SoC then restarts the CU row at its first CU. A
+configuration reset returns the registers to their defaults, so
+``CTRL.ENABLE`` falls and the engine finishes the CUs that it holds. The
+cycle-exact behaviour is given in :doc:`interface`.
+
+.. list-table:: Modes
+   :header-rows: 1
+   :widths: 16 16 16 16 36
+
+   * - mode
+     - ``clk_core``
+     - ``clk_cfg``
+     - ``scan_en``
+     - port delays
+   * - func
+     - 1.0 ns
+     - 2.0 ns
+     - 0
+     - by interface, see port budgets
+   * - shift
+     - 10 ns
+     - 10 ns
+     - 1
+     - 2.0 ns on every port
+
+Clock gating
+------------
+
+Gating has two levels. The root gate ``u_cg_core``, an ICG placed directly
+behind the ``clk_core`` pin, cuts the whole engine tree, the port registers
+included. Idle engines in multi-channel products keep their clocks running,
+so the tree must be cut near its root and not only at the leaves. The root
+enable is the OR of the terms below. Only the flops that form it run on the
+ungated clock.
+
+.. list-table:: Root enable terms
+   :header-rows: 1
+   :widths: 45 55
+
+   * - term
+     - needed for
+   * - ``cu_valid`` at the pin
+     - Beat 0 of a CU offered to an idle engine.
+   * - ``above_valid`` at the pin
+     - A line word offered to an idle engine.
+   * - a line word waiting to be written
+     - The RAM write after the second beat.
+   * - a CU beat accepted and not yet written, until its slot is marked
+       loaded
+     - The last beats of an isolated CU, after ``cu_valid`` falls.
+   * - a CU slot loaded, a stage busy or an output pending
+     - Normal work.
+   * - ``CTRL.ENABLE`` differs from the engine-side copy
+     - ``cu_ready`` follows a change of ``ENABLE`` made while idle.
+   * - ``rst_core_n`` low at the pin, or the registered core reset active
+     - The synchronous reset needs clock edges.
+
+Unit gates (``imd_clock_gate``) sit below the root gate and are driven from
+the enables of ``imd_decision``. Leaf gates are inferred from register
+enables. The SE pin of every clock gate, inferred ones included, is driven
+by ``scan_en``, so that a shift reaches every flop. At least 90% of all flops
+must be behind a clock gate, and idle standard-cell power with both clocks
+running must be at most 15% of full-load power, both measured from the
+workload's activity. Note that the gate cuts no leakage, so the SLVT share
+also bears on the idle figure.
+
+Scan
+----
+
+Scan is full and is inserted after synthesis. No flop has an asynchronous
+reset, so every flop maps to an SDFH scan flop. There are 16 chains
+(``scan_in[15:0]`` on the west edge, ``scan_out[15:0]`` on the east edge)
+with one ``scan_en``, stitched in placement order. A chain stays inside one
+clock domain. The ``clk_cfg`` flops form one chain, and the ``clk_core`` flops
+are shared evenly by the other fifteen, about 1,050 each at the estimated
+flop count. The ICG latches are not scanned.
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle (width to height) at 54% starting
+utilization. Utilization counts the standard cells after scan insertion, the
+taps and the macros over the core area.
+
+.. list-table:: Core size
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - item
+     - estimate
+     - first synthesis (open)
+   * - scan flops (SDFHx1, 0.365 um2)
+     - 16,000, 5,830 um2
+     - open
+   * - other cells (mean about 0.078 um2)
+     - 58,000, 4,520 um2
+     - open
+   * - taps and end caps
+     - about 150 um2
+     - open
+   * - standard cells
+     - 10,500 um2
+     - open
+   * - macros (five 16.72 x 21.6 um, one 16.72 x 84.0 um)
+     - 3,210 um2
+     - 3,210 um2
+   * - core at 54% ((10,500 + 3,210) / 0.54)
+     - 25,400 um2
+     - open
+   * - core, width x height at 3:2
+     - 195 x 130 um
+     - open
+
+The estimate is for 8 lanes. The core is set from the first synthesis, and
+the open column is filled from that run with the run named.
+
+The data flows from west to east. Inputs enter on the west edge, outputs
+leave on the east edge and the AXI4-Lite port is on the north edge.
+
+.. list-table:: Regions
+   :header-rows: 1
+   :widths: 24 76
+
+   * - region
+     - contents
+   * - west port strip, about 20 um
+     - Input port registers and their hold buffers, the root gate beside the
+       ``clk_core`` pin, reset entry and ``scan_in``.
+   * - west macro column
+     - ``u_line_ram`` (south) and ``u_cu_ram`` abutted in one stack, both
+       mirrored (MY) so that their pins face east. A channel of at least
+       6 um on the pin side holds the wrapper registers and hold buffers.
+   * - west centre
+     - Reference builder beside the line RAM pins, the lanes' original load
+       beside the CU RAM pins, then the lane array.
+   * - centre
+     - SATD adder tree and top-two selection at the east edge of the lane
+       array.
+   * - centre east
+     - The RDO loop (RDO predictor, forward path, inverse path, SSD and
+       cost), kept compact because the 28-cycle loop closes through it.
+       Decision control beside it.
+   * - east macro column
+     - ``u_rec_best_ram`` and ``u_rec_cand_ram`` abutted and flush with the
+       north edge, ``u_lvl_best_ram`` and ``u_lvl_cand_ram`` abutted and
+       flush with the south edge, in R0 so that their pins face west. The
+       rows between the pairs hold the output registers.
+   * - east port strip, about 20 um
+     - Output port registers and ``scan_out``.
+   * - north strip
+     - AXI4-Lite slave and registers, in the middle of the edge.
+
+The macros of one column abut, so no row lies between them, and every row
+beside a macro must be at least 14 um long, because shorter rows get no
+taps. The west stack is 105.6 um high (84.0 + 21.6), which leaves 24.4 um of
+rows at the estimated height if the stack stays flush with one edge. Each
+east pair is 43.2 um high, which leaves 43.6 um between the pairs before
+halos. The port strips and macro columns take about 80 um of the width,
+which leaves about 115 um for the lanes and the RDO loop. Macros carry a
+halo, and soft blockages are added beside them where global routing shows
+congestion. The SRAM clock pins join the register tree beside them.
+
+.. list-table:: Pins by edge
+   :header-rows: 1
+   :widths: 12 10 50 12 16
+
+   * - edge
+     - layer
+     - interfaces
+     - pins
+     - tracks on the edge
+   * - west
+     - M4
+     - core clock and reset (middle), CU in (north half), row above in
+       (south half), ``scan_en``, ``scan_in``
+     - 193
+     - 2,700
+   * - east
+     - M4
+     - reconstruction out (north half), entropy-coder out (south half),
+       ``scan_out``
+     - 165
+     - 2,700
+   * - north
+     - M5
+     - ``clk_cfg``, ``rst_cfg_n``, AXI4-Lite
+     - 108
+     - 4,060
+
+Power grid and IR drop
+----------------------
+
+Signals route on M1 to M7. The grid has M1 and M2 followpin rails, M5 and M6
+straps over the core and the macros, and M8 and M9 top straps. The macros'
+M4 supply pins connect to the M5 straps above them. The block's power pins
+are the M9 straps.
+
+Static IR drop must stay within 3% of the supply on each rail (19 mV at the
+0.63 V of the slow corner). The analysis assumes 2 mW for each active
+``fakeram7_128x64`` and 4 mW for the ``fakeram_256x128``, 14 mW for the six,
+with standard-cell power taken from the workload's activity. In a hierarchy
+the limit is shared between the levels, because their drops add. This block
+is flat and takes the whole 3% from its M9 pins to every cell and macro.
+
+Port budgets
+------------
+
+Every port is registered inside the block, and no input reaches an output
+without a register. The external delay is the neighbour's share of the
+cycle. The block's share is the period less the external delay and the 30 ps
+setup uncertainty. For an input it covers the pin route and the first flop's
+setup, less the clock insertion delay at that flop. For an output it covers
+the clock insertion delay, the clock-to-output delay and the pin route.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 14 14 30
+
+   * - interface
+     - clock
+     - external
+     - block
+     - edge
+   * - CU in
+     - ``clk_core``
+     - 400 ps
+     - 570 ps
+     - west
+   * - row above in
+     - ``clk_core``
+     - 400 ps
+     - 570 ps
+     - west
+   * - reconstruction out
+     - ``clk_core``
+     - 450 ps
+     - 520 ps
+     - east
+   * - entropy-coder out
+     - ``clk_core``
+     - 500 ps
+     - 470 ps
+     - east
+   * - AXI4-Lite
+     - ``clk_cfg``
+     - 1.0 ns
+     - 970 ps
+     - north
+
+The external shares grow with the distance to the neighbour. The CU source
+and the row-above path are adjacent to the block and get 400 ps. The
+entropy coder is the farthest neighbour and gets 500 ps, which leaves the
+block its smallest share, so those output flops sit in the east strip
+directly behind their pins and drive the 10 fF pin load of the
+specification. The minimum external delay is 0 on every port. Because the
+root gate adds to the insertion delay of every port flop, each input needs
+hold delay of about that insertion delay, and these buffers are placed in
+the west strip and the macro channels.
+
+Known risks
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 48 20
+
+   * - risk
+     - answer
+     - measured by
+   * - The strip loop fixes the depth of the transform, quantizer, inverse
+       and reconstruction path.
+     - Stages are balanced inside the 28-cycle tables with 2 cycles of
+       margin, both candidates stay in registers, only the winner is written
+       and the loop is placed compactly in the centre east.
+     - the workload's turnaround figure
+   * - Angle, weight and quantizer-scale registers fan out to every lane
+       and coefficient stage.
+     - They are registered once per mode, and their drivers are cloned from
+       placed timing.
+     - signoff timing
+   * - SRAM reads into the reference builder carry 218 ps plus wire.
+     - Read data is registered beside the macro pins, the macro pins face
+       the logic, and the reference builder sits beside the line RAM.
+     - signoff timing (estimate, typical SRAM model)
+   * - Root-level gates lengthen latency into the gated flops.
+     - The port budgets count the full insertion delay, both trees are
+       balanced to the same insertion delay, and inputs get hold buffers in
+       the west strip.
+     - signoff timing at SS and FF
+   * - The SATD accumulators span all lanes.
+     - Jobs are dealt in contiguous runs by position, and the adder tree
+       sits at the east edge of the lane array.
+     - signoff timing
+   * - Idle engines keep their clocks running.
+     - The root gate cuts the engine tree, with the enable terms above.
+     - idle power ratio and gated-flop share

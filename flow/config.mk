@@ -1,0 +1,75 @@
+export DESIGN_NAME = grison_imd
+export DESIGN_NICKNAME ?= grison_imd
+export PLATFORM = asap7
+
+PROJECT_ROOT := $(abspath $(dir $(DESIGN_CONFIG))..)
+FLOW_TCL = $(PROJECT_ROOT)/flow/tcl
+
+# sources
+DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(PROJECT_ROOT)/design.json"))["files"]))')
+export VERILOG_FILES ?= $(addprefix $(PROJECT_ROOT)/,$(DESIGN_FILES))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE ?= $(PROJECT_ROOT)/flow/sdc/grison_imd.sdc
+export GRISON_SDC = $(SDC_FILE)
+export GRISON_SDC_MODE = flow
+
+# macros
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_128x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# corners
+export ASAP7_USE_VT = LVT RVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# synthesis
+export SYNTH_SCRIPT = $(PROJECT_ROOT)/flow/synth.tcl
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_AREA = 0
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_L
+export SYNTH_UNITS = imd_ref_builder imd_pred_array imd_pred_lane imd_pred_rdo imd_satd_search \
+                     imd_fwd_xq imd_inv_rec imd_decision imd_cfg_regs \
+                     imd_cu_in imd_above_in imd_rec_out imd_ec_out
+
+# floorplan
+export CORE_WIDTH ?= 195.048
+export CORE_HEIGHT ?= 130.140
+export CORE_MARGIN_X = 1.944
+export CORE_MARGIN_Y = 2.160
+export DIE_AREA = 0 0 $(shell echo "$(CORE_WIDTH) + 2 * $(CORE_MARGIN_X)" | bc) $(shell echo "$(CORE_HEIGHT) + 2 * $(CORE_MARGIN_Y)" | bc)
+export CORE_AREA = $(CORE_MARGIN_X) $(CORE_MARGIN_Y) $(shell echo "$(CORE_WIDTH) + $(CORE_MARGIN_X)" | bc) $(shell echo "$(CORE_HEIGHT) + $(CORE_MARGIN_Y)" | bc)
+export PORT_STRIP = 20
+export PIN_CHANNEL = 6
+export FOOTPRINT_TCL = $(FLOW_TCL)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_TCL)/macros.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_TCL)/scan_swap.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(FLOW_TCL)/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY ?= 0.62
+export SCAN_CHAINS = 16
+export POST_GLOBAL_PLACE_TCL = $(FLOW_TCL)/scan_stitch.tcl
+
+# clock tree
+export PRE_CTS_TCL = $(FLOW_TCL)/clock.tcl
+export POST_CTS_TCL = $(FLOW_TCL)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+export TNS_END_PERCENT = 100
+
+# routing and reports
+export PRE_FINAL_REPORT_TCL = $(FLOW_TCL)/setup.tcl
+export SKIP_REPORT_METRICS ?= 0

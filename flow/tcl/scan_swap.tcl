@@ -1,0 +1,41 @@
+set block [ord::get_db_block]
+set db [ord::get_db]
+set scan_enable [[$block findBTerm scan_en] getNet]
+
+# every flop becomes its SDFH twin, with the same D, CLK and QN
+set swapped 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![regexp {^DFFHQNx([123])_ASAP7_75t_(\w+)$} [$master getName] -> drive flavor]} {
+    continue
+  }
+  set scan_master [$db findMaster "SDFHx${drive}_ASAP7_75t_${flavor}"]
+  if {$scan_master eq "NULL"} {
+    error "no scan twin for [$master getName]"
+  }
+  $inst swapMaster $scan_master
+  [$inst findITerm SE] connect $scan_enable
+  incr swapped
+}
+
+# the scan enable also opens every clock gate in shift
+set gates 0
+foreach inst [$block getInsts] {
+  if {[string match "ICG*" [[$inst getMaster] getName]]} {
+    set enable [$inst findITerm SE]
+    if {[$enable getNet] ne "NULL"} {
+      $enable disconnect
+    }
+    $enable connect $scan_enable
+    incr gates
+  }
+}
+
+# a flop left without a twin would break its chain
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isSequential] && ![string match "SDFH*" [$master getName]] && ![string match "ICG*" [$master getName]]} {
+    error "flop [$inst getName] ([$master getName]) has no scan twin"
+  }
+}
+puts "scan: $swapped flops swapped, $gates clock gates on scan_en"

@@ -1,0 +1,34 @@
+include = "signoff/grison_imd.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/results/asap7/grison_imd/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/grison_imd/base/6_final.odb"
+gds = "build/flow/results/asap7/grison_imd/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/grison_imd.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/grison_imd.sdc"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/macros/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the 16 chains stitched after placement, so the RTL ties scan_out low and leaves scan_in unread"
+
+[power]
+mode = "func"
+workload = "test=workload"
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"
