@@ -41,6 +41,14 @@ The kit's SRAM models are typical only (0.7 V, 25 C) and are used at every
 corner, so any path through a macro in the timing models is an estimate. The
 README states whether the delivered views are signed off.
 
+Bitstream settings
+------------------
+
+The engine's decisions assume a sequence header with the secondary transform
+enabled (``secondary_transform_enable_flag`` = 1), short-distance intra
+prediction enabled and weighted quantization off. An encoder that codes with
+other settings must not use the engine's levels or reconstruction.
+
 Pins
 ----
 

@@ -179,6 +179,11 @@ frees it. A word marked unavailable is neither waited for nor read. The SoC
 must therefore send a line word only if a CU of the next row served by this
 engine will read it, or that word blocks the next write to its column.
 
+The corner sample of a CU (row -1, column -1) is sample 15 of line word
+``column - 1``, which the engine holds from the previous CU. It is used when
+``left_avail`` and ``above_avail`` are both 1, so a CU with both bits set must
+follow a CU at ``column - 1`` whose ``above_avail`` was 1.
+
 A core reset clears every written flag and drops a half-assembled word. After
 a core reset the SoC restarts the CU row at its first CU and sends that row's
 line words again.

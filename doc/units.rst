@@ -145,8 +145,8 @@ each) and the four vertical strips (two candidates each), in that order.
      - Pulse after the last write.
    * - ``rdo_cost[95:0]``
      - out
-     - Costs of the square, horizontal and vertical partitions, 32 bits each,
-       in that order.
+     - Costs of the partitions, 32 bits each: the square in ``[31:0]``, the
+       horizontal strips in ``[63:32]``, the vertical strips in ``[95:64]``.
    * - ``rdo_win_modes[53:0]``
      - out
      - Winning mode of each prediction unit, 6 bits each, unit 0 first.
@@ -166,3 +166,107 @@ free level slots are ready, loads the left column from the previous CU's best
 reconstruction, picks the partition with the lowest cost (the lower partition
 code on a tie), and hands slot pointers to ``imd_rec_out`` and
 ``imd_ec_out``.
+
+Prediction row
+--------------
+
+``imd_pred_row`` predicts ``N`` samples of one line of a prediction unit a
+cycle, for any mode. The search lanes instance it with ``N`` = 4 (one line of
+a 4x4 block) and ``imd_pred_rdo`` with ``N`` = 16 (a row of a 16-wide unit or
+a column of a 4x16 strip). ``imd_pred_params`` gives the DC, plane and
+bilinear parameters of a unit from its references. Both follow
+:doc:`algorithm` bit for bit.
+
+A line is a row (``column`` = 0, samples at ``x`` = ``first`` + ``c``, ``y``
+= ``line``) or a column (``column`` = 1, samples at ``x`` = ``line``, ``y`` =
+``first`` + ``c``), in the unit's own coordinates. The taps of an angular
+mode are read from two windows of the reference line, so the line must run
+along the mode's main axis wherever one sample's taps lie apart from its
+neighbour's:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - line
+     - modes
+   * - row
+     - 0 to 12 and 18 to 24. With ``N`` = 16, every mode in a 16x4 unit.
+   * - column
+     - 0 to 2, 12, 13 to 17 and 24 to 32. With ``N`` = 16, every mode in a
+       4x16 unit.
+
+A line that breaks this table gives wrong samples. The SATD of a 4x4 block is
+the same for its transpose, so the lanes take column lines for modes 13 to 17
+and 25 to 32, and row lines otherwise.
+
+The reference line ``ref_line`` holds ``EP[k]`` for ``k`` = -32 to 32 in bits
+``[8(k+32)+7 : 8(k+32)]``, after availability and padding. ``EP[0]`` is the
+corner, ``EP[1..2w]`` the row above and ``EP[-1..-2h]`` the left column. The
+entries past the unit's own ends must repeat the end sample (``EP[k]`` =
+``EP[2w]`` for ``k`` > ``2w`` and ``EP[-2h]`` for ``k`` < ``-2h``), which is
+the end padding of the standard, so a 16x4 or 4x16 unit fills its short side
+by wiring.
+
+.. list-table:: ``imd_pred_row`` ports
+   :header-rows: 1
+   :widths: 24 8 10 58
+
+   * - signal
+     - dir
+     - cycle
+     - meaning
+   * - ``clk``, ``en``
+     - in
+     -
+     - ``en`` advances all three register stages.
+   * - ``mode[5:0]``
+     - in
+     - *t*
+     - Mode of the line.
+   * - ``column``
+     - in
+     - *t*
+     - 0 row line, 1 column line.
+   * - ``line[3:0]``
+     - in
+     - *t*
+     - ``y`` of a row line, ``x`` of a column line.
+   * - ``first[3:0]``
+     - in
+     - *t*
+     - Position of sample 0 along the line, a multiple of ``N``.
+   * - ``shape[1:0]``
+     - in
+     - *t*
+     - 0 16x16, 1 16x4, 2 4x16 (width x height).
+   * - ``ref_line[519:0]``
+     - in
+     - *t* + 1
+     - Reference line of the unit.
+   * - ``bilinear_t[9:0]``
+     - in
+     - *t* + 1
+     - Bilinear weight, signed.
+   * - ``dc[7:0]``, ``plane_a[12:0]``, ``plane_b[12:0]``, ``plane_c[12:0]``
+     - in
+     - *t* + 2
+     - DC value, plane offset (unsigned) and slopes (signed).
+   * - ``pred[8N-1:0]``
+     - out
+     - *t* + 3
+     - Sample ``c`` in bits ``[8c+7:8c]``, registered.
+
+A line presented in cycle *t* is registered at the end of cycles *t*, *t* + 1
+and *t* + 2, so ``pred`` holds it in cycle *t* + 3 and a new line can be
+presented every cycle. Each input is sampled only in its own cycle, so the
+reference line and the parameters may change between lines at that skew.
+
+``imd_pred_params`` takes ``ref_line`` and ``shape`` as above with
+``avail_left`` and ``avail_above`` (the availability that decides the DC
+rule) in cycle *u*, with ``en`` high in *u* and *u* + 1. It gives
+``bilinear_t`` in cycle *u* + 1 and ``dc``, ``plane_a``, ``plane_b`` and
+``plane_c`` in cycle *u* + 2, all registered. In the strip loop the reference
+select of cycle 23 is presented to both modules in cycle 24. The first row is
+issued in cycle 24, reads ``ref_line`` and ``bilinear_t`` in 25 and the
+other parameters in 26, and is registered at the end of cycle 26.

@@ -50,8 +50,8 @@ typedef struct imd_desc {
 uint32_t imd_desc_pack(const imd_desc *desc);
 void imd_desc_unpack(uint32_t word, imd_desc *desc);
 
-/* samples around a CU as the engine holds them; above[0] is the corner
-   (row -1, column -1), above[1..32] are row -1, columns 0 to 31 */
+/* samples around a CU as the engine holds them, above[0] being the corner
+   (row -1, column -1) and above[1..32] row -1, columns 0 to 31 */
 typedef struct imd_neighbours {
     unsigned left_avail;
     unsigned above_avail;
@@ -131,7 +131,7 @@ uint32_t imd_search_pu(const uint8_t orig[IMD_CU_SIZE][IMD_CU_SIZE], const imd_n
 void imd_search(const uint8_t orig[IMD_CU_SIZE][IMD_CU_SIZE], const imd_neighbours *nb,
                 imd_search_result *result);
 
-/* 1-D stages and transforms; blocks are row-major, width samples a row */
+/* 1-D stages and transforms on row-major blocks */
 void imd_fwd_1d(const int32_t *in, int32_t *out, int points, int shift);
 void imd_inv_1d(const int32_t *in, int32_t *out, int points, int shift, int clip_bits);
 void imd_fwd_transform(int shape, const int32_t *residual, int32_t *coef);
@@ -176,6 +176,7 @@ void imd_code_pu(const uint8_t orig[IMD_CU_SIZE][IMD_CU_SIZE], const imd_ref *re
 /* RDO of one partition: the strip loop, or the square */
 typedef struct imd_part_result {
     int modes[4];
+    int winner[4];
     uint32_t cost;
     uint32_t strip_cost[4];
     int16_t level[IMD_CU_SAMPLES];

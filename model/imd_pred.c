@@ -4,7 +4,7 @@
 
 #define DEFAULT_SAMPLE 128
 
-/* angular step as multiplier and shift, [axis][mode]; axis 0 is dx/dy, axis 1 is dy/dx */
+/* angular steps [axis][mode], axis 0 along the row above and axis 1 along the left column */
 static const int angle_mult[2][IMD_NUM_MODES] = {
     {0, 0, 0, 11, 2, 11, 1, 93, 1, 93, 1, 1, 0, 1, 1, 93, 1, 93, 1, 11, 2, 11, 4, 8, 0,
      8, 4, 11, 2, 11, 1, 93, 1},

@@ -91,6 +91,7 @@ void imd_rdo_partition(int part, const uint8_t orig[IMD_CU_SIZE][IMD_CU_SIZE],
                 result->rec[y0 + y][x0 + x] = candidate[win].rec[y * width + x];
         memcpy(result->level + 64 * strip, candidate[win].level, sizeof(int16_t) * (size_t)(width * height));
         result->modes[strip] = candidate[win].mode;
+        result->winner[strip] = win;
         result->strip_cost[strip] = candidate[win].cost;
         result->cost = add_saturate(result->cost, candidate[win].cost);
     }
