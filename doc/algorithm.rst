@@ -478,8 +478,8 @@ Rough search
 ------------
 
 For each of the nine PUs and each of the 33 modes the whole PU is predicted
-from the search's reference array (see `Neighbour samples`_), and the cost is
-the sum over the PU's 4x4 blocks of
+from the search's reference array (see `Neighbour samples`_) with the rough
+predictor below, and the cost is the sum over the PU's 4x4 blocks of
 
 ::
 
@@ -492,6 +492,33 @@ normalized. The square sums 16 blocks and a strip 4. A block SATD is at most
 
 The two modes of lowest cost are kept for each PU, the lowest first. A tie
 goes to the lower mode number. Mode signalling bits are not added.
+
+Rough predictor
+~~~~~~~~~~~~~~~
+
+The search only ranks modes, so it predicts the angular modes with one
+reference sample per predicted sample instead of the four-tap filter. DC,
+plane, bilinear, vertical (12) and horizontal (24) are predicted exactly as
+in `Prediction modes`_, `Plane`_ and `Bilinear`_. An angular sample for which
+`Interpolation`_ gives ``P = F(i, d, f)`` is predicted as
+
+::
+
+   R(i, d, f) = E[i + d]     if f < 16
+   R(i, d, f) = E[i + 2d]    if f >= 16
+
+which is the second or the third of the four taps, whichever lies nearer to
+the sample's projected position. The index ``i``, the direction ``d``, the
+fraction ``f``, the choice between the row above and the left column in modes
+13 to 23, and the end padding of ``E`` are those of `Interpolation`_.
+
+Example: mode 3 at row 0 has ``k = 1``, so ``w = 11 >> 2 = 2`` and
+``f = (11 * 32 >> 2) - 64 = 24``. The standard filters ``E[x+2]`` to
+``E[x+5]``, and the rough predictor takes ``E[x+4]``.
+
+The RDO stage always predicts with the standard's filter, so the rough
+predictor decides only which two modes of a PU become candidates, and every
+coded result stays the standard's.
 
 Rate-distortion stage
 ---------------------

@@ -385,3 +385,24 @@ A configuration reset returns every configuration register to its reset value
 and drops an AXI transfer in progress without a response. ``CTRL.ENABLE``
 becomes 0, so the engine finishes the CUs that it has accepted and then keeps
 ``cu_ready`` at 0.
+
+Reset and enable timing details
+-------------------------------
+
+Core status is masked while the core reset acts. A read whose address
+handshake completes at an edge at which ``rst_core_n`` is sampled 0, or at
+edge *m* of the core reset, returns the reset value of ``STATUS``,
+``CU_COUNT``, ``TURNAROUND_MAX`` and ``CU_PERIOD``. The registers themselves
+are cleared at edge *k* + 1 and hold their reset values until the engine
+next updates them.
+
+A write that changes ``CTRL.ENABLE`` takes effect at a ``clk_cfg`` edge *e*,
+and ``cu_ready`` follows it at the next ``clk_core`` edge, also when the
+engine is idle. While a CU is partly received ``cu_ready`` stays 1 until its
+last beat. A beat with ``cu_first`` = 1 that cuts such a CU short starts a
+new CU in the same slot, and that CU is also taken whole.
+
+``CU_PERIOD`` counts the cycles of the gated engine clock. The root clock
+gate stops while the engine is idle, so the value equals the time between
+the two RDO starts only when the engine did not go idle between them, as in
+a sustained stream of CUs.

@@ -2,7 +2,7 @@ export DESIGN_NAME = grison_imd
 export DESIGN_NICKNAME ?= grison_imd
 export PLATFORM = asap7
 
-PROJECT_ROOT := $(abspath $(dir $(DESIGN_CONFIG))..)
+export PROJECT_ROOT := $(abspath $(dir $(DESIGN_CONFIG))..)
 FLOW_TCL = $(PROJECT_ROOT)/flow/tcl
 
 # sources
@@ -12,6 +12,7 @@ export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE ?= $(PROJECT_ROOT)/flow/sdc/grison_imd.sdc
 export GRISON_SDC = $(SDC_FILE)
 export GRISON_SDC_MODE = flow
+export LAYER_PARASITICS_FILE = $(FLOW_TCL)/setup.tcl
 
 # macros
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_128x64.lef \
@@ -33,13 +34,11 @@ export ADDER_MAP_FILE =
 export ABC_AREA = 0
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_L
-export SYNTH_UNITS = imd_ref_builder imd_pred_array imd_pred_lane imd_pred_rdo imd_satd_search \
-                     imd_fwd_xq imd_inv_rec imd_decision imd_cfg_regs \
-                     imd_cu_in imd_above_in imd_rec_out imd_ec_out
+export SYNTH_WRAPPERS = imd_sram_128x64 imd_sram_256x128 imd_clock_gate imd_reset_reg
 
 # floorplan
-export CORE_WIDTH ?= 195.048
-export CORE_HEIGHT ?= 130.140
+export CORE_WIDTH ?= 194.400
+export CORE_HEIGHT ?= 129.600
 export CORE_MARGIN_X = 1.944
 export CORE_MARGIN_Y = 2.160
 export DIE_AREA = 0 0 $(shell echo "$(CORE_WIDTH) + 2 * $(CORE_MARGIN_X)" | bc) $(shell echo "$(CORE_HEIGHT) + 2 * $(CORE_MARGIN_Y)" | bc)
@@ -71,5 +70,4 @@ export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
 
 # routing and reports
-export PRE_FINAL_REPORT_TCL = $(FLOW_TCL)/setup.tcl
 export SKIP_REPORT_METRICS ?= 0

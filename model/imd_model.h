@@ -114,6 +114,10 @@ int imd_angle_step(int mode, int axis, int k, int *fraction);
 int imd_predict_sample(const imd_ref *ref, const imd_params *params, int mode, int x, int y);
 void imd_predict_pu(const imd_ref *ref, const imd_params *params, int mode,
                     uint8_t pred[IMD_CU_SIZE][IMD_CU_SIZE]);
+
+/* rough prediction of the search: the standard's DC, plane, bilinear, vertical
+   and horizontal, and one reference sample for every angular sample */
+int imd_predict_rough(const imd_ref *ref, const imd_params *params, int mode, int x, int y);
 void imd_predict_block4(const imd_ref *ref, const imd_params *params, int mode,
                         int block_x, int block_y, uint8_t pred[4][4]);
 

@@ -338,6 +338,38 @@ int imd_predict_sample(const imd_ref *ref, const imd_params *params, int mode, i
     return filter4(ref, -(y - whole) - 2, 1, fraction);
 }
 
+/* one tap of the four: b below half a sample, c from half a sample on */
+static int nearest_tap(const imd_ref *ref, int index0, int step, int fraction)
+{
+    return imd_ref_sample(ref, index0 + (fraction < 16 ? step : 2 * step));
+}
+
+int imd_predict_rough(const imd_ref *ref, const imd_params *params, int mode, int x, int y)
+{
+    int fraction;
+    int whole;
+
+    if (mode < 3 || mode == IMD_MODE_VERTICAL || mode == IMD_MODE_HORIZONTAL)
+        return imd_predict_sample(ref, params, mode, x, y);
+
+    if (mode < IMD_MODE_VERTICAL) {
+        whole = imd_angle_step(mode, 0, y + 1, &fraction);
+        return nearest_tap(ref, whole + x, 1, fraction);
+    }
+
+    if (mode > IMD_MODE_HORIZONTAL) {
+        whole = imd_angle_step(mode, 1, x + 1, &fraction);
+        return nearest_tap(ref, -(y + whole), -1, fraction);
+    }
+
+    whole = imd_angle_step(mode, 1, x + 1, &fraction);
+    if (y - whole <= -1) {
+        whole = imd_angle_step(mode, 0, y + 1, &fraction);
+        return nearest_tap(ref, x - whole + 2, -1, fraction);
+    }
+    return nearest_tap(ref, -(y - whole) - 2, 1, fraction);
+}
+
 void imd_predict_pu(const imd_ref *ref, const imd_params *params, int mode,
                     uint8_t pred[IMD_CU_SIZE][IMD_CU_SIZE])
 {
@@ -358,7 +390,7 @@ void imd_predict_block4(const imd_ref *ref, const imd_params *params, int mode,
 
     for (y = 0; y < 4; y++)
         for (x = 0; x < 4; x++)
-            pred[y][x] = (uint8_t)imd_predict_sample(ref, params, mode, 4 * block_x + x, 4 * block_y + y);
+            pred[y][x] = (uint8_t)imd_predict_rough(ref, params, mode, 4 * block_x + x, 4 * block_y + y);
 }
 
 uint32_t imd_satd4x4(const uint8_t orig[4][4], const uint8_t pred[4][4])

@@ -6,6 +6,9 @@ package imd_pkg;
   localparam int NUM_MODES = 33;
   localparam int NUM_PU = 9;
   localparam int LINE_WORDS = 240;
+  localparam int CU_SIZE = 16;
+  localparam int CU_SLOTS = 4;
+  localparam int VERSION = 1;
 
   // modes
   localparam logic [5:0] MODE_DC = 6'd0;
@@ -32,5 +35,18 @@ package imd_pkg;
   // ec_side beat types
   localparam logic [1:0] EC_HEADER = 2'd1;
   localparam logic [1:0] EC_LEVELS = 2'd2;
+
+  // register word addresses (byte address bits 11:2)
+  localparam logic [9:0] REG_CTRL = 10'd0;
+  localparam logic [9:0] REG_STATUS = 10'd1;
+  localparam logic [9:0] REG_CAPABILITY = 10'd2;
+  localparam logic [9:0] REG_CU_COUNT = 10'd3;
+  localparam logic [9:0] REG_TURNAROUND_MAX = 10'd4;
+  localparam logic [9:0] REG_CU_PERIOD = 10'd5;
+  localparam logic [9:0] REG_SCRATCH = 10'd6;
+
+  // axi responses
+  localparam logic [1:0] RESP_OKAY = 2'b00;
+  localparam logic [1:0] RESP_SLVERR = 2'b10;
 
 endpackage

@@ -1,9 +1,6 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set die [$block getDieArea]
 set core [$block getCoreArea]
-set die_width [expr {[$die dx] / double($dbu)}]
-set die_height [expr {[$die dy] / double($dbu)}]
 set core_bottom [expr {[$core yMin] / double($dbu)}]
 set core_height [expr {[$core dy] / double($dbu)}]
 set core_left [expr {[$core xMin] / double($dbu)}]
@@ -38,10 +35,12 @@ proc group_ports {prefixes} {
 }
 
 # spread ports evenly over a stretch of one edge, on the layer's tracks
-set pin_length 0.240
-array set taken {}
 proc spread_ports {names edge from to} {
-  global die_width die_height pin_length taken
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die_width [expr {[[$block getDieArea] dx] / double($dbu)}]
+  set die_height [expr {[[$block getDieArea] dy] / double($dbu)}]
+  set pin_length 0.240
   if {$edge eq "north"} {
     set layer M5
     set offset 0.012
@@ -62,20 +61,20 @@ proc spread_ports {names edge from to} {
   set index 0
   foreach name $names {
     set track [expr {int(round(($from + ($index + 0.5) * $step - $offset) / $pitch))}]
-    while {[info exists taken($edge,$track)]} {
+    while {[info exists ::port_tracks($edge,$track)]} {
       incr track
     }
-    set taken($edge,$track) 1
+    set ::port_tracks($edge,$track) 1
     set position [expr {$offset + $track * $pitch}]
     switch $edge {
       west {
-        place_pin -pin_name $name -layer $layer -location [list [expr {$pin_length / 2}] $position] -pin_size [list $pin_length 0.024] -placed_status
+        place_pin -pin_name $name -layer $layer -location [list [expr {$pin_length / 2}] $position] -pin_size [list $pin_length 0.024]
       }
       east {
-        place_pin -pin_name $name -layer $layer -location [list [expr {$die_width - $pin_length / 2}] $position] -pin_size [list $pin_length 0.024] -placed_status
+        place_pin -pin_name $name -layer $layer -location [list [expr {$die_width - $pin_length / 2}] $position] -pin_size [list $pin_length 0.024]
       }
       north {
-        place_pin -pin_name $name -layer $layer -location [list $position [expr {$die_height - $pin_length / 2}]] -pin_size [list 0.024 $pin_length] -placed_status
+        place_pin -pin_name $name -layer $layer -location [list $position [expr {$die_height - $pin_length / 2}]] -pin_size [list 0.024 $pin_length]
       }
     }
     incr index

@@ -5,8 +5,10 @@ set core_left [expr {[$core xMin] / double($dbu)}]
 set core_right [expr {[$core xMax] / double($dbu)}]
 set core_bottom [expr {[$core yMin] / double($dbu)}]
 set core_top [expr {[$core yMax] / double($dbu)}]
-set row_height 0.270
 set site_width 0.054
+
+# macro pins land on M4 tracks only at multiples of 48 nm, and rows are 270 nm, so macros move in steps of 2.16 um
+set macro_step 2.160
 
 # the one macro instance whose name holds a wrapper's name
 proc find_macro {wrapper} {
@@ -35,7 +37,7 @@ set line_ram [find_macro u_line_ram]
 set cu_ram [find_macro u_cu_ram]
 set west_x [snap [expr {$core_left + $::env(PORT_STRIP)}] $site_width]
 set stack [expr {[height_of $line_ram] + [height_of $cu_ram]}]
-set west_y [expr {$core_bottom + [snap [expr {($core_top - $core_bottom - $stack) / 2}] $row_height]}]
+set west_y [expr {$core_bottom + [snap [expr {($core_top - $core_bottom - $stack) / 2}] $macro_step]}]
 place_macro -macro_name [$line_ram getName] -location [list $west_x $west_y] -orientation MY
 place_macro -macro_name [$cu_ram getName] -location [list $west_x [expr {$west_y + [height_of $line_ram]}]] -orientation MY
 

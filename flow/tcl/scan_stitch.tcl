@@ -166,3 +166,6 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
 stitch $core_chains [snake $cfg_flops]
 lappend lengths [llength $cfg_flops]
 puts "scan: chain lengths $lengths"
+
+# port buffers and repair cells from this stage join the supplies
+global_connect

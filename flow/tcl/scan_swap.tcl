@@ -2,7 +2,8 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
-# every flop becomes its SDFH twin, with the same D, CLK and QN
+# every flop becomes its SDFH twin, with the same name, D, CLK and QN
+# swapMaster refuses masters with more pins, so the flop is made anew
 set swapped 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -13,8 +14,19 @@ foreach inst [$block getInsts] {
   if {$scan_master eq "NULL"} {
     error "no scan twin for [$master getName]"
   }
-  $inst swapMaster $scan_master
-  [$inst findITerm SE] connect $scan_enable
+  set name [$inst getName]
+  set nets {}
+  foreach pin {D CLK QN} {
+    lappend nets $pin [[$inst findITerm $pin] getNet]
+  }
+  odb::dbInst_destroy $inst
+  set flop [odb::dbInst_create $block $scan_master $name]
+  foreach {pin net} $nets {
+    if {$net ne "NULL"} {
+      [$flop findITerm $pin] connect $net
+    }
+  }
+  [$flop findITerm SE] connect $scan_enable
   incr swapped
 }
 
@@ -34,7 +46,7 @@ foreach inst [$block getInsts] {
 # a flop left without a twin would break its chain
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isSequential] && ![string match "SDFH*" [$master getName]] && ![string match "ICG*" [$master getName]]} {
+  if {![$master isBlock] && [$master isSequential] && ![string match "SDFH*" [$master getName]] && ![string match "ICG*" [$master getName]]} {
     error "flop [$inst getName] ([$master getName]) has no scan twin"
   }
 }

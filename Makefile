@@ -1,0 +1,101 @@
+FLOW_HOME ?= /opt/orfs/flow
+WORK_HOME ?= $(CURDIR)/build/flow
+NUM_CORES ?= 8
+PYTHON ?= python3
+
+DESIGN = grison_imd
+RESULTS = $(WORK_HOME)/results/asap7/$(DESIGN)/base
+STAMPS = $(WORK_HOME)/stamps
+RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC = flow/sdc/$(DESIGN).sdc
+
+# the platform sets DONT_USE_CELLS itself, so only the command line can add DFFHQx4, which has no scan twin
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+       WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
+STAGE = $(PYTHON) flow/stage.py --stamps $(STAMPS) --settings 'NUM_CORES=$(NUM_CORES) DONT_USE_CELLS=$(DONT_USE)'
+
+.PHONY: all synth floorplan global_place place cts grt route finish
+all: finish
+
+synth:
+	$(STAGE) synth --sections synthesis \
+	  --inputs design.json $(RTL) $(SDC) flow/synth.tcl flow/sdff_map.v \
+	  --outputs $(RESULTS)/1_synth.odb \
+	  -- $(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+floorplan: synth
+	$(STAGE) floorplan --after synth --sections floorplan \
+	  --inputs flow/tcl/floorplan.tcl flow/tcl/macros.tcl flow/tcl/scan_swap.tcl flow/tcl/pdn.tcl \
+	  --outputs $(RESULTS)/2_floorplan.odb \
+	  -- $(ORFS) do-floorplan
+
+global_place: floorplan
+	$(STAGE) global_place --after floorplan --sections placement \
+	  --inputs flow/tcl/setup.tcl flow/tcl/scan_stitch.tcl \
+	  --outputs $(RESULTS)/3_3_place_gp.odb \
+	  -- $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+place: global_place
+	$(STAGE) place --after global_place --sections placement \
+	  --inputs flow/tcl/setup.tcl \
+	  --outputs $(RESULTS)/3_place.odb \
+	  -- $(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+cts: place
+	$(STAGE) cts --after place --sections "clock tree" \
+	  --inputs $(SDC) flow/tcl/setup.tcl flow/tcl/clock.tcl flow/tcl/post_cts.tcl \
+	  --outputs $(RESULTS)/4_cts.odb \
+	  -- $(ORFS) do-cts
+
+grt: cts
+	$(STAGE) grt --after cts --sections "routing and reports" \
+	  --inputs flow/tcl/setup.tcl \
+	  --outputs $(RESULTS)/5_1_grt.odb \
+	  -- $(ORFS) do-5_1_grt
+
+route: grt
+	$(STAGE) route --after grt --sections "routing and reports" \
+	  --inputs flow/tcl/setup.tcl \
+	  --outputs $(RESULTS)/5_route.odb \
+	  -- $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+finish: route
+	$(STAGE) finish --after route --sections "routing and reports" \
+	  --inputs flow/tcl/setup.tcl \
+	  --outputs $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds \
+	  -- $(ORFS) do-finish do-gds
+
+# continuous integration: through global placement, then the constraint, floorplan and early sign-off checks
+.PHONY: ci-flow check-constraints check-floorplan early
+ci-flow: global_place check-constraints check-floorplan early
+
+check-constraints: global_place
+	for mode in func shift; do \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_constraints.tcl RUN_LOG_NAME_STEM=check_constraints_$$mode \
+	    CHECK_ODB=$(RESULTS)/3_3_place_gp.odb CHECK_SDC=$(CURDIR)/$(SDC) CHECK_MODE=$$mode || exit 1; \
+	done
+
+check-floorplan: global_place
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+	  CHECK_ODB=$(RESULTS)/3_3_place_gp.odb CHECK_UTIL_MIN=51 CHECK_UTIL_MAX=57
+
+early: global_place
+	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/3_3_place_gp.odb
+
+# timing and clock reports of a stage, outside CI
+.PHONY: report-place check-clocks
+report-place: place
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/report_timing.tcl RUN_LOG_NAME_STEM=report_place \
+	  REPORT_ODB=$(RESULTS)/3_place.odb
+
+check-clocks: cts
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_clocks.tcl RUN_LOG_NAME_STEM=check_clocks \
+	  CHECK_ODB=$(RESULTS)/4_cts.odb CHECK_TREE=1
+
+.PHONY: signoff clean
+signoff: finish
+	signoff run signoff/$(DESIGN).toml
+
+clean:
+	rm -rf $(WORK_HOME)

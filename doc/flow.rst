@@ -1,0 +1,341 @@
+Implementation flow
+===================
+
+``grison_imd`` is built by the installed OpenROAD flow scripts, driven by the
+top-level ``Makefile`` with ``flow/config.mk`` and the block's own Tcl in
+``flow/tcl/``. Every result lands in ``build/flow`` (the flow's
+``WORK_HOME``), and ``make`` rebuilds all of it from committed files.
+
+Stages
+------
+
+Each stage saves its database, and ``make STAGE`` runs every stage up to it.
+A stage runs again only when the content of its inputs changes: its scripts,
+its own section of ``flow/config.mk``, the common settings, the thread count
+and the stamp of the stage before it. ``flow/stage.py`` keeps a SHA-256 stamp
+of these in ``build/flow/stamps``, so that a fresh checkout with new file
+dates reuses a result whose inputs are unchanged, and a changed script
+reruns its stage and every later one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 56
+
+   * - target
+     - database
+     - block scripts
+   * - ``synth``
+     - ``1_synth.odb``
+     - ``flow/synth.tcl``, ``flow/sdff_map.v``
+   * - ``floorplan``
+     - ``2_floorplan.odb``
+     - ``floorplan.tcl`` (outline, ports), ``scan_swap.tcl``,
+       ``macros.tcl``, ``pdn.tcl``
+   * - ``global_place``
+     - ``3_3_place_gp.odb``
+     - ``scan_stitch.tcl``
+   * - ``place``
+     - ``3_place.odb``
+     -
+   * - ``cts``
+     - ``4_cts.odb``
+     - ``clock.tcl``, ``post_cts.tcl``
+   * - ``grt``, ``route``
+     - ``5_1_grt.odb``, ``5_route.odb``
+     -
+   * - ``finish``
+     - ``6_final.odb``, ``6_final.gds``
+     -
+
+``flow/tcl/setup.tcl`` replaces the platform's parasitics file in every
+stage. Runs use 8 threads (``NUM_CORES``), and a run repeats exactly at a
+fixed thread count. The results that ``signoff/grison_imd.toml`` names are
+``1_2_yosys.v``, ``6_final.odb`` and ``6_final.gds`` under
+``build/flow/results/asap7/grison_imd/base``.
+
+Constraints
+-----------
+
+``flow/sdc/grison_imd.sdc`` serves every mode. The mode is taken from
+``SIGNOFF_MODE`` where sign-off sets it, else from ``GRISON_SDC_MODE``,
+which the flow sets to ``flow``. Times are in ps and loads in fF, the units of
+the ASAP7 libraries.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 18 50
+
+   * - mode
+     - clk_core
+     - clk_cfg
+     - scan_en
+   * - func
+     - 1000 ps
+     - 2000 ps
+     - case analysis 0
+   * - shift
+     - 10000 ps
+     - 10000 ps
+     - case analysis 1
+   * - flow
+     - 1000 ps
+     - 2000 ps
+     - free, so that the scan paths get hold repair
+
+Both clocks have their rising edges at 0, so every path between them is
+timed as a synchronous path. Setup uncertainty is 30 ps and hold uncertainty
+8 ps. Between the two clocks the uncertainty is 80 ps for setup and 58 ps for
+hold in both directions, which adds the 50 ps that the integration notes
+allow between the two pins. Cells and nets are derated by 5% early and late,
+and the SRAM macros, which have a typical view only, by 10%.
+
+Every input is driven by ``BUFx2_ASAP7_75t_R``, and every output carries
+5 fF (``ec_*`` 10 fF). Port delays count from the mean clock arrival at the
+registers (``at_mean_arrival``), so they take the built tree into account
+once the SDC is read again after clock tree synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 16 28
+
+   * - ports
+     - clock
+     - func max
+     - shift max
+   * - ``cu_*``, ``above_*``, ``rst_core_n``, ``scan_en``
+     - clk_core
+     - 400 ps
+     - 2000 ps
+   * - ``rec_*``
+     - clk_core
+     - 450 ps
+     - 2000 ps
+   * - ``ec_*``
+     - clk_core
+     - 500 ps
+     - 2000 ps
+   * - ``cfg_*``
+     - clk_cfg
+     - 1000 ps
+     - 2000 ps
+   * - ``rst_cfg_n``
+     - clk_cfg
+     - 400 ps
+     - 2000 ps
+   * - ``scan_in[14:0]``, ``scan_out[14:0]``
+     - clk_core
+     - 400 ps
+     - 2000 ps
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - clk_cfg
+     - 400 ps
+     - 2000 ps
+
+Minimum delays are 0 on every port. The SDC has no false path, multicycle
+path or clock group.
+
+Synthesis
+---------
+
+``flow/synth.tcl`` runs in place of the flow's synthesis script. The units
+instanced by the top keep their hierarchy until technology mapping, so that
+``synth_units.txt`` counts cells by unit, and the netlist is flattened after
+mapping. Synchronous resets are first folded into D and, where the reset acts
+regardless of the enable, into the enable as well (``flow/sdff_map.v``).
+Yosys ``clockgate`` then puts an ``ICGx1_ASAP7_75t_L`` in front of every set
+of at least two flops that share an enable. The SE pin of every clock gate,
+inferred or instanced in the RTL, is connected to ``scan_en`` in the netlist,
+because the stock mapping ties it low and scan shift would then stop at every
+closed gate.
+
+Flops map to ``DFFHQNx1``. ``DFFHQx4`` is kept out by ``DONT_USE_CELLS`` on
+the command line of the flow, because the platform overwrites the variable
+and that cell has no scan twin. The stock adder map is left out
+(``ADDER_MAP_FILE`` empty), adders are mapped by the Kogge-Stone map and ABC,
+and ``SYNTH_ARGS`` is ``-noabc``. Synthesis uses the WC (SS) libraries, and
+LVT and RVT are both free. SLVT is not offered to synthesis, since ABC would
+take it everywhere, so it can only come from a later swap on a failing path.
+
+Floorplan
+---------
+
+The outline follows the plan: a 3:2 core at 54% utilization, counting the
+standard cells after scan insertion, taps and macros. Its height is a
+multiple of 2.16 um, because the macros' M4 pins land on tracks only at
+multiples of 48 nm and rows are 270 nm high, and only then can a macro sit
+flush with a core edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - region
+     - contents
+   * - west port strip, 20 um
+     - input port registers, clock and reset entry
+   * - west column
+     - ``u_line_ram`` (south) and ``u_cu_ram`` abutted in one 105.6 um
+       stack, centred, both MY so that their pins face east
+   * - pin channel, 6 um or more
+     - left free of macros for the wrapper read registers and hold buffers
+   * - east column
+     - ``u_rec_best_ram`` flush with the north edge with ``u_rec_cand_ram``
+       below it, ``u_lvl_best_ram`` flush with the south edge with
+       ``u_lvl_cand_ram`` above it, R0 so that their pins face west
+   * - east port strip, 20 um
+     - output port registers
+   * - north middle third
+     - AXI4-Lite pins and the configuration registers
+
+``macros.tcl`` finds each macro by the name of its wrapper instance and
+places it with ``place_macro``. The tap step cuts rows 2 um around every
+macro. Every row beside a macro is at least 14 um long, because a shorter row
+gets no tap.
+
+``floorplan.tcl`` places every port on the tracks of its layer: ``cu_*`` in
+the north half and ``above_*`` in the south half of the west edge with the
+core clock, reset and ``scan_en`` between them, ``rec_*`` in the north half
+and ``ec_*`` in the south half of the east edge, all on M4, and the
+configuration port in the middle third of the north edge on M5. Each
+``scan_in`` and ``scan_out`` sits beside the band that its chain covers. The
+ports are fixed, so the flow's pin placer leaves them alone.
+
+Power grid
+----------
+
+``pdn.tcl`` builds M1 and M2 rails on every row, M5 straps (0.12 um) and M6
+straps (0.288 um) at a 10.8 um pitch over the core and the macros, M8 straps
+(0.8 um) at 10.8 um and M9 straps (1.6 um) at 21.6 um. The M9 straps are the
+block's ``VDD`` and ``VSS`` pins. Each net's straps sit midway between the
+other net's. The M5 straps connect the macros' M4 supply bars. The M5 to M8
+stack and the M8 to M9 vias use the cut pitches that the layout rules need
+(78 nm and 114 nm). M8 straps lie between the M6 straps, because pdngen
+leaves out the M5 to M8 stack where an M6 strap of the same net runs under
+M8.
+
+The strap pitch comes from the static IR-drop limit of 3% per rail, which is
+21 mV at the typical corner (0.70 V). The block is given half of it, so that
+the SoC grid above the M9 pins keeps the other half. The standard cells are
+taken at 60 mW at full load (an estimate, to be replaced by the workload's
+measured power), spread over the 21,980 um2 of core outside the macros, which
+is 3.9 uA/um2. The SRAMs draw 2 mW for each 128x64 and 4 mW for the 256x128,
+which is 7.9 and 4.1 uA/um2 over their own area. Sheet resistances are the
+kit's (M2 0.832, M5 0.463, M8 0.401 ohm per square), and vias are 17.2 ohm
+(V1 to V3), 11.8 ohm (V4, V5), 8.2 ohm (V6, V7) and 6.3 ohm (V8) a cut. A
+strap of pitch P fed at both ends by straps of pitch Q drops
+J x P x R x Q^2 / 8, where J x P is the current that it collects per um and R
+its resistance per um.
+
+.. list-table:: Worst drop per rail, standard-cell area, in mV
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - segment
+     - M5 at 5.4 um
+     - M5 at 10.8 um
+     - M5 at 21.6 um
+   * - M2 rail between M5 straps
+     - 0.35
+     - 1.42
+     - 5.67
+   * - M2 to M5 stack (one cut)
+     - 0.53
+     - 1.05
+     - 2.10
+   * - M5 strap between M8 straps (10.8 um)
+     - 1.18
+     - 2.37
+     - 4.74
+   * - M5 to M8 stack (10 cuts)
+     - 0.64
+     - 1.28
+     - 2.56
+   * - M8 strap between M9 straps (21.6 um)
+     - 1.23
+     - 1.23
+     - 1.23
+   * - M8 to M9 vias (20 cuts)
+     - 0.29
+     - 0.29
+     - 0.29
+   * - total
+     - 4.2 (0.6%)
+     - 7.6 (1.1%)
+     - 16.6 (2.4%)
+
+Over a 128x64 SRAM the M5 straps carry twice the current density, and the
+path from its M4 bars to M9 drops 10.5 mV (1.5%). 10.8 um is therefore the
+widest M5 pitch that keeps the block within its 1.5% half of the limit, and
+the narrower 5.4 um would take twice the M5 and M6 tracks for no need. The
+figure is checked by sign-off's drop analysis at the measured power.
+
+Scan
+----
+
+Scan is inserted by the block's own scripts, because ASAP7's
+``scan_replace`` crashes. ``scan_swap.tcl`` runs at the end of the floorplan
+step and replaces every ``DFFHQNx1``, ``x2`` and ``x3`` by the
+``SDFHx1``, ``x2`` or ``x3`` of the same flavour and name, with D, CLK and QN
+kept and SE on ``scan_en``. ``SDFHx1`` has only QN, so data inverts at every
+stage of a chain. No scan flop has an asynchronous reset, and the RTL has
+none.
+
+``scan_stitch.tcl`` runs after global placement. It traces every scan flop's
+clock back through gates and buffers to its port. The ``clk_cfg`` flops form
+chain 15. The ``clk_core`` flops are sorted by height into 15 bands of equal
+count, chains 0 to 14 from south to north, and each band is stitched from
+west to east in 2 um columns that snake up and down. Each chain starts at its
+``scan_in`` (behind the port buffer) and ends on its ``scan_out``, which
+replaces the tie cell that the RTL gives it. Stitching by location keeps the
+chain wires short, and the shift paths then get hold repair with the rest,
+because the flow leaves ``scan_en`` free.
+
+Clock tree
+----------
+
+``clock.tcl`` takes the SRAM clock pins off their nets before the tree is
+built, because the tree builder would give them a macro tree of their own and
+clock them well before their flops. ``post_cts.tcl`` hangs each SRAM clock pin
+on the leaf net of its own tree whose driver is nearest. It then measures the
+mean clock arrival of both domains at the slow corner and adds
+``BUFx4f_ASAP7_75t_L`` stages at the ``clk_cfg`` root until ``clk_cfg``
+arrives within 12 ps of ``clk_core``, so that the crossings keep their hold
+margin. Clock wires are estimated on M5 (``set_wire_rc -clock -layer M5``),
+and the tree uses ``BUFx12f``, ``BUFx8`` and ``BUFx4f`` in LVT.
+
+The flow's own repair after the tree is switched off
+(``SKIP_CTS_REPAIR_TIMING``). ``post_cts.tcl`` instead sets
+``::clock_tree_built``, reads the SDC again so that the port delays count
+from the built tree, and repairs setup and hold at SS and FF together with a
+hold margin of 10 ps, followed by detailed placement.
+
+Checks in continuous integration
+--------------------------------
+
+``make ci-flow`` runs synthesis, the floorplan and global placement with 8
+threads, and then:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - target
+     - fails on
+   * - ``check-constraints``
+     - an SDC query that matches nothing, an unconstrained endpoint, an
+       unclocked register or a port without a delay, in func and in shift
+       (``scripts/check_constraints.tcl``). In shift, OpenSTA passes no edge
+       through a clock gate whose SE is 1, so unconstrained endpoints and
+       unclocked registers are left to sign-off there.
+   * - ``check-floorplan``
+     - the outline ratio, utilization outside 51 to 57%, an SLVT share of
+       28% or more, a macro that is not fixed, in its column and orientation,
+       abutted, flush, on the grid and clear of the others, a row in a halo or
+       under 14 um, a macro in a pin channel, a port on the wrong edge, half
+       or layer, a supply pin left open, block supply pins off M9, a grid that
+       does not reach its pins, routing layers other than M2 to M7, and a scan
+       chain that is broken, spans domains, is unbalanced or leaves a scan
+       flop out (``scripts/check_floorplan.tcl``)
+   * - ``early``
+     - ``signoff run signoff/grison_imd.toml --early`` on the globally placed
+       database

@@ -1,0 +1,788 @@
+module imd_inv_rec (
+  input  logic               clk,
+  input  logic               rst,
+
+  // stage start
+  input  logic               rdo_start,
+  input  logic [5:0]         rdo_qp,
+  input  logic [13:0]        rdo_lambda,
+  input  logic [107:0]       rdo_modes,
+
+  // tokens
+  input  logic               lead_valid,
+  input  logic [1:0]         lead_kind,
+  input  logic [1:0]         lead_shape,
+  input  logic [3:0]         lead_index,
+  input  logic               pred_row_valid,
+  input  logic [1:0]         tok_kind,
+  input  logic [1:0]         tok_shape,
+  input  logic [1:0]         tok_strip,
+  input  logic               tok_cand,
+  input  logic [3:0]         tok_index,
+  input  logic [127:0]       pred_row,
+
+  // transpose store, shared with the forward path
+  input  logic               store_row_we,
+  input  logic [3:0]         store_row_index,
+  input  logic signed [15:0] store_row_data [16],
+  input  logic [3:0]         store_col_index,
+  output logic signed [15:0] store_col_data [16],
+
+  // levels and originals from the forward path
+  input  logic               slot_valid,
+  input  logic [1:0]         slot_kind,
+  input  logic [1:0]         slot_shape,
+  input  logic               slot_cand,
+  input  logic [3:0]         slot_col,
+  input  logic               slot_last,
+  input  logic [1:0]         slot_sec,
+  input  logic [1:0]         slot_group,
+  input  logic [15:0]        slot_mask,
+  input  logic signed [15:0] slot_level [16],
+  input  logic [13:0]        cand_bits [2],
+  input  logic [127:0]       ssd_orig,
+
+  // winning edge of a strip for the next one
+  output logic               strip_done,
+  output logic [127:0]       strip_edge,
+
+  // write streams and results
+  output logic               rdo_lvl_we,
+  output logic [1:0]         rdo_lvl_part,
+  output logic               rdo_lvl_cand,
+  output logic [5:0]         rdo_lvl_word,
+  output logic [63:0]        rdo_lvl_data,
+  output logic               rdo_rec_we,
+  output logic [1:0]         rdo_rec_part,
+  output logic               rdo_rec_cand,
+  output logic [4:0]         rdo_rec_word,
+  output logic [63:0]        rdo_rec_data,
+  output logic               rdo_done,
+  output logic [95:0]        rdo_cost,
+  output logic [53:0]        rdo_win_modes,
+  output logic               rdo_win_sq
+);
+
+  localparam logic [1:0] KIND_INV = 2'd2;
+  localparam logic [1:0] KIND_REC = 2'd3;
+
+  localparam logic [1:0] SLOT_PART = 2'd0;
+  localparam logic [1:0] SLOT_CORNER = 2'd1;
+  localparam logic [1:0] SLOT_COLUMN = 2'd2;
+  localparam logic [1:0] SLOT_SQ_CORNER = 2'd3;
+
+  localparam logic [15:0] DEQUANT_SCALE [64] = '{
+    16'd32768, 16'd36061, 16'd38968, 16'd42495, 16'd46341, 16'd50535, 16'd55437, 16'd60424,
+    16'd32932, 16'd35734, 16'd38968, 16'd42495, 16'd46177, 16'd50535, 16'd55109, 16'd59933,
+    16'd65535, 16'd35734, 16'd38968, 16'd42577, 16'd46341, 16'd50617, 16'd55027, 16'd60097,
+    16'd32809, 16'd35734, 16'd38968, 16'd42454, 16'd46382, 16'd50576, 16'd55109, 16'd60056,
+    16'd65535, 16'd35734, 16'd38968, 16'd42495, 16'd46320, 16'd50515, 16'd55109, 16'd60076,
+    16'd65535, 16'd35744, 16'd38968, 16'd42495, 16'd46341, 16'd50535, 16'd55099, 16'd60087,
+    16'd65535, 16'd35734, 16'd38973, 16'd42500, 16'd46341, 16'd50535, 16'd55109, 16'd60097,
+    16'd32771, 16'd35734, 16'd38965, 16'd42497, 16'd46341, 16'd50535, 16'd55109, 16'd60099
+  };
+
+  // dequantizer shift of the square; a strip's is one less
+  localparam logic [3:0] DEQUANT_SHIFT [64] = '{
+    4'd12, 4'd12, 4'd12, 4'd12, 4'd12, 4'd12, 4'd12, 4'd12,
+    4'd11, 4'd11, 4'd11, 4'd11, 4'd11, 4'd11, 4'd11, 4'd11,
+    4'd11, 4'd10, 4'd10, 4'd10, 4'd10, 4'd10, 4'd10, 4'd10,
+    4'd9, 4'd9, 4'd9, 4'd9, 4'd9, 4'd9, 4'd9, 4'd9,
+    4'd9, 4'd8, 4'd8, 4'd8, 4'd8, 4'd8, 4'd8, 4'd8,
+    4'd8, 4'd7, 4'd7, 4'd7, 4'd7, 4'd7, 4'd7, 4'd7,
+    4'd7, 4'd6, 4'd6, 4'd6, 4'd6, 4'd6, 4'd6, 4'd6,
+    4'd5, 4'd5, 4'd5, 4'd5, 4'd5, 4'd5, 4'd5, 4'd5
+  };
+
+  // slot group and lane quad that carry word w of a strip, horizontal
+  // then vertical; group 3 is the corner
+  localparam logic [1:0] SOURCE_GROUP [2][16] = '{
+    '{2'd3, 2'd0, 2'd0, 2'd0, 2'd3, 2'd0, 2'd1, 2'd1, 2'd3, 2'd1, 2'd1, 2'd2, 2'd3, 2'd2, 2'd2, 2'd2},
+    '{2'd3, 2'd3, 2'd3, 2'd3, 2'd0, 2'd0, 2'd0, 2'd0, 2'd1, 2'd1, 2'd1, 2'd1, 2'd2, 2'd2, 2'd2, 2'd2}
+  };
+  localparam logic [1:0] SOURCE_QUAD [2][16] = '{
+    '{2'd0, 2'd0, 2'd1, 2'd2, 2'd1, 2'd3, 2'd0, 2'd1, 2'd2, 2'd2, 2'd3, 2'd0, 2'd3, 2'd1, 2'd2, 2'd3},
+    '{2'd0, 2'd1, 2'd2, 2'd3, 2'd0, 2'd1, 2'd2, 2'd3, 2'd0, 2'd1, 2'd2, 2'd3, 2'd0, 2'd1, 2'd2, 2'd3}
+  };
+
+  // words of a strip in write order: two groups, the corner, the last group
+  localparam logic [3:0] WRITE_WORD [2][16] = '{
+    '{4'd1, 4'd2, 4'd3, 4'd5, 4'd6, 4'd7, 4'd9, 4'd10, 4'd0, 4'd4, 4'd8, 4'd12, 4'd11, 4'd13, 4'd14, 4'd15},
+    '{4'd4, 4'd5, 4'd6, 4'd7, 4'd8, 4'd9, 4'd10, 4'd11, 4'd0, 4'd1, 4'd2, 4'd3, 4'd12, 4'd13, 4'd14, 4'd15}
+  };
+
+  // scales of the CU
+  logic [15:0] dequant_scale;
+  logic [3:0]  dequant_shift;
+  logic [9:0]  lambda_mant;
+  logic [3:0]  lambda_exp;
+
+  always_ff @(posedge clk) begin
+    if (rdo_start) begin
+      dequant_scale <= DEQUANT_SCALE[rdo_qp];
+      dequant_shift <= DEQUANT_SHIFT[rdo_qp];
+      lambda_mant <= rdo_lambda[9:0];
+      lambda_exp <= rdo_lambda[13:10];
+    end
+  end
+
+  // level buffer: two halves of 16 words, one a strip candidate, or the
+  // odd and even column groups of the square
+  logic signed [15:0] level_buf [2][16][4];
+  logic               slot_vertical;
+
+  assign slot_vertical = (slot_shape == 2'd2);
+
+  always_ff @(posedge clk) begin
+    if (slot_valid) begin
+      for (int h = 0; h < 2; h++) begin
+        for (int w = 0; w < 16; w++) begin
+          for (int p = 0; p < 4; p++) begin
+            if (slot_kind == SLOT_COLUMN) begin
+              if (slot_col[2] == h[0] && slot_col[1:0] == 2'(p) && slot_mask[w]) level_buf[h][w][p] <= slot_level[w];
+            end else if (slot_kind == SLOT_SQ_CORNER) begin
+              if (h == 0 && w < 4) level_buf[h][w][p] <= slot_level[4 * w + p];
+            end else if (slot_cand == h[0] && slot_group == SOURCE_GROUP[slot_vertical][w]) begin
+              level_buf[h][w][p] <= slot_level[{SOURCE_QUAD[slot_vertical][w], 2'(p)}];
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // dequantization
+  logic signed [15:0] dequant_out [16];
+  logic               dq_valid;
+  logic [1:0]         dq_kind;
+  logic               dq_vertical;
+  logic               dq_cand;
+  logic [3:0]         dq_col;
+  logic               dq_last;
+  logic [1:0]         dq_sec;
+  logic [1:0]         dq_group;
+  logic [15:0]        dq_mask;
+
+  imd_rdo_dequant u_dequant (
+    .clk(clk),
+    .en(slot_valid),
+    .shift((slot_shape == 2'd0) ? dequant_shift : dequant_shift - 4'd1),
+    .scale(dequant_scale),
+    .level(slot_level),
+    .coef(dequant_out)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) dq_valid <= 1'b0;
+    else dq_valid <= slot_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (slot_valid) begin
+      dq_kind <= slot_kind;
+      dq_vertical <= slot_vertical;
+      dq_cand <= slot_cand;
+      dq_col <= slot_col;
+      dq_last <= slot_last;
+      dq_sec <= slot_sec;
+      dq_group <= slot_group;
+      dq_mask <= slot_mask;
+    end
+  end
+
+  // dequantized strip coefficients outside the corner, per candidate
+  logic signed [15:0] coef_buf [2][16][4];
+
+  always_ff @(posedge clk) begin
+    if (dq_valid && dq_kind == SLOT_PART) begin
+      for (int w = 0; w < 16; w++) begin
+        for (int p = 0; p < 4; p++) begin
+          if (dq_group == SOURCE_GROUP[dq_vertical][w]) coef_buf[dq_cand][w][p] <= dequant_out[{SOURCE_QUAD[dq_vertical][w], 2'(p)}];
+        end
+      end
+    end
+  end
+
+  // inverse secondary transform of the corner, rows then columns
+  logic signed [15:0] inv_row_out [16];
+  logic signed [15:0] inv_row [16];
+  logic signed [15:0] inv_col_out [16];
+  logic signed [15:0] corner_inv [2][16];
+  logic               inv_row_valid;
+  logic               inv_row_square;
+  logic               inv_row_cand;
+  logic               inv_row_sec;
+  logic               corner_slot;
+
+  assign corner_slot = dq_valid && (dq_kind == SLOT_CORNER || dq_kind == SLOT_SQ_CORNER);
+
+  imd_rdo_sec #(
+    .COLUMNS(1'b0),
+    .INVERSE(1'b1)
+  ) u_inv_row (
+    .apply(dq_sec[1]),
+    .x(dequant_out),
+    .y(inv_row_out)
+  );
+
+  imd_rdo_sec #(
+    .COLUMNS(1'b1),
+    .INVERSE(1'b1)
+  ) u_inv_col (
+    .apply(inv_row_sec),
+    .x(inv_row),
+    .y(inv_col_out)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) inv_row_valid <= 1'b0;
+    else inv_row_valid <= corner_slot;
+  end
+
+  always_ff @(posedge clk) begin
+    if (corner_slot) begin
+      inv_row <= inv_row_out;
+      inv_row_square <= (dq_kind == SLOT_SQ_CORNER);
+      inv_row_cand <= dq_cand;
+      inv_row_sec <= dq_sec[0];
+    end
+    if (inv_row_valid && !inv_row_square) corner_inv[inv_row_cand] <= inv_col_out;
+  end
+
+  // a strip candidate is complete once its last group is dequantized
+  logic block_valid;
+  logic block_vertical;
+  logic block_cand;
+
+  always_ff @(posedge clk) begin
+    if (rst) block_valid <= 1'b0;
+    else block_valid <= dq_valid && dq_kind == SLOT_PART && dq_last;
+  end
+
+  always_ff @(posedge clk) begin
+    if (dq_valid && dq_kind == SLOT_PART && dq_last) begin
+      block_vertical <= dq_vertical;
+      block_cand <= dq_cand;
+    end
+  end
+
+  // transpose store of the square
+  logic               inv_out_store;
+  logic [3:0]         inv_out_index;
+  logic signed [15:0] inv_out [16];
+  logic               col_we;
+  logic [3:0]         col_index;
+  logic [15:0]        col_mask;
+  logic signed [15:0] col_data [16];
+  logic signed [15:0] store_row [16];
+  logic signed [15:0] store_col [16];
+  logic               inv_token;
+
+  assign inv_token = pred_row_valid && tok_kind == KIND_INV;
+
+  always_comb begin
+    col_we = 1'b0;
+    col_index = dq_col;
+    col_mask = dq_mask;
+    col_data = dequant_out;
+    if (inv_out_store) begin
+      col_we = 1'b1;
+      col_index = inv_out_index;
+      col_mask = 16'hffff;
+      col_data = inv_out;
+    end else if (dq_valid && dq_kind == SLOT_COLUMN) begin
+      col_we = 1'b1;
+    end
+  end
+
+  imd_rdo_store u_store (
+    .clk(clk),
+    .row_we(store_row_we),
+    .row_index(store_row_index),
+    .row_data(store_row_data),
+    .col_we(col_we),
+    .col_index(col_index),
+    .col_mask(col_mask),
+    .col_data(col_data),
+    .corner_we(inv_row_valid && inv_row_square),
+    .corner_data(inv_col_out),
+    .rd_row_index(lead_index),
+    .rd_row(store_row),
+    .rd_col_index(inv_token ? tok_index : store_col_index),
+    .rd_col(store_col)
+  );
+
+  assign store_col_data = store_col;
+
+  // 4-point stage: first for a horizontal strip, second for a vertical one
+  logic               i4_hor;
+  logic               i4_ver;
+  logic signed [15:0] i4_in [4][16];
+  logic signed [15:0] i4_out [4][16];
+  logic signed [15:0] gather [3][16];
+  logic               out_valid;
+  logic [1:0]         out_src;
+  logic [3:0]         out_index;
+
+  assign i4_hor = block_valid && !block_vertical;
+  assign i4_ver = out_valid && out_src == 2'd1 && out_index == 4'd3;
+
+  always_comb begin
+    for (int u = 0; u < 4; u++) begin
+      for (int j = 0; j < 16; j++) begin
+        if (i4_ver) i4_in[u][j] = (u == 3) ? inv_out[j] : gather[u][j];
+        else if (u < 4 && j < 4) i4_in[u][j] = corner_inv[block_cand][4 * u + j];
+        else i4_in[u][j] = coef_buf[block_cand][4 * u + j / 4][j % 4];
+      end
+    end
+  end
+
+  imd_rdo_inv4 u_inv4 (
+    .clk(clk),
+    .en(i4_hor || i4_ver),
+    .second(i4_ver),
+    .x(i4_in),
+    .y(i4_out)
+  );
+
+  // feeds of the 16-point stage: rows of a horizontal strip from the
+  // 4-point stage, bottom first; columns of a vertical strip, whose corner
+  // rows follow a cycle later; lines of the square's store
+  logic [2:0]         hor_count;
+  logic               hor_cand;
+  logic [2:0]         ver_count;
+  logic               ver_cand;
+  logic               ver_start;
+  logic               feed_valid;
+  logic [1:0]         feed_src;
+  logic [3:0]         feed_index;
+  logic               feed_cand;
+  logic [3:0]         ver_col;
+  logic               late_cand;
+  logic [1:0]         late_col;
+  logic signed [15:0] line_in [16];
+  logic [3:0]         line_index;
+  logic               line_second;
+  logic               line_rec;
+  logic               store_feed;
+  logic               rec_lead;
+  logic signed [15:0] i16_x [16];
+  logic signed [15:0] i16_late [4];
+  logic               i16_second;
+  logic               i16_late_sel;
+
+  assign ver_start = block_valid && block_vertical;
+  assign rec_lead = lead_valid && lead_kind == KIND_REC && lead_shape == 2'd0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hor_count <= 3'd4;
+      ver_count <= 3'd4;
+      store_feed <= 1'b0;
+    end else begin
+      if (i4_hor) hor_count <= 3'd0;
+      else if (hor_count != 3'd4) hor_count <= hor_count + 3'd1;
+      if (ver_start) ver_count <= 3'd1;
+      else if (ver_count != 3'd4) ver_count <= ver_count + 3'd1;
+      store_feed <= inv_token || rec_lead;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (i4_hor) hor_cand <= block_cand;
+    if (ver_start) ver_cand <= block_cand;
+    if (inv_token) begin
+      line_in <= store_col;
+      line_index <= tok_index;
+      line_second <= 1'b0;
+      line_rec <= 1'b0;
+    end else if (rec_lead) begin
+      line_in <= store_row;
+      line_index <= lead_index;
+      line_second <= 1'b1;
+      line_rec <= 1'b1;
+    end
+  end
+
+  always_comb begin
+    feed_valid = 1'b1;
+    feed_src = line_rec ? 2'd3 : 2'd2;
+    feed_index = line_index;
+    feed_cand = hor_cand;
+    ver_col = ver_start ? 4'd0 : {1'b0, ver_count};
+    i16_second = line_second;
+    i16_late_sel = 1'b0;
+    i16_x = line_in;
+    if (hor_count != 3'd4) begin
+      feed_src = 2'd0;
+      feed_index = {2'b00, 2'd3 - hor_count[1:0]};
+      i16_second = 1'b1;
+      i16_x = i4_out[2'd3 - hor_count[1:0]];
+    end else if (ver_start || ver_count != 3'd4) begin
+      feed_src = 2'd1;
+      feed_index = ver_col;
+      feed_cand = ver_start ? block_cand : ver_cand;
+      i16_second = 1'b0;
+      i16_late_sel = 1'b1;
+      for (int u = 0; u < 16; u++) i16_x[u] = coef_buf[feed_cand][u][ver_col[1:0]];
+    end else if (!store_feed) begin
+      feed_valid = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    late_cand <= feed_cand;
+    late_col <= ver_col[1:0];
+  end
+
+  always_comb begin
+    for (int u = 0; u < 4; u++) i16_late[u] = corner_inv[late_cand][{2'(u), late_col}];
+  end
+
+  // 16-point stage and its output descriptor
+  logic [2:0] i16_valid;
+  logic [1:0] i16_src [3];
+  logic [3:0] i16_index [3];
+
+  imd_rdo_inv16 u_inv16 (
+    .clk(clk),
+    .en(feed_valid || i16_valid[1:0] != 2'b00),
+    .second(i16_second),
+    .late(i16_late_sel),
+    .x(i16_x),
+    .x_late(i16_late),
+    .y(inv_out)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) i16_valid <= '0;
+    else i16_valid <= {i16_valid[1:0], feed_valid};
+  end
+
+  always_ff @(posedge clk) begin
+    if (feed_valid || i16_valid[1:0] != 2'b00) begin
+      i16_src[0] <= feed_src;
+      i16_index[0] <= feed_index;
+      for (int s = 1; s < 3; s++) begin
+        i16_src[s] <= i16_src[s - 1];
+        i16_index[s] <= i16_index[s - 1];
+      end
+    end
+  end
+
+  assign out_valid = i16_valid[2];
+  assign out_src = i16_src[2];
+  assign out_index = i16_index[2];
+  assign inv_out_store = out_valid && out_src == 2'd2;
+  assign inv_out_index = out_index;
+
+  always_ff @(posedge clk) begin
+    if (out_valid && out_src == 2'd1 && out_index != 4'd3) gather[out_index[1:0]] <= inv_out;
+  end
+
+  // reconstruction of a row, or of a column of a vertical strip
+  logic        rec_token;
+  logic [7:0]  rec_sample [16];
+  logic [7:0]  rec_line [16];
+  logic        rec_valid;
+  logic [1:0]  rec_shape;
+  logic        rec_cand;
+  logic [3:0]  rec_index;
+  logic [1:0]  rec_strip;
+  logic        rec_first;
+  logic        rec_last;
+
+  assign rec_token = pred_row_valid && tok_kind == KIND_REC;
+
+  always_comb begin
+    for (int n = 0; n < 16; n++) begin
+      logic signed [16:0] sum;
+      sum = 17'(pred_row[8 * n +: 8]) + 17'((tok_shape == 2'd2) ? i4_out[tok_index[1:0]][n] : inv_out[n]);
+      if (sum < 0) rec_sample[n] = 8'd0;
+      else if (sum > 17'sd255) rec_sample[n] = 8'd255;
+      else rec_sample[n] = sum[7:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) rec_valid <= 1'b0;
+    else rec_valid <= rec_token;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rec_token) begin
+      rec_line <= rec_sample;
+      rec_shape <= tok_shape;
+      rec_cand <= tok_cand;
+      rec_index <= tok_index;
+      rec_strip <= tok_strip;
+      rec_first <= (tok_shape == 2'd0) ? (tok_index == 4'd0) : (tok_index == 4'd3);
+      rec_last <= (tok_shape == 2'd0) ? (tok_index == 4'd15) : (tok_index == 4'd0);
+    end
+  end
+
+  // reconstruction of both strip candidates, 4x4 words of 8 samples in
+  // output order
+  logic [7:0] rec_buf [2][64];
+
+  always_ff @(posedge clk) begin
+    if (rec_token && tok_shape == 2'd1) begin
+      for (int n = 0; n < 16; n++) rec_buf[tok_cand][{tok_index[1:0], 4'(n)}] <= rec_sample[n];
+    end
+    if (rec_token && tok_shape == 2'd2) begin
+      for (int n = 0; n < 16; n++) rec_buf[tok_cand][{4'(n), tok_index[1:0]}] <= rec_sample[n];
+    end
+  end
+
+  // distortion and cost of each candidate
+  logic [16:0] ssd_half [2];
+  logic        ssd_valid;
+  logic        ssd_cand;
+  logic        ssd_first;
+  logic        ssd_last;
+  logic [1:0]  ssd_shape;
+  logic [1:0]  ssd_strip;
+  logic [24:0] ssd_acc [2];
+  logic [31:0] cost [2];
+  logic [23:0] lambda_product [2];
+  logic [34:0] lambda_bits [2];
+  logic        cand_done;
+  logic        done_cand;
+  logic [1:0]  done_shape;
+  logic [1:0]  done_strip;
+
+  always_ff @(posedge clk) begin
+    if (rec_valid) begin
+      for (int h = 0; h < 2; h++) begin
+        logic [16:0] part;
+        part = '0;
+        for (int n = 8 * h; n < 8 * h + 8; n++) begin
+          logic signed [8:0] diff;
+          diff = $signed({1'b0, ssd_orig[8 * n +: 8]}) - $signed({1'b0, rec_line[n]});
+          part = part + 17'(diff * diff);
+        end
+        ssd_half[h] <= part;
+      end
+      ssd_cand <= rec_cand;
+      ssd_first <= rec_first;
+      ssd_last <= rec_last;
+      ssd_shape <= rec_shape;
+      ssd_strip <= rec_strip;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) ssd_valid <= 1'b0;
+    else ssd_valid <= rec_valid;
+  end
+
+  // lambda x bits, rounded, kept below 2^35
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 2; c++) begin
+      logic [38:0] shifted;
+      lambda_product[c] <= lambda_mant * cand_bits[c];
+      shifted = ((39'(lambda_product[c]) << lambda_exp) + 39'd8) >> 4;
+      lambda_bits[c] <= (shifted[38:35] != 4'd0) ? '1 : shifted[34:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ssd_valid) begin
+      logic [24:0] total;
+      logic [35:0] sum;
+      total = (ssd_first ? 25'd0 : ssd_acc[ssd_cand]) + 25'(ssd_half[0]) + 25'(ssd_half[1]);
+      sum = 36'(total) + 36'(lambda_bits[ssd_cand]);
+      ssd_acc[ssd_cand] <= total;
+      cost[ssd_cand] <= (sum[35:32] != 4'd0) ? 32'hffffffff : sum[31:0];
+      done_cand <= ssd_cand;
+      done_shape <= ssd_shape;
+      done_strip <= ssd_strip;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) cand_done <= 1'b0;
+    else cand_done <= ssd_valid && ssd_last;
+  end
+
+  // comparison of the two candidates; the first wins a tie
+  logic        compare;
+  logic        win;
+  logic        win_q;
+  logic [31:0] win_cost;
+  logic [31:0] part_cost [3];
+  logic [3:0]  pu;
+
+  assign compare = cand_done && done_cand;
+  assign win = cost[1] < cost[0];
+  assign win_cost = win ? cost[1] : cost[0];
+  assign strip_done = compare && done_shape != 2'd0;
+
+  always_comb begin
+    for (int n = 0; n < 16; n++) begin
+      if (done_shape == 2'd2) strip_edge[8 * n +: 8] = rec_buf[win][{4'(n), 2'd3}];
+      else strip_edge[8 * n +: 8] = rec_buf[win][{2'd3, 4'(n)}];
+    end
+    case (done_shape)
+      2'd1: pu = 4'd1 + {2'b00, done_strip};
+      2'd2: pu = 4'd5 + {2'b00, done_strip};
+      default: pu = 4'd0;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (rdo_start) begin
+      rdo_win_modes <= '0;
+    end else if (compare) begin
+      rdo_win_modes[6 * pu +: 6] <= rdo_modes[12 * pu + 6 * win +: 6];
+    end
+    if (compare) begin
+      win_q <= win;
+      if (done_shape == 2'd0) begin
+        part_cost[0] <= win_cost;
+        rdo_win_sq <= win;
+      end else if (done_strip == 2'd0) begin
+        part_cost[done_shape] <= win_cost;
+      end else begin
+        logic [32:0] sum;
+        sum = 33'(part_cost[done_shape]) + 33'(win_cost);
+        part_cost[done_shape] <= sum[32] ? 32'hffffffff : sum[31:0];
+      end
+    end
+  end
+
+  assign rdo_cost = {part_cost[2], part_cost[1], part_cost[0]};
+
+  // strip writes of the winner: 16 level words, 8 reconstruction words
+  logic [4:0] strip_count;
+  logic       strip_win;
+  logic [1:0] strip_shape;
+  logic [1:0] strip_number;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      strip_count <= 5'd16;
+    end else if (strip_done) begin
+      strip_count <= 5'd1;
+    end else if (strip_count != 5'd16) begin
+      strip_count <= strip_count + 5'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (strip_done) begin
+      strip_shape <= done_shape;
+      strip_number <= done_strip;
+    end
+  end
+
+  assign strip_win = strip_done ? win : win_q;
+
+  // square level writes, one column group of 16 words at a time
+  logic       group_done;
+  logic [1:0] group_pending;
+  logic [1:0] group_next;
+  logic       group_cand;
+  logic [4:0] group_row;
+
+  assign group_done = slot_valid && ((slot_kind == SLOT_COLUMN && slot_col[1:0] == 2'd3 && slot_col[3:2] != 2'd0)
+                                     || slot_kind == SLOT_SQ_CORNER);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      group_pending <= '0;
+      group_next <= '0;
+      group_row <= 5'd16;
+    end else begin
+      if ((group_row == 5'd16 || group_row == 5'd15) && group_pending != 2'd0) begin
+        group_pending <= group_pending - 2'd1 + {1'b0, group_done};
+      end else begin
+        group_pending <= group_pending + {1'b0, group_done};
+      end
+      if (group_row == 5'd16 && group_pending != 2'd0) group_row <= 5'd0;
+      else if (group_row == 5'd15 && group_pending != 2'd0) group_row <= 5'd0;
+      else if (group_row != 5'd16) group_row <= group_row + 5'd1;
+      if (group_row == 5'd15) group_next <= group_next + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (group_done) group_cand <= slot_cand;
+  end
+
+  // level stream
+  logic [3:0] strip_word;
+
+  assign strip_word = strip_done ? WRITE_WORD[done_shape == 2'd2][0] : WRITE_WORD[strip_shape == 2'd2][strip_count[3:0]];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rdo_lvl_we <= 1'b0;
+    end else begin
+      rdo_lvl_we <= strip_done || strip_count != 5'd16 || group_row != 5'd16;
+    end
+    if (strip_done || strip_count != 5'd16) begin
+      rdo_lvl_part <= strip_done ? done_shape : strip_shape;
+      rdo_lvl_cand <= 1'b0;
+      rdo_lvl_word <= {strip_done ? done_strip : strip_number, strip_word};
+      for (int p = 0; p < 4; p++) rdo_lvl_data[16 * p +: 16] <= level_buf[strip_win][strip_word][p];
+    end else if (group_row != 5'd16) begin
+      rdo_lvl_part <= 2'd0;
+      rdo_lvl_cand <= group_cand;
+      rdo_lvl_word <= {group_row[3:0], group_next};
+      for (int p = 0; p < 4; p++) rdo_lvl_data[16 * p +: 16] <= level_buf[group_next[0]][group_row[3:0]][p];
+    end
+  end
+
+  // reconstruction stream: the square's rows as they complete, a strip's
+  // winner after the comparison
+  logic       square_half;
+  logic [3:0] square_row;
+  logic       square_cand;
+  logic [7:0] square_line [8];
+  logic [2:0] rec_word;
+
+  assign rec_word = strip_done ? 3'd0 : strip_count[2:0];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rdo_rec_we <= 1'b0;
+      square_half <= 1'b0;
+    end else begin
+      rdo_rec_we <= (rec_valid && rec_shape == 2'd0) || square_half || strip_done || (strip_count != 5'd16 && strip_count < 5'd8);
+      square_half <= rec_valid && rec_shape == 2'd0;
+    end
+    if (rec_valid && rec_shape == 2'd0) begin
+      square_row <= rec_index;
+      square_cand <= rec_cand;
+      for (int n = 0; n < 8; n++) square_line[n] <= rec_line[8 + n];
+      rdo_rec_part <= 2'd0;
+      rdo_rec_cand <= rec_cand;
+      rdo_rec_word <= {rec_index, 1'b0};
+      for (int n = 0; n < 8; n++) rdo_rec_data[8 * n +: 8] <= rec_line[n];
+    end else if (square_half) begin
+      rdo_rec_cand <= square_cand;
+      rdo_rec_word <= {square_row, 1'b1};
+      for (int n = 0; n < 8; n++) rdo_rec_data[8 * n +: 8] <= square_line[n];
+    end else if (strip_done || strip_count < 5'd8) begin
+      rdo_rec_part <= strip_done ? done_shape : strip_shape;
+      rdo_rec_cand <= 1'b0;
+      rdo_rec_word <= {strip_done ? done_strip : strip_number, rec_word};
+      for (int n = 0; n < 8; n++) rdo_rec_data[8 * n +: 8] <= rec_buf[strip_win][{rec_word, 3'(n)}];
+    end
+  end
+
+  // done after the last level word of the last vertical strip
+  logic last_word;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      last_word <= 1'b0;
+      rdo_done <= 1'b0;
+    end else begin
+      last_word <= (strip_count == 5'd15) && strip_shape == 2'd2 && strip_number == 2'd3;
+      rdo_done <= last_word;
+    end
+  end
+
+endmodule

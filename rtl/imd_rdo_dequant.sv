@@ -1,0 +1,43 @@
+module imd_rdo_dequant (
+  input  logic               clk,
+  input  logic               en,
+  input  logic [3:0]         shift,
+  input  logic [15:0]        scale,
+  input  logic signed [15:0] level [16],
+  output logic signed [15:0] coef [16]
+);
+
+  logic signed [24:0] low_q [16];
+  logic signed [24:0] high_q [16];
+  logic [3:0]         shift_q;
+
+  always_ff @(posedge clk) begin
+    if (en) begin
+      for (int n = 0; n < 16; n++) begin
+        low_q[n] <= level[n] * $signed({1'b0, scale[7:0]});
+        high_q[n] <= level[n] * $signed({1'b0, scale[15:8]});
+      end
+      shift_q <= shift;
+    end
+  end
+
+  logic signed [32:0] total [16];
+  logic signed [32:0] scaled [16];
+
+  always_comb begin
+    for (int n = 0; n < 16; n++) begin
+      total[n] = (33'(high_q[n]) <<< 8) + 33'(low_q[n]) + (33'sd1 <<< (shift_q - 4'd1));
+      scaled[n] = total[n] >>> shift_q;
+    end
+  end
+
+  // the caller registers the clipped result
+  always_comb begin
+    for (int n = 0; n < 16; n++) begin
+      if (scaled[n] > 33'sd32767) coef[n] = 16'sd32767;
+      else if (scaled[n] < -33'sd32768) coef[n] = -16'sd32768;
+      else coef[n] = 16'(scaled[n]);
+    end
+  end
+
+endmodule

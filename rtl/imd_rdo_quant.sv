@@ -1,0 +1,58 @@
+module imd_rdo_quant (
+  input  logic               clk,
+  input  logic               en,
+  input  logic               strip,
+  input  logic [15:0]        scale,
+  input  logic signed [15:0] coef [16],
+  output logic signed [15:0] level [16]
+);
+
+  // the square shifts by 18 and a strip by 19, with the intra offset 10/31
+  localparam logic [31:0] OFFSET_SQUARE = 32'((64'd5 << 19) / 64'd31);
+  localparam logic [31:0] OFFSET_STRIP = 32'((64'd5 << 20) / 64'd31);
+
+  // magnitude as one's complement plus a correction term
+  logic [15:0] ones [16];
+  logic [15:0] sign;
+
+  always_comb begin
+    for (int n = 0; n < 16; n++) begin
+      sign[n] = coef[n][15];
+      ones[n] = coef[n][15] ? ~coef[n] : coef[n];
+    end
+  end
+
+  logic [23:0] low_q [16];
+  logic [23:0] high_q [16];
+  logic [15:0] sign_q;
+  logic        strip_q;
+
+  always_ff @(posedge clk) begin
+    if (en) begin
+      for (int n = 0; n < 16; n++) begin
+        low_q[n] <= ones[n] * scale[7:0];
+        high_q[n] <= ones[n] * scale[15:8];
+      end
+      sign_q <= sign;
+      strip_q <= strip;
+    end
+  end
+
+  logic [31:0] total [16];
+  logic [13:0] magnitude [16];
+
+  always_comb begin
+    for (int n = 0; n < 16; n++) begin
+      total[n] = (32'(high_q[n]) << 8) + 32'(low_q[n]) + (sign_q[n] ? 32'(scale) : 32'd0)
+               + (strip_q ? OFFSET_STRIP : OFFSET_SQUARE);
+      magnitude[n] = strip_q ? 14'(total[n] >> 19) : 14'(total[n] >> 18);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (en) begin
+      for (int n = 0; n < 16; n++) level[n] <= sign_q[n] ? -16'(magnitude[n]) : 16'(magnitude[n]);
+    end
+  end
+
+endmodule

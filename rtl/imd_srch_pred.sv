@@ -1,0 +1,371 @@
+module imd_srch_pred #(
+  parameter logic [8:0] REACH = 9'h1ff
+) (
+  input  logic                    clk,
+
+  // line, cycle t
+  input  logic [5:0]              mode,
+  input  logic                    column,
+  input  logic [3:0]              line,
+  input  logic [3:0]              first,
+  input  logic [3:0]              unit,
+
+  // references and unit parameters, held through the search
+  input  logic [391:0]            square_ref,
+  input  logic [3*136-1:0]        row_ref,
+  input  logic [3*136-1:0]        column_ref,
+  input  logic [9*8-1:0]          unit_dc,
+  input  logic [9*16-1:0]         unit_plane_base,
+  input  logic [9*13-1:0]         unit_plane_b,
+  input  logic [9*13-1:0]         unit_plane_c,
+  input  logic [9*10-1:0]         unit_bilinear_t,
+
+  // four samples, registered at the end of cycle t + 2
+  output logic [31:0]             pred
+);
+
+  localparam logic [6:0] MULT_X [33] = '{0, 0, 0, 11, 2, 11, 1, 93, 1, 93, 1, 1, 0, 1, 1, 93, 1,
+                                         93, 1, 11, 2, 11, 4, 8, 0, 8, 4, 11, 2, 11, 1, 93, 1};
+  localparam logic [3:0] SHIFT_X [33] = '{0, 0, 0, 2, 0, 3, 0, 7, 1, 8, 2, 3, 0, 3, 2, 8, 1,
+                                          7, 0, 3, 0, 2, 0, 0, 0, 0, 0, 2, 0, 3, 0, 7, 1};
+  localparam logic [6:0] MULT_Y [33] = '{0, 0, 0, 93, 1, 93, 1, 11, 2, 11, 4, 8, 0, 8, 4, 11, 2,
+                                         11, 1, 93, 1, 93, 1, 1, 0, 1, 1, 93, 1, 93, 1, 11, 2};
+  localparam logic [3:0] SHIFT_Y [33] = '{0, 0, 0, 8, 1, 7, 0, 3, 0, 2, 0, 0, 0, 0, 0, 2, 0,
+                                          3, 0, 7, 1, 8, 2, 3, 0, 3, 2, 8, 1, 7, 0, 3, 0};
+
+  // floor and nearest integer of k * mult / 2^shift, both saturated at 63, past every reference end
+  function automatic logic [11:0] angle_step(input logic [6:0] mult, input logic [3:0] shift,
+                                             input logic [4:0] k);
+    logic [11:0] product;
+    logic [12:0] doubled;
+    logic [12:0] whole;
+    logic [12:0] nearest;
+    case (mult)
+      7'd2: product = {6'd0, k, 1'b0};
+      7'd4: product = {5'd0, k, 2'd0};
+      7'd8: product = {4'd0, k, 3'd0};
+      7'd11: product = 12'(k) * 12'd11;
+      7'd93: product = 12'(k) * 12'd93;
+      default: product = {7'd0, k};
+    endcase
+    doubled = {product, 1'b0} >> shift;
+    whole = doubled >> 1;
+    nearest = (doubled + 13'd1) >> 1;
+    angle_step = {(whole > 13'd63) ? 6'd63 : whole[5:0], (nearest > 13'd63) ? 6'd63 : nearest[5:0]};
+  endfunction
+
+  function automatic logic [7:0] square_sample(input int index);
+    square_sample = square_ref[8*(index+16) +: 8];
+  endfunction
+
+  // stage 0: reference index of every sample in the unit's own coordinates
+
+  logic is_x;
+  logic is_y;
+  logic is_xy;
+  logic is_horizontal;
+  logic [11:0] main_step;
+  logic [5:0] main_whole;
+  logic [5:0] main_nearest;
+  logic [6:0] cross_mult;
+  logic [3:0] cross_shift;
+  logic signed [7:0] index [4];
+
+  assign is_x = (mode >= 6'd3) && (mode <= 6'd11);
+  assign is_y = (mode >= 6'd25);
+  assign is_xy = (mode >= 6'd13) && (mode <= 6'd23);
+  assign is_horizontal = (mode == 6'd24);
+
+  assign main_step = column ? angle_step(MULT_Y[mode], SHIFT_Y[mode], {1'b0, line} + 5'd1)
+                            : angle_step(MULT_X[mode], SHIFT_X[mode], {1'b0, line} + 5'd1);
+  assign main_whole = main_step[11:6];
+  assign main_nearest = main_step[5:0];
+  assign cross_mult = column ? MULT_X[mode] : MULT_Y[mode];
+  assign cross_shift = column ? SHIFT_X[mode] : SHIFT_Y[mode];
+
+  for (genvar c = 0; c < 4; c++) begin : g_index
+    logic [4:0] position;
+    logic [11:0] cross_step;
+    logic [5:0] cross_whole;
+    logic [5:0] cross_nearest;
+    logic signed [7:0] along;
+    logic signed [7:0] near;
+
+    assign position = {1'b0, first} + 5'(c);
+    assign cross_step = angle_step(cross_mult, cross_shift, position + 5'd1);
+    assign cross_whole = cross_step[11:6];
+    assign cross_nearest = cross_step[5:0];
+    assign along = $signed({3'd0, position}) + 8'sd1;
+    assign near = $signed({4'd0, line}) + 8'sd1;
+
+    // modes 13 to 23 take the row above where the ray meets it, as the standard decides
+    always_comb begin
+      if (!column) begin
+        if (is_x)
+          index[c] = along + $signed({2'd0, main_nearest});
+        else if (is_xy && cross_whole > {2'd0, line})
+          index[c] = along - $signed({2'd0, main_nearest});
+        else if (is_xy)
+          index[c] = $signed({2'd0, cross_nearest}) - near;
+        else if (is_horizontal)
+          index[c] = -near;
+        else
+          index[c] = along;
+      end else begin
+        if (is_xy && main_whole > {1'b0, position})
+          index[c] = near - $signed({2'd0, cross_nearest});
+        else if (is_xy)
+          index[c] = $signed({2'd0, main_nearest}) - along;
+        else
+          index[c] = -along - $signed({2'd0, main_nearest});
+      end
+    end
+  end
+
+  // left sample of the line for the bilinear mode
+  logic [7:0] left_sample;
+
+  always_comb begin
+    left_sample = '0;
+    for (int p = 0; p < 9; p++) begin
+      for (int y = 0; y < ((p >= 1 && p <= 4) ? 4 : 16); y++) begin
+        logic hit;
+        hit = REACH[p] && unit == 4'(p) && line == 4'(y);
+        if (p >= 6)
+          left_sample = left_sample | ({8{hit}} & column_ref[136*(p-6) + 8*(y+1) +: 8]);
+        else if (p >= 2 && p <= 4)
+          left_sample = left_sample | ({8{hit}} & square_sample(-4 * (p - 1) - 1 - y));
+        else
+          left_sample = left_sample | ({8{hit}} & square_sample(-1 - y));
+      end
+    end
+  end
+
+  logic signed [7:0] s1_index [4];
+  logic [3:0] s1_unit;
+  logic [3:0] s1_line;
+  logic [1:0] s1_block;
+  logic [7:0] s1_left;
+  logic s1_dc;
+  logic s1_plane;
+  logic s1_bilinear;
+
+  always_ff @(posedge clk) begin
+    s1_index <= index;
+    s1_unit <= unit;
+    s1_line <= line;
+    s1_block <= first[3:2];
+    s1_left <= left_sample;
+    s1_dc <= (mode == 6'd0);
+    s1_plane <= (mode == 6'd1);
+    s1_bilinear <= (mode == 6'd2);
+  end
+
+  // stage 1: one reference sample per predicted sample
+  //
+  // Every unit's reference array is a piece of the square's array or of an inner row or
+  // column, so each sample selects from the union of the sources that this lane can reach.
+
+  logic [7:0] tap [4];
+
+  for (genvar c = 0; c < 4; c++) begin : g_tap
+    logic signed [7:0] k;
+    logic signed [7:0] square_index;
+    logic [4:0] edge_index;
+    logic [5:0] edge_select;
+    logic [7:0] square_value;
+    logic [7:0] edge_value;
+
+    assign k = s1_index[c];
+
+    always_comb begin
+      square_index = '0;
+      edge_index = '0;
+      edge_select = '0;
+      for (int p = 0; p < 9; p++) begin
+        if (REACH[p] && s1_unit == 4'(p)) begin
+          if (p == 0) begin
+            square_index = (k < -8'sd16) ? -8'sd16 : (k > 8'sd32) ? 8'sd32 : k;
+          end else if (p == 1) begin
+            square_index = (k < -8'sd8) ? -8'sd8 : (k > 8'sd32) ? 8'sd32 : k;
+          end else if (p < 5) begin
+            if (k >= 0) begin
+              edge_select[p-2] = 1'b1;
+              edge_index = (k > 8'sd16) ? 5'd16 : 5'(k);
+            end else begin
+              square_index = ((k < -8'sd8) ? -8'sd8 : k) - 8'(4 * (p - 1));
+              if (square_index < -8'sd16)
+                square_index = -8'sd16;
+            end
+          end else if (p == 5) begin
+            square_index = (k < -8'sd16) ? -8'sd16 : (k > 8'sd8) ? 8'sd8 : k;
+          end else begin
+            if (k <= 0) begin
+              edge_select[p-3] = 1'b1;
+              edge_index = (k < -8'sd16) ? 5'd16 : 5'(-k);
+            end else begin
+              square_index = ((k > 8'sd8) ? 8'sd8 : k) + 8'(4 * (p - 5));
+              if (square_index > 8'sd32)
+                square_index = 8'sd32;
+            end
+          end
+        end
+      end
+    end
+
+    always_comb begin
+      square_value = '0;
+      for (int j = -16; j <= 32; j++) begin
+        square_value = square_value | ({8{square_index == 8'(j)}} & square_sample(j));
+      end
+    end
+
+    always_comb begin
+      edge_value = '0;
+      for (int s = 0; s < 3; s++) begin
+        for (int e = 0; e <= 16; e++) begin
+          if (REACH[s+2] && edge_select[s] && edge_index == 5'(e))
+            edge_value = edge_value | row_ref[136*s + 8*e +: 8];
+          if (REACH[s+6] && edge_select[s+3] && edge_index == 5'(e))
+            edge_value = edge_value | column_ref[136*s + 8*e +: 8];
+        end
+      end
+    end
+
+    assign tap[c] = (edge_select != '0) ? edge_value : square_value;
+  end
+
+  // ramp of the line for plane and bilinear, with both scaled to a shift of 9
+  logic [7:0] dc;
+  logic signed [15:0] plane_base;
+  logic signed [12:0] plane_b;
+  logic signed [12:0] plane_c;
+  logic signed [9:0] bilinear_t;
+  logic [7:0] far_above;
+  logic [7:0] far_left;
+  logic wide;
+  logic tall;
+
+  always_comb begin
+    dc = '0;
+    plane_base = '0;
+    plane_b = '0;
+    plane_c = '0;
+    bilinear_t = '0;
+    far_above = '0;
+    far_left = '0;
+    for (int p = 0; p < 9; p++) begin
+      if (REACH[p] && s1_unit == 4'(p)) begin
+        dc = unit_dc[8*p +: 8];
+        plane_base = unit_plane_base[16*p +: 16];
+        plane_b = unit_plane_b[13*p +: 13];
+        plane_c = unit_plane_c[13*p +: 13];
+        bilinear_t = unit_bilinear_t[10*p +: 10];
+        if (p == 0) begin
+          far_above = square_sample(16);
+          far_left = square_sample(-16);
+        end else if (p == 1) begin
+          far_above = square_sample(16);
+          far_left = square_sample(-4);
+        end else if (p < 5) begin
+          far_above = row_ref[136*(p-2) + 8*16 +: 8];
+          far_left = square_sample(-4 * p);
+        end else if (p == 5) begin
+          far_above = square_sample(4);
+          far_left = square_sample(-16);
+        end else begin
+          far_above = square_sample(4 * (p - 4));
+          far_left = column_ref[136*(p-6) + 8*16 +: 8];
+        end
+      end
+    end
+  end
+
+  assign wide = !(s1_unit >= 4'd5);
+  assign tall = !(s1_unit >= 4'd1 && s1_unit <= 4'd4);
+
+  // bilinear: K + c * S + (E[x+1] * (H-1-y) << log2 W), from the standard's form
+  logic [4:0] y_plus;
+  logic [3:0] left_weight;
+  logic [3:0] above_weight;
+  logic [3:0] below_weight;
+  logic signed [13:0] t_times_y;
+  logic signed [21:0] bilinear_k;
+  logic signed [21:0] bilinear_s;
+  logic signed [21:0] plane_k;
+
+  assign y_plus = {1'b0, s1_line} + 5'd1;
+  assign left_weight = wide ? 4'd15 - {s1_block, 2'd0} : 4'd3;
+  assign above_weight = {s1_block, 2'd1};
+  assign below_weight = (tall ? 4'd15 : 4'd3) - s1_line;
+  assign t_times_y = 14'(bilinear_t) * 14'($signed({1'b0, s1_line}));
+
+  always_comb begin
+    logic signed [21:0] horizontal;
+    logic signed [21:0] vertical;
+    logic signed [21:0] diagonal;
+    horizontal = 22'(s1_left * left_weight) + 22'(far_above * above_weight);
+    vertical = 22'(far_left * y_plus);
+    diagonal = (s1_block[0] ? 22'(t_times_y) <<< 2 : 22'sd0) + (s1_block[1] ? 22'(t_times_y) <<< 3 : 22'sd0);
+    if (wide && tall) begin
+      bilinear_k = (horizontal <<< 4) + (vertical <<< 4) + diagonal + 22'sd256;
+      bilinear_s = ((22'(far_above) - 22'(s1_left)) <<< 4) + 22'(t_times_y);
+    end else if (wide) begin
+      bilinear_k = (((horizontal <<< 2) + (vertical <<< 4) + diagonal + 22'sd64) <<< 2);
+      bilinear_s = (((22'(far_above) - 22'(s1_left)) <<< 2) + 22'(t_times_y)) <<< 2;
+    end else begin
+      bilinear_k = (((horizontal <<< 4) + (vertical <<< 2) + diagonal + 22'sd64) <<< 2);
+      bilinear_s = (((22'(far_above) - 22'(s1_left)) <<< 4) + 22'(t_times_y)) <<< 2;
+    end
+  end
+
+  assign plane_k = (22'(plane_base) + (s1_block[0] ? 22'(plane_b) <<< 2 : 22'sd0)
+                    + (s1_block[1] ? 22'(plane_b) <<< 3 : 22'sd0)
+                    + 22'(18'(plane_c) * 18'($signed({1'b0, s1_line})))) <<< 4;
+
+  logic [7:0] s2_tap [4];
+  logic signed [21:0] s2_k;
+  logic signed [21:0] s2_s;
+  logic [3:0] s2_weight;
+  logic [2:0] s2_weight_shift;
+  logic s2_ramp;
+  logic s2_bilinear;
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 4; c++)
+      s2_tap[c] <= s1_dc ? dc : tap[c];
+    s2_k <= s1_plane ? plane_k : bilinear_k;
+    s2_s <= s1_plane ? (22'(plane_b) <<< 4) : bilinear_s;
+    s2_weight <= below_weight;
+    s2_weight_shift <= (wide && !tall) ? 3'd6 : 3'd4;
+    s2_ramp <= s1_plane || s1_bilinear;
+    s2_bilinear <= s1_bilinear;
+  end
+
+  // stage 2: sample values
+  for (genvar c = 0; c < 4; c++) begin : g_value
+    logic signed [21:0] above_term;
+    logic signed [21:0] slope_term;
+    logic signed [21:0] value;
+    logic signed [21:0] shifted;
+    logic [7:0] sample;
+
+    assign above_term = s2_bilinear ? 22'(22'(s2_tap[c] * s2_weight) << s2_weight_shift) : 22'sd0;
+    if (c == 0) begin : g_first
+      assign slope_term = '0;
+    end else if (c == 3) begin : g_last
+      assign slope_term = s2_s + (s2_s <<< 1);
+    end else begin : g_middle
+      assign slope_term = s2_s <<< (c - 1);
+    end
+
+    assign value = s2_k + slope_term + above_term;
+    assign shifted = value >>> 9;
+    assign sample = (shifted < 0) ? 8'd0 : (shifted > 22'sd255) ? 8'd255 : shifted[7:0];
+
+    always_ff @(posedge clk) begin
+      pred[8*c +: 8] <= s2_ramp ? sample : s2_tap[c];
+    end
+  end
+
+endmodule

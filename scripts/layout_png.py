@@ -1,0 +1,94 @@
+# openroad -python -exit scripts/layout_png.py BLOCK.odb OUT.png
+import struct
+import sys
+import zlib
+
+import numpy
+import odb
+
+WIDTH = 900
+COLORS = {
+    "background": (255, 255, 255),
+    "core": (235, 235, 240),
+    "cell": (120, 150, 210),
+    "flop": (40, 80, 170),
+    "macro": (150, 150, 150),
+    "pin_edge": (200, 40, 40),
+    "port": (200, 40, 40),
+    "strap": (60, 160, 60),
+}
+
+
+def write_png(path, image):
+    height, width, _ = image.shape
+    raw = b"".join(b"\x00" + image[row].tobytes() for row in range(height))
+
+    def chunk(kind, data):
+        return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xFFFFFFFF)
+
+    header = struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)
+    with open(path, "wb") as out:
+        out.write(b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", header) + chunk(b"IDAT", zlib.compress(raw, 9)) + chunk(b"IEND", b""))
+
+
+db = odb.dbDatabase.create()
+odb.read_db(db, sys.argv[1])
+block = db.getChip().getBlock()
+die = block.getDieArea()
+scale = WIDTH / die.dx()
+micron = block.getDbUnitsPerMicron()
+height = int(die.dy() * scale) + 1
+image = numpy.zeros((height, WIDTH, 3), dtype=numpy.uint8)
+image[:, :] = COLORS["background"]
+
+
+def fill(box, color, frame=False):
+    x0 = max(0, int((box.xMin() - die.xMin()) * scale))
+    x1 = max(x0 + 1, int((box.xMax() - die.xMin()) * scale))
+    y0 = max(0, height - max(1, int((box.yMax() - die.yMin()) * scale)))
+    y1 = height - int((box.yMin() - die.yMin()) * scale)
+    if frame:
+        image[y0:y1, x0:x0 + 1] = color
+        image[y0:y1, x1 - 1:x1] = color
+        image[y0:y0 + 1, x0:x1] = color
+        image[y1 - 1:y1, x0:x1] = color
+    else:
+        image[y0:y1, x0:x1] = color
+
+
+fill(block.getCoreArea(), COLORS["core"])
+
+# standard cells, flops darker
+for inst in block.getInsts():
+    master = inst.getMaster()
+    if master.isBlock() or not inst.isPlaced() or master.isFiller():
+        continue
+    fill(inst.getBBox(), COLORS["flop"] if master.isSequential() else COLORS["cell"])
+
+# macros, with their pin edge marked
+for inst in block.getInsts():
+    if not inst.getMaster().isBlock():
+        continue
+    box = inst.getBBox()
+    fill(box, COLORS["macro"])
+    fill(box, (60, 60, 60), frame=True)
+    mirrored = inst.getOrient() in ("MY", "R180")
+    edge = odb.Rect(box.xMax() - micron, box.yMin(), box.xMax(), box.yMax()) if mirrored else odb.Rect(box.xMin(), box.yMin(), box.xMin() + micron, box.yMax())
+    fill(edge, COLORS["pin_edge"])
+
+# top supply straps, then ports
+for name in ("VDD", "VSS"):
+    net = block.findNet(name)
+    for swire in net.getSWires() if net else []:
+        for wire in swire.getWires():
+            if not wire.isVia() and wire.getTechLayer().getName() == "M9":
+                fill(wire, COLORS["strap"], frame=True)
+for bterm in block.getBTerms():
+    if bterm.getSigType() in ("POWER", "GROUND"):
+        continue
+    for bpin in bterm.getBPins():
+        for box in bpin.getBoxes():
+            grown = odb.Rect(box.xMin() - micron // 2, box.yMin() - micron // 2, box.xMax() + micron // 2, box.yMax() + micron // 2)
+            fill(grown, COLORS["port"])
+
+write_png(sys.argv[2], image)
