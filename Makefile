@@ -49,19 +49,19 @@ cts: place
 	  -- $(ORFS) do-cts
 
 grt: cts
-	$(STAGE) grt --after cts --sections "routing and reports" \
+	$(STAGE) grt --after cts --sections routing \
 	  --inputs flow/tcl/setup.tcl \
 	  --outputs $(RESULTS)/5_1_grt.odb \
 	  -- $(ORFS) do-5_1_grt
 
 route: grt
-	$(STAGE) route --after grt --sections "routing and reports" \
+	$(STAGE) route --after grt --sections routing \
 	  --inputs flow/tcl/setup.tcl \
 	  --outputs $(RESULTS)/5_route.odb \
 	  -- $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 finish: route
-	$(STAGE) finish --after route --sections "routing and reports" \
+	$(STAGE) finish --after route --sections routing \
 	  --inputs flow/tcl/setup.tcl \
 	  --outputs $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds \
 	  -- $(ORFS) do-finish do-gds

@@ -49,7 +49,9 @@ reruns its stage and every later one.
 
 ``flow/tcl/setup.tcl`` replaces the platform's parasitics file in every
 stage. Runs use 8 threads (``NUM_CORES``), and a run repeats exactly at a
-fixed thread count. The results that ``signoff/grison_imd.toml`` names are
+fixed thread count. The flow's per-stage metrics reports are switched off
+(``SKIP_REPORT_METRICS``), because each took several minutes on the full
+netlist. The results that ``signoff/grison_imd.toml`` names are
 ``1_2_yosys.v``, ``6_final.odb`` and ``6_final.gds`` under
 ``build/flow/results/asap7/grison_imd/base``.
 
@@ -152,8 +154,10 @@ Flops map to ``DFFHQNx1``. ``DFFHQx4`` is kept out by ``DONT_USE_CELLS`` on
 the command line of the flow, because the platform overwrites the variable
 and that cell has no scan twin. The stock adder map is left out
 (``ADDER_MAP_FILE`` empty), adders are mapped by the Kogge-Stone map and ABC,
-and ``SYNTH_ARGS`` is ``-noabc``. Synthesis uses the WC (SS) libraries, and
-LVT and RVT are both free. SLVT is not offered to synthesis, since ABC would
+and ``SYNTH_ARGS`` is ``-noabc``. ABC runs the flow's area script
+(``ABC_AREA = 1``), which maps for delay with ``map -B`` and took half the
+time of the speed script on the full RTL. Synthesis uses the WC (SS)
+libraries, and LVT and RVT are both free. SLVT is not offered to synthesis, since ABC would
 take it everywhere, so it can only come from a later swap on a failing path.
 
 Floorplan
@@ -214,10 +218,11 @@ leaves out the M5 to M8 stack where an M6 strap of the same net runs under
 M8.
 
 The strap pitch comes from the static IR-drop limit of 3% per rail, which is
-21 mV at the typical corner (0.70 V). The block is given half of it, so that
+21 mV at the typical corner (0.70 V). The derivation works with current per
+unit area, so it holds for any core size at the same power density. The block is given half of it, so that
 the SoC grid above the M9 pins keeps the other half. The standard cells are
 taken at 60 mW at full load (an estimate, to be replaced by the workload's
-measured power), spread over the 21,980 um2 of core outside the macros, which
+measured power) over the 21,980 um2 of cells that the plan estimated, which
 is 3.9 uA/um2. The SRAMs draw 2 mW for each 128x64 and 4 mW for the 256x128,
 which is 7.9 and 4.1 uA/um2 over their own area. Sheet resistances are the
 kit's (M2 0.832, M5 0.463, M8 0.401 ohm per square), and vias are 17.2 ohm

@@ -270,3 +270,151 @@ rule) in cycle *u*, with ``en`` high in *u* and *u* + 1. It gives
 select of cycle 23 is presented to both modules in cycle 24. The first row is
 issued in cycle 24, reads ``ref_line`` and ``bilinear_t`` in 25 and the
 other parameters in 26, and is registered at the end of cycle 26.
+
+Search lane
+-----------
+
+The search is three units, each instanced once in ``grison_imd`` so that
+each can be placed in its own region: ``u_ref_builder``
+(``imd_ref_builder``, which contains ``imd_srch_params``), ``u_pred_array``
+(``imd_pred_array`` with ``LANES`` copies of ``imd_pred_lane``, each holding
+one ``imd_srch_pred``) and ``u_satd_search`` (``imd_satd_search``). All three
+run on the search unit clock and share ``rst``. The search predicts with the
+rough predictor of :doc:`algorithm`, not with ``imd_pred_row``.
+
+``search_start``, ``search_slot``, ``search_desc``, ``srch_ram_*``,
+``line_rd_*`` and ``search_above`` connect to ``u_ref_builder``, and
+``search_done`` and ``search_modes`` come from ``u_satd_search``. The wires
+between the three units keep the same name at both ends:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - signal
+     - from, to
+     - meaning
+   * - ``load_valid``, ``load_word[4:0]``, ``load_data[63:0]``
+     - builder, array
+     - Original word ``load_word`` of the CU, in the cycle in which
+       ``srch_ram_rvalid`` returns it.
+   * - ``refs_ready``
+     - builder, array (``start``)
+     - Pulse. All originals and line words have arrived, and the three
+       reference buses are final until the next ``search_start``.
+   * - ``square_ref[391:0]``
+     - builder, array
+     - ``E[k]`` of the square for ``k`` = -16 to 32 after availability and
+       padding, in bits ``[8(k+16)+7 : 8(k+16)]``.
+   * - ``row_ref[407:0]``, ``column_ref[407:0]``
+     - builder, array
+     - Strip ``s+1`` (``s`` = 0 to 2) of each partition has 17 samples at bit
+       ``136s + 8j``: its corner for ``j`` = 0, then original row (or column)
+       ``4s+3`` of the CU for ``j`` = 1 to 16.
+   * - ``params_ready``
+     - builder, array
+     - Level. The five parameter buses below are final. Cleared by
+       ``search_start``.
+   * - ``unit_dc[71:0]``, ``unit_plane_base[143:0]``, ``unit_plane_b[116:0]``,
+       ``unit_plane_c[116:0]``, ``unit_bilinear_t[89:0]``
+     - builder, array
+     - Per unit ``p``: DC value (8 bits), plane value of the unit's top-left
+       sample before the shift by 5, rounding included (16 bits, signed),
+       plane slopes (13 bits, signed) and bilinear weight ``t`` (10 bits,
+       signed), at ``p`` times the width.
+   * - ``result_valid``, ``result_slot[3:0]``, ``result_mode[5:0]``
+     - array, search
+     - Pulse with the slot and mode whose block SATDs the lanes hold.
+   * - ``result_satd[16*LANES-1:0]``
+     - array, search
+     - SATD of lane ``l`` in bits ``[16l+15:16l]``, held for four cycles from
+       ``result_valid``.
+
+Schedule
+~~~~~~~~
+
+After ``search_start`` the builder reads the 32 original words and the line
+words of the CU, and pulses ``refs_ready`` when the last one has returned.
+The array then issues one line a cycle to every lane: modes 3 to 32 first and
+0 to 2 last, each mode as ``ceil(48 / LANES)`` slots of four lines. In the
+meantime ``imd_srch_params`` computes the DC, plane and bilinear parameters of
+the nine units one after the other. It reads the ``W + H + 1`` reference
+samples of a unit one a cycle and spends three more cycles on each unit, 228
+cycles in all, against at least 480 cycles for modes 3 to 32 at 12 lanes. The
+array holds before mode 0 until ``params_ready`` in case it is late.
+
+.. list-table:: Search cycles from ``search_start`` to ``search_done``, ports never stalled
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - LANES
+     - measured
+     - ``4 ceil(48/LANES) 33 + 80``
+     - slots a mode
+   * - 6
+     - 1,108
+     - 1,136
+     - 8
+   * - 8
+     - 844
+     - 872
+     - 6
+   * - 12
+     - 580
+     - 608
+     - 4
+
+Lane
+~~~~
+
+Lane ``l`` serves jobs ``48 l / LANES`` up to ``48 (l+1) / LANES - 1``. Job
+``j`` is the 4x4 block at position ``j / 3`` in raster order, in the square
+(``j mod 3`` = 0), its horizontal strip (1) or its vertical strip (2). A lane
+holds the originals of its positions (at most four) and reaches only the
+units of its jobs, and its reference selection is built for those units
+alone.
+
+A line of a block is a row for modes 0 to 12 and 18 to 24 and a column for
+modes 13 to 17 and 25 to 32, so that the samples of a line read nearby
+reference samples. A column line yields the transposed block, whose SATD is
+the same. The array registers the angular steps of the issued mode once for all
+lanes. Across the line it sends the steps for ``k`` = 1 to 16
+(``cross_steps``). Along the line it sends only the steps of the issued row
+of each block row ``b``, ``k`` = 4 ``b`` + ``row`` + 1 (``main_steps``), because
+a lane's line is always a multiple of four plus ``row``.
+
+.. list-table:: Lane pipeline, for a line issued in cycle *t*
+   :header-rows: 1
+   :widths: 16 84
+
+   * - cycle
+     - work
+   * - *t*
+     - Job decode: unit, line, first sample, position. Registered.
+   * - *t* + 1
+     - Reference index of each of the four samples in the unit's own
+       coordinates, and the left sample ``E[-y-1]`` for bilinear.
+   * - *t* + 2
+     - One reference sample per predicted sample, chosen from the square's
+       array and the inner rows and columns that the lane reaches. Line
+       terms ``K`` and ``S`` of plane and bilinear.
+   * - *t* + 3
+     - Sample values ``K + c S`` plus the bilinear vertical term, shifted and
+       clipped. The prediction is registered at the end of the cycle.
+   * - *t* + 4 to *t* + 10
+     - Residual and row transform, transpose store, column transform and
+       magnitudes, block sum.
+
+The block sum is held from cycle *t* + 11 to *t* + 14 after the issue of the
+block's last line.
+
+SATD search
+~~~~~~~~~~~
+
+In each of the four cycles of a slot every unit adds to its cost the held
+SATD of one lane, or two for a unit that more than four lanes feed in one
+slot (the square at 8 lanes). A static table from the job mapping names the
+lane. After the last slot of a mode the nine costs are compared with the two
+kept modes of each unit. Modes arrive as 3 to 32 and then 0 to 2, so a cost
+equal to a kept one replaces it only when the new mode is one of 0 to 2 and
+the kept mode is not, which keeps ties with the lower mode.

@@ -31,14 +31,16 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export SYNTH_SCRIPT = $(PROJECT_ROOT)/flow/synth.tcl
 export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE =
-export ABC_AREA = 0
+
+# the area script maps for delay with map -B, and took 19 minutes where the speed script's five rounds took over 40
+export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_L
 export SYNTH_WRAPPERS = imd_sram_128x64 imd_sram_256x128 imd_clock_gate imd_reset_reg
 
 # floorplan
-export CORE_WIDTH ?= 194.400
-export CORE_HEIGHT ?= 129.600
+export CORE_WIDTH ?= 466.560
+export CORE_HEIGHT ?= 311.040
 export CORE_MARGIN_X = 1.944
 export CORE_MARGIN_Y = 2.160
 export DIE_AREA = 0 0 $(shell echo "$(CORE_WIDTH) + 2 * $(CORE_MARGIN_X)" | bc) $(shell echo "$(CORE_HEIGHT) + 2 * $(CORE_MARGIN_Y)" | bc)
@@ -69,5 +71,7 @@ export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
 
-# routing and reports
-export SKIP_REPORT_METRICS ?= 0
+# routing
+
+# reports
+export SKIP_REPORT_METRICS ?= 1

@@ -425,6 +425,7 @@ module imd_fwd_xq (
     end
   end
 
+  // slot descriptor
   logic       desc_valid [2];
   logic [1:0] desc_kind [2];
   logic [1:0] desc_shape [2];
@@ -444,8 +445,6 @@ module imd_fwd_xq (
     .coef(quant_in),
     .level(slot_level)
   );
-
-  // slot descriptor beside the levels
 
   always_ff @(posedge clk) begin
     if (rst) begin

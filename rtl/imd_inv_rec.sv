@@ -521,8 +521,8 @@ module imd_inv_rec (
     end
   end
 
-  // reconstruction of both strip candidates, 4x4 words of 8 samples in
-  // output order
+  // reconstruction of both strip candidates, in the order of the write
+  // words
   logic [7:0] rec_buf [2][64];
 
   always_ff @(posedge clk) begin

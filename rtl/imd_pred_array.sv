@@ -74,6 +74,49 @@ module imd_pred_array #(
     end
   end
 
+  // steps of every mode for k = 1 to 16, along the line's main axis and across it
+  function automatic logic [33*192-1:0] step_table(input logic main);
+    logic [33*192-1:0] table_out = '0;
+    for (int m = 3; m < 33; m++) begin
+      for (int k = 0; k < 16; k++) begin
+        if (main == column_line(6'(m)))
+          table_out[192*m + 12*k +: 12] = angle_step(MULT_Y[m], SHIFT_Y[m], 5'(k + 1));
+        else
+          table_out[192*m + 12*k +: 12] = angle_step(MULT_X[m], SHIFT_X[m], 5'(k + 1));
+      end
+    end
+    return table_out;
+  endfunction
+
+  localparam logic [33*192-1:0] MAIN_TABLE = step_table(1'b1);
+  localparam logic [33*192-1:0] CROSS_TABLE = step_table(1'b0);
+
+  // Registered with the lanes' line registers, so that they follow the issued line. A lane's
+  // line is 4b + row, so only the main steps of the issued row go out, one per block row b.
+  logic [191:0] mode_main;
+  logic [47:0] main_steps;
+  logic [191:0] cross_steps;
+
+  always_comb begin
+    mode_main = '0;
+    for (int m = 3; m < 33; m++) begin
+      if (mode == 6'(m))
+        mode_main = MAIN_TABLE[192*m +: 192];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      cross_steps <= '0;
+      for (int m = 3; m < 33; m++) begin
+        if (mode == 6'(m))
+          cross_steps <= CROSS_TABLE[192*m +: 192];
+      end
+      for (int b = 0; b < 4; b++)
+        main_steps[12*b +: 12] <= mode_main[12*(4*b + row) +: 12];
+    end
+  end
+
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     imd_pred_lane #(.LANES(LANES), .INDEX(l)) u_lane (
       .clk,
@@ -84,6 +127,8 @@ module imd_pred_array #(
       .load_valid,
       .load_word,
       .load_data,
+      .main_steps,
+      .cross_steps,
       .square_ref,
       .row_ref,
       .column_ref,

@@ -15,6 +15,10 @@ module imd_pred_lane #(
   input  logic [4:0]       load_word,
   input  logic [63:0]      load_data,
 
+  // steps of the issued line, one cycle after the issue
+  input  logic [47:0]      main_steps,
+  input  logic [191:0]     cross_steps,
+
   // references and parameters of the nine units
   input  logic [391:0]     square_ref,
   input  logic [3*136-1:0] row_ref,
@@ -103,6 +107,8 @@ module imd_pred_lane #(
     .line(line_index),
     .first(line_first),
     .unit(line_unit),
+    .main_steps,
+    .cross_steps,
     .square_ref,
     .row_ref,
     .column_ref,

@@ -26,37 +26,18 @@ module imd_rdo_fwd16 (
     '{4, -13, 21, -29, 35, -40, 43, -45}
   };
 
-  // reduce up to 40 addends to a carry-save pair with 3:2 compressors
-  function automatic logic [51:0] compress(input logic [25:0] term [40], input int count);
-    logic [25:0] a [40];
-    logic [25:0] b [40];
-    int n;
-    int m;
-    a = term;
-    n = count;
-    for (int level = 0; level < 10; level++) begin
-      if (n > 2) begin
-        m = 0;
-        for (int i = 0; i < 40; i += 3) begin
-          if (i + 2 < n) begin
-            b[m] = a[i] ^ a[i + 1] ^ a[i + 2];
-            b[m + 1] = ((a[i] & a[i + 1]) | (a[i] & a[i + 2]) | (a[i + 1] & a[i + 2])) << 1;
-            m = m + 2;
-          end else if (i < n) begin
-            b[m] = a[i];
-            m = m + 1;
-            if (i + 1 < n) begin
-              b[m] = a[i + 1];
-              m = m + 1;
-            end
-          end
-        end
-        a = b;
-        n = m;
+  function automatic logic signed [25:0] mulc(input logic signed [18:0] v, input int c);
+    logic signed [25:0] acc;
+    int mag;
+    acc = '0;
+    mag = (c < 0) ? -c : c;
+    for (int i = 0; i < 7; i++) begin
+      if (mag[i]) begin
+        if (c < 0) acc = acc - (26'(v) <<< i);
+        else acc = acc + (26'(v) <<< i);
       end
     end
-    if (n < 2) a[1] = '0;
-    return {a[1], a[0]};
+    return acc;
   endfunction
 
   // butterflies
@@ -98,63 +79,35 @@ module imd_rdo_fwd16 (
     end
   end
 
-  // products as shifted terms, kept in carry-save form; a negative weight
-  // adds the inverted term and one
-  logic [51:0] pair [16];
+  // products, odd rows in two halves
+  logic signed [25:0] part [16][2];
 
   always_comb begin
     for (int k = 0; k < 16; k++) begin
-      logic [25:0] term [40];
-      logic [18:0] source [8];
-      int weight [8];
-      int inputs;
-      int count;
-      int ones;
-      for (int t = 0; t < 40; t++) term[t] = '0;
-      for (int j = 0; j < 8; j++) begin
-        source[j] = '0;
-        weight[j] = 0;
-      end
+      part[k][0] = '0;
+      part[k][1] = '0;
       if (k % 2 == 1) begin
-        inputs = 8;
-        for (int j = 0; j < 8; j++) source[j] = 19'(odd1_q[j]);
+        for (int j = 0; j < 4; j++) part[k][0] = part[k][0] + mulc(19'(odd1_q[j]), T16[k][j]);
+        for (int j = 4; j < 8; j++) part[k][1] = part[k][1] + mulc(19'(odd1_q[j]), T16[k][j]);
       end else if (k % 4 == 2) begin
-        inputs = 4;
-        for (int j = 0; j < 4; j++) source[j] = 19'(odd2_q[j]);
+        for (int j = 0; j < 2; j++) part[k][0] = part[k][0] + mulc(19'(odd2_q[j]), T16[k][j]);
+        for (int j = 2; j < 4; j++) part[k][1] = part[k][1] + mulc(19'(odd2_q[j]), T16[k][j]);
       end else if (k % 8 == 4) begin
-        inputs = 2;
-        for (int j = 0; j < 2; j++) source[j] = odd3_q[j];
+        part[k][0] = mulc(odd3_q[0], T16[k][0]);
+        part[k][1] = mulc(odd3_q[1], T16[k][1]);
       end else begin
-        inputs = 2;
-        for (int j = 0; j < 2; j++) source[j] = even3_q[j];
+        part[k][0] = mulc(even3_q[0], T16[k][0]);
+        part[k][1] = mulc(even3_q[1], T16[k][1]);
       end
-      for (int j = 0; j < 8; j++) weight[j] = (j < inputs) ? T16[k][j] : 0;
-      count = 0;
-      ones = 0;
-      for (int j = 0; j < 8; j++) begin
-        for (int i = 0; i < 7; i++) begin
-          if (((weight[j] < 0 ? -weight[j] : weight[j]) & (1 << i)) != 0) begin
-            if (weight[j] < 0) begin
-              term[count] = ~(26'($signed(source[j])) << i);
-              ones = ones + 1;
-            end else begin
-              term[count] = 26'($signed(source[j])) << i;
-            end
-            count = count + 1;
-          end
-        end
-      end
-      term[count] = 26'(ones);
-      pair[k] = compress(term, count + 1);
     end
   end
 
-  logic [51:0] pair_q [16];
-  logic [1:0]  shift_q2;
+  logic signed [25:0] part_q [16][2];
+  logic [1:0]         shift_q2;
 
   always_ff @(posedge clk) begin
     if (en) begin
-      pair_q <= pair;
+      part_q <= part;
       shift_q2 <= shift_q1;
     end
   end
@@ -163,7 +116,7 @@ module imd_rdo_fwd16 (
   logic signed [25:0] sum [16];
 
   always_comb begin
-    for (int k = 0; k < 16; k++) sum[k] = $signed(pair_q[k][25:0] + pair_q[k][51:26]);
+    for (int k = 0; k < 16; k++) sum[k] = part_q[k][0] + part_q[k][1];
   end
 
   always_ff @(posedge clk) begin

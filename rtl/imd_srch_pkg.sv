@@ -45,4 +45,27 @@ package imd_srch_pkg;
     return (mode >= 6'd13 && mode <= 6'd17) || mode >= 6'd25;
   endfunction
 
+  localparam logic [6:0] MULT_X [33] = '{0, 0, 0, 11, 2, 11, 1, 93, 1, 93, 1, 1, 0, 1, 1, 93, 1,
+                                         93, 1, 11, 2, 11, 4, 8, 0, 8, 4, 11, 2, 11, 1, 93, 1};
+  localparam logic [3:0] SHIFT_X [33] = '{0, 0, 0, 2, 0, 3, 0, 7, 1, 8, 2, 3, 0, 3, 2, 8, 1,
+                                          7, 0, 3, 0, 2, 0, 0, 0, 0, 0, 2, 0, 3, 0, 7, 1};
+  localparam logic [6:0] MULT_Y [33] = '{0, 0, 0, 93, 1, 93, 1, 11, 2, 11, 4, 8, 0, 8, 4, 11, 2,
+                                         11, 1, 93, 1, 93, 1, 1, 0, 1, 1, 93, 1, 93, 1, 11, 2};
+  localparam logic [3:0] SHIFT_Y [33] = '{0, 0, 0, 8, 1, 7, 0, 3, 0, 2, 0, 0, 0, 0, 0, 2, 0,
+                                          3, 0, 7, 1, 8, 2, 3, 0, 3, 2, 8, 1, 7, 0, 3, 0};
+
+  // floor and nearest integer of k * mult / 2^shift, both saturated at 63, past every reference end
+  function automatic logic [11:0] angle_step(input logic [6:0] mult, input logic [3:0] shift,
+                                             input logic [4:0] k);
+    logic [11:0] product;
+    logic [12:0] doubled;
+    logic [12:0] whole;
+    logic [12:0] nearest;
+    product = 12'(k) * 12'(mult);
+    doubled = {product, 1'b0} >> shift;
+    whole = doubled >> 1;
+    nearest = (doubled + 13'd1) >> 1;
+    angle_step = {(whole > 13'd63) ? 6'd63 : whole[5:0], (nearest > 13'd63) ? 6'd63 : nearest[5:0]};
+  endfunction
+
 endpackage

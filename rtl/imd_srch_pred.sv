@@ -10,6 +10,11 @@ module imd_srch_pred #(
   input  logic [3:0]              first,
   input  logic [3:0]              unit,
 
+  // steps of the line's mode, cycle t: along the main axis for k = 4b + row + 1 (b = 0 to 3),
+  // across it for k = 1 to 16
+  input  logic [4*12-1:0]         main_steps,
+  input  logic [16*12-1:0]        cross_steps,
+
   // references and unit parameters, held through the search
   input  logic [391:0]            square_ref,
   input  logic [3*136-1:0]        row_ref,
@@ -24,36 +29,6 @@ module imd_srch_pred #(
   output logic [31:0]             pred
 );
 
-  localparam logic [6:0] MULT_X [33] = '{0, 0, 0, 11, 2, 11, 1, 93, 1, 93, 1, 1, 0, 1, 1, 93, 1,
-                                         93, 1, 11, 2, 11, 4, 8, 0, 8, 4, 11, 2, 11, 1, 93, 1};
-  localparam logic [3:0] SHIFT_X [33] = '{0, 0, 0, 2, 0, 3, 0, 7, 1, 8, 2, 3, 0, 3, 2, 8, 1,
-                                          7, 0, 3, 0, 2, 0, 0, 0, 0, 0, 2, 0, 3, 0, 7, 1};
-  localparam logic [6:0] MULT_Y [33] = '{0, 0, 0, 93, 1, 93, 1, 11, 2, 11, 4, 8, 0, 8, 4, 11, 2,
-                                         11, 1, 93, 1, 93, 1, 1, 0, 1, 1, 93, 1, 93, 1, 11, 2};
-  localparam logic [3:0] SHIFT_Y [33] = '{0, 0, 0, 8, 1, 7, 0, 3, 0, 2, 0, 0, 0, 0, 0, 2, 0,
-                                          3, 0, 7, 1, 8, 2, 3, 0, 3, 2, 8, 1, 7, 0, 3, 0};
-
-  // floor and nearest integer of k * mult / 2^shift, both saturated at 63, past every reference end
-  function automatic logic [11:0] angle_step(input logic [6:0] mult, input logic [3:0] shift,
-                                             input logic [4:0] k);
-    logic [11:0] product;
-    logic [12:0] doubled;
-    logic [12:0] whole;
-    logic [12:0] nearest;
-    case (mult)
-      7'd2: product = {6'd0, k, 1'b0};
-      7'd4: product = {5'd0, k, 2'd0};
-      7'd8: product = {4'd0, k, 3'd0};
-      7'd11: product = 12'(k) * 12'd11;
-      7'd93: product = 12'(k) * 12'd93;
-      default: product = {7'd0, k};
-    endcase
-    doubled = {product, 1'b0} >> shift;
-    whole = doubled >> 1;
-    nearest = (doubled + 13'd1) >> 1;
-    angle_step = {(whole > 13'd63) ? 6'd63 : whole[5:0], (nearest > 13'd63) ? 6'd63 : nearest[5:0]};
-  endfunction
-
   function automatic logic [7:0] square_sample(input int index);
     square_sample = square_ref[8*(index+16) +: 8];
   endfunction
@@ -64,11 +39,8 @@ module imd_srch_pred #(
   logic is_y;
   logic is_xy;
   logic is_horizontal;
-  logic [11:0] main_step;
   logic [5:0] main_whole;
   logic [5:0] main_nearest;
-  logic [6:0] cross_mult;
-  logic [3:0] cross_shift;
   logic signed [7:0] index [4];
 
   assign is_x = (mode >= 6'd3) && (mode <= 6'd11);
@@ -76,25 +48,32 @@ module imd_srch_pred #(
   assign is_xy = (mode >= 6'd13) && (mode <= 6'd23);
   assign is_horizontal = (mode == 6'd24);
 
-  assign main_step = column ? angle_step(MULT_Y[mode], SHIFT_Y[mode], {1'b0, line} + 5'd1)
-                            : angle_step(MULT_X[mode], SHIFT_X[mode], {1'b0, line} + 5'd1);
-  assign main_whole = main_step[11:6];
-  assign main_nearest = main_step[5:0];
-  assign cross_mult = column ? MULT_X[mode] : MULT_Y[mode];
-  assign cross_shift = column ? SHIFT_X[mode] : SHIFT_Y[mode];
+  always_comb begin
+    main_whole = '0;
+    main_nearest = '0;
+    for (int b = 0; b < 4; b++) begin
+      main_whole = main_whole | ({6{line[3:2] == 2'(b)}} & main_steps[12*b+6 +: 6]);
+      main_nearest = main_nearest | ({6{line[3:2] == 2'(b)}} & main_steps[12*b +: 6]);
+    end
+  end
 
   for (genvar c = 0; c < 4; c++) begin : g_index
     logic [4:0] position;
-    logic [11:0] cross_step;
     logic [5:0] cross_whole;
     logic [5:0] cross_nearest;
     logic signed [7:0] along;
     logic signed [7:0] near;
 
     assign position = {1'b0, first} + 5'(c);
-    assign cross_step = angle_step(cross_mult, cross_shift, position + 5'd1);
-    assign cross_whole = cross_step[11:6];
-    assign cross_nearest = cross_step[5:0];
+
+    always_comb begin
+      cross_whole = '0;
+      cross_nearest = '0;
+      for (int b = 0; b < 4; b++) begin
+        cross_whole = cross_whole | ({6{first[3:2] == 2'(b)}} & cross_steps[12*(4*b+c)+6 +: 6]);
+        cross_nearest = cross_nearest | ({6{first[3:2] == 2'(b)}} & cross_steps[12*(4*b+c) +: 6]);
+      end
+    end
     assign along = $signed({3'd0, position}) + 8'sd1;
     assign near = $signed({4'd0, line}) + 8'sd1;
 
@@ -284,48 +263,49 @@ module imd_srch_pred #(
   assign wide = !(s1_unit >= 4'd5);
   assign tall = !(s1_unit >= 4'd1 && s1_unit <= 4'd4);
 
-  // bilinear: K + c * S + (E[x+1] * (H-1-y) << log2 W), from the standard's form
+  // K + c * S + (E[x+1] * (H-1-y) << log2 W), the standard's bilinear form along a row, with
+  // strips scaled by 4 to a shift of 9; plane is K + c * S with a shift of 5
   logic [4:0] y_plus;
   logic [3:0] left_weight;
   logic [3:0] above_weight;
   logic [3:0] below_weight;
   logic signed [13:0] t_times_y;
-  logic signed [21:0] bilinear_k;
-  logic signed [21:0] bilinear_s;
-  logic signed [21:0] plane_k;
+  logic [11:0] horizontal;
+  logic [12:0] vertical;
+  logic signed [18:0] term [4];
+  logic signed [18:0] ramp_k;
+  logic signed [18:0] ramp_s;
 
   assign y_plus = {1'b0, s1_line} + 5'd1;
   assign left_weight = wide ? 4'd15 - {s1_block, 2'd0} : 4'd3;
   assign above_weight = {s1_block, 2'd1};
   assign below_weight = (tall ? 4'd15 : 4'd3) - s1_line;
   assign t_times_y = 14'(bilinear_t) * 14'($signed({1'b0, s1_line}));
+  assign horizontal = 12'(s1_left * left_weight) + 12'(far_above * above_weight);
+  assign vertical = 13'(far_left * y_plus);
 
   always_comb begin
-    logic signed [21:0] horizontal;
-    logic signed [21:0] vertical;
-    logic signed [21:0] diagonal;
-    horizontal = 22'(s1_left * left_weight) + 22'(far_above * above_weight);
-    vertical = 22'(far_left * y_plus);
-    diagonal = (s1_block[0] ? 22'(t_times_y) <<< 2 : 22'sd0) + (s1_block[1] ? 22'(t_times_y) <<< 3 : 22'sd0);
-    if (wide && tall) begin
-      bilinear_k = (horizontal <<< 4) + (vertical <<< 4) + diagonal + 22'sd256;
-      bilinear_s = ((22'(far_above) - 22'(s1_left)) <<< 4) + 22'(t_times_y);
-    end else if (wide) begin
-      bilinear_k = (((horizontal <<< 2) + (vertical <<< 4) + diagonal + 22'sd64) <<< 2);
-      bilinear_s = (((22'(far_above) - 22'(s1_left)) <<< 2) + 22'(t_times_y)) <<< 2;
+    if (s1_plane) begin
+      term[0] = 19'(plane_base);
+      term[1] = (s1_block[0] ? 19'(plane_b) <<< 2 : 19'sd0) + (s1_block[1] ? 19'(plane_b) <<< 3 : 19'sd0);
+      term[2] = 19'(18'(plane_c) * 18'($signed({1'b0, s1_line})));
+      term[3] = 19'sd0;
+      ramp_s = 19'(plane_b);
     end else begin
-      bilinear_k = (((horizontal <<< 4) + (vertical <<< 2) + diagonal + 22'sd64) <<< 2);
-      bilinear_s = (((22'(far_above) - 22'(s1_left)) <<< 4) + 22'(t_times_y)) <<< 2;
+      term[0] = $signed({7'd0, horizontal} << (wide ? 4 : 6));
+      term[1] = $signed({6'd0, vertical} << (tall ? 4 : 6));
+      term[2] = ((s1_block[0] ? 19'(t_times_y) <<< 2 : 19'sd0) + (s1_block[1] ? 19'(t_times_y) <<< 3 : 19'sd0))
+                <<< ((wide && tall) ? 0 : 2);
+      term[3] = 19'sd256;
+      ramp_s = (($signed({11'd0, far_above}) - $signed({11'd0, s1_left})) <<< (wide ? 4 : 6))
+             + (19'(t_times_y) <<< ((wide && tall) ? 0 : 2));
     end
+    ramp_k = term[0] + term[1] + term[2] + term[3];
   end
 
-  assign plane_k = (22'(plane_base) + (s1_block[0] ? 22'(plane_b) <<< 2 : 22'sd0)
-                    + (s1_block[1] ? 22'(plane_b) <<< 3 : 22'sd0)
-                    + 22'(18'(plane_c) * 18'($signed({1'b0, s1_line})))) <<< 4;
-
   logic [7:0] s2_tap [4];
-  logic signed [21:0] s2_k;
-  logic signed [21:0] s2_s;
+  logic signed [18:0] s2_k;
+  logic signed [18:0] s2_s;
   logic [3:0] s2_weight;
   logic [2:0] s2_weight_shift;
   logic s2_ramp;
@@ -334,8 +314,8 @@ module imd_srch_pred #(
   always_ff @(posedge clk) begin
     for (int c = 0; c < 4; c++)
       s2_tap[c] <= s1_dc ? dc : tap[c];
-    s2_k <= s1_plane ? plane_k : bilinear_k;
-    s2_s <= s1_plane ? (22'(plane_b) <<< 4) : bilinear_s;
+    s2_k <= ramp_k;
+    s2_s <= ramp_s;
     s2_weight <= below_weight;
     s2_weight_shift <= (wide && !tall) ? 3'd6 : 3'd4;
     s2_ramp <= s1_plane || s1_bilinear;
@@ -344,13 +324,14 @@ module imd_srch_pred #(
 
   // stage 2: sample values
   for (genvar c = 0; c < 4; c++) begin : g_value
-    logic signed [21:0] above_term;
-    logic signed [21:0] slope_term;
-    logic signed [21:0] value;
-    logic signed [21:0] shifted;
+    logic signed [18:0] above_term;
+    logic signed [18:0] slope_term;
+    logic signed [18:0] value;
+    logic signed [18:0] shifted;
     logic [7:0] sample;
 
-    assign above_term = s2_bilinear ? 22'(22'(s2_tap[c] * s2_weight) << s2_weight_shift) : 22'sd0;
+    assign above_term = s2_bilinear ? 19'(19'(s2_tap[c] * s2_weight) << s2_weight_shift) : 19'sd0;
+
     if (c == 0) begin : g_first
       assign slope_term = '0;
     end else if (c == 3) begin : g_last
@@ -360,8 +341,8 @@ module imd_srch_pred #(
     end
 
     assign value = s2_k + slope_term + above_term;
-    assign shifted = value >>> 9;
-    assign sample = (shifted < 0) ? 8'd0 : (shifted > 22'sd255) ? 8'd255 : shifted[7:0];
+    assign shifted = s2_bilinear ? value >>> 9 : value >>> 5;
+    assign sample = (shifted < 0) ? 8'd0 : (shifted > 19'sd255) ? 8'd255 : shifted[7:0];
 
     always_ff @(posedge clk) begin
       pred[8*c +: 8] <= s2_ramp ? sample : s2_tap[c];

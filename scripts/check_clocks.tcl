@@ -70,7 +70,7 @@ if {[info exists ::env(CHECK_TREE)] && $::env(CHECK_TREE)} {
       puts "FAIL $corner: clk_cfg and clk_core insertion differ by [format %.1f $apart] ps"
       incr failures
     }
-    report_clock_skew -setup -corner $corner -digits 1
+    report_clock_skew -setup -scenes $corner -digits 1
   }
 }
 

@@ -4,15 +4,19 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(CHECK_ODB)
 set ::env(SIGNOFF_MODE) $::env(CHECK_MODE)
 
-# an object query that matches nothing is an error here, not a warning
+# an object query in which any one pattern matches nothing is an error here, not a warning
 foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
   rename ::$command ::check_$command
   proc ::$command {args} [string map [list COMMAND $command] {
-    set found [::check_COMMAND {*}$args]
-    if {[llength $found] == 0 && "-quiet" ni $args} {
-      error "COMMAND $args matches nothing"
+    set options [lsearch -all -inline -glob $args -*]
+    if {"-of_objects" ni $options && "-filter" ni $options && "-quiet" ni $options} {
+      foreach pattern [lindex $args end] {
+        if {[llength [::check_COMMAND -quiet $pattern]] == 0} {
+          error "COMMAND $pattern matches nothing"
+        }
+      }
     }
-    return $found
+    return [::check_COMMAND {*}$args]
   }]
 }
 

@@ -42,12 +42,12 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_128x64 */fa
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_128x64 */fakeram_256x128}]
 
 # test mode
-# scan_en selects scan shift at every scan flop and opens every clock gate
 if {$mode eq "func"} {
+  # scan_en is held low in functional mode, so scan flops take D and clock gates follow their enables
   set_case_analysis 0 [get_ports scan_en]
 }
-# scan_en selects scan shift at every scan flop and opens every clock gate
 if {$mode eq "shift"} {
+  # scan_en is held high in shift, so scan flops take SI and every clock gate is open
   set_case_analysis 1 [get_ports scan_en]
 }
 

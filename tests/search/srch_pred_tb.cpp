@@ -35,6 +35,24 @@ static void set_byte(uint32_t *bus, int byte, int value)
     bus[byte / 4] |= (uint32_t)(value & 0xff) << (8 * (byte % 4));
 }
 
+// steps of one mode for k = first + 1, first + 1 + stride and so on up to 16, as the array
+// broadcasts them
+static void set_steps(uint32_t *bus, int mode, int axis, int first, int stride)
+{
+    for (int i = 0; first + stride * i < 16; i++) {
+        int k = first + 1 + stride * i;
+        int fraction;
+        int whole = mode < 3 ? 0 : imd_angle_step(mode, axis, k, &fraction);
+        int nearest = mode < 3 ? 0 : whole + (fraction >= 16);
+        int entry = ((whole > 63 ? 63 : whole) << 6) | (nearest > 63 ? 63 : nearest);
+        for (int b = 0; b < 12; b++) {
+            int bit = 12 * i + b;
+            bus[bit / 32] &= ~(1u << (bit % 32));
+            bus[bit / 32] |= (uint32_t)((entry >> b) & 1) << (bit % 32);
+        }
+    }
+}
+
 static void tick(Vsrch_pred_top &top)
 {
     top.clk = 1;
@@ -148,6 +166,10 @@ int main(int argc, char **argv)
                         top.column = column;
                         top.line = line;
                         top.first = first;
+                        uint32_t main_bus[2] = {0, 0};
+                        set_steps(main_bus, mode, column, line % 4, 4);
+                        top.main_steps = (uint64_t)main_bus[1] << 32 | main_bus[0];
+                        set_steps(top.cross_steps.data(), mode, !column, 0, 1);
                         flight.push_back(Line{p, mode, column, line, first});
                         tick(top);
                         if (flight.size() == 3)

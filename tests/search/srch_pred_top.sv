@@ -14,6 +14,8 @@ module srch_pred_top (
   input  logic [3:0]       line,
   input  logic [3:0]       first,
   input  logic [3:0]       unit,
+  input  logic [47:0]      main_steps,
+  input  logic [191:0]     cross_steps,
   output logic [31:0]      pred
 );
 

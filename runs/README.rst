@@ -1,0 +1,30 @@
+Runs
+====
+
+Each row is one run of the flow on the full RTL at 8 threads. WNS and TNS are
+setup at SS in func mode, hold is at FF, and both come from
+``scripts/report_timing.tcl`` with the parasitics of the stage reached (none
+at synthesis). Overflow is global routing's, and the DRC count the router's.
+Area is the standard-cell area without the SRAMs. A run that decided
+something has its own record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 10 12 9 10 8 15
+
+   * - run
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+   * - :doc:`r01-first-synthesis`
+     - synthesis
+     - -1907
+     - -4,305
+     - -30
+     -
+     -
+     - 72,200
