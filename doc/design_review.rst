@@ -183,3 +183,42 @@ The second review worked the same way on the plan as revised after the first.
      - The root enable holds from a CU beat's acceptance until the beat is
        written and the slot is marked loaded.
      - bench idle
+
+Architecture changes after the first synthesis
+----------------------------------------------
+
+The first synthesis of the full RTL (run record r01) found the search lanes
+and the RDO stage many times over their cell estimates. The changes below
+were worked through the same way, against the requirements and the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 36 22
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 19
+     - A lane that runs the standard's 4-tap angular interpolation for any
+       mode at any block position needs a filter multiply and a window per
+       sample. One lane synthesized to about 17,700 cells against 3,000, so
+       eight lanes alone exceed the block's cell limit.
+     - high
+     - The rough search uses its own predictor: an angular sample takes the
+       nearer of the two middle taps, and DC, plane and bilinear stay exact.
+       The search only ranks modes, and the RDO codes the two best modes of
+       each unit with the standard's exact prediction, so the coded result
+       remains the standard's. The model and the algorithm define the rough
+       predictor.
+     - search harness at 6, 8 and 12 lanes; bench workload
+   * - 20
+     - The cell estimates of the plan (about 74,000 at 8 lanes) do not hold
+       for the RDO stage at 16 coefficients a cycle, whose transforms,
+       quantizers and buffers synthesize to several times their estimate.
+     - high
+     - The planned size is corrected to the measured one after the area
+       work, as the sizing rule of the specification allows. No function is
+       cut.
+     - first synthesis and its successors in runs/
