@@ -139,38 +139,6 @@ module imd_satd_search #(
     less = difference[20];
   endfunction
 
-  // The nine costs of a mode are queued and compared one unit a cycle. The kept modes rotate
-  // with the queue, so they are back in unit order after nine cycles, well inside the next mode.
-  logic [19:0] queued [9];
-  logic [3:0] compare_count;
-  logic [5:0] compare_mode;
-  logic comparing;
-  logic first_mode;
-  logic late_mode;
-
-  assign comparing = (compare_count != 4'd0);
-  assign first_mode = (compare_mode == 6'd3);
-  assign late_mode = (compare_mode < 6'd3);
-
-  always_ff @(posedge clk) begin
-    if (rst)
-      compare_count <= '0;
-    else if (cost_final)
-      compare_count <= 4'd9;
-    else if (comparing)
-      compare_count <= compare_count - 4'd1;
-  end
-
-  always_ff @(posedge clk) begin
-    if (cost_final) begin
-      compare_mode <= cost_mode;
-      queued <= cost;
-    end else if (comparing) begin
-      for (int p = 0; p < 8; p++)
-        queued[p] <= queued[p+1];
-    end
-  end
-
   // Two lowest costs. Modes arrive as 3 to 32 and then 0 to 2, so a cost equal to a kept one
   // replaces it only when it comes from one of the last three modes and the kept mode does not.
   logic [19:0] best_cost [9];
@@ -178,33 +146,26 @@ module imd_satd_search #(
   logic [5:0] best_mode [9];
   logic [5:0] second_mode [9];
   logic second_valid [9];
-  logic new_best;
-  logic new_second;
+  logic first_mode;
+  logic late_mode;
 
-  assign new_best = first_mode || less(queued[0], best_cost[0], late_mode && best_mode[0] >= 6'd3);
-  assign new_second = !second_valid[0] || less(queued[0], second_cost[0], late_mode && second_mode[0] >= 6'd3);
+  assign first_mode = (cost_mode == 6'd3);
+  assign late_mode = (cost_mode < 6'd3);
 
   always_ff @(posedge clk) begin
-    if (comparing) begin
-      for (int p = 0; p < 8; p++) begin
-        best_cost[p] <= best_cost[p+1];
-        best_mode[p] <= best_mode[p+1];
-        second_cost[p] <= second_cost[p+1];
-        second_mode[p] <= second_mode[p+1];
-        second_valid[p] <= second_valid[p+1];
-      end
-      if (new_best) begin
-        best_cost[8] <= queued[0];
-        best_mode[8] <= compare_mode;
-        second_cost[8] <= best_cost[0];
-        second_mode[8] <= best_mode[0];
-        second_valid[8] <= !first_mode;
-      end else begin
-        best_cost[8] <= best_cost[0];
-        best_mode[8] <= best_mode[0];
-        second_cost[8] <= new_second ? queued[0] : second_cost[0];
-        second_mode[8] <= new_second ? compare_mode : second_mode[0];
-        second_valid[8] <= 1'b1;
+    if (cost_final) begin
+      for (int p = 0; p < 9; p++) begin
+        if (first_mode || less(cost[p], best_cost[p], late_mode && best_mode[p] >= 6'd3)) begin
+          best_cost[p] <= cost[p];
+          best_mode[p] <= cost_mode;
+          second_cost[p] <= best_cost[p];
+          second_mode[p] <= best_mode[p];
+          second_valid[p] <= !first_mode;
+        end else if (!second_valid[p] || less(cost[p], second_cost[p], late_mode && second_mode[p] >= 6'd3)) begin
+          second_cost[p] <= cost[p];
+          second_mode[p] <= cost_mode;
+          second_valid[p] <= 1'b1;
+        end
       end
     end
   end
@@ -213,7 +174,7 @@ module imd_satd_search #(
     if (rst)
       search_done <= 1'b0;
     else
-      search_done <= (compare_count == 4'd1) && (compare_mode == 6'd2);
+      search_done <= cost_final && (cost_mode == 6'd2);
   end
 
   for (genvar p = 0; p < 9; p++) begin : g_modes
