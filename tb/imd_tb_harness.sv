@@ -135,6 +135,7 @@ module imd_tb_harness (
     if (errors == MAX_ERRORS) begin
       $display("BENCH FAIL %0d errors, run stopped", errors);
       $finish;
+      #(period_ns);
     end
   endtask
 
@@ -143,7 +144,10 @@ module imd_tb_harness (
       $display("BENCH PASS");
     else
       $display("BENCH FAIL %0d errors in run %s", errors, test);
+
+    // $finish takes effect when this process next waits, so wait here rather than run on
     $finish;
+    #(period_ns);
   endtask
 
   // sequencer steps run a quarter period after each clk_core edge, once the monitors have sampled it
@@ -179,28 +183,14 @@ module imd_tb_harness (
   int num_cu;
   int num_above;
 
-  function automatic bit file_exists(input string name);
-    int handle;
-    handle = $fopen(name, "r");
-    if (handle == 0)
-      return 1'b0;
-    $fclose(handle);
-    return 1'b1;
-  endfunction
-
   task automatic load_set(input string name);
     string base;
     base = {"tests/cases/", name};
-    if (!file_exists({base, "_count.hex"}) || !file_exists({base, "_cu.hex"}) || !file_exists({base, "_above.hex"})
-        || !file_exists({base, "_rec.hex"}) || !file_exists({base, "_ec.hex"})) begin
-      fail({"vector set ", name, " is missing in tests/cases"});
-      finish_run();
-    end
     count_mem[0] = '1;
     count_mem[1] = '1;
     $readmemh({base, "_count.hex"}, count_mem);
     if (count_mem[0] == '1 || count_mem[1] == '1) begin
-      fail({"unreadable count file of set ", name});
+      fail({"vector set ", name, " is missing in tests/cases or its count file is unreadable"});
       finish_run();
     end
     num_cu = int'(count_mem[0]);

@@ -12,11 +12,17 @@ mkdir -p $BUILD/logs
 failures=0
 
 design_field() {
-  python3 -c "import json, sys; d = json.load(open('design.json')); print('\n'.join(eval('d' + sys.argv[1])))" "$1"
+  python3 - "$@" <<'JSON'
+import json, sys
+value = json.load(open("design.json"))
+for key in sys.argv[1:]:
+    value = value[key]
+print("\n".join(value) if isinstance(value, list) else value)
+JSON
 }
 
 # RTL_FILES overrides the design's file list while design.json lags behind the RTL
-RTL=${RTL_FILES:-$(design_field '["files"]' | tr '\n' ' ')}
+RTL=${RTL_FILES:-$(design_field files | tr '\n' ' ')}
 for file in $RTL $MACROS $KIT_SEQ; do
   if [ ! -f "$file" ]; then
     echo "TESTS FAIL missing $file"
@@ -49,7 +55,7 @@ run_one() {
 bench() {
   local runs=("$@")
   if [ ${#runs[@]} -eq 0 ]; then
-    mapfile -t runs < <(design_field '["bench"]["plusargs"]')
+    mapfile -t runs < <(design_field bench plusargs)
   fi
   local period
   period=$(python3 -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
