@@ -64,24 +64,94 @@ module imd_fwd_xq (
   localparam logic [1:0] SLOT_COLUMN = 2'd2;
   localparam logic [1:0] SLOT_SQ_CORNER = 2'd3;
 
-  localparam logic [15:0] QUANT_SCALE [64] = '{
-    16'd32768, 16'd29775, 16'd27554, 16'd25268, 16'd23170, 16'd21247, 16'd19369, 16'd17770,
-    16'd16302, 16'd15024, 16'd13777, 16'd12634, 16'd11626, 16'd10624, 16'd9742, 16'd8958,
-    16'd8192, 16'd7512, 16'd6889, 16'd6305, 16'd5793, 16'd5303, 16'd4878, 16'd4467,
-    16'd4091, 16'd3756, 16'd3444, 16'd3161, 16'd2894, 16'd2654, 16'd2435, 16'd2235,
-    16'd2048, 16'd1878, 16'd1722, 16'd1579, 16'd1449, 16'd1329, 16'd1218, 16'd1117,
-    16'd1024, 16'd939, 16'd861, 16'd790, 16'd724, 16'd664, 16'd609, 16'd558,
-    16'd512, 16'd470, 16'd430, 16'd395, 16'd362, 16'd332, 16'd304, 16'd279,
-    16'd256, 16'd235, 16'd215, 16'd197, 16'd181, 16'd166, 16'd152, 16'd140
-  };
+    function automatic logic [15:0] quant_scale_of(input logic [5:0] qp);
+    case (qp)
+      6'd0: quant_scale_of = 16'd32768;
+      6'd1: quant_scale_of = 16'd29775;
+      6'd2: quant_scale_of = 16'd27554;
+      6'd3: quant_scale_of = 16'd25268;
+      6'd4: quant_scale_of = 16'd23170;
+      6'd5: quant_scale_of = 16'd21247;
+      6'd6: quant_scale_of = 16'd19369;
+      6'd7: quant_scale_of = 16'd17770;
+      6'd8: quant_scale_of = 16'd16302;
+      6'd9: quant_scale_of = 16'd15024;
+      6'd10: quant_scale_of = 16'd13777;
+      6'd11: quant_scale_of = 16'd12634;
+      6'd12: quant_scale_of = 16'd11626;
+      6'd13: quant_scale_of = 16'd10624;
+      6'd14: quant_scale_of = 16'd9742;
+      6'd15: quant_scale_of = 16'd8958;
+      6'd16: quant_scale_of = 16'd8192;
+      6'd17: quant_scale_of = 16'd7512;
+      6'd18: quant_scale_of = 16'd6889;
+      6'd19: quant_scale_of = 16'd6305;
+      6'd20: quant_scale_of = 16'd5793;
+      6'd21: quant_scale_of = 16'd5303;
+      6'd22: quant_scale_of = 16'd4878;
+      6'd23: quant_scale_of = 16'd4467;
+      6'd24: quant_scale_of = 16'd4091;
+      6'd25: quant_scale_of = 16'd3756;
+      6'd26: quant_scale_of = 16'd3444;
+      6'd27: quant_scale_of = 16'd3161;
+      6'd28: quant_scale_of = 16'd2894;
+      6'd29: quant_scale_of = 16'd2654;
+      6'd30: quant_scale_of = 16'd2435;
+      6'd31: quant_scale_of = 16'd2235;
+      6'd32: quant_scale_of = 16'd2048;
+      6'd33: quant_scale_of = 16'd1878;
+      6'd34: quant_scale_of = 16'd1722;
+      6'd35: quant_scale_of = 16'd1579;
+      6'd36: quant_scale_of = 16'd1449;
+      6'd37: quant_scale_of = 16'd1329;
+      6'd38: quant_scale_of = 16'd1218;
+      6'd39: quant_scale_of = 16'd1117;
+      6'd40: quant_scale_of = 16'd1024;
+      6'd41: quant_scale_of = 16'd939;
+      6'd42: quant_scale_of = 16'd861;
+      6'd43: quant_scale_of = 16'd790;
+      6'd44: quant_scale_of = 16'd724;
+      6'd45: quant_scale_of = 16'd664;
+      6'd46: quant_scale_of = 16'd609;
+      6'd47: quant_scale_of = 16'd558;
+      6'd48: quant_scale_of = 16'd512;
+      6'd49: quant_scale_of = 16'd470;
+      6'd50: quant_scale_of = 16'd430;
+      6'd51: quant_scale_of = 16'd395;
+      6'd52: quant_scale_of = 16'd362;
+      6'd53: quant_scale_of = 16'd332;
+      6'd54: quant_scale_of = 16'd304;
+      6'd55: quant_scale_of = 16'd279;
+      6'd56: quant_scale_of = 16'd256;
+      6'd57: quant_scale_of = 16'd235;
+      6'd58: quant_scale_of = 16'd215;
+      6'd59: quant_scale_of = 16'd197;
+      6'd60: quant_scale_of = 16'd181;
+      6'd61: quant_scale_of = 16'd166;
+      6'd62: quant_scale_of = 16'd152;
+      6'd63: quant_scale_of = 16'd140;
+      default: quant_scale_of = '0;
+    endcase
+  endfunction
 
   // words of a strip outside its 4x4 corner, three groups of four, in the
   // order of the quantizer slots; a horizontal strip's word w is row w / 4
-  localparam logic [3:0] HOR_WORDS [3][4] = '{
-    '{4'd1, 4'd2, 4'd3, 4'd5},
-    '{4'd6, 4'd7, 4'd9, 4'd10},
-    '{4'd11, 4'd13, 4'd14, 4'd15}
-  };
+  function automatic logic [3:0] hor_word(input logic [1:0] group, input logic [1:0] quad);
+    case ({group, quad})
+      4'd0: hor_word = 4'd1;
+      4'd1: hor_word = 4'd2;
+      4'd2: hor_word = 4'd3;
+      4'd3: hor_word = 4'd5;
+      4'd4: hor_word = 4'd6;
+      4'd5: hor_word = 4'd7;
+      4'd6: hor_word = 4'd9;
+      4'd7: hor_word = 4'd10;
+      4'd8: hor_word = 4'd11;
+      4'd9: hor_word = 4'd13;
+      4'd10: hor_word = 4'd14;
+      default: hor_word = 4'd15;
+    endcase
+  endfunction
 
   // original samples, loaded once a CU
   logic [7:0] orig [16][16];
@@ -108,7 +178,11 @@ module imd_fwd_xq (
 
   always_ff @(posedge clk) begin
     if (rdo_ram_rvalid) begin
-      for (int i = 0; i < 8; i++) orig[received[4:1]][{received[0], 3'(i)}] <= rdo_ram_rdata[8 * i +: 8];
+      for (int r = 0; r < 16; r++) begin
+        for (int c = 0; c < 16; c++) begin
+          if (received[4:1] == 4'(r) && received[0] == c[3]) orig[r][c] <= rdo_ram_rdata[8 * (c % 8) +: 8];
+        end
+      end
     end
   end
 
@@ -116,36 +190,29 @@ module imd_fwd_xq (
   logic [15:0] quant_scale;
 
   always_ff @(posedge clk) begin
-    if (rdo_start) quant_scale <= QUANT_SCALE[rdo_qp];
+    if (rdo_start) quant_scale <= quant_scale_of(rdo_qp);
   end
 
-  // originals of the next row, and the store column of the square
-  function automatic logic [127:0] orig_line(input logic [7:0] samples [16][16], input logic column, input logic [3:0] index);
-    logic [127:0] line;
-    for (int k = 0; k < 16; k++) line[8 * k +: 8] = column ? samples[k][index] : samples[index][k];
-    return line;
-  endfunction
-
+  // Originals of a forward or reconstruction row, read one cycle ahead of
+  // the token. The two kinds never meet in that stage, so one read port
+  // serves both.
   logic [3:0]         early_line;
+  logic               early_read;
   logic [127:0]       orig_row;
   logic signed [15:0] column_in [16];
 
-  always_comb begin
-    early_line = (early_shape == 2'd0) ? early_index : {early_strip, early_index[1:0]};
-  end
-
+  assign early_line = (early_shape == 2'd0) ? early_index : {early_strip, early_index[1:0]};
+  assign early_read = early_valid && (early_kind == KIND_FWD || early_kind == KIND_REC);
   assign store_col_index = early_index;
 
   always_ff @(posedge clk) begin
-    if (early_valid && early_kind == KIND_FWD) orig_row <= orig_line(orig, early_shape == 2'd2, early_line);
-    if (early_valid && early_kind == KIND_COL) column_in <= store_col_data;
-  end
-
-  // originals for the distortion of a reconstructed row
-  always_ff @(posedge clk) begin
-    if (pred_row_valid && tok_kind == KIND_REC) begin
-      ssd_orig <= orig_line(orig, tok_shape == 2'd2, (tok_shape == 2'd0) ? tok_index : {tok_strip, tok_index[1:0]});
+    for (int k = 0; k < 16; k++) begin
+      if (early_read) orig_row[8 * k +: 8] <= (early_shape == 2'd2) ? orig[k][early_line] : orig[early_line][k];
     end
+    for (int k = 0; k < 16; k++) begin
+      if (early_valid && early_kind == KIND_COL) column_in[k] <= store_col_data[k];
+    end
+    if (pred_row_valid && tok_kind == KIND_REC) ssd_orig <= orig_row;
   end
 
   // residual and the 16-point stage; a vertical strip's 16-point columns
@@ -232,12 +299,18 @@ module imd_fwd_xq (
   assign f4_fire = out_fwd && out_shape != 2'd0 && out_index[1:0] == 2'd3;
 
   always_ff @(posedge clk) begin
-    if (out_fwd && out_shape != 2'd0 && out_index[1:0] != 2'd3) gather[out_index[1:0]] <= f16_out;
+    for (int v = 0; v < 3; v++) begin
+      for (int k = 0; k < 16; k++) begin
+        if (out_fwd && out_shape != 2'd0 && out_index[1:0] == 2'(v)) gather[v][k] <= f16_out[k];
+      end
+    end
   end
 
   always_comb begin
-    for (int v = 0; v < 3; v++) f4_in[v] = gather[v];
-    f4_in[3] = f16_out;
+    for (int k = 0; k < 16; k++) begin
+      for (int v = 0; v < 3; v++) f4_in[v][k] = gather[v][k];
+      f4_in[3][k] = f16_out[k];
+    end
   end
 
   imd_rdo_fwd4 u_fwd4 (
@@ -280,7 +353,9 @@ module imd_fwd_xq (
 
   always_ff @(posedge clk) begin
     if (out_col && out_index < 4'd4) begin
-      for (int r = 0; r < 4; r++) corner_gather[{2'(r), out_index[1:0]}] <= 16'(f16_out[r]);
+      for (int n = 0; n < 16; n++) begin
+        if (out_index[1:0] == 2'(n % 4)) corner_gather[n] <= 16'(f16_out[n / 4]);
+      end
       square_cand <= f16_cand[2];
       square_sec <= f16_sec[2];
     end
@@ -293,9 +368,7 @@ module imd_fwd_xq (
 
   // secondary transform, columns then rows
   logic signed [15:0] corner_in [16];
-  logic signed [15:0] sec_col_out [16];
   logic signed [15:0] sec_col [16];
-  logic signed [15:0] sec_row_out [16];
   logic signed [15:0] sec_row [16];
   logic               sec_start;
   logic               sec_col_valid;
@@ -317,33 +390,38 @@ module imd_fwd_xq (
 
   assign sec_start = corner_ready || block_phase == 3'd0;
 
-  imd_rdo_sec #(
-    .COLUMNS(1'b1),
-    .INVERSE(1'b0)
-  ) u_sec_col (
-    .apply(corner_ready ? square_sec[0] : block_sec[0]),
-    .x(corner_in),
-    .y(sec_col_out)
-  );
+  // one unit serves both passes, since corners come at least four cycles
+  // apart
+  logic               sec_apply;
+  logic signed [15:0] sec_in [16];
+  logic signed [15:0] sec_out [16];
+
+  always_comb begin
+    sec_apply = corner_ready ? square_sec[0] : block_sec[0];
+    if (sec_col_valid) sec_apply = sec_flags[1];
+    for (int n = 0; n < 16; n++) sec_in[n] = sec_col_valid ? sec_col[n] : corner_in[n];
+  end
 
   imd_rdo_sec #(
-    .COLUMNS(1'b0),
     .INVERSE(1'b0)
-  ) u_sec_row (
-    .apply(sec_flags[1]),
-    .x(sec_col),
-    .y(sec_row_out)
+  ) u_sec (
+    .apply(sec_apply),
+    .rows(sec_col_valid),
+    .x(sec_in),
+    .y(sec_out)
   );
 
   always_ff @(posedge clk) begin
     if (sec_start) begin
-      sec_col <= sec_col_out;
       sec_square <= corner_ready;
       sec_cand <= corner_ready ? square_cand : block_cand;
       sec_flags <= corner_ready ? square_sec : block_sec;
       sec_shape <= corner_ready ? 2'd0 : block_shape;
     end
-    if (sec_col_valid) sec_row <= sec_row_out;
+    for (int n = 0; n < 16; n++) begin
+      if (sec_start) sec_col[n] <= sec_out[n];
+      if (sec_col_valid) sec_row[n] <= sec_out[n];
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -416,7 +494,7 @@ module imd_fwd_xq (
           col = 4'(n & 3);
           quant_in[n] = block[col[1:0]][row];
         end else begin
-          word = HOR_WORDS[group][n >> 2];
+          word = hor_word(group, 2'(n >> 2));
           row = {2'b00, word[3:2]};
           col = {word[1:0], 2'(n & 3)};
           quant_in[n] = block[row[1:0]][col];
@@ -523,8 +601,9 @@ module imd_fwd_xq (
 
   always_ff @(posedge clk) begin
     if (bits_valid[1]) begin
-      if (bits_first[1]) cand_bits[bits_cand[1]] <= 14'(slot_bits);
-      else cand_bits[bits_cand[1]] <= cand_bits[bits_cand[1]] + 14'(slot_bits);
+      for (int c = 0; c < 2; c++) begin
+        if (bits_cand[1] == c[0]) cand_bits[c] <= (bits_first[1] ? 14'd0 : cand_bits[c]) + 14'(slot_bits);
+      end
     end
   end
 

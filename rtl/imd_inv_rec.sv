@@ -71,45 +71,177 @@ module imd_inv_rec (
   localparam logic [1:0] SLOT_COLUMN = 2'd2;
   localparam logic [1:0] SLOT_SQ_CORNER = 2'd3;
 
-  localparam logic [15:0] DEQUANT_SCALE [64] = '{
-    16'd32768, 16'd36061, 16'd38968, 16'd42495, 16'd46341, 16'd50535, 16'd55437, 16'd60424,
-    16'd32932, 16'd35734, 16'd38968, 16'd42495, 16'd46177, 16'd50535, 16'd55109, 16'd59933,
-    16'd65535, 16'd35734, 16'd38968, 16'd42577, 16'd46341, 16'd50617, 16'd55027, 16'd60097,
-    16'd32809, 16'd35734, 16'd38968, 16'd42454, 16'd46382, 16'd50576, 16'd55109, 16'd60056,
-    16'd65535, 16'd35734, 16'd38968, 16'd42495, 16'd46320, 16'd50515, 16'd55109, 16'd60076,
-    16'd65535, 16'd35744, 16'd38968, 16'd42495, 16'd46341, 16'd50535, 16'd55099, 16'd60087,
-    16'd65535, 16'd35734, 16'd38973, 16'd42500, 16'd46341, 16'd50535, 16'd55109, 16'd60097,
-    16'd32771, 16'd35734, 16'd38965, 16'd42497, 16'd46341, 16'd50535, 16'd55109, 16'd60099
-  };
+    function automatic logic [15:0] dequant_scale_of(input logic [5:0] qp);
+    case (qp)
+      6'd0: dequant_scale_of = 16'd32768;
+      6'd1: dequant_scale_of = 16'd36061;
+      6'd2: dequant_scale_of = 16'd38968;
+      6'd3: dequant_scale_of = 16'd42495;
+      6'd4: dequant_scale_of = 16'd46341;
+      6'd5: dequant_scale_of = 16'd50535;
+      6'd6: dequant_scale_of = 16'd55437;
+      6'd7: dequant_scale_of = 16'd60424;
+      6'd8: dequant_scale_of = 16'd32932;
+      6'd9: dequant_scale_of = 16'd35734;
+      6'd10: dequant_scale_of = 16'd38968;
+      6'd11: dequant_scale_of = 16'd42495;
+      6'd12: dequant_scale_of = 16'd46177;
+      6'd13: dequant_scale_of = 16'd50535;
+      6'd14: dequant_scale_of = 16'd55109;
+      6'd15: dequant_scale_of = 16'd59933;
+      6'd16: dequant_scale_of = 16'd65535;
+      6'd17: dequant_scale_of = 16'd35734;
+      6'd18: dequant_scale_of = 16'd38968;
+      6'd19: dequant_scale_of = 16'd42577;
+      6'd20: dequant_scale_of = 16'd46341;
+      6'd21: dequant_scale_of = 16'd50617;
+      6'd22: dequant_scale_of = 16'd55027;
+      6'd23: dequant_scale_of = 16'd60097;
+      6'd24: dequant_scale_of = 16'd32809;
+      6'd25: dequant_scale_of = 16'd35734;
+      6'd26: dequant_scale_of = 16'd38968;
+      6'd27: dequant_scale_of = 16'd42454;
+      6'd28: dequant_scale_of = 16'd46382;
+      6'd29: dequant_scale_of = 16'd50576;
+      6'd30: dequant_scale_of = 16'd55109;
+      6'd31: dequant_scale_of = 16'd60056;
+      6'd32: dequant_scale_of = 16'd65535;
+      6'd33: dequant_scale_of = 16'd35734;
+      6'd34: dequant_scale_of = 16'd38968;
+      6'd35: dequant_scale_of = 16'd42495;
+      6'd36: dequant_scale_of = 16'd46320;
+      6'd37: dequant_scale_of = 16'd50515;
+      6'd38: dequant_scale_of = 16'd55109;
+      6'd39: dequant_scale_of = 16'd60076;
+      6'd40: dequant_scale_of = 16'd65535;
+      6'd41: dequant_scale_of = 16'd35744;
+      6'd42: dequant_scale_of = 16'd38968;
+      6'd43: dequant_scale_of = 16'd42495;
+      6'd44: dequant_scale_of = 16'd46341;
+      6'd45: dequant_scale_of = 16'd50535;
+      6'd46: dequant_scale_of = 16'd55099;
+      6'd47: dequant_scale_of = 16'd60087;
+      6'd48: dequant_scale_of = 16'd65535;
+      6'd49: dequant_scale_of = 16'd35734;
+      6'd50: dequant_scale_of = 16'd38973;
+      6'd51: dequant_scale_of = 16'd42500;
+      6'd52: dequant_scale_of = 16'd46341;
+      6'd53: dequant_scale_of = 16'd50535;
+      6'd54: dequant_scale_of = 16'd55109;
+      6'd55: dequant_scale_of = 16'd60097;
+      6'd56: dequant_scale_of = 16'd32771;
+      6'd57: dequant_scale_of = 16'd35734;
+      6'd58: dequant_scale_of = 16'd38965;
+      6'd59: dequant_scale_of = 16'd42497;
+      6'd60: dequant_scale_of = 16'd46341;
+      6'd61: dequant_scale_of = 16'd50535;
+      6'd62: dequant_scale_of = 16'd55109;
+      6'd63: dequant_scale_of = 16'd60099;
+      default: dequant_scale_of = '0;
+    endcase
+  endfunction
 
   // dequantizer shift of the square; a strip's is one less
-  localparam logic [3:0] DEQUANT_SHIFT [64] = '{
-    4'd12, 4'd12, 4'd12, 4'd12, 4'd12, 4'd12, 4'd12, 4'd12,
-    4'd11, 4'd11, 4'd11, 4'd11, 4'd11, 4'd11, 4'd11, 4'd11,
-    4'd11, 4'd10, 4'd10, 4'd10, 4'd10, 4'd10, 4'd10, 4'd10,
-    4'd9, 4'd9, 4'd9, 4'd9, 4'd9, 4'd9, 4'd9, 4'd9,
-    4'd9, 4'd8, 4'd8, 4'd8, 4'd8, 4'd8, 4'd8, 4'd8,
-    4'd8, 4'd7, 4'd7, 4'd7, 4'd7, 4'd7, 4'd7, 4'd7,
-    4'd7, 4'd6, 4'd6, 4'd6, 4'd6, 4'd6, 4'd6, 4'd6,
-    4'd5, 4'd5, 4'd5, 4'd5, 4'd5, 4'd5, 4'd5, 4'd5
-  };
+  function automatic logic [3:0] dequant_shift_of(input logic [5:0] qp);
+    if (qp <= 6'd7) dequant_shift_of = 4'd12;
+    else if (qp <= 6'd16) dequant_shift_of = 4'd11;
+    else if (qp <= 6'd23) dequant_shift_of = 4'd10;
+    else if (qp <= 6'd32) dequant_shift_of = 4'd9;
+    else if (qp <= 6'd40) dequant_shift_of = 4'd8;
+    else if (qp <= 6'd48) dequant_shift_of = 4'd7;
+    else if (qp <= 6'd55) dequant_shift_of = 4'd6;
+    else dequant_shift_of = 4'd5;
+  endfunction
 
-  // slot group and lane quad that carry word w of a strip, horizontal
-  // then vertical; group 3 is the corner
-  localparam logic [1:0] SOURCE_GROUP [2][16] = '{
-    '{2'd3, 2'd0, 2'd0, 2'd0, 2'd3, 2'd0, 2'd1, 2'd1, 2'd3, 2'd1, 2'd1, 2'd2, 2'd3, 2'd2, 2'd2, 2'd2},
-    '{2'd3, 2'd3, 2'd3, 2'd3, 2'd0, 2'd0, 2'd0, 2'd0, 2'd1, 2'd1, 2'd1, 2'd1, 2'd2, 2'd2, 2'd2, 2'd2}
-  };
-  localparam logic [1:0] SOURCE_QUAD [2][16] = '{
-    '{2'd0, 2'd0, 2'd1, 2'd2, 2'd1, 2'd3, 2'd0, 2'd1, 2'd2, 2'd2, 2'd3, 2'd0, 2'd3, 2'd1, 2'd2, 2'd3},
-    '{2'd0, 2'd1, 2'd2, 2'd3, 2'd0, 2'd1, 2'd2, 2'd3, 2'd0, 2'd1, 2'd2, 2'd3, 2'd0, 2'd1, 2'd2, 2'd3}
-  };
+  // slot group (3 the corner) and lane quad that carry word w of a strip
+  function automatic logic [3:0] source_of(input logic vertical, input logic [3:0] word);
+    case ({vertical, word})
+      5'd0: source_of = {2'd3, 2'd0};
+      5'd1: source_of = {2'd0, 2'd0};
+      5'd2: source_of = {2'd0, 2'd1};
+      5'd3: source_of = {2'd0, 2'd2};
+      5'd4: source_of = {2'd3, 2'd1};
+      5'd5: source_of = {2'd0, 2'd3};
+      5'd6: source_of = {2'd1, 2'd0};
+      5'd7: source_of = {2'd1, 2'd1};
+      5'd8: source_of = {2'd3, 2'd2};
+      5'd9: source_of = {2'd1, 2'd2};
+      5'd10: source_of = {2'd1, 2'd3};
+      5'd11: source_of = {2'd2, 2'd0};
+      5'd12: source_of = {2'd3, 2'd3};
+      5'd13: source_of = {2'd2, 2'd1};
+      5'd14: source_of = {2'd2, 2'd2};
+      5'd15: source_of = {2'd2, 2'd3};
+      5'd16: source_of = {2'd3, 2'd0};
+      5'd17: source_of = {2'd3, 2'd1};
+      5'd18: source_of = {2'd3, 2'd2};
+      5'd19: source_of = {2'd3, 2'd3};
+      5'd20: source_of = {2'd0, 2'd0};
+      5'd21: source_of = {2'd0, 2'd1};
+      5'd22: source_of = {2'd0, 2'd2};
+      5'd23: source_of = {2'd0, 2'd3};
+      5'd24: source_of = {2'd1, 2'd0};
+      5'd25: source_of = {2'd1, 2'd1};
+      5'd26: source_of = {2'd1, 2'd2};
+      5'd27: source_of = {2'd1, 2'd3};
+      5'd28: source_of = {2'd2, 2'd0};
+      5'd29: source_of = {2'd2, 2'd1};
+      5'd30: source_of = {2'd2, 2'd2};
+      5'd31: source_of = {2'd2, 2'd3};
+      default: source_of = '0;
+    endcase
+  endfunction
+
+  function automatic logic [1:0] source_group(input logic vertical, input logic [3:0] word);
+    logic [3:0] source;
+    source = source_of(vertical, word);
+    source_group = source[3:2];
+  endfunction
+
+  function automatic logic [1:0] source_quad(input logic vertical, input logic [3:0] word);
+    logic [3:0] source;
+    source = source_of(vertical, word);
+    source_quad = source[1:0];
+  endfunction
 
   // words of a strip in write order: two groups, the corner, the last group
-  localparam logic [3:0] WRITE_WORD [2][16] = '{
-    '{4'd1, 4'd2, 4'd3, 4'd5, 4'd6, 4'd7, 4'd9, 4'd10, 4'd0, 4'd4, 4'd8, 4'd12, 4'd11, 4'd13, 4'd14, 4'd15},
-    '{4'd4, 4'd5, 4'd6, 4'd7, 4'd8, 4'd9, 4'd10, 4'd11, 4'd0, 4'd1, 4'd2, 4'd3, 4'd12, 4'd13, 4'd14, 4'd15}
-  };
+  function automatic logic [3:0] write_word(input logic vertical, input logic [3:0] count);
+    case ({vertical, count})
+      5'd0: write_word = 4'd1;
+      5'd1: write_word = 4'd2;
+      5'd2: write_word = 4'd3;
+      5'd3: write_word = 4'd5;
+      5'd4: write_word = 4'd6;
+      5'd5: write_word = 4'd7;
+      5'd6: write_word = 4'd9;
+      5'd7: write_word = 4'd10;
+      5'd8: write_word = 4'd0;
+      5'd9: write_word = 4'd4;
+      5'd10: write_word = 4'd8;
+      5'd11: write_word = 4'd12;
+      5'd12: write_word = 4'd11;
+      5'd13: write_word = 4'd13;
+      5'd14: write_word = 4'd14;
+      5'd15: write_word = 4'd15;
+      5'd16: write_word = 4'd4;
+      5'd17: write_word = 4'd5;
+      5'd18: write_word = 4'd6;
+      5'd19: write_word = 4'd7;
+      5'd20: write_word = 4'd8;
+      5'd21: write_word = 4'd9;
+      5'd22: write_word = 4'd10;
+      5'd23: write_word = 4'd11;
+      5'd24: write_word = 4'd0;
+      5'd25: write_word = 4'd1;
+      5'd26: write_word = 4'd2;
+      5'd27: write_word = 4'd3;
+      5'd28: write_word = 4'd12;
+      5'd29: write_word = 4'd13;
+      5'd30: write_word = 4'd14;
+      5'd31: write_word = 4'd15;
+      default: write_word = '0;
+    endcase
+  endfunction
 
   // scales of the CU
   logic [15:0] dequant_scale;
@@ -119,8 +251,8 @@ module imd_inv_rec (
 
   always_ff @(posedge clk) begin
     if (rdo_start) begin
-      dequant_scale <= DEQUANT_SCALE[rdo_qp];
-      dequant_shift <= DEQUANT_SHIFT[rdo_qp];
+      dequant_scale <= dequant_scale_of(rdo_qp);
+      dequant_shift <= dequant_shift_of(rdo_qp);
       lambda_mant <= rdo_lambda[9:0];
       lambda_exp <= rdo_lambda[13:10];
     end
@@ -128,7 +260,8 @@ module imd_inv_rec (
 
   // level buffer: two halves of 16 words, one a strip candidate, or the
   // odd and even column groups of the square
-  logic signed [15:0] level_buf [2][16][4];
+  // levels never pass 4096 in magnitude, so 14 bits are kept
+  logic signed [13:0] level_buf [2][16][4];
   logic               slot_vertical;
 
   assign slot_vertical = (slot_shape == 2'd2);
@@ -139,11 +272,11 @@ module imd_inv_rec (
         for (int w = 0; w < 16; w++) begin
           for (int p = 0; p < 4; p++) begin
             if (slot_kind == SLOT_COLUMN) begin
-              if (slot_col[2] == h[0] && slot_col[1:0] == 2'(p) && slot_mask[w]) level_buf[h][w][p] <= slot_level[w];
+              if (slot_col[2] == h[0] && slot_col[1:0] == 2'(p) && slot_mask[w]) level_buf[h][w][p] <= 14'(slot_level[w]);
             end else if (slot_kind == SLOT_SQ_CORNER) begin
-              if (h == 0 && w < 4) level_buf[h][w][p] <= slot_level[4 * w + p];
-            end else if (slot_cand == h[0] && slot_group == SOURCE_GROUP[slot_vertical][w]) begin
-              level_buf[h][w][p] <= slot_level[{SOURCE_QUAD[slot_vertical][w], 2'(p)}];
+              if (h == 0 && w < 4) level_buf[h][w][p] <= 14'(slot_level[4 * w + p]);
+            end else if (slot_cand == h[0] && slot_group == source_group(slot_vertical, 4'(w))) begin
+              level_buf[h][w][p] <= 14'(slot_level[{source_quad(slot_vertical, 4'(w)), 2'(p)}]);
             end
           end
         end
@@ -197,7 +330,8 @@ module imd_inv_rec (
     if (dq_valid && dq_kind == SLOT_PART) begin
       for (int w = 0; w < 16; w++) begin
         for (int p = 0; p < 4; p++) begin
-          if (dq_group == SOURCE_GROUP[dq_vertical][w]) coef_buf[dq_cand][w][p] <= dequant_out[{SOURCE_QUAD[dq_vertical][w], 2'(p)}];
+          if (dq_group == source_group(dq_vertical, 4'(w)) && !dq_cand) coef_buf[0][w][p] <= dequant_out[{source_quad(dq_vertical, 4'(w)), 2'(p)}];
+          if (dq_group == source_group(dq_vertical, 4'(w)) && dq_cand) coef_buf[1][w][p] <= dequant_out[{source_quad(dq_vertical, 4'(w)), 2'(p)}];
         end
       end
     end
@@ -216,23 +350,29 @@ module imd_inv_rec (
 
   assign corner_slot = dq_valid && (dq_kind == SLOT_CORNER || dq_kind == SLOT_SQ_CORNER);
 
-  imd_rdo_sec #(
-    .COLUMNS(1'b0),
-    .INVERSE(1'b1)
-  ) u_inv_row (
-    .apply(dq_sec[1]),
-    .x(dequant_out),
-    .y(inv_row_out)
-  );
+  // one unit serves both passes, since corners come at least four cycles
+  // apart
+  logic               sec_apply;
+  logic signed [15:0] sec_in [16];
+  logic signed [15:0] sec_out [16];
+
+  always_comb begin
+    sec_apply = dq_sec[1];
+    if (inv_row_valid) sec_apply = inv_row_sec;
+    for (int n = 0; n < 16; n++) sec_in[n] = inv_row_valid ? inv_row[n] : dequant_out[n];
+  end
 
   imd_rdo_sec #(
-    .COLUMNS(1'b1),
     .INVERSE(1'b1)
-  ) u_inv_col (
-    .apply(inv_row_sec),
-    .x(inv_row),
-    .y(inv_col_out)
+  ) u_sec (
+    .apply(sec_apply),
+    .rows(!inv_row_valid),
+    .x(sec_in),
+    .y(sec_out)
   );
+
+  assign inv_row_out = sec_out;
+  assign inv_col_out = sec_out;
 
   always_ff @(posedge clk) begin
     if (rst) inv_row_valid <= 1'b0;
@@ -241,12 +381,15 @@ module imd_inv_rec (
 
   always_ff @(posedge clk) begin
     if (corner_slot) begin
-      inv_row <= inv_row_out;
       inv_row_square <= (dq_kind == SLOT_SQ_CORNER);
       inv_row_cand <= dq_cand;
       inv_row_sec <= dq_sec[0];
     end
-    if (inv_row_valid && !inv_row_square) corner_inv[inv_row_cand] <= inv_col_out;
+    for (int n = 0; n < 16; n++) begin
+      if (corner_slot) inv_row[n] <= inv_row_out[n];
+      if (inv_row_valid && !inv_row_square && !inv_row_cand) corner_inv[0][n] <= inv_col_out[n];
+      if (inv_row_valid && !inv_row_square && inv_row_cand) corner_inv[1][n] <= inv_col_out[n];
+    end
   end
 
   // a strip candidate is complete once its last group is dequantized
@@ -284,12 +427,11 @@ module imd_inv_rec (
     col_we = 1'b0;
     col_index = dq_col;
     col_mask = dq_mask;
-    col_data = dequant_out;
+    for (int n = 0; n < 16; n++) col_data[n] = inv_out_store ? inv_out[n] : dequant_out[n];
     if (inv_out_store) begin
       col_we = 1'b1;
       col_index = inv_out_index;
       col_mask = 16'hffff;
-      col_data = inv_out;
     end else if (dq_valid && dq_kind == SLOT_COLUMN) begin
       col_we = 1'b1;
     end
@@ -391,13 +533,14 @@ module imd_inv_rec (
   always_ff @(posedge clk) begin
     if (i4_hor) hor_cand <= block_cand;
     if (ver_start) ver_cand <= block_cand;
+    for (int n = 0; n < 16; n++) begin
+      if (inv_token || rec_lead) line_in[n] <= inv_token ? store_col[n] : store_row[n];
+    end
     if (inv_token) begin
-      line_in <= store_col;
       line_index <= tok_index;
       line_second <= 1'b0;
       line_rec <= 1'b0;
     end else if (rec_lead) begin
-      line_in <= store_row;
       line_index <= lead_index;
       line_second <= 1'b1;
       line_rec <= 1'b1;
@@ -412,12 +555,12 @@ module imd_inv_rec (
     ver_col = ver_start ? 4'd0 : {1'b0, ver_count};
     i16_second = line_second;
     i16_late_sel = 1'b0;
-    i16_x = line_in;
+    for (int u = 0; u < 16; u++) i16_x[u] = line_in[u];
     if (hor_count != 3'd4) begin
       feed_src = 2'd0;
       feed_index = {2'b00, 2'd3 - hor_count[1:0]};
       i16_second = 1'b1;
-      i16_x = i4_out[2'd3 - hor_count[1:0]];
+      for (int u = 0; u < 16; u++) i16_x[u] = i4_out[2'd3 - hor_count[1:0]][u];
     end else if (ver_start || ver_count != 3'd4) begin
       feed_src = 2'd1;
       feed_index = ver_col;
@@ -477,7 +620,11 @@ module imd_inv_rec (
   assign inv_out_index = out_index;
 
   always_ff @(posedge clk) begin
-    if (out_valid && out_src == 2'd1 && out_index != 4'd3) gather[out_index[1:0]] <= inv_out;
+    for (int v = 0; v < 3; v++) begin
+      for (int k = 0; k < 16; k++) begin
+        if (out_valid && out_src == 2'd1 && out_index == 4'(v)) gather[v][k] <= inv_out[k];
+      end
+    end
   end
 
   // reconstruction of a row, or of a column of a vertical strip
@@ -511,13 +658,15 @@ module imd_inv_rec (
 
   always_ff @(posedge clk) begin
     if (rec_token) begin
-      rec_line <= rec_sample;
       rec_shape <= tok_shape;
       rec_cand <= tok_cand;
       rec_index <= tok_index;
       rec_strip <= tok_strip;
       rec_first <= (tok_shape == 2'd0) ? (tok_index == 4'd0) : (tok_index == 4'd3);
       rec_last <= (tok_shape == 2'd0) ? (tok_index == 4'd15) : (tok_index == 4'd0);
+    end
+    for (int n = 0; n < 16; n++) begin
+      if (rec_token) rec_line[n] <= rec_sample[n];
     end
   end
 
@@ -526,11 +675,11 @@ module imd_inv_rec (
   logic [7:0] rec_buf [2][64];
 
   always_ff @(posedge clk) begin
-    if (rec_token && tok_shape == 2'd1) begin
-      for (int n = 0; n < 16; n++) rec_buf[tok_cand][{tok_index[1:0], 4'(n)}] <= rec_sample[n];
-    end
-    if (rec_token && tok_shape == 2'd2) begin
-      for (int n = 0; n < 16; n++) rec_buf[tok_cand][{4'(n), tok_index[1:0]}] <= rec_sample[n];
+    for (int c = 0; c < 2; c++) begin
+      for (int n = 0; n < 64; n++) begin
+        if (rec_token && tok_cand == c[0] && tok_shape == 2'd1 && tok_index[1:0] == 2'(n / 16)) rec_buf[c][n] <= rec_sample[n % 16];
+        if (rec_token && tok_cand == c[0] && tok_shape == 2'd2 && tok_index[1:0] == 2'(n % 4)) rec_buf[c][n] <= rec_sample[n / 4];
+      end
     end
   end
 
@@ -551,18 +700,22 @@ module imd_inv_rec (
   logic [1:0]  done_shape;
   logic [1:0]  done_strip;
 
+  logic signed [8:0] diff [16];
+  logic [15:0]       square [16];
+
+  always_comb begin
+    for (int n = 0; n < 16; n++) begin
+      diff[n] = $signed({1'b0, ssd_orig[8 * n +: 8]}) - $signed({1'b0, rec_line[n]});
+      square[n] = 16'(diff[n] * diff[n]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rec_valid) begin
-      for (int h = 0; h < 2; h++) begin
-        logic [16:0] part;
-        part = '0;
-        for (int n = 8 * h; n < 8 * h + 8; n++) begin
-          logic signed [8:0] diff;
-          diff = $signed({1'b0, ssd_orig[8 * n +: 8]}) - $signed({1'b0, rec_line[n]});
-          part = part + 17'(diff * diff);
-        end
-        ssd_half[h] <= part;
-      end
+      ssd_half[0] <= 17'(square[0]) + 17'(square[1]) + 17'(square[2]) + 17'(square[3])
+                   + 17'(square[4]) + 17'(square[5]) + 17'(square[6]) + 17'(square[7]);
+      ssd_half[1] <= 17'(square[8]) + 17'(square[9]) + 17'(square[10]) + 17'(square[11])
+                   + 17'(square[12]) + 17'(square[13]) + 17'(square[14]) + 17'(square[15]);
       ssd_cand <= rec_cand;
       ssd_first <= rec_first;
       ssd_last <= rec_last;
@@ -712,8 +865,14 @@ module imd_inv_rec (
 
   // level stream
   logic [3:0] strip_word;
+  logic       strip_write;
+  logic       read_half;
+  logic [3:0] read_word;
 
-  assign strip_word = strip_done ? WRITE_WORD[done_shape == 2'd2][0] : WRITE_WORD[strip_shape == 2'd2][strip_count[3:0]];
+  assign strip_word = strip_done ? write_word(done_shape == 2'd2, 4'd0) : write_word(strip_shape == 2'd2, strip_count[3:0]);
+  assign strip_write = strip_done || strip_count != 5'd16;
+  assign read_half = strip_write ? strip_win : group_next[0];
+  assign read_word = strip_write ? strip_word : group_row[3:0];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -725,12 +884,13 @@ module imd_inv_rec (
       rdo_lvl_part <= strip_done ? done_shape : strip_shape;
       rdo_lvl_cand <= 1'b0;
       rdo_lvl_word <= {strip_done ? done_strip : strip_number, strip_word};
-      for (int p = 0; p < 4; p++) rdo_lvl_data[16 * p +: 16] <= level_buf[strip_win][strip_word][p];
     end else if (group_row != 5'd16) begin
       rdo_lvl_part <= 2'd0;
       rdo_lvl_cand <= group_cand;
       rdo_lvl_word <= {group_row[3:0], group_next};
-      for (int p = 0; p < 4; p++) rdo_lvl_data[16 * p +: 16] <= level_buf[group_next[0]][group_row[3:0]][p];
+    end
+    for (int p = 0; p < 4; p++) begin
+      if (strip_write || group_row != 5'd16) rdo_lvl_data[16 * p +: 16] <= 16'(level_buf[read_half][read_word][p]);
     end
   end
 

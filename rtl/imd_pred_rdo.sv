@@ -89,7 +89,10 @@ module imd_pred_rdo (
         SEQ_LOAD: state <= SQ_FWD;
         SQ_FWD: if (step == 7'd15 && issue) state <= SQ_COL;
         SQ_COL: if (step == 7'd72) state <= SQ_REC;
-        SQ_REC: if (step == 7'd31 && wait_count == 6'd0) state <= square_b ? SQ_LAST : SQ_COL;
+        SQ_REC: begin
+          if (step == 7'd31 && wait_count == 6'd0 && square_b) state <= SQ_LAST;
+          else if (step == 7'd31 && wait_count == 6'd0) state <= SQ_COL;
+        end
         SQ_LAST: if (wait_count == 6'd0) state <= STRIP_RUN;
         STRIP_RUN: if (step == 7'(REC_VER + 7) || (shape == 2'd1 && step == 7'(REC_HOR + 7))) state <= STRIP_WAIT;
         STRIP_WAIT: begin

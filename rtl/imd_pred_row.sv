@@ -31,14 +31,84 @@ module imd_pred_row #(
   localparam int B_HIGH = (N > 4) ? 32 : 16;
   localparam int EXT_B = B_HIGH - B_LOW + W;
 
-  localparam logic [6:0] MULT_X [33] = '{0, 0, 0, 11, 2, 11, 1, 93, 1, 93, 1, 1, 0, 1, 1, 93, 1,
-                                         93, 1, 11, 2, 11, 4, 8, 0, 8, 4, 11, 2, 11, 1, 93, 1};
-  localparam logic [3:0] SHIFT_X [33] = '{0, 0, 0, 2, 0, 3, 0, 7, 1, 8, 2, 3, 0, 3, 2, 8, 1,
-                                          7, 0, 3, 0, 2, 0, 0, 0, 0, 0, 2, 0, 3, 0, 7, 1};
-  localparam logic [6:0] MULT_Y [33] = '{0, 0, 0, 93, 1, 93, 1, 11, 2, 11, 4, 8, 0, 8, 4, 11, 2,
-                                         11, 1, 93, 1, 93, 1, 1, 0, 1, 1, 93, 1, 93, 1, 11, 2};
-  localparam logic [3:0] SHIFT_Y [33] = '{0, 0, 0, 8, 1, 7, 0, 3, 0, 2, 0, 0, 0, 0, 0, 2, 0,
-                                          3, 0, 7, 1, 8, 2, 3, 0, 3, 2, 8, 1, 7, 0, 3, 0};
+  // angle step of each mode along x and along y, as a multiplier and a shift
+  function automatic logic [10:0] step_x(input logic [5:0] mode);
+    case (mode)
+      6'd0: step_x = {7'd0, 4'd0};
+      6'd1: step_x = {7'd0, 4'd0};
+      6'd2: step_x = {7'd0, 4'd0};
+      6'd3: step_x = {7'd11, 4'd2};
+      6'd4: step_x = {7'd2, 4'd0};
+      6'd5: step_x = {7'd11, 4'd3};
+      6'd6: step_x = {7'd1, 4'd0};
+      6'd7: step_x = {7'd93, 4'd7};
+      6'd8: step_x = {7'd1, 4'd1};
+      6'd9: step_x = {7'd93, 4'd8};
+      6'd10: step_x = {7'd1, 4'd2};
+      6'd11: step_x = {7'd1, 4'd3};
+      6'd12: step_x = {7'd0, 4'd0};
+      6'd13: step_x = {7'd1, 4'd3};
+      6'd14: step_x = {7'd1, 4'd2};
+      6'd15: step_x = {7'd93, 4'd8};
+      6'd16: step_x = {7'd1, 4'd1};
+      6'd17: step_x = {7'd93, 4'd7};
+      6'd18: step_x = {7'd1, 4'd0};
+      6'd19: step_x = {7'd11, 4'd3};
+      6'd20: step_x = {7'd2, 4'd0};
+      6'd21: step_x = {7'd11, 4'd2};
+      6'd22: step_x = {7'd4, 4'd0};
+      6'd23: step_x = {7'd8, 4'd0};
+      6'd24: step_x = {7'd0, 4'd0};
+      6'd25: step_x = {7'd8, 4'd0};
+      6'd26: step_x = {7'd4, 4'd0};
+      6'd27: step_x = {7'd11, 4'd2};
+      6'd28: step_x = {7'd2, 4'd0};
+      6'd29: step_x = {7'd11, 4'd3};
+      6'd30: step_x = {7'd1, 4'd0};
+      6'd31: step_x = {7'd93, 4'd7};
+      6'd32: step_x = {7'd1, 4'd1};
+      default: step_x = '0;
+    endcase
+  endfunction
+
+  function automatic logic [10:0] step_y(input logic [5:0] mode);
+    case (mode)
+      6'd0: step_y = {7'd0, 4'd0};
+      6'd1: step_y = {7'd0, 4'd0};
+      6'd2: step_y = {7'd0, 4'd0};
+      6'd3: step_y = {7'd93, 4'd8};
+      6'd4: step_y = {7'd1, 4'd1};
+      6'd5: step_y = {7'd93, 4'd7};
+      6'd6: step_y = {7'd1, 4'd0};
+      6'd7: step_y = {7'd11, 4'd3};
+      6'd8: step_y = {7'd2, 4'd0};
+      6'd9: step_y = {7'd11, 4'd2};
+      6'd10: step_y = {7'd4, 4'd0};
+      6'd11: step_y = {7'd8, 4'd0};
+      6'd12: step_y = {7'd0, 4'd0};
+      6'd13: step_y = {7'd8, 4'd0};
+      6'd14: step_y = {7'd4, 4'd0};
+      6'd15: step_y = {7'd11, 4'd2};
+      6'd16: step_y = {7'd2, 4'd0};
+      6'd17: step_y = {7'd11, 4'd3};
+      6'd18: step_y = {7'd1, 4'd0};
+      6'd19: step_y = {7'd93, 4'd7};
+      6'd20: step_y = {7'd1, 4'd1};
+      6'd21: step_y = {7'd93, 4'd8};
+      6'd22: step_y = {7'd1, 4'd2};
+      6'd23: step_y = {7'd1, 4'd3};
+      6'd24: step_y = {7'd0, 4'd0};
+      6'd25: step_y = {7'd1, 4'd3};
+      6'd26: step_y = {7'd1, 4'd2};
+      6'd27: step_y = {7'd93, 4'd8};
+      6'd28: step_y = {7'd1, 4'd1};
+      6'd29: step_y = {7'd93, 4'd7};
+      6'd30: step_y = {7'd1, 4'd0};
+      6'd31: step_y = {7'd11, 4'd3};
+      6'd32: step_y = {7'd2, 4'd0};
+      default: step_y = '0;
+    endcase
+  endfunction
 
   // whole part saturates at 63, past every reference end
   function automatic logic [10:0] angle_step(input logic [6:0] mult, input logic [3:0] shift,
@@ -111,10 +181,15 @@ module imd_pred_row #(
   assign forward = is_x || is_y;
 
   // a row line steps along x with the row, a column line along y with the column
-  assign line_mult = column ? MULT_Y[mode] : MULT_X[mode];
-  assign line_shift = column ? SHIFT_Y[mode] : SHIFT_X[mode];
-  assign cross_mult = column ? MULT_X[mode] : MULT_Y[mode];
-  assign cross_shift = column ? SHIFT_X[mode] : SHIFT_Y[mode];
+  logic [10:0] mode_x;
+  logic [10:0] mode_y;
+
+  assign mode_x = step_x(mode);
+  assign mode_y = step_y(mode);
+  assign line_mult = column ? mode_y[10:4] : mode_x[10:4];
+  assign line_shift = column ? mode_y[3:0] : mode_x[3:0];
+  assign cross_mult = column ? mode_x[10:4] : mode_y[10:4];
+  assign cross_shift = column ? mode_x[3:0] : mode_y[3:0];
   assign line_step = angle_step(line_mult, line_shift, {1'b0, line} + 5'd1);
   assign line_whole = line_step[10:5];
 
@@ -245,9 +320,11 @@ module imd_pred_row #(
       s1_column <= column;
       s1_reverse_b <= reverse_b;
       s1_forward <= forward;
-      s1_use_b <= use_b;
-      s1_delta <= delta;
-      s1_fraction <= fraction;
+      for (int c = 0; c < N; c++) begin
+        s1_use_b[c] <= use_b[c];
+        s1_delta[c] <= delta[c];
+        s1_fraction[c] <= fraction[c];
+      end
       s1_dc <= is_dc;
       s1_plane <= is_plane;
       s1_bilinear <= is_bilinear;
@@ -413,9 +490,11 @@ module imd_pred_row #(
 
   always_ff @(posedge clk) begin
     if (en) begin
-      s2_operand <= operand;
-      s2_multiplier <= multiplier;
-      s2_base <= base;
+      for (int c = 0; c < N; c++) begin
+        s2_operand[c] <= operand[c];
+        s2_multiplier[c] <= multiplier[c];
+        s2_base[c] <= base[c];
+      end
       s2_bilinear_first <= bilinear_first;
       s2_bilinear_step <= bilinear_step;
       s2_bilinear_step3 <= bilinear_step + (bilinear_step <<< 1);

@@ -7,35 +7,35 @@ module imd_rdo_dequant (
   output logic signed [15:0] coef [16]
 );
 
-  logic signed [24:0] low_q [16];
-  logic signed [24:0] high_q [16];
+  // Levels never pass 4096 in magnitude, so only 14 bits enter the
+  // multipliers.
+  logic signed [22:0] low_q [16];
+  logic signed [22:0] high_q [16];
   logic [3:0]         shift_q;
 
   always_ff @(posedge clk) begin
-    if (en) begin
-      for (int n = 0; n < 16; n++) begin
-        low_q[n] <= level[n] * $signed({1'b0, scale[7:0]});
-        high_q[n] <= level[n] * $signed({1'b0, scale[15:8]});
-      end
-      shift_q <= shift;
+    for (int n = 0; n < 16; n++) begin
+      if (en) low_q[n] <= $signed(level[n][13:0]) * $signed({1'b0, scale[7:0]});
+      if (en) high_q[n] <= $signed(level[n][13:0]) * $signed({1'b0, scale[15:8]});
     end
+    if (en) shift_q <= shift;
   end
 
-  logic signed [32:0] total [16];
-  logic signed [32:0] scaled [16];
+  logic signed [30:0] total [16];
+  logic signed [26:0] scaled [16];
 
   always_comb begin
     for (int n = 0; n < 16; n++) begin
-      total[n] = (33'(high_q[n]) <<< 8) + 33'(low_q[n]) + (33'sd1 <<< (shift_q - 4'd1));
-      scaled[n] = total[n] >>> shift_q;
+      total[n] = (31'(high_q[n]) <<< 8) + 31'(low_q[n]) + (31'sd1 <<< (shift_q - 4'd1));
+      scaled[n] = 27'(total[n] >>> shift_q);
     end
   end
 
   // the caller registers the clipped result
   always_comb begin
     for (int n = 0; n < 16; n++) begin
-      if (scaled[n] > 33'sd32767) coef[n] = 16'sd32767;
-      else if (scaled[n] < -33'sd32768) coef[n] = -16'sd32768;
+      if (scaled[n] > 27'sd32767) coef[n] = 16'sd32767;
+      else if (scaled[n] < -27'sd32768) coef[n] = -16'sd32768;
       else coef[n] = 16'(scaled[n]);
     end
   end

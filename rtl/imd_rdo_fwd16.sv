@@ -7,38 +7,6 @@ module imd_rdo_fwd16 (
 );
 
   // shift_sel: 0 none, 1 by 2, 2 by 9
-  localparam int T16 [16][8] = '{
-    '{32, 32, 32, 32, 32, 32, 32, 32},
-    '{45, 43, 40, 35, 29, 21, 13, 4},
-    '{44, 38, 25, 9, -9, -25, -38, -44},
-    '{43, 29, 4, -21, -40, -45, -35, -13},
-    '{42, 17, -17, -42, -42, -17, 17, 42},
-    '{40, 4, -35, -43, -13, 29, 45, 21},
-    '{38, -9, -44, -25, 25, 44, 9, -38},
-    '{35, -21, -43, 4, 45, 13, -40, -29},
-    '{32, -32, -32, 32, 32, -32, -32, 32},
-    '{29, -40, -13, 45, -4, -43, 21, 35},
-    '{25, -44, 9, 38, -38, -9, 44, -25},
-    '{21, -45, 29, 13, -43, 35, 4, -40},
-    '{17, -42, 42, -17, -17, 42, -42, 17},
-    '{13, -35, 45, -40, 21, 4, -29, 43},
-    '{9, -25, 38, -44, 44, -38, 25, -9},
-    '{4, -13, 21, -29, 35, -40, 43, -45}
-  };
-
-  function automatic logic signed [25:0] mulc(input logic signed [18:0] v, input int c);
-    logic signed [25:0] acc;
-    int mag;
-    acc = '0;
-    mag = (c < 0) ? -c : c;
-    for (int i = 0; i < 7; i++) begin
-      if (mag[i]) begin
-        if (c < 0) acc = acc - (26'(v) <<< i);
-        else acc = acc + (26'(v) <<< i);
-      end
-    end
-    return acc;
-  endfunction
 
   // butterflies
   logic signed [16:0] even1 [8];
@@ -63,65 +31,88 @@ module imd_rdo_fwd16 (
     end
   end
 
-  logic signed [16:0] odd1_q [8];
-  logic signed [17:0] odd2_q [4];
-  logic signed [18:0] even3_q [2];
-  logic signed [18:0] odd3_q [2];
+  logic signed [16:0] o1 [8];
+  logic signed [17:0] o2 [4];
+  logic signed [18:0] e3 [2];
+  logic signed [18:0] o3 [2];
   logic [1:0]         shift_q1;
 
   always_ff @(posedge clk) begin
-    if (en) begin
-      odd1_q <= odd1;
-      odd2_q <= odd2;
-      even3_q <= even3;
-      odd3_q <= odd3;
-      shift_q1 <= shift_sel;
+    for (int k = 0; k < 8; k++) begin
+      if (en) o1[k] <= odd1[k];
     end
+    for (int k = 0; k < 4; k++) begin
+      if (en) o2[k] <= odd2[k];
+    end
+    for (int k = 0; k < 2; k++) begin
+      if (en) e3[k] <= even3[k];
+      if (en) o3[k] <= odd3[k];
+    end
+    if (en) shift_q1 <= shift_sel;
   end
 
-  // products, odd rows in two halves
-  logic signed [25:0] part [16][2];
+  // odd rows, each in two halves of four products
+  logic signed [24:0] part [16][2];
 
   always_comb begin
-    for (int k = 0; k < 16; k++) begin
-      part[k][0] = '0;
-      part[k][1] = '0;
-      if (k % 2 == 1) begin
-        for (int j = 0; j < 4; j++) part[k][0] = part[k][0] + mulc(19'(odd1_q[j]), T16[k][j]);
-        for (int j = 4; j < 8; j++) part[k][1] = part[k][1] + mulc(19'(odd1_q[j]), T16[k][j]);
-      end else if (k % 4 == 2) begin
-        for (int j = 0; j < 2; j++) part[k][0] = part[k][0] + mulc(19'(odd2_q[j]), T16[k][j]);
-        for (int j = 2; j < 4; j++) part[k][1] = part[k][1] + mulc(19'(odd2_q[j]), T16[k][j]);
-      end else if (k % 8 == 4) begin
-        part[k][0] = mulc(odd3_q[0], T16[k][0]);
-        part[k][1] = mulc(odd3_q[1], T16[k][1]);
-      end else begin
-        part[k][0] = mulc(even3_q[0], T16[k][0]);
-        part[k][1] = mulc(even3_q[1], T16[k][1]);
-      end
-    end
+    part[1][0] = o1[0] * 45 + o1[1] * 43 + o1[2] * 40 + o1[3] * 35;
+    part[1][1] = o1[4] * 29 + o1[5] * 21 + o1[6] * 13 + o1[7] * 4;
+    part[3][0] = o1[0] * 43 + o1[1] * 29 + o1[2] * 4 - o1[3] * 21;
+    part[3][1] = -(o1[4] * 40) - o1[5] * 45 - o1[6] * 35 - o1[7] * 13;
+    part[5][0] = o1[0] * 40 + o1[1] * 4 - o1[2] * 35 - o1[3] * 43;
+    part[5][1] = -(o1[4] * 13) + o1[5] * 29 + o1[6] * 45 + o1[7] * 21;
+    part[7][0] = o1[0] * 35 - o1[1] * 21 - o1[2] * 43 + o1[3] * 4;
+    part[7][1] = o1[4] * 45 + o1[5] * 13 - o1[6] * 40 - o1[7] * 29;
+    part[9][0] = o1[0] * 29 - o1[1] * 40 - o1[2] * 13 + o1[3] * 45;
+    part[9][1] = -(o1[4] * 4) - o1[5] * 43 + o1[6] * 21 + o1[7] * 35;
+    part[11][0] = o1[0] * 21 - o1[1] * 45 + o1[2] * 29 + o1[3] * 13;
+    part[11][1] = -(o1[4] * 43) + o1[5] * 35 + o1[6] * 4 - o1[7] * 40;
+    part[13][0] = o1[0] * 13 - o1[1] * 35 + o1[2] * 45 - o1[3] * 40;
+    part[13][1] = o1[4] * 21 + o1[5] * 4 - o1[6] * 29 + o1[7] * 43;
+    part[15][0] = o1[0] * 4 - o1[1] * 13 + o1[2] * 21 - o1[3] * 29;
+    part[15][1] = o1[4] * 35 - o1[5] * 40 + o1[6] * 43 - o1[7] * 45;
+
+    part[2][0] = o2[0] * 44 + o2[1] * 38;
+    part[2][1] = o2[2] * 25 + o2[3] * 9;
+    part[6][0] = o2[0] * 38 - o2[1] * 9;
+    part[6][1] = -(o2[2] * 44) - o2[3] * 25;
+    part[10][0] = o2[0] * 25 - o2[1] * 44;
+    part[10][1] = o2[2] * 9 + o2[3] * 38;
+    part[14][0] = o2[0] * 9 - o2[1] * 25;
+    part[14][1] = o2[2] * 38 - o2[3] * 44;
+
+    part[4][0] = o3[0] * 42;
+    part[4][1] = o3[1] * 17;
+    part[12][0] = o3[0] * 17;
+    part[12][1] = -(o3[1] * 42);
+
+    part[0][0] = e3[0] * 32;
+    part[0][1] = e3[1] * 32;
+    part[8][0] = e3[0] * 32;
+    part[8][1] = -(e3[1] * 32);
   end
 
-  logic signed [25:0] part_q [16][2];
+  logic signed [24:0] part_q [16][2];
   logic [1:0]         shift_q2;
 
   always_ff @(posedge clk) begin
-    if (en) begin
-      part_q <= part;
-      shift_q2 <= shift_q1;
+    for (int k = 0; k < 16; k++) begin
+      if (en) part_q[k][0] <= part[k][0];
+      if (en) part_q[k][1] <= part[k][1];
     end
+    if (en) shift_q2 <= shift_q1;
   end
 
   // sum and rounding shift
   logic signed [25:0] sum [16];
 
   always_comb begin
-    for (int k = 0; k < 16; k++) sum[k] = part_q[k][0] + part_q[k][1];
+    for (int k = 0; k < 16; k++) sum[k] = 26'(part_q[k][0]) + 26'(part_q[k][1]);
   end
 
   always_ff @(posedge clk) begin
-    if (en) begin
-      for (int k = 0; k < 16; k++) begin
+    for (int k = 0; k < 16; k++) begin
+      if (en) begin
         case (shift_q2)
           2'd1: y[k] <= 18'((sum[k] + 26'sd2) >>> 2);
           2'd2: y[k] <= 18'((sum[k] + 26'sd256) >>> 9);

@@ -7,44 +7,33 @@ module imd_rdo_fwd4 (
 );
 
   // 4-point forward transform across the four vectors, at every position;
-  // shift9: shift by 9, else by 7. Each output sums the four inputs
-  // directly, without a butterfly in front, to keep the stage short.
-  localparam int T4 [4][4] = '{
-    '{32, 32, 32, 32},
-    '{42, 17, -17, -42},
-    '{32, -32, -32, 32},
-    '{17, -42, 42, -17}
-  };
-
-  function automatic logic signed [25:0] mulc(input logic signed [17:0] v, input int c);
-    logic signed [25:0] acc;
-    int mag;
-    acc = '0;
-    mag = (c < 0) ? -c : c;
-    for (int i = 0; i < 7; i++) begin
-      if (mag[i]) begin
-        if (c < 0) acc = acc - (26'(v) <<< i);
-        else acc = acc + (26'(v) <<< i);
-      end
-    end
-    return acc;
-  endfunction
-
+  // shift9: shift by 9, else by 7
+  logic signed [18:0] even0 [16];
+  logic signed [18:0] even1 [16];
+  logic signed [18:0] odd0 [16];
+  logic signed [18:0] odd1 [16];
   logic signed [25:0] sum [4][16];
+  logic signed [25:0] round;
+
+  assign round = shift9 ? 26'sd256 : 26'sd64;
 
   always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      for (int j = 0; j < 16; j++) begin
-        sum[k][j] = shift9 ? 26'sd256 : 26'sd64;
-        for (int v = 0; v < 4; v++) sum[k][j] = sum[k][j] + mulc(x[v][j], T4[k][v]);
-      end
+    for (int j = 0; j < 16; j++) begin
+      even0[j] = 19'(x[0][j]) + 19'(x[3][j]);
+      even1[j] = 19'(x[1][j]) + 19'(x[2][j]);
+      odd0[j] = 19'(x[0][j]) - 19'(x[3][j]);
+      odd1[j] = 19'(x[1][j]) - 19'(x[2][j]);
+      sum[0][j] = 26'(even0[j]) * 32 + 26'(even1[j]) * 32 + round;
+      sum[1][j] = 26'(odd0[j]) * 42 + 26'(odd1[j]) * 17 + round;
+      sum[2][j] = 26'(even0[j]) * 32 - 26'(even1[j]) * 32 + round;
+      sum[3][j] = 26'(odd0[j]) * 17 - 26'(odd1[j]) * 42 + round;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (en) begin
-      for (int k = 0; k < 4; k++) begin
-        for (int j = 0; j < 16; j++) y[k][j] <= shift9 ? 16'(sum[k][j] >>> 9) : 16'(sum[k][j] >>> 7);
+    for (int k = 0; k < 4; k++) begin
+      for (int j = 0; j < 16; j++) begin
+        if (en) y[k][j] <= shift9 ? 16'(sum[k][j] >>> 9) : 16'(sum[k][j] >>> 7);
       end
     end
   end

@@ -8,96 +8,92 @@ module imd_rdo_inv16 (
   output logic signed [15:0] y [16]
 );
 
-  // with late set, rows 0 to 3 are taken from x_late one cycle after the
-  // others; second: shift 12 and clip to 9 bits, else shift 5 and clip to
-  // 16 bits
-  localparam int T16 [16][8] = '{
-    '{32, 32, 32, 32, 32, 32, 32, 32},
-    '{45, 43, 40, 35, 29, 21, 13, 4},
-    '{44, 38, 25, 9, -9, -25, -38, -44},
-    '{43, 29, 4, -21, -40, -45, -35, -13},
-    '{42, 17, -17, -42, -42, -17, 17, 42},
-    '{40, 4, -35, -43, -13, 29, 45, 21},
-    '{38, -9, -44, -25, 25, 44, 9, -38},
-    '{35, -21, -43, 4, 45, 13, -40, -29},
-    '{32, -32, -32, 32, 32, -32, -32, 32},
-    '{29, -40, -13, 45, -4, -43, 21, 35},
-    '{25, -44, 9, 38, -38, -9, 44, -25},
-    '{21, -45, 29, 13, -43, 35, 4, -40},
-    '{17, -42, 42, -17, -17, 42, -42, 17},
-    '{13, -35, 45, -40, 21, 4, -29, 43},
-    '{9, -25, 38, -44, 44, -38, 25, -9},
-    '{4, -13, 21, -29, 35, -40, 43, -45}
-  };
+  // With late set, inputs 0 to 3 come from x_late one cycle after the
+  // others, so they enter only the second stage. second: shift 12 and clip
+  // to 9 bits, else shift 5 and clip to 16 bits.
 
-  function automatic logic signed [25:0] mulc(input logic signed [15:0] v, input int c);
-    logic signed [25:0] acc;
-    int mag;
-    acc = '0;
-    mag = (c < 0) ? -c : c;
-    for (int i = 0; i < 7; i++) begin
-      if (mag[i]) begin
-        if (c < 0) acc = acc - (26'(v) <<< i);
-        else acc = acc + (26'(v) <<< i);
-      end
-    end
-    return acc;
-  endfunction
-
-  // rows 4 to 15
-  logic signed [25:0] odd_part [8];
-  logic signed [25:0] eo_part [4];
-  logic signed [25:0] eeo [2];
-  logic signed [25:0] eee_part [2];
+  // inputs 4 to 15
+  logic signed [23:0] odd_part [8];
+  logic signed [22:0] eo_part [4];
+  logic signed [22:0] eeo [2];
+  logic signed [21:0] eee_part [2];
 
   always_comb begin
-    for (int k = 0; k < 8; k++) begin
-      odd_part[k] = '0;
-      for (int u = 5; u < 16; u += 2) odd_part[k] = odd_part[k] + mulc(x[u], T16[u][k]);
-    end
-    for (int k = 0; k < 4; k++) begin
-      eo_part[k] = '0;
-      for (int u = 6; u < 16; u += 4) eo_part[k] = eo_part[k] + mulc(x[u], T16[u][k]);
-    end
-    for (int k = 0; k < 2; k++) begin
-      eeo[k] = mulc(x[4], T16[4][k]) + mulc(x[12], T16[12][k]);
-      eee_part[k] = mulc(x[8], T16[8][k]);
-    end
+    odd_part[0] = x[5] * 40 + x[7] * 35 + x[9] * 29 + x[11] * 21 + x[13] * 13 + x[15] * 4;
+    odd_part[1] = x[5] * 4 - x[7] * 21 - x[9] * 40 - x[11] * 45 - x[13] * 35 - x[15] * 13;
+    odd_part[2] = -(x[5] * 35) - x[7] * 43 - x[9] * 13 + x[11] * 29 + x[13] * 45 + x[15] * 21;
+    odd_part[3] = -(x[5] * 43) + x[7] * 4 + x[9] * 45 + x[11] * 13 - x[13] * 40 - x[15] * 29;
+    odd_part[4] = -(x[5] * 13) + x[7] * 45 - x[9] * 4 - x[11] * 43 + x[13] * 21 + x[15] * 35;
+    odd_part[5] = x[5] * 29 + x[7] * 13 - x[9] * 43 + x[11] * 35 + x[13] * 4 - x[15] * 40;
+    odd_part[6] = x[5] * 45 - x[7] * 40 + x[9] * 21 + x[11] * 4 - x[13] * 29 + x[15] * 43;
+    odd_part[7] = x[5] * 21 - x[7] * 29 + x[9] * 35 - x[11] * 40 + x[13] * 43 - x[15] * 45;
+
+    eo_part[0] = x[6] * 38 + x[10] * 25 + x[14] * 9;
+    eo_part[1] = -(x[6] * 9) - x[10] * 44 - x[14] * 25;
+    eo_part[2] = -(x[6] * 44) + x[10] * 9 + x[14] * 38;
+    eo_part[3] = -(x[6] * 25) + x[10] * 38 - x[14] * 44;
+
+    eeo[0] = x[4] * 42 + x[12] * 17;
+    eeo[1] = x[4] * 17 - x[12] * 42;
+
+    eee_part[0] = x[8] * 32;
+    eee_part[1] = -(x[8] * 32);
   end
 
-  logic signed [25:0] odd_part_q [8];
-  logic signed [25:0] eo_part_q [4];
-  logic signed [25:0] eeo_q [2];
-  logic signed [25:0] eee_part_q [2];
+  logic signed [23:0] odd_part_q [8];
+  logic signed [22:0] eo_part_q [4];
+  logic signed [22:0] eeo_q [2];
+  logic signed [21:0] eee_part_q [2];
   logic signed [15:0] head_q [4];
   logic               late_q;
   logic               second_q1;
 
   always_ff @(posedge clk) begin
-    if (en) begin
-      odd_part_q <= odd_part;
-      eo_part_q <= eo_part;
-      eeo_q <= eeo;
-      eee_part_q <= eee_part;
-      for (int u = 0; u < 4; u++) head_q[u] <= x[u];
-      late_q <= late;
-      second_q1 <= second;
+    for (int k = 0; k < 8; k++) begin
+      if (en) odd_part_q[k] <= odd_part[k];
     end
+    for (int k = 0; k < 4; k++) begin
+      if (en) eo_part_q[k] <= eo_part[k];
+    end
+    for (int k = 0; k < 2; k++) begin
+      if (en) eeo_q[k] <= eeo[k];
+      if (en) eee_part_q[k] <= eee_part[k];
+    end
+    for (int u = 0; u < 4; u++) begin
+      if (en) head_q[u] <= x[u];
+    end
+    if (en) late_q <= late;
+    if (en) second_q1 <= second;
   end
 
-  // rows 0 to 3 and the even tree
+  // inputs 0 to 3 and the even tree
   logic signed [15:0] head [4];
-  logic signed [25:0] odd [8];
-  logic signed [25:0] eo [4];
-  logic signed [25:0] eee [2];
-  logic signed [25:0] ee [4];
-  logic signed [25:0] even [8];
+  logic signed [24:0] odd [8];
+  logic signed [23:0] eo [4];
+  logic signed [22:0] eee [2];
+  logic signed [23:0] ee [4];
+  logic signed [24:0] even [8];
 
   always_comb begin
     for (int u = 0; u < 4; u++) head[u] = late_q ? x_late[u] : head_q[u];
-    for (int k = 0; k < 8; k++) odd[k] = odd_part_q[k] + mulc(head[1], T16[1][k]) + mulc(head[3], T16[3][k]);
-    for (int k = 0; k < 4; k++) eo[k] = eo_part_q[k] + mulc(head[2], T16[2][k]);
-    for (int k = 0; k < 2; k++) eee[k] = eee_part_q[k] + mulc(head[0], T16[0][k]);
+
+    odd[0] = odd_part_q[0] + head[1] * 45 + head[3] * 43;
+    odd[1] = odd_part_q[1] + head[1] * 43 + head[3] * 29;
+    odd[2] = odd_part_q[2] + head[1] * 40 + head[3] * 4;
+    odd[3] = odd_part_q[3] + head[1] * 35 - head[3] * 21;
+    odd[4] = odd_part_q[4] + head[1] * 29 - head[3] * 40;
+    odd[5] = odd_part_q[5] + head[1] * 21 - head[3] * 45;
+    odd[6] = odd_part_q[6] + head[1] * 13 - head[3] * 35;
+    odd[7] = odd_part_q[7] + head[1] * 4 - head[3] * 13;
+
+    eo[0] = eo_part_q[0] + head[2] * 44;
+    eo[1] = eo_part_q[1] + head[2] * 38;
+    eo[2] = eo_part_q[2] + head[2] * 25;
+    eo[3] = eo_part_q[3] + head[2] * 9;
+
+    eee[0] = eee_part_q[0] + head[0] * 32;
+    eee[1] = eee_part_q[1] + head[0] * 32;
+
     for (int k = 0; k < 2; k++) begin
       ee[k] = eee[k] + eeo_q[k];
       ee[3 - k] = eee[k] - eeo_q[k];
@@ -108,45 +104,39 @@ module imd_rdo_inv16 (
     end
   end
 
-  logic signed [25:0] odd_q [8];
-  logic signed [25:0] even_q [8];
+  logic signed [24:0] odd_q [8];
+  logic signed [24:0] even_q [8];
   logic               second_q2;
 
   always_ff @(posedge clk) begin
-    if (en) begin
-      odd_q <= odd;
-      even_q <= even;
-      second_q2 <= second_q1;
+    for (int k = 0; k < 8; k++) begin
+      if (en) odd_q[k] <= odd[k];
+      if (en) even_q[k] <= even[k];
     end
+    if (en) second_q2 <= second_q1;
   end
 
   // output butterfly, rounding and clipping
   logic signed [25:0] sum [16];
-  logic signed [25:0] scaled [16];
+  logic signed [13:0] high [16];
+  logic signed [20:0] low [16];
 
   always_comb begin
     for (int k = 0; k < 8; k++) begin
-      sum[k] = even_q[k] + odd_q[k];
-      sum[15 - k] = even_q[k] - odd_q[k];
+      sum[k] = 26'(even_q[k]) + 26'(odd_q[k]) + (second_q2 ? 26'sd2048 : 26'sd16);
+      sum[15 - k] = 26'(even_q[k]) - 26'(odd_q[k]) + (second_q2 ? 26'sd2048 : 26'sd16);
     end
     for (int k = 0; k < 16; k++) begin
-      if (second_q2) scaled[k] = (sum[k] + 26'sd2048) >>> 12;
-      else scaled[k] = (sum[k] + 26'sd16) >>> 5;
+      high[k] = 14'(sum[k] >>> 12);
+      low[k] = 21'(sum[k] >>> 5);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (en) begin
-      for (int k = 0; k < 16; k++) begin
-        if (second_q2) begin
-          if (scaled[k] > 26'sd255) y[k] <= 16'sd255;
-          else if (scaled[k] < -26'sd256) y[k] <= -16'sd256;
-          else y[k] <= 16'(scaled[k]);
-        end else begin
-          if (scaled[k] > 26'sd32767) y[k] <= 16'sd32767;
-          else if (scaled[k] < -26'sd32768) y[k] <= -16'sd32768;
-          else y[k] <= 16'(scaled[k]);
-        end
+    for (int k = 0; k < 16; k++) begin
+      if (en) begin
+        if (second_q2) y[k] <= (high[k] > 14'sd255) ? 16'sd255 : (high[k] < -14'sd256) ? -16'sd256 : 16'(high[k]);
+        else y[k] <= (low[k] > 21'sd32767) ? 16'sd32767 : (low[k] < -21'sd32768) ? -16'sd32768 : 16'(low[k]);
       end
     end
   end
