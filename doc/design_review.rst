@@ -65,7 +65,8 @@ Design review findings
      - high
      - Each shape uses the standard's stage order and shifts, and the
        secondary transform wherever the standard applies it.
-     - tests/xcheck, including that coefficient
+     - bench workload, edges and single against the model, and the model's
+       check of that coefficient (make -C model check)
    * - 6
      - The reference builder rebuilt its arrays for the next CU while RDO of
        the current CU still needed its own line words and left column.
@@ -73,7 +74,8 @@ Design review findings
      - ``imd_pred_rdo`` has its own reference registers and parameter logic,
        loaded at each CU boundary, with the left column read from the best
        reconstruction.
-     - bench workload, tests/xcheck
+     - bench workload, edges and single against the model, and make -C
+       model check
    * - 7
      - With the reset registered first, ``cu_ready`` was still high in the
        first cycle of internal reset, and an AXI write taken there was never

@@ -155,11 +155,18 @@ others.
      - Lambda exponent. Lambda is ``lambda_mant * 2^lambda_exp / 16``.
 
 A beat with ``cu_first`` = 1 always starts a new CU. If it arrives before the
-previous CU has its 32 beats, the partial CU is dropped and
-``STATUS.SYNC_ERR`` is set. After a core reset the port discards beats until
-one with ``cu_first`` = 1. ``cu_ready`` is 0 while ``CTRL.ENABLE`` is 0, while
-no CU slot is free, and during a core reset. The engine holds up to four CUs:
-two in process (search and rate-distortion stages) and two buffered.
+previous CU has its 32 beats, the partial CU is dropped, the new CU takes the
+same slot and ``STATUS.SYNC_ERR`` is set. After a core reset the port discards
+beats until one with ``cu_first`` = 1. The engine holds up to four CUs: two in
+process (search and rate-distortion stages) and two buffered.
+
+Outside a core reset, ``cu_ready`` is 1 while a CU is partly received, up to
+and including its last beat, and otherwise while ``CTRL.ENABLE`` is 1 and a CU
+slot is free. A CU whose beat 0 has been taken is therefore taken whole, and
+so is a CU that a beat with ``cu_first`` = 1 starts in its place. A write
+that changes ``CTRL.ENABLE`` takes effect at a ``clk_cfg`` edge, and
+``cu_ready`` follows it at the next ``clk_core`` edge, also when the engine
+is idle.
 
 Row-above input
 ---------------
@@ -248,9 +255,17 @@ vertical strips, strip ``s`` takes beats ``16s`` to ``16s+15`` and beat
 Configuration registers
 -----------------------
 
-Addresses are byte addresses of 32-bit registers. ``cfg_wstrb`` is honoured
-per byte for RW fields. A read or write of an address outside the map returns
-``SLVERR`` (2'b10) and has no effect. All other responses are ``OKAY``.
+Addresses are byte addresses of 32-bit registers. The decode uses address
+bits ``[11:2]`` and ignores ``cfg_awaddr[1:0]`` and ``cfg_araddr[1:0]``, so
+0x000 to 0x01B reach the seven registers below. A read or write at 0x01C or
+above returns ``SLVERR`` (2'b10) and has no effect, and a read with
+``SLVERR`` returns ``cfg_rdata`` = 0. All other responses are ``OKAY``,
+including writes to read-only registers, which have no effect.
+
+``cfg_wstrb`` gates each byte of a write. ``CTRL.ENABLE`` and
+``CTRL.STATS_CLEAR`` act only with ``cfg_wstrb[0]``, the W1C bits of
+``STATUS`` only with ``cfg_wstrb[1]``, and each byte of ``SCRATCH`` only with
+its strobe bit. Bits that the table does not list read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -271,7 +286,7 @@ per byte for RW fields. A read or write of an address outside the map returns
      - ``STATUS``
      - RO, W1C
      - 0x00000000
-     - ``[0] BUSY`` (RO): a CU is held or an output is pending.
+     - ``[0] BUSY`` (RO): the engine holds a CU, see below.
        ``[8] DESC_ERR`` (W1C): a descriptor had ``below_left_avail`` = 1.
        ``[9] SYNC_ERR`` (W1C): a CU was cut short by ``cu_first``.
    * - 0x008
@@ -293,17 +308,40 @@ per byte for RW fields. A read or write of an address outside the map returns
      - ``CU_PERIOD``
      - RO
      - 0
-     - clk_core cycles between the last two starts of the rate-distortion
-       stage.
+     - Cycles of the gated engine clock between the last two starts of the
+       rate-distortion stage.
    * - 0x018
      - ``SCRATCH``
      - RW
      - 0x00000000
      - No function.
 
-Core status (``BUSY``, the error bits, ``CU_COUNT``, ``TURNAROUND_MAX`` and
-``CU_PERIOD``) lives in the engine domain. While ``rst_core_n`` acts it reads
-as its reset value, and the error bits and counters are cleared.
+``BUSY`` is 1 while any of the following holds:
+
+* A CU slot is in use, from the edge that accepts beat 0 of the CU until the
+  slot is freed at the end of the CU's rate-distortion stage.
+* The rate-distortion sequencer holds a CU, from the edge after its search
+  starts until its winner is handed to the output ports.
+* An output port has beats of a CU left to send, or holds a beat on its
+  valid.
+
+Line words do not count. Note that ``BUSY`` reads 0 in the single
+``clk_core`` cycle in which the winner of the last held CU is handed to the
+output ports, because the ports count as busy only from the next edge.
+
+The root clock gate stops while the engine is idle, so ``CU_PERIOD`` equals
+the time between the two starts only when the engine did not go idle between
+them, as in a sustained stream of CUs.
+
+Core status (``STATUS``, ``CU_COUNT``, ``TURNAROUND_MAX`` and ``CU_PERIOD``)
+lives in the engine domain. A read whose address handshake completes at an
+edge at which ``rst_core_n`` is sampled 0, or at edge *m* of the core reset
+(see `Resets`_), returns 0 for these four registers. The registers
+themselves are cleared at edge *k* + 1 and hold 0 until the engine next
+updates them.
+
+A W1C write or ``STATS_CLEAR`` acts in the engine at the first ``clk_core``
+edge after the ``clk_cfg`` edge at which the write takes effect.
 
 AXI4-Lite behaviour
 ~~~~~~~~~~~~~~~~~~~
@@ -331,10 +369,14 @@ Requests that meet
    * - A read address handshake at the same edge as the write to that
        register takes effect.
      - The read returns the value from before the write.
-   * - A W1C write to ``STATUS`` at the same edge as the engine sets that bit.
+   * - A W1C write to ``STATUS`` that takes effect at the edge at which the
+       engine sets that bit, or one ``clk_core`` edge before it.
      - The bit stays 1.
-   * - ``STATS_CLEAR`` at the same edge as a counter update.
-     - The counter reads 0 afterwards. The update is lost.
+   * - ``STATS_CLEAR`` that takes effect at the same edge as a counter
+       update.
+     - The update is lost and the counter reads 0 afterwards. An update at
+       the next ``clk_core`` edge, where the clear acts, is counted after the
+       clear.
    * - ``CTRL.ENABLE`` cleared during beat 0 to 31 of a CU.
      - That CU is taken whole, and ``cu_ready`` is 0 from the next CU.
        Every accepted CU is processed and sent.
@@ -385,24 +427,3 @@ A configuration reset returns every configuration register to its reset value
 and drops an AXI transfer in progress without a response. ``CTRL.ENABLE``
 becomes 0, so the engine finishes the CUs that it has accepted and then keeps
 ``cu_ready`` at 0.
-
-Reset and enable timing details
--------------------------------
-
-Core status is masked while the core reset acts. A read whose address
-handshake completes at an edge at which ``rst_core_n`` is sampled 0, or at
-edge *m* of the core reset, returns the reset value of ``STATUS``,
-``CU_COUNT``, ``TURNAROUND_MAX`` and ``CU_PERIOD``. The registers themselves
-are cleared at edge *k* + 1 and hold their reset values until the engine
-next updates them.
-
-A write that changes ``CTRL.ENABLE`` takes effect at a ``clk_cfg`` edge *e*,
-and ``cu_ready`` follows it at the next ``clk_core`` edge, also when the
-engine is idle. While a CU is partly received ``cu_ready`` stays 1 until its
-last beat. A beat with ``cu_first`` = 1 that cuts such a CU short starts a
-new CU in the same slot, and that CU is also taken whole.
-
-``CU_PERIOD`` counts the cycles of the gated engine clock. The root clock
-gate stops while the engine is idle, so the value equals the time between
-the two RDO starts only when the engine did not go idle between them, as in
-a sustained stream of CUs.

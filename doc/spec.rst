@@ -11,11 +11,12 @@ hard macro with six fakeram SRAM macros, closed at 1.0 GHz. The level, the
 top module and the sign-off configuration are all named ``grison_imd``.
 
 A rough search ranks all 33 modes of each of the nine prediction units (PU)
-by 4x4 Hadamard SATD. The rate-distortion (RDO) stage then codes the two
-best modes of every PU. It transforms, quantizes, dequantizes and
-reconstructs each strip before the next strip predicts from it, and it
-compares SSD plus lambda-weighted estimated bits as a 32-bit unsigned
-saturating cost. Transforms, quantizer scales, rounding offsets and the
+by 4x4 Hadamard SATD, using the rough predictor of :doc:`algorithm` (section
+Rough search). The rate-distortion (RDO) stage then codes the two best modes
+of every PU with the standard's exact prediction. It transforms, quantizes,
+dequantizes and reconstructs each strip before the next strip predicts from
+it, and it compares SSD plus lambda-weighted estimated bits as a 32-bit
+unsigned saturating cost. Transforms, quantizer scales, rounding offsets and the
 rate table are bit-exact against the C model, and :doc:`algorithm` gives
 them. The ports and registers are specified in :doc:`interface`, and the
 unit boundaries in :doc:`units`.
@@ -71,15 +72,16 @@ Units
      - 3,500
    * - prediction lanes
      - ``imd_pred_lane`` (LANES copies), ``imd_pred_array``
-     - Each lane predicts one row of a 4x4 block a cycle for the mode in
-       progress, subtracts its own copy of the original samples and forms
-       the block's Hadamard SATD in four cycles.
+     - Each lane predicts one line of a 4x4 block a cycle for the mode in
+       progress with the rough predictor, subtracts its copy of the original
+       samples and forms the block's Hadamard SATD in four cycles.
      - 3,000 a lane
    * - RDO predictor
      - ``imd_pred_rdo``
-     - The same interpolator, 16 samples wide, with its own reference
-       registers and parameter logic for the CU in RDO. A strip predicts
-       from the winning reconstruction of the strip before it.
+     - The standard's exact prediction (``imd_pred_row``), 16 samples wide,
+       with its own reference registers and parameter logic for the CU in
+       RDO. A strip predicts from the winning reconstruction of the strip
+       before it.
      - 6,000
    * - SATD search
      - ``imd_satd_search``
@@ -150,21 +152,19 @@ search, the strips after the first and the CU's left column are predicted
 from original samples, because their reconstruction is not known yet. RDO
 uses only reconstructed samples.
 
-.. list-table:: Search and CU period by lane count (cycles)
+.. list-table:: Search stage by lane count (cycles, estimates)
    :header-rows: 1
-   :widths: 10 14 14 16 14 16 16
+   :widths: 16 16 16 20 16 16
 
    * - LANES
      - a mode
      - 33 modes
      - search stage
-     - CU period
      - 9,216 / LANES
      - margin
    * - 6
      - 32
      - 1,056
-     - 1,136
      - 1,136
      - 1,536
      - 400
@@ -172,13 +172,11 @@ uses only reconstructed samples.
      - 28
      - 924
      - 1,004
-     - 1,004
      - 1,316
      - 312
    * - 8
      - 24
      - 792
-     - 872
      - 872
      - 1,152
      - 280
@@ -186,13 +184,11 @@ uses only reconstructed samples.
      - 24
      - 792
      - 872
-     - 872
      - 1,024
      - 152
    * - 10
      - 20
      - 660
-     - 740
      - 740
      - 921
      - 181
@@ -200,13 +196,11 @@ uses only reconstructed samples.
      - 20
      - 660
      - 740
-     - 740
      - 837
      - 97
    * - 12
      - 16
      - 528
-     - 608
      - 608
      - 768
      - 160
@@ -219,26 +213,58 @@ than the requirement above 8 lanes and is the goal that sign-off checks
 (cycles per CU times LANES at most 9,216). Note that 9 and 11 lanes run no
 faster than 8 and 10.
 
+.. list-table:: Measured cycles per CU
+   :header-rows: 1
+   :widths: 14 22 40 24
+
+   * - LANES
+     - cycles per CU
+     - run
+     - 9,216 / LANES
+   * - 6
+     - 1,106
+     - tests/lanes
+     - 1,536
+   * - 8
+     - 842
+     - tests/lanes
+     - 1,152
+   * - 8
+     - 845
+     - workload run, signoff bench run of commit 44d2865
+     - 1,152
+   * - 12
+     - 627
+     - tests/lanes
+     - 768
+
+At 6 and 8 lanes the measured period is within two cycles of the measured
+search (1,108 and 844 cycles, see the search schedule in :doc:`units`), so
+the search sets it. At 12 lanes the period is longer than the search (580
+cycles) and is set by the RDO stage, whose 566 cycles (see the RDO stage
+table below) come with the left-column load and the hand-off.
+
 .. list-table:: RDO stage (cycles, the same at every lane count)
    :header-rows: 1
    :widths: 70 30
 
    * - step
      - cycles
-   * - left column load (16 reads of ``u_rec_best_ram``)
+   * - left column load before ``rdo_start`` (16 reads of the reconstruction
+       RAM that holds the previous winner)
      - 16
-   * - square, two candidates, levels written at one RAM word a cycle
-     - about 170
-   * - eight strips, each two candidates of 4 rows plus a turnaround of at
-       most 28 (8 x 36)
-     - at most 288
-   * - partition decision and hand-off
-     - about 30
-   * - RDO stage
-     - about 504
+   * - square, two candidates, levels written at the RAM rate of 64 words a
+       candidate
+     - about 290 (estimate)
+   * - eight strips, each two candidates of 4 rows, with the turnarounds
+     - about 276 (estimate)
+   * - ``rdo_start`` to ``rdo_done``, measured by the RDO unit test
+       (tests/rdo)
+     - about 566
 
-The RDO stage is shorter than the search stage at every lane count (504
-against 608 at 12 lanes), so the search sets the CU period.
+The partition decision takes the results in
+the ``rdo_done`` cycle, and the hand-off to the output ports follows when
+they have sent the CU before.
 
 Strip loop
 ~~~~~~~~~~
@@ -249,7 +275,10 @@ the first prediction row of the next strip is registered. It must not exceed
 28 cycles. The depth of the loop is fixed by the transform, quantizer,
 inverse and reconstruction path, so the stages are balanced inside the
 tables below and none may be added. The secondary transform, where the
-standard applies it, is fitted into the margin.
+standard applies it, is fitted into the margin. The tables are the plan.
+The RDO unit test (tests/rdo) measures a turnaround of 25 cycles for
+horizontal strips and 28 for vertical strips, because the secondary
+transform takes the whole margin of vertical strips.
 
 .. list-table:: Horizontal strips (16x4)
    :header-rows: 1
@@ -384,22 +413,22 @@ corner, so every timing figure through a macro is an estimate.
      - ``fakeram7_128x64``
      - 128 x 64
      - four of 32 words
-     - Candidate reconstructions.
+     - Reconstructions of every other CU, 8 samples a word.
    * - ``u_rec_best_ram``
      - ``fakeram7_128x64``
      - 128 x 64
      - four of 32 words
-     - Best reconstruction of the CU in RDO and of the CU being sent.
+     - Reconstructions of the CUs in between.
    * - ``u_lvl_cand_ram``
      - ``fakeram7_128x64``
      - 128 x 64
      - two of 64 words
-     - Candidate levels, four 16-bit levels a word.
+     - Level slots 0 and 1, four 16-bit levels a word.
    * - ``u_lvl_best_ram``
      - ``fakeram7_128x64``
      - 128 x 64
      - two of 64 words
-     - Best levels of the CU in RDO and of the CU being sent.
+     - Level slots 2 and 3.
 
 Each line word has a written flag, which makes the line flow-controlled. A
 CU's reference build waits until the words that it reads are written, and a
@@ -410,11 +439,15 @@ word of the next CU in the row. The rules seen at the ports are given in
 :doc:`interface`.
 
 A CU holds its ``u_cu_ram`` slot from loading until its RDO ends, so two CUs
-are in process while two more are buffered. The reconstruction and level
-slots take the roles below and change roles by pointer, so a winner is never
-copied.
+are in process while two more are buffered. The fill pointer of the ring is
+kept by the CU port and the search and RDO pointers by the decision control.
 
-.. list-table:: Slot roles
+The reconstruction RAMs alternate by CU. All candidates of one CU are
+written into one RAM, and the previous CU's winner is sent from the other,
+which also gives the left column of the CU in RDO. The four level slots
+change roles by pointer. In both cases a winner is never copied.
+
+.. list-table:: Slot roles (``p`` is the level slot being sent, modulo 4)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -422,26 +455,28 @@ copied.
      - reconstruction (32 words)
      - levels (64 words)
    * - square, candidate 0
-     - one slot
-     - one slot
+     - slot 0 of the CU's RAM
+     - slot ``p + 1``
    * - square, candidate 1
-     - one slot
-     - one slot
+     - slot 1 of the CU's RAM
+     - slot ``p + 2``
    * - horizontal partition (strip winners)
-     - one slot
+     - slot 2 of the CU's RAM
      - the losing square candidate's slot
    * - vertical partition (strip winners)
-     - one slot
-     - one slot
-   * - CU being sent, also the left column of the CU in RDO
-     - one slot
-     - one slot
+     - slot 3 of the CU's RAM
+     - slot ``p + 3``
+   * - previous CU's winner, being sent, also the left column of the CU in
+       RDO
+     - its slot in the other RAM
+     - slot ``p``
 
 The four level slots are exactly enough, because the square's comparison
-frees one of its two slots before the first horizontal strip is written. An
-RDO stage therefore starts only with three free level slots.
+frees one of its two slots before the first horizontal strip is written. The
+RDO of a CU starts only after the previous winner has been handed to the
+output ports, so the three slots after ``p`` are free.
 
-.. list-table:: Accesses per CU against the shortest CU period (608 cycles)
+.. list-table:: Accesses per CU against the shortest measured period (627)
    :header-rows: 1
    :widths: 30 50 20
 
@@ -449,8 +484,8 @@ RDO stage therefore starts only with three free level slots.
      - accesses
      - per CU
    * - ``u_line_ram``
-     - one word written, at most two read
-     - 3
+     - one word written and read, two of each for the first CU of a row
+     - 2 to 4
    * - ``u_cu_ram``
      - 32 written, 32 search reads, at most 128 RDO reads
      - 192
@@ -789,9 +824,10 @@ Known risks
      - measured by
    * - The strip loop fixes the depth of the transform, quantizer, inverse
        and reconstruction path.
-     - Stages are balanced inside the 28-cycle tables with 2 cycles of
-       margin, both candidates stay in registers, only the winner is written
-       and the loop is placed compactly in the centre east.
+     - Stages are balanced inside the 28-cycle tables, the secondary
+       transform takes the margin, both candidates stay in registers, only
+       the winner is written and the loop is placed compactly in the centre
+       east.
      - the workload's turnaround figure
    * - Angle, weight and quantizer-scale registers fan out to every lane
        and coefficient stage.

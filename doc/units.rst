@@ -53,7 +53,8 @@ of the same cycle.
      - RDO write stream, entropy-coder output read
 
 ``u_cu_ram`` holds four CU slots of 32 words, address ``{slot, word}``, word
-``b`` being beat ``b`` of the CU.
+``b`` being beat ``b`` of the CU. The slots form a ring, and the reconstruction
+and level RAMs are divided into slots as given in `Decision control`_.
 
 Line words
 ----------
@@ -68,7 +69,9 @@ Search stage
 ------------
 
 ``imd_ref_builder``, ``imd_pred_array`` (with ``LANES`` copies of
-``imd_pred_lane``) and ``imd_satd_search`` form the search.
+``imd_pred_lane``) and ``imd_satd_search`` form the search. The ports below
+are those of the stage as a whole. The three modules, the wires between them
+and their schedule are given in `Search lane`_.
 
 .. list-table::
    :header-rows: 1
@@ -118,7 +121,8 @@ each) and the four vertical strips (two candidates each), in that order.
      - in
      - Pulse. Starts the RDO of the CU in ``rdo_slot[1:0]`` with
        ``rdo_qp[5:0]``, ``rdo_lambda[13:0]`` (descriptor bits 31 to 18),
-       ``rdo_avail[2:0]`` (left, above, above-right), ``rdo_above[263:0]``
+       ``rdo_avail[2:0]`` (bit 0 left, bit 1 above, bit 2 above-right),
+       ``rdo_above[263:0]``
        (as ``search_above``), ``rdo_left[127:0]`` (the left neighbour's final
        reconstruction, column 15, row ``r`` in bits ``[8r+7:8r]``) and
        ``rdo_modes[107:0]`` (as ``search_modes``). All are held until
@@ -142,7 +146,8 @@ each) and the four vertical strips (two candidates each), in that order.
        (samples 0 to 3 the upper row, 4 to 7 the lower row).
    * - ``rdo_done``
      - out
-     - Pulse after the last write.
+     - Pulse after the last write. ``imd_decision`` captures ``rdo_cost``,
+       ``rdo_win_modes`` and ``rdo_win_sq`` in this cycle.
    * - ``rdo_cost[95:0]``
      - out
      - Costs of the partitions, 32 bits each: the square in ``[31:0]``, the
@@ -152,20 +157,134 @@ each) and the four vertical strips (two candidates each), in that order.
      - Winning mode of each prediction unit, 6 bits each, unit 0 first.
    * - ``rdo_win_sq``
      - out
-     - Which square candidate won.
+     - Which square candidate won. Valid from the first level write of the
+       horizontal partition, and every level write of the square comes
+       before it.
    * - ``rdo_turn_valid``, ``rdo_turn[7:0]``
      - out
      - Pulse with the turnaround of each strip after the first, in cycles.
 
+Bit 2 of ``rdo_avail`` is not used by the RDO stage. The above-right rule is
+already applied in ``rdo_above``, which the reference builder pads.
+
+The predictor's token strobe (``pred_row_valid`` with ``tok_kind``,
+``tok_shape``, ``tok_strip``, ``tok_cand`` and ``tok_index``, see `RDO
+internal wires`_) is also the observable schedule of the stage. A forward
+row of a strip is seen as ``pred_row_valid`` = 1 with ``tok_kind`` = 0 and
+``tok_shape`` other than 0, and tests/lanes measures the strip turnaround
+from these signals of ``u_pred_rdo``.
+
+RDO internal wires
+------------------
+
+``grison_imd`` connects the three RDO modules by the wires below. The
+predictor issues one token a cycle. A token is seen three times: as
+``lead_*`` in its issue cycle, as ``early_*`` two cycles later, and as
+``tok_*`` with its prediction row three cycles after issue. The token kind
+is 0 for a forward row, 1 for a forward column of the square read from the
+transpose store, 2 for an inverse column of the square and 3 for a
+reconstruction row. ``shape`` and ``strip`` name the unit as in
+``imd_pred_row``, and ``index`` is the row, or the column of a vertical
+strip or of a square pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 48
+
+   * - signal
+     - from, to
+     - meaning
+   * - ``orig_rows[4:0]``
+     - fwd, pred
+     - Original rows of the CU loaded so far. A forward row of the square
+       is issued only after its originals.
+   * - ``lead_valid``, ``lead_kind[1:0]``, ``lead_shape[1:0]``,
+       ``lead_index[3:0]``
+     - pred, inv
+     - Token in its issue cycle. A reconstruction token of the square reads
+       its row of the transpose store here.
+   * - ``early_valid``, ``early_kind[1:0]``, ``early_shape[1:0]``,
+       ``early_strip[1:0]``, ``early_index[3:0]``
+     - pred, fwd
+     - Token one cycle before its row. Forward and reconstruction tokens
+       read their originals, and a column token reads its store column.
+   * - ``pred_row_valid``, ``tok_kind[1:0]``, ``tok_shape[1:0]``,
+       ``tok_strip[1:0]``, ``tok_cand``, ``tok_index[3:0]``,
+       ``tok_sec[1:0]``, ``pred_row[127:0]``
+     - pred, fwd and inv
+     - Token with its prediction row (sample ``c`` in bits
+       ``[8c+7:8c]``). ``tok_sec`` enables the vertical (bit 0) and
+       horizontal (bit 1) secondary-transform passes of the candidate.
+   * - ``store_row_we``, ``store_row_index[3:0]``, ``store_row_data[16]``
+     - fwd, inv
+     - Row of the square after the forward row pass, written into the
+       transpose store.
+   * - ``store_col_index[3:0]``, ``store_col_data[16]``
+     - fwd, inv
+     - Column read of the store for a column token, combinational,
+       registered by the forward path.
+   * - ``ssd_orig[127:0]``
+     - fwd, inv
+     - Originals of the row in reconstruction, valid the cycle after its
+       reconstruction token.
+   * - ``slot_valid``, ``slot_kind[1:0]``, ``slot_shape[1:0]``,
+       ``slot_cand``, ``slot_col[3:0]``, ``slot_last``, ``slot_sec[1:0]``,
+       ``slot_group[1:0]``, ``slot_mask[15:0]``, ``slot_level[16]``
+     - fwd, inv
+     - Sixteen levels of one quantizer slot, two cycles after the slot.
+       Kinds: 0 a group of four strip words, 1 a strip corner, 2 a square
+       column, 3 the square corner. ``slot_group`` is 0 to 2 for groups and
+       3 for a corner. ``slot_mask`` marks the levels that count, so the
+       corner rows of the first four square columns are left to the corner
+       slot. ``slot_last`` marks the last slot of a strip candidate.
+   * - ``cand_bits[2]`` (14 bits each)
+     - fwd, inv
+     - Level bits of each candidate so far, cleared by its first slot.
+   * - ``strip_done``, ``strip_edge[127:0]``
+     - inv, pred
+     - Pulse in the cycle of a strip comparison, with the winner's bottom
+       row (horizontal) or right column (vertical), sample ``n`` in bits
+       ``[8n+7:8n]``.
+
+Levels stay within 4096 in magnitude for every QP, so the dequantizer and
+the level buffer keep 14 bits of them. The forward and the inverse path
+each run both secondary-transform passes through one unit, because corners
+reach a path at least four cycles apart.
+
 Decision control
 ----------------
 
-``imd_decision`` starts the search when a loaded CU slot and the search stage
-are free, starts the RDO when the search result, the left column and three
-free level slots are ready, loads the left column from the previous CU's best
-reconstruction, picks the partition with the lowest cost (the lower partition
-code on a tie), and hands slot pointers to ``imd_rec_out`` and
-``imd_ec_out``.
+``imd_decision`` starts the search of the next loaded CU slot when the search
+stage is free and the RDO stage has taken the previous search result. It
+loads the left column from the previous CU's winning reconstruction, starts
+the RDO when the search result and the left column are ready, picks the
+partition with the lowest cost (the lower partition code on a tie), and hands
+slot pointers to ``imd_rec_out`` and ``imd_ec_out``. The RDO of a CU starts
+only after the winner of the previous CU has been handed to the output
+ports, and that hand-off waits until both ports have sent the CU before.
+
+The ring of four CU slots is split between two units. ``imd_cu_in`` owns the
+fill pointer and the count of slots in use, which rises when beat 0 of a CU
+is accepted and falls with ``cu_slot_release``, a pulse in the cycle after
+``rdo_done``. ``imd_decision`` owns the search pointer, which advances with
+each ``search_start``, and the RDO pointer ``rdo_slot``, which takes the
+searched slot when the RDO starts.
+
+The two reconstruction RAMs alternate by CU. Every candidate of one CU is
+written into one RAM, in slot 0 and 1 for the square's candidates, slot 2
+for the horizontal partition and slot 3 for the vertical partition (address
+``{slot, word}``). The winner of the previous CU stays in the other RAM, from
+which it is sent and its column 15 is read as the left column. The names
+``cand`` and ``best`` therefore do not name roles.
+
+The two level RAMs hold four level slots of 64 words. Slot ``s`` is half
+``s[0]`` (address bit 6) of ``u_lvl_cand_ram`` for ``s[1]`` = 0 and of
+``u_lvl_best_ram`` for ``s[1]`` = 1. A pointer ``p`` names the slot being
+sent. The RDO writes square candidate ``c`` to slot ``p + 1 + c``, the
+vertical partition to slot ``p + 3`` and the horizontal partition into the
+losing square candidate's slot, all modulo 4. At the hand-off the winner's
+slot becomes ``p``, so a winner is never copied. An entropy-coder read of a
+level RAM waits in a cycle in which the RDO writes that RAM.
 
 Prediction row
 --------------
