@@ -1,5 +1,5 @@
 module grison_imd #(
-  parameter int LANES = 8
+  parameter int LANES = 6
 ) (
   // core clock and reset
   input  logic        clk_core,
