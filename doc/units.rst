@@ -249,7 +249,9 @@ strip or of a square pass.
 Levels stay within 4096 in magnitude for every QP, so the dequantizer and
 the level buffer keep 14 bits of them. The forward and the inverse path
 each run both secondary-transform passes through one unit, because corners
-reach a path at least four cycles apart.
+reach a path at least four cycles apart. The inverse 4-point stage makes one
+line of 16 samples a cycle, and a single multiplier forms lambda x bits for
+both candidates in turn.
 
 Decision control
 ----------------

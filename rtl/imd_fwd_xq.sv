@@ -64,7 +64,8 @@ module imd_fwd_xq (
   localparam logic [1:0] SLOT_COLUMN = 2'd2;
   localparam logic [1:0] SLOT_SQ_CORNER = 2'd3;
 
-    function automatic logic [15:0] quant_scale_of(input logic [5:0] qp);
+  // quantizer scale of each QP
+  function automatic logic [15:0] quant_scale_of(input logic [5:0] qp);
     case (qp)
       6'd0: quant_scale_of = 16'd32768;
       6'd1: quant_scale_of = 16'd29775;
@@ -130,7 +131,6 @@ module imd_fwd_xq (
       6'd61: quant_scale_of = 16'd166;
       6'd62: quant_scale_of = 16'd152;
       6'd63: quant_scale_of = 16'd140;
-      default: quant_scale_of = '0;
     endcase
   endfunction
 
@@ -193,7 +193,7 @@ module imd_fwd_xq (
     if (rdo_start) quant_scale <= quant_scale_of(rdo_qp);
   end
 
-  // Originals of a forward or reconstruction row, read one cycle ahead of
+  // originals of a forward or reconstruction row, read one cycle ahead of
   // the token. The two kinds never meet in that stage, so one read port
   // serves both.
   logic [3:0]         early_line;
@@ -391,7 +391,7 @@ module imd_fwd_xq (
   assign sec_start = corner_ready || block_phase == 3'd0;
 
   // one unit serves both passes, since corners come at least four cycles
-  // apart
+  // apart; the row pass runs on the transposed block
   logic               sec_apply;
   logic signed [15:0] sec_in [16];
   logic signed [15:0] sec_out [16];
@@ -399,14 +399,13 @@ module imd_fwd_xq (
   always_comb begin
     sec_apply = corner_ready ? square_sec[0] : block_sec[0];
     if (sec_col_valid) sec_apply = sec_flags[1];
-    for (int n = 0; n < 16; n++) sec_in[n] = sec_col_valid ? sec_col[n] : corner_in[n];
+    for (int n = 0; n < 16; n++) sec_in[n] = sec_col_valid ? sec_col[4 * (n % 4) + n / 4] : corner_in[n];
   end
 
   imd_rdo_sec #(
     .INVERSE(1'b0)
   ) u_sec (
     .apply(sec_apply),
-    .rows(sec_col_valid),
     .x(sec_in),
     .y(sec_out)
   );
@@ -420,7 +419,7 @@ module imd_fwd_xq (
     end
     for (int n = 0; n < 16; n++) begin
       if (sec_start) sec_col[n] <= sec_out[n];
-      if (sec_col_valid) sec_row[n] <= sec_out[n];
+      if (sec_col_valid) sec_row[n] <= sec_out[4 * (n % 4) + n / 4];
     end
   end
 

@@ -71,7 +71,8 @@ module imd_inv_rec (
   localparam logic [1:0] SLOT_COLUMN = 2'd2;
   localparam logic [1:0] SLOT_SQ_CORNER = 2'd3;
 
-    function automatic logic [15:0] dequant_scale_of(input logic [5:0] qp);
+  // dequantizer scale of each QP
+  function automatic logic [15:0] dequant_scale_of(input logic [5:0] qp);
     case (qp)
       6'd0: dequant_scale_of = 16'd32768;
       6'd1: dequant_scale_of = 16'd36061;
@@ -137,7 +138,6 @@ module imd_inv_rec (
       6'd61: dequant_scale_of = 16'd50535;
       6'd62: dequant_scale_of = 16'd55109;
       6'd63: dequant_scale_of = 16'd60099;
-      default: dequant_scale_of = '0;
     endcase
   endfunction
 
@@ -188,7 +188,6 @@ module imd_inv_rec (
       5'd29: source_of = {2'd2, 2'd1};
       5'd30: source_of = {2'd2, 2'd2};
       5'd31: source_of = {2'd2, 2'd3};
-      default: source_of = '0;
     endcase
   endfunction
 
@@ -239,7 +238,6 @@ module imd_inv_rec (
       5'd29: write_word = 4'd13;
       5'd30: write_word = 4'd14;
       5'd31: write_word = 4'd15;
-      default: write_word = '0;
     endcase
   endfunction
 
@@ -351,7 +349,7 @@ module imd_inv_rec (
   assign corner_slot = dq_valid && (dq_kind == SLOT_CORNER || dq_kind == SLOT_SQ_CORNER);
 
   // one unit serves both passes, since corners come at least four cycles
-  // apart
+  // apart; the row pass runs on the transposed block
   logic               sec_apply;
   logic signed [15:0] sec_in [16];
   logic signed [15:0] sec_out [16];
@@ -359,14 +357,13 @@ module imd_inv_rec (
   always_comb begin
     sec_apply = dq_sec[1];
     if (inv_row_valid) sec_apply = inv_row_sec;
-    for (int n = 0; n < 16; n++) sec_in[n] = inv_row_valid ? inv_row[n] : dequant_out[n];
+    for (int n = 0; n < 16; n++) sec_in[n] = inv_row_valid ? inv_row[n] : dequant_out[4 * (n % 4) + n / 4];
   end
 
   imd_rdo_sec #(
     .INVERSE(1'b1)
   ) u_sec (
     .apply(sec_apply),
-    .rows(!inv_row_valid),
     .x(sec_in),
     .y(sec_out)
   );
@@ -386,7 +383,7 @@ module imd_inv_rec (
       inv_row_sec <= dq_sec[0];
     end
     for (int n = 0; n < 16; n++) begin
-      if (corner_slot) inv_row[n] <= inv_row_out[n];
+      if (corner_slot) inv_row[n] <= inv_row_out[4 * (n % 4) + n / 4];
       if (inv_row_valid && !inv_row_square && !inv_row_cand) corner_inv[0][n] <= inv_col_out[n];
       if (inv_row_valid && !inv_row_square && inv_row_cand) corner_inv[1][n] <= inv_col_out[n];
     end
@@ -456,42 +453,65 @@ module imd_inv_rec (
 
   assign store_col_data = store_col;
 
-  // 4-point stage: first for a horizontal strip, second for a vertical one
+  // 4-point stage, one line a cycle. A horizontal strip's rows are made
+  // bottom first, a cycle before the 16-point stage takes them, from the
+  // candidate's coefficients, which hold still until the next strip. A
+  // vertical strip's columns are made in the cycle of their reconstruction
+  // from a copy of the 16-point outputs, because the second candidate's
+  // columns replace the gathered ones meanwhile. The shape of the last
+  // coded strip selects the source, to keep logic off this wide select.
   logic               i4_hor;
   logic               i4_ver;
+  logic               i4_row_load;
+  logic               i4_cand;
+  logic [1:0]         i4_line;
   logic signed [15:0] i4_in [4][16];
-  logic signed [15:0] i4_out [4][16];
+  logic signed [15:0] i4_out [16];
+  logic signed [15:0] i4_row [16];
   logic signed [15:0] gather [3][16];
+  logic signed [15:0] columns [4][16];
+  logic [2:0]         hor_count;
+  logic               hor_cand;
   logic               out_valid;
   logic [1:0]         out_src;
   logic [3:0]         out_index;
 
   assign i4_hor = block_valid && !block_vertical;
   assign i4_ver = out_valid && out_src == 2'd1 && out_index == 4'd3;
+  assign i4_row_load = i4_hor || hor_count < 3'd3;
+  assign i4_cand = i4_hor ? block_cand : hor_cand;
+  assign i4_line = i4_hor ? 2'd3 : 2'd2 - hor_count[1:0];
 
   always_comb begin
     for (int u = 0; u < 4; u++) begin
       for (int j = 0; j < 16; j++) begin
-        if (i4_ver) i4_in[u][j] = (u == 3) ? inv_out[j] : gather[u][j];
-        else if (u < 4 && j < 4) i4_in[u][j] = corner_inv[block_cand][4 * u + j];
-        else i4_in[u][j] = coef_buf[block_cand][4 * u + j / 4][j % 4];
+        if (block_vertical) i4_in[u][j] = columns[u][j];
+        else if (j < 4) i4_in[u][j] = corner_inv[i4_cand][4 * u + j];
+        else i4_in[u][j] = coef_buf[i4_cand][4 * u + j / 4][j % 4];
       end
     end
   end
 
   imd_rdo_inv4 u_inv4 (
-    .clk(clk),
-    .en(i4_hor || i4_ver),
-    .second(i4_ver),
+    .second(block_vertical),
+    .row(block_vertical ? tok_index[1:0] : i4_line),
     .x(i4_in),
     .y(i4_out)
   );
 
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 16; j++) begin
+      if (i4_row_load) i4_row[j] <= i4_out[j];
+      for (int u = 0; u < 3; u++) begin
+        if (i4_ver) columns[u][j] <= gather[u][j];
+      end
+      if (i4_ver) columns[3][j] <= inv_out[j];
+    end
+  end
+
   // feeds of the 16-point stage: rows of a horizontal strip from the
   // 4-point stage, bottom first; columns of a vertical strip, whose corner
   // rows follow a cycle later; lines of the square's store
-  logic [2:0]         hor_count;
-  logic               hor_cand;
   logic [2:0]         ver_count;
   logic               ver_cand;
   logic               ver_start;
@@ -560,7 +580,7 @@ module imd_inv_rec (
       feed_src = 2'd0;
       feed_index = {2'b00, 2'd3 - hor_count[1:0]};
       i16_second = 1'b1;
-      for (int u = 0; u < 16; u++) i16_x[u] = i4_out[2'd3 - hor_count[1:0]][u];
+      for (int u = 0; u < 16; u++) i16_x[u] = i4_row[u];
     end else if (ver_start || ver_count != 3'd4) begin
       feed_src = 2'd1;
       feed_index = ver_col;
@@ -644,7 +664,7 @@ module imd_inv_rec (
   always_comb begin
     for (int n = 0; n < 16; n++) begin
       logic signed [16:0] sum;
-      sum = 17'(pred_row[8 * n +: 8]) + 17'((tok_shape == 2'd2) ? i4_out[tok_index[1:0]][n] : inv_out[n]);
+      sum = 17'(pred_row[8 * n +: 8]) + 17'((tok_shape == 2'd2) ? i4_out[n] : inv_out[n]);
       if (sum < 0) rec_sample[n] = 8'd0;
       else if (sum > 17'sd255) rec_sample[n] = 8'd255;
       else rec_sample[n] = sum[7:0];
@@ -693,7 +713,10 @@ module imd_inv_rec (
   logic [1:0]  ssd_strip;
   logic [24:0] ssd_acc [2];
   logic [31:0] cost [2];
-  logic [23:0] lambda_product [2];
+  logic        term_cand;
+  logic        product_cand;
+  logic [23:0] lambda_product;
+  logic [38:0] shifted;
   logic [34:0] lambda_bits [2];
   logic        cand_done;
   logic        done_cand;
@@ -729,13 +752,21 @@ module imd_inv_rec (
     else ssd_valid <= rec_valid;
   end
 
-  // lambda x bits, rounded, kept below 2^35
+  // lambda x bits, rounded and kept below 2^35. One multiplier serves
+  // both candidates in turn, since a candidate's bits are complete many
+  // cycles before its last distortion row.
   always_ff @(posedge clk) begin
+    if (rst) term_cand <= 1'b0;
+    else term_cand <= !term_cand;
+  end
+
+  assign shifted = ((39'(lambda_product) << lambda_exp) + 39'd8) >> 4;
+
+  always_ff @(posedge clk) begin
+    lambda_product <= lambda_mant * cand_bits[term_cand];
+    product_cand <= term_cand;
     for (int c = 0; c < 2; c++) begin
-      logic [38:0] shifted;
-      lambda_product[c] <= lambda_mant * cand_bits[c];
-      shifted = ((39'(lambda_product[c]) << lambda_exp) + 39'd8) >> 4;
-      lambda_bits[c] <= (shifted[38:35] != 4'd0) ? '1 : shifted[34:0];
+      if (product_cand == c[0]) lambda_bits[c] <= (shifted[38:35] != 4'd0) ? '1 : shifted[34:0];
     end
   end
 

@@ -25,7 +25,6 @@ module imd_rdo_bits (
       4'd13: rate = 6'd11;
       4'd14: rate = 6'd11;
       4'd15: rate = 6'd11;
-      default: rate = 6'd11;
     endcase
   endfunction
 

@@ -7,7 +7,7 @@ module imd_rdo_dequant (
   output logic signed [15:0] coef [16]
 );
 
-  // Levels never pass 4096 in magnitude, so only 14 bits enter the
+  // levels never pass 4096 in magnitude, so only 14 bits enter the
   // multipliers.
   logic signed [22:0] low_q [16];
   logic signed [22:0] high_q [16];

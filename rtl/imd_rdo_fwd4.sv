@@ -23,10 +23,10 @@ module imd_rdo_fwd4 (
       even1[j] = 19'(x[1][j]) + 19'(x[2][j]);
       odd0[j] = 19'(x[0][j]) - 19'(x[3][j]);
       odd1[j] = 19'(x[1][j]) - 19'(x[2][j]);
-      sum[0][j] = 26'(even0[j]) * 32 + 26'(even1[j]) * 32 + round;
-      sum[1][j] = 26'(odd0[j]) * 42 + 26'(odd1[j]) * 17 + round;
-      sum[2][j] = 26'(even0[j]) * 32 - 26'(even1[j]) * 32 + round;
-      sum[3][j] = 26'(odd0[j]) * 17 - 26'(odd1[j]) * 42 + round;
+      sum[0][j] = (even0[j] <<< 5) + (even1[j] <<< 5) + round;
+      sum[1][j] = (odd0[j] <<< 5) + (odd0[j] <<< 3) + (odd0[j] <<< 1) + (odd1[j] <<< 4) + odd1[j] + round;
+      sum[2][j] = (even0[j] <<< 5) - (even1[j] <<< 5) + round;
+      sum[3][j] = (odd0[j] <<< 4) + odd0[j] - (odd1[j] <<< 5) - (odd1[j] <<< 3) - (odd1[j] <<< 1) + round;
     end
   end
 

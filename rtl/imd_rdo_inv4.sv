@@ -1,51 +1,47 @@
 module imd_rdo_inv4 (
-  input  logic               clk,
-  input  logic               en,
   input  logic               second,
+  input  logic [1:0]         row,
   input  logic signed [15:0] x [4][16],
-  output logic signed [15:0] y [4][16]
+  output logic signed [15:0] y [16]
 );
 
-  // 4-point inverse transform across the four vectors, at every position;
-  // second: shift 12 and clip to 9 bits, else shift 5 and clip to 16 bits
-  logic signed [22:0] even0 [16];
-  logic signed [22:0] even1 [16];
-  logic signed [22:0] odd0 [16];
-  logic signed [22:0] odd1 [16];
-  logic signed [23:0] sum [4][16];
-  logic signed [23:0] round;
-  logic signed [11:0] high [4][16];
-  logic signed [18:0] low [4][16];
+  // one output line of the 4-point inverse transform across the four
+  // vectors, at every position. second: shift 12 and clip to 9 bits, else
+  // shift 5 and clip to 16 bits.
+  logic               swap;
+  logic               negate;
+  logic signed [15:0] near [16];
+  logic signed [15:0] far [16];
+  logic signed [22:0] first [16];
+  logic signed [22:0] third [16];
+  logic signed [22:0] near42 [16];
+  logic signed [22:0] far17 [16];
+  logic signed [22:0] even [16];
+  logic signed [23:0] odd [16];
+  logic signed [23:0] sum [16];
+  logic signed [11:0] high [16];
+  logic signed [18:0] low [16];
 
-  assign round = second ? 24'sd2048 : 24'sd16;
+  // lines 0 and 3 take 42 x1 + 17 x3, lines 1 and 2 take 17 x1 - 42 x3,
+  // and the subtractions are made by inverting an operand and adding one.
+  assign swap = (row == 2'd1) || (row == 2'd2);
+  assign negate = row[1];
 
   always_comb begin
     for (int j = 0; j < 16; j++) begin
-      even0[j] = 23'(x[0][j]) * 32 + 23'(x[2][j]) * 32;
-      even1[j] = 23'(x[0][j]) * 32 - 23'(x[2][j]) * 32;
-      odd0[j] = 23'(x[1][j]) * 42 + 23'(x[3][j]) * 17;
-      odd1[j] = 23'(x[1][j]) * 17 - 23'(x[3][j]) * 42;
-      sum[0][j] = 24'(even0[j]) + 24'(odd0[j]) + round;
-      sum[1][j] = 24'(even1[j]) + 24'(odd1[j]) + round;
-      sum[2][j] = 24'(even1[j]) - 24'(odd1[j]) + round;
-      sum[3][j] = 24'(even0[j]) - 24'(odd0[j]) + round;
-    end
-    for (int k = 0; k < 4; k++) begin
-      for (int j = 0; j < 16; j++) begin
-        high[k][j] = 12'(sum[k][j] >>> 12);
-        low[k][j] = 19'(sum[k][j] >>> 5);
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 4; k++) begin
-      for (int j = 0; j < 16; j++) begin
-        if (en) begin
-          if (second) y[k][j] <= (high[k][j] > 12'sd255) ? 16'sd255 : (high[k][j] < -12'sd256) ? -16'sd256 : 16'(high[k][j]);
-          else y[k][j] <= (low[k][j] > 19'sd32767) ? 16'sd32767 : (low[k][j] < -19'sd32768) ? -16'sd32768 : 16'(low[k][j]);
-        end
-      end
+      near[j] = swap ? x[3][j] : x[1][j];
+      far[j] = swap ? x[1][j] : x[3][j];
+      first[j] = x[0][j] <<< 5;
+      third[j] = x[2][j] <<< 5;
+      near42[j] = (near[j] <<< 5) + (near[j] <<< 3) + (near[j] <<< 1);
+      far17[j] = (far[j] <<< 4) + far[j];
+      even[j] = first[j] + (swap ? ~third[j] : third[j]) + (swap ? 23'sd1 : 23'sd0);
+      odd[j] = far17[j] + (swap ? ~near42[j] : near42[j]) + (swap ? 23'sd1 : 23'sd0);
+      sum[j] = even[j] + (negate ? ~odd[j] : odd[j]) + (negate ? 24'sd1 : 24'sd0) + (second ? 24'sd2048 : 24'sd16);
+      high[j] = 12'(sum[j] >>> 12);
+      low[j] = 19'(sum[j] >>> 5);
+      if (second) y[j] = (high[j] > 12'sd255) ? 16'sd255 : (high[j] < -12'sd256) ? -16'sd256 : 16'(high[j]);
+      else y[j] = (low[j] > 19'sd32767) ? 16'sd32767 : (low[j] < -19'sd32768) ? -16'sd32768 : 16'(low[j]);
     end
   end
 

@@ -11,7 +11,7 @@ module imd_rdo_quant (
   localparam logic [31:0] OFFSET_SQUARE = 32'((64'd5 << 19) / 64'd31);
   localparam logic [31:0] OFFSET_STRIP = 32'((64'd5 << 20) / 64'd31);
 
-  // The magnitude is taken as the one's complement, and the scale is added
+  // the magnitude is taken as the one's complement, and the scale is added
   // once more for a negative coefficient, so no negation sits before the
   // multiplier.
   logic [14:0] ones [16];

@@ -91,6 +91,7 @@ int main(int argc, char **argv)
     Verilated::commandArgs(argc, argv);
     const char *path = argc > 1 ? argv[1] : "vectors.txt";
     int stall_percent = argc > 2 ? atoi(argv[2]) : 0;
+    unsigned stall_seed = argc > 3 ? (unsigned)atoi(argv[3]) : 7;
     FILE *file = fopen(path, "r");
     int count = 0;
 
@@ -117,7 +118,7 @@ int main(int argc, char **argv)
     unsigned turn_ver = 0;
     uint64_t cycles_max = 0;
     uint64_t cycles_total = 0;
-    unsigned seed = 7;
+    unsigned seed = stall_seed;
 
     for (int cu = 0; cu < count; cu++) {
         CuCase c;
