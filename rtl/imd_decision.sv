@@ -316,8 +316,12 @@ module imd_decision
   assign out_rec_rdata = out_rec_slot[2] ? rec_best_rdata : rec_cand_rdata;
   assign left_sample = (rec_vertical & ~left_row[0]) ? out_rec_rdata[31:24] : out_rec_rdata[63:56];
 
+  // constant selects: yosys writes a variable-base write back as a select
+  // at a negative base, which verilator reads wrongly
   always_ff @(posedge clk) begin
-    if (left_pipe[1]) rdo_left[8*left_row +: 8] <= left_sample;
+    for (int r = 0; r < 16; r++) begin
+      if (left_pipe[1] && (left_row == 4'(r))) rdo_left[8*r +: 8] <= left_sample;
+    end
   end
 
   // reconstruction rams alternate by cu, so the rdo writes one while the

@@ -818,7 +818,9 @@ module imd_inv_rec (
     if (rdo_start) begin
       rdo_win_modes <= '0;
     end else if (compare) begin
-      rdo_win_modes[6 * pu +: 6] <= rdo_modes[12 * pu + 6 * win +: 6];
+      for (int p = 0; p < 9; p++) begin
+        if (pu == 4'(p)) rdo_win_modes[6 * p +: 6] <= rdo_modes[12 * p + 6 * win +: 6];
+      end
     end
     if (compare) begin
       win_q <= win;

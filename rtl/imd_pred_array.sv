@@ -80,9 +80,9 @@ module imd_pred_array #(
     for (int m = 3; m < 33; m++) begin
       for (int k = 0; k < 16; k++) begin
         if (main == column_line(6'(m)))
-          table_out[192*m + 12*k +: 12] = angle_step(MULT_Y[m], SHIFT_Y[m], 5'(k + 1));
+          table_out[192*m + 12*k +: 12] = angle_step(mult_y(m), shift_y(m), 5'(k + 1));
         else
-          table_out[192*m + 12*k +: 12] = angle_step(MULT_X[m], SHIFT_X[m], 5'(k + 1));
+          table_out[192*m + 12*k +: 12] = angle_step(mult_x(m), shift_x(m), 5'(k + 1));
       end
     end
     return table_out;

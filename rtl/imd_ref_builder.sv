@@ -143,8 +143,10 @@ module imd_ref_builder (
   always_ff @(posedge clk) begin
     if (search_start) begin
       corner_word <= above_word[15];
-      if (reuse)
-        above_word <= right_word;
+      if (reuse) begin
+        for (int k = 0; k < 16; k++)
+          above_word[k] <= right_word[k];
+      end
     end else if (line_rd_valid) begin
       for (int k = 0; k < 16; k++) begin
         if (line_is_above)
@@ -166,8 +168,10 @@ module imd_ref_builder (
   assign load_half = load_word[0];
 
   always_ff @(posedge clk) begin
-    if (search_start)
-      left <= left_next;
+    if (search_start) begin
+      for (int k = 0; k < 16; k++)
+        left[k] <= left_next[k];
+    end
     if (load_valid && load_half)
       left_next[load_row] <= load_data[63:56];
   end

@@ -45,14 +45,122 @@ package imd_srch_pkg;
     return (mode >= 6'd13 && mode <= 6'd17) || mode >= 6'd25;
   endfunction
 
-  localparam logic [6:0] MULT_X [33] = '{0, 0, 0, 11, 2, 11, 1, 93, 1, 93, 1, 1, 0, 1, 1, 93, 1,
-                                         93, 1, 11, 2, 11, 4, 8, 0, 8, 4, 11, 2, 11, 1, 93, 1};
-  localparam logic [3:0] SHIFT_X [33] = '{0, 0, 0, 2, 0, 3, 0, 7, 1, 8, 2, 3, 0, 3, 2, 8, 1,
-                                          7, 0, 3, 0, 2, 0, 0, 0, 0, 0, 2, 0, 3, 0, 7, 1};
-  localparam logic [6:0] MULT_Y [33] = '{0, 0, 0, 93, 1, 93, 1, 11, 2, 11, 4, 8, 0, 8, 4, 11, 2,
-                                         11, 1, 93, 1, 93, 1, 1, 0, 1, 1, 93, 1, 93, 1, 11, 2};
-  localparam logic [3:0] SHIFT_Y [33] = '{0, 0, 0, 8, 1, 7, 0, 3, 0, 2, 0, 0, 0, 0, 0, 2, 0,
-                                          3, 0, 7, 1, 8, 2, 3, 0, 3, 2, 8, 1, 7, 0, 3, 0};
+  // angle tables of the standard, by mode
+  function automatic logic [6:0] mult_x(input int mode);
+    case (mode)
+      3: return 7'd11;
+      4: return 7'd2;
+      5: return 7'd11;
+      6: return 7'd1;
+      7: return 7'd93;
+      8: return 7'd1;
+      9: return 7'd93;
+      10: return 7'd1;
+      11: return 7'd1;
+      13: return 7'd1;
+      14: return 7'd1;
+      15: return 7'd93;
+      16: return 7'd1;
+      17: return 7'd93;
+      18: return 7'd1;
+      19: return 7'd11;
+      20: return 7'd2;
+      21: return 7'd11;
+      22: return 7'd4;
+      23: return 7'd8;
+      25: return 7'd8;
+      26: return 7'd4;
+      27: return 7'd11;
+      28: return 7'd2;
+      29: return 7'd11;
+      30: return 7'd1;
+      31: return 7'd93;
+      32: return 7'd1;
+      default: return 7'd0;
+    endcase
+  endfunction
+
+  function automatic logic [3:0] shift_x(input int mode);
+    case (mode)
+      3: return 4'd2;
+      5: return 4'd3;
+      7: return 4'd7;
+      8: return 4'd1;
+      9: return 4'd8;
+      10: return 4'd2;
+      11: return 4'd3;
+      13: return 4'd3;
+      14: return 4'd2;
+      15: return 4'd8;
+      16: return 4'd1;
+      17: return 4'd7;
+      19: return 4'd3;
+      21: return 4'd2;
+      27: return 4'd2;
+      29: return 4'd3;
+      31: return 4'd7;
+      32: return 4'd1;
+      default: return 4'd0;
+    endcase
+  endfunction
+
+  function automatic logic [6:0] mult_y(input int mode);
+    case (mode)
+      3: return 7'd93;
+      4: return 7'd1;
+      5: return 7'd93;
+      6: return 7'd1;
+      7: return 7'd11;
+      8: return 7'd2;
+      9: return 7'd11;
+      10: return 7'd4;
+      11: return 7'd8;
+      13: return 7'd8;
+      14: return 7'd4;
+      15: return 7'd11;
+      16: return 7'd2;
+      17: return 7'd11;
+      18: return 7'd1;
+      19: return 7'd93;
+      20: return 7'd1;
+      21: return 7'd93;
+      22: return 7'd1;
+      23: return 7'd1;
+      25: return 7'd1;
+      26: return 7'd1;
+      27: return 7'd93;
+      28: return 7'd1;
+      29: return 7'd93;
+      30: return 7'd1;
+      31: return 7'd11;
+      32: return 7'd2;
+      default: return 7'd0;
+    endcase
+  endfunction
+
+  function automatic logic [3:0] shift_y(input int mode);
+    case (mode)
+      3: return 4'd8;
+      4: return 4'd1;
+      5: return 4'd7;
+      7: return 4'd3;
+      9: return 4'd2;
+      15: return 4'd2;
+      17: return 4'd3;
+      19: return 4'd7;
+      20: return 4'd1;
+      21: return 4'd8;
+      22: return 4'd2;
+      23: return 4'd3;
+      25: return 4'd3;
+      26: return 4'd2;
+      27: return 4'd8;
+      28: return 4'd1;
+      29: return 4'd7;
+      31: return 4'd3;
+      default: return 4'd0;
+    endcase
+  endfunction
 
   // floor and nearest integer of k * mult / 2^shift, both saturated at 63, past every reference end
   function automatic logic [11:0] angle_step(input logic [6:0] mult, input logic [3:0] shift,

@@ -130,7 +130,8 @@ module imd_srch_pred #(
   logic s1_bilinear;
 
   always_ff @(posedge clk) begin
-    s1_index <= index;
+    for (int c = 0; c < 4; c++)
+      s1_index[c] <= index[c];
     s1_unit <= unit;
     s1_line <= line;
     s1_block <= first[3:2];
