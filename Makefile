@@ -18,17 +18,18 @@ STAGE = $(PYTHON) flow/stage.py --stamps $(STAMPS) --settings 'NUM_CORES=$(NUM_C
 .PHONY: all synth floorplan global_place place cts grt route finish
 all: finish
 
+# the SDC enters at the floorplan, so that a change to it leaves the netlist alone
 synth:
 	$(STAGE) synth --sections synthesis \
-	  --inputs design.json $(RTL) $(SDC) flow/synth.tcl flow/sdff_map.v \
-	  --outputs $(RESULTS)/1_synth.odb \
-	  -- $(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	  --inputs design.json $(RTL) flow/synth.tcl flow/sdff_map.v \
+	  --outputs $(RESULTS)/1_2_yosys.v \
+	  -- $(ORFS) do-yosys-canonicalize do-yosys
 
 floorplan: synth
 	$(STAGE) floorplan --after synth --sections floorplan \
-	  --inputs flow/tcl/floorplan.tcl flow/tcl/macros.tcl flow/tcl/scan_swap.tcl flow/tcl/pdn.tcl \
+	  --inputs $(SDC) flow/tcl/setup.tcl flow/tcl/floorplan.tcl flow/tcl/macros.tcl flow/tcl/scan_swap.tcl flow/tcl/pdn.tcl \
 	  --outputs $(RESULTS)/2_floorplan.odb \
-	  -- $(ORFS) do-floorplan
+	  -- sh -c "cp $(SDC) $(RESULTS)/1_2_yosys.sdc && $(ORFS) do-1_synth do-floorplan"
 
 global_place: floorplan
 	$(STAGE) global_place --after floorplan --sections placement \
@@ -49,19 +50,19 @@ cts: place
 	  -- $(ORFS) do-cts
 
 grt: cts
-	$(STAGE) grt --after cts --sections routing \
+	$(STAGE) grt --after cts \
 	  --inputs flow/tcl/setup.tcl \
 	  --outputs $(RESULTS)/5_1_grt.odb \
 	  -- $(ORFS) do-5_1_grt
 
 route: grt
-	$(STAGE) route --after grt --sections routing \
+	$(STAGE) route --after grt \
 	  --inputs flow/tcl/setup.tcl \
 	  --outputs $(RESULTS)/5_route.odb \
 	  -- $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 finish: route
-	$(STAGE) finish --after route --sections routing \
+	$(STAGE) finish --after route \
 	  --inputs flow/tcl/setup.tcl \
 	  --outputs $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds \
 	  -- $(ORFS) do-finish do-gds

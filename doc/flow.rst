@@ -15,7 +15,9 @@ its own section of ``flow/config.mk``, the common settings, the thread count
 and the stamp of the stage before it. ``flow/stage.py`` keeps a SHA-256 stamp
 of these in ``build/flow/stamps``, so that a fresh checkout with new file
 dates reuses a result whose inputs are unchanged, and a changed script
-reruns its stage and every later one.
+reruns its stage and every later one. The SDC enters at the floorplan stage,
+which copies it beside the netlist, so that a change to the constraints
+leaves the 20-minute synthesis alone.
 
 .. list-table::
    :header-rows: 1
@@ -25,11 +27,11 @@ reruns its stage and every later one.
      - database
      - block scripts
    * - ``synth``
-     - ``1_synth.odb``
+     - ``1_2_yosys.v``
      - ``flow/synth.tcl``, ``flow/sdff_map.v``
    * - ``floorplan``
      - ``2_floorplan.odb``
-     - ``floorplan.tcl`` (outline, ports), ``scan_swap.tcl``,
+     - the SDC, ``floorplan.tcl`` (outline, ports), ``scan_swap.tcl``,
        ``macros.tcl``, ``pdn.tcl``
    * - ``global_place``
      - ``3_3_place_gp.odb``
@@ -167,7 +169,11 @@ The outline follows the plan: a 3:2 core at 54% utilization, counting the
 standard cells after scan insertion, taps and macros. Its height is a
 multiple of 2.16 um, because the macros' M4 pins land on tracks only at
 multiples of 48 nm and rows are 270 nm high, and only then can a macro sit
-flush with a core edge.
+flush with a core edge. The first full synthesis gave 72,200 um2 of cells,
+and scan adds 2,680 um2 (36,729 flops at 0.073 um2 each). With 3,210 um2 of
+SRAMs and about 0.35% of the core in taps, 54% needs 145,600 um2, which sets
+the core to 466.56 x 311.04 um. The plan's 195 x 130 um assumed a seventh of
+these cells.
 
 .. list-table::
    :header-rows: 1
@@ -344,3 +350,8 @@ threads, and then:
    * - ``early``
      - ``signoff run signoff/grison_imd.toml --early`` on the globally placed
        database
+
+The part of the flow that CI runs is meant to take about 12 minutes. On the
+first full synthesis (650,000 cells) it took 82 minutes, 20 in synthesis and
+57 in global placement, and the early sign-off run another 9 minutes on 4
+cores. The run records in ``runs/`` give the figures.

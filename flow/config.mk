@@ -32,13 +32,14 @@ export SYNTH_SCRIPT = $(PROJECT_ROOT)/flow/synth.tcl
 export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE =
 
-# the area script maps for delay with map -B, and took 19 minutes where the speed script's five rounds took over 40
+# the area script maps for delay (map -B) in half the time of the speed script
 export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_L
 export SYNTH_WRAPPERS = imd_sram_128x64 imd_sram_256x128 imd_clock_gate imd_reset_reg
 
 # floorplan
+# 54% of the first full synthesis with scan, taps and SRAMs, in steps of 2.16 um
 export CORE_WIDTH ?= 466.560
 export CORE_HEIGHT ?= 311.040
 export CORE_MARGIN_X = 1.944
@@ -70,8 +71,6 @@ export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
-
-# routing
 
 # reports
 export SKIP_REPORT_METRICS ?= 1

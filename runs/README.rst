@@ -28,3 +28,19 @@ something has its own record.
      -
      -
      - 72,200
+   * - :doc:`r02-global-place`
+     - global placement
+     -
+     -
+     -
+     - 0.80% of tiles (placer)
+     -
+     - 88,550
+   * - :doc:`r03-placement`
+     - detailed placement
+     - -2282
+     - -11,623
+     - -21
+     -
+     -
+     - 88,560

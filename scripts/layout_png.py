@@ -1,4 +1,4 @@
-# openroad -python -exit scripts/layout_png.py BLOCK.odb OUT.png
+# openroad -python -exit scripts/layout_png.py BLOCK.odb OUT.png [WIDTH]
 import struct
 import sys
 import zlib
@@ -6,7 +6,6 @@ import zlib
 import numpy
 import odb
 
-WIDTH = 900
 COLORS = {
     "background": (255, 255, 255),
     "core": (235, 235, 240),
@@ -35,10 +34,11 @@ db = odb.dbDatabase.create()
 odb.read_db(db, sys.argv[1])
 block = db.getChip().getBlock()
 die = block.getDieArea()
-scale = WIDTH / die.dx()
+width = int(sys.argv[3]) if len(sys.argv) > 3 else 900
+scale = width / die.dx()
 micron = block.getDbUnitsPerMicron()
 height = int(die.dy() * scale) + 1
-image = numpy.zeros((height, WIDTH, 3), dtype=numpy.uint8)
+image = numpy.zeros((height, width, 3), dtype=numpy.uint8)
 image[:, :] = COLORS["background"]
 
 

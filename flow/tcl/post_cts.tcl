@@ -76,6 +76,9 @@ while {$core_arrival - $cfg_arrival > 12 && $added < 40} {
   set cfg_arrival [mean_clock_arrival clk_cfg slow]
 }
 puts "clock: $added delay buffers on clk_cfg, mean arrival $cfg_arrival ps against $core_arrival ps"
+if {abs($core_arrival - $cfg_arrival) > 50} {
+  error "clk_cfg and clk_core insertion still differ by [expr {$core_arrival - $cfg_arrival}] ps"
+}
 
 # port budgets now count from the built tree
 set ::clock_tree_built 1
