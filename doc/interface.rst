@@ -334,11 +334,10 @@ the time between the two starts only when the engine did not go idle between
 them, as in a sustained stream of CUs.
 
 Core status (``STATUS``, ``CU_COUNT``, ``TURNAROUND_MAX`` and ``CU_PERIOD``)
-lives in the engine domain. A read whose address handshake completes at an
-edge at which ``rst_core_n`` is sampled 0, or at edge *m* of the core reset
-(see `Resets`_), returns 0 for these four registers. The registers
-themselves are cleared at edge *k* + 1 and hold 0 until the engine next
-updates them.
+lives in the engine domain. A read whose address handshake completes at
+edges *k* + 1 to *m* of the core reset (see `Resets`_) returns 0 for these
+four registers. The registers themselves are cleared at edge *k* + 1 and
+hold 0 until the engine next updates them.
 
 A W1C write or ``STATS_CLEAR`` acts in the engine at the first ``clk_core``
 edge after the ``clk_cfg`` edge at which the write takes effect.

@@ -332,7 +332,7 @@ module grison_imd #(
     .command_clear_stats(command_clear_stats),
     .command_clear_desc(command_clear_desc),
     .command_clear_sync(command_clear_sync),
-    .core_reset(~rst_core_n | rst_core),
+    .core_reset(rst_core),
     .status_busy(status_busy),
     .status_desc_error(status_desc_error),
     .status_sync_error(status_sync_error),

@@ -36,8 +36,12 @@ module imd_above_in
   logic                  pending_next;
   logic                  write_now;
   logic [LINE_WORDS-1:0] written;
-  logic                  write_blocked;
-  logic                  read_allowed;
+  logic                  wr_flag_q;
+  logic                  wr_look_ok;
+  logic                  rd_flag_q;
+  logic                  rd_look_ok;
+  logic                  wr_flag;
+  logic                  rd_flag;
   logic [1:0]            read_pipe;
 
   assign accept = above_valid & above_ready;
@@ -49,10 +53,12 @@ module imd_above_in
   end
 
   always_ff @(posedge clk) begin
-    if (complete) begin
-      high_data <= above_data;
-      word_col <= above_col;
-    end
+    if (complete) high_data <= above_data;
+  end
+
+  // the column loads with each beat, so its flag is looked up from the low beat on
+  always_ff @(posedge clk) begin
+    if (accept) word_col <= above_col;
   end
 
   always_ff @(posedge clk) begin
@@ -73,18 +79,35 @@ module imd_above_in
     else above_ready <= ~pending_next;
   end
 
-  // written flags, a column outside the line reading as unwritten
+  // written flags, a column outside the line reading as unwritten. both
+  // lookups are registered and corrected for the flag update at their edge,
+  // so the write and the grant wait on flops only. a request is held with
+  // its column until granted, so its lookup is valid from its second cycle
   always_comb begin
-    write_blocked = 1'b0;
-    read_allowed = 1'b0;
+    wr_flag = 1'b0;
+    rd_flag = 1'b0;
     for (int i = 0; i < LINE_WORDS; i++) begin
-      if (word_col == 8'(i)) write_blocked = written[i];
-      if (line_rd_col == 8'(i)) read_allowed = written[i];
+      if (word_col == 8'(i)) wr_flag = written[i];
+      if (line_rd_col == 8'(i)) rd_flag = written[i];
     end
   end
 
-  assign write_now = word_pending & ~write_blocked;
-  assign line_rd_gnt = line_rd_req & read_allowed & ~write_now;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wr_flag_q <= 1'b0;
+      rd_flag_q <= 1'b0;
+      rd_look_ok <= 1'b0;
+      wr_look_ok <= 1'b0;
+    end else begin
+      wr_flag_q <= wr_flag & ~(line_rd_gnt & (line_rd_col == word_col));
+      rd_flag_q <= (rd_flag | (write_now & (word_col == line_rd_col))) & ~line_rd_gnt;
+      rd_look_ok <= line_rd_req & ~line_rd_gnt;
+      wr_look_ok <= ~accept | (above_col == word_col);
+    end
+  end
+
+  assign write_now = word_pending & wr_look_ok & ~wr_flag_q;
+  assign line_rd_gnt = line_rd_req & rd_look_ok & rd_flag_q & ~write_now;
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -141,7 +141,7 @@ module imd_cfg_regs
     end
   end
 
-  // core status reads as its reset value while the core is in reset
+  // core status reads as its reset value while the registered core reset is 1
   assign read_reg = cfg_araddr[11:2];
   assign read_ok = read_reg <= REG_SCRATCH;
 
