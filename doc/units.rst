@@ -460,7 +460,7 @@ The array then issues one line a cycle to every lane: modes 3 to 32 first and
 0 to 2 last, each mode as ``ceil(48 / LANES)`` slots of four lines. In the
 meantime ``imd_srch_params`` computes the DC, plane and bilinear parameters of
 the nine units one after the other. It reads the ``W + H + 1`` reference
-samples of a unit one a cycle and spends three more cycles on each unit, 228
+samples of a unit one a cycle and spends six more cycles on each unit, 255
 cycles in all, against at least 480 cycles for modes 3 to 32 at 12 lanes. The
 array holds before mode 0 until ``params_ready`` in case it is late.
 
@@ -473,15 +473,15 @@ array holds before mode 0 until ``params_ready`` in case it is late.
      - ``4 ceil(48/LANES) 33 + 80``
      - slots a mode
    * - 6
-     - 1,108
+     - 1,113
      - 1,136
      - 8
    * - 8
-     - 844
+     - 849
      - 872
      - 6
    * - 12
-     - 580
+     - 585
      - 608
      - 4
 
@@ -514,19 +514,24 @@ a lane's line is always a multiple of four plus ``row``.
      - Job decode: unit, line, first sample, position. Registered.
    * - *t* + 1
      - Reference index of each of the four samples in the unit's own
-       coordinates, and the left sample ``E[-y-1]`` for bilinear.
+       coordinates, the left sample ``E[-y-1]`` for bilinear, and the
+       parameters of the unit with the products ``c y`` and ``t y``.
    * - *t* + 2
-     - One reference sample per predicted sample, chosen from the square's
-       array and the inner rows and columns that the lane reaches. Line
-       terms ``K`` and ``S`` of plane and bilinear.
+     - Index of each sample into the square's array or the inner row or
+       column that the lane reaches. Terms of ``K`` and ``S`` of plane and
+       bilinear.
    * - *t* + 3
-     - Sample values ``K + c S`` plus the bilinear vertical term, shifted and
-       clipped. The prediction is registered at the end of the cycle.
-   * - *t* + 4 to *t* + 10
-     - Residual and row transform, transpose store, column transform and
-       magnitudes, block sum.
+     - One reference sample per predicted sample. Sums ``K`` and ``S``.
+   * - *t* + 4
+     - Ramp ``K + c S`` of each sample and the bilinear vertical term.
+   * - *t* + 5
+     - Sample values, shifted and clipped. The prediction is registered at
+       the end of the cycle, and the originals of the line a cycle earlier.
+   * - *t* + 6 to *t* + 14
+     - Residual and row transform, transpose store, column sums and
+       differences, column transform and magnitudes, column sum, block sum.
 
-The block sum is held from cycle *t* + 11 to *t* + 14 after the issue of the
+The block sum is held from cycle *t* + 15 to *t* + 18 after the issue of the
 block's last line.
 
 SATD search
@@ -535,7 +540,8 @@ SATD search
 In each of the four cycles of a slot every unit adds to its cost the held
 SATD of one lane, or two for a unit that more than four lanes feed in one
 slot (the square at 8 lanes). A static table from the job mapping names the
-lane. After the last slot of a mode the nine costs are compared with the two
+lane. The lane sums of a cycle are registered before they add to the costs.
+After the last slot of a mode the nine costs are compared with the two
 kept modes of each unit. Modes arrive as 3 to 32 and then 0 to 2, so a cost
 equal to a kept one replaces it only when the new mode is one of 0 to 2 and
 the kept mode is not, which keeps ties with the lower mode.

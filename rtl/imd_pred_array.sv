@@ -33,7 +33,7 @@ module imd_pred_array #(
   import imd_srch_pkg::*;
 
   localparam int SLOTS = slots(LANES);
-  localparam int DELAY = 11;
+  localparam int DELAY = 15;
 
   // Modes run from 3 to 32 and then 0 to 2, so that the parameters of DC, plane and bilinear
   // can be computed one unit after the other while the angular modes run.

@@ -29,7 +29,7 @@ module imd_pred_lane #(
   input  logic [9*13-1:0]  unit_plane_c,
   input  logic [9*10-1:0]  unit_bilinear_t,
 
-  // block SATD, from eleven to fourteen cycles after the issue of the block's last line
+  // block SATD, from fifteen to eighteen cycles after the issue of the block's last line
   output logic [15:0]      satd
 );
 
@@ -134,18 +134,18 @@ module imd_pred_lane #(
     end
   end
 
-  // line control follows the predictor's three stages
-  logic [POSITION_BITS-1:0] position_d [3];
-  logic [1:0] row_d [3];
-  logic column_d [3];
-  logic active_d [3];
+  // line control follows the predictor's five stages
+  logic [POSITION_BITS-1:0] position_d [5];
+  logic [1:0] row_d [5];
+  logic column_d [5];
+  logic active_d [5];
 
   always_ff @(posedge clk) begin
     position_d[0] <= line_position;
     row_d[0] <= line_row;
     column_d[0] <= line_column;
     active_d[0] <= line_active;
-    for (int k = 1; k < 3; k++) begin
+    for (int k = 1; k < 5; k++) begin
       position_d[k] <= position_d[k-1];
       row_d[k] <= row_d[k-1];
       column_d[k] <= column_d[k-1];
@@ -153,17 +153,23 @@ module imd_pred_lane #(
     end
   end
 
-  // residual and row transform; a column line gives the transposed block, whose SATD is the same
+  // original samples of the line, chosen a cycle ahead of the prediction
   logic [7:0] source [4];
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      source[k] <= column_d[3] ? original[position_d[3]][k][row_d[3]]
+                               : original[position_d[3]][row_d[3]][k];
+    end
+  end
+
+  // residual and row transform; a column line gives the transposed block, whose SATD is the same
   logic signed [8:0] residual [4];
   logic signed [10:0] transform [4];
 
   always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      source[k] = column_d[2] ? original[position_d[2]][k][row_d[2]]
-                              : original[position_d[2]][row_d[2]][k];
+    for (int k = 0; k < 4; k++)
       residual[k] = $signed({1'b0, source[k]}) - $signed({1'b0, pred[8*k +: 8]});
-    end
     transform[0] = 11'(residual[0] + residual[1]) + 11'(residual[2] + residual[3]);
     transform[1] = 11'(residual[0] + residual[1]) - 11'(residual[2] + residual[3]);
     transform[2] = 11'(residual[0] - residual[1]) - 11'(residual[2] - residual[3]);
@@ -175,17 +181,11 @@ module imd_pred_lane #(
   logic signed [10:0] store [4][4];
   logic [1:0] phase_count;
   logic across;
-  logic signed [10:0] leaving [4];
 
   always_ff @(posedge clk) begin
-    phase_count <= active_d[2] ? row_d[2] + 2'd1 : phase_count + 2'd1;
-    if ((active_d[2] ? row_d[2] : phase_count) == 2'd3)
+    phase_count <= active_d[4] ? row_d[4] + 2'd1 : phase_count + 2'd1;
+    if ((active_d[4] ? row_d[4] : phase_count) == 2'd3)
       across <= !across;
-  end
-
-  always_comb begin
-    for (int i = 0; i < 4; i++)
-      leaving[i] = across ? store[i][0] : store[0][i];
   end
 
   always_ff @(posedge clk) begin
@@ -199,20 +199,28 @@ module imd_pred_lane #(
     end
   end
 
-  // column transform and magnitudes of one column a cycle
+  // column transform and magnitudes of one column a cycle, over three registered steps
+  logic signed [11:0] sum01;
+  logic signed [11:0] difference01;
+  logic signed [11:0] sum23;
+  logic signed [11:0] difference23;
   logic signed [12:0] coefficient [4];
+  logic [12:0] magnitude [4];
+  logic column_first [2];
   logic [14:0] column_sum;
   logic block_first;
 
+  // both ways out of the store are summed and the direction selects after the adders,
+  // since it fans out to the whole store
+  always_ff @(posedge clk) begin
+    sum01 <= across ? 12'(store[0][0]) + 12'(store[1][0]) : 12'(store[0][0]) + 12'(store[0][1]);
+    difference01 <= across ? 12'(store[0][0]) - 12'(store[1][0]) : 12'(store[0][0]) - 12'(store[0][1]);
+    sum23 <= across ? 12'(store[2][0]) + 12'(store[3][0]) : 12'(store[0][2]) + 12'(store[0][3]);
+    difference23 <= across ? 12'(store[2][0]) - 12'(store[3][0]) : 12'(store[0][2]) - 12'(store[0][3]);
+    column_first[0] <= (phase_count == 2'd0);
+  end
+
   always_comb begin
-    logic signed [11:0] sum01;
-    logic signed [11:0] difference01;
-    logic signed [11:0] sum23;
-    logic signed [11:0] difference23;
-    sum01 = 12'(leaving[0]) + 12'(leaving[1]);
-    difference01 = 12'(leaving[0]) - 12'(leaving[1]);
-    sum23 = 12'(leaving[2]) + 12'(leaving[3]);
-    difference23 = 12'(leaving[2]) - 12'(leaving[3]);
     coefficient[0] = 13'(sum01) + 13'(sum23);
     coefficient[1] = 13'(sum01) - 13'(sum23);
     coefficient[2] = 13'(difference01) - 13'(difference23);
@@ -220,12 +228,18 @@ module imd_pred_lane #(
   end
 
   always_ff @(posedge clk) begin
+    for (int u = 0; u < 4; u++)
+      magnitude[u] <= 13'(coefficient[u] < 0 ? -coefficient[u] : coefficient[u]);
+    column_first[1] <= column_first[0];
+  end
+
+  always_ff @(posedge clk) begin
     logic [14:0] sum;
     sum = '0;
     for (int u = 0; u < 4; u++)
-      sum = sum + 15'(coefficient[u] < 0 ? -coefficient[u] : coefficient[u]);
+      sum = sum + 15'(magnitude[u]);
     column_sum <= sum;
-    block_first <= (phase_count == 2'd0);
+    block_first <= column_first[1];
   end
 
   // the block sum is held for the four cycles in which the search reads it

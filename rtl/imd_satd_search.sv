@@ -89,7 +89,10 @@ module imd_satd_search #(
   assign current_phase = result_valid ? 2'd0 : phase;
   assign current_mode = result_valid ? result_mode : held_mode;
 
-  // unit costs of the mode
+  // unit costs of the mode, with the lanes' sums of a cycle registered before they add up
+  logic add_held;
+  logic add_final;
+  logic [5:0] add_mode;
   logic [19:0] cost [9];
   logic cost_final;
   logic [5:0] cost_mode;
@@ -114,22 +117,35 @@ module imd_satd_search #(
       end
     end
 
+    logic [19:0] addend_held;
+    logic add_clear;
+
+    // the clear selects after the sum, so its fanout does not wait in front of the adder
     always_ff @(posedge clk) begin
-      if (adding)
-        cost[p] <= ((current_slot == 4'd0 && current_phase == 2'd0) ? 20'd0 : cost[p]) + addend;
+      addend_held <= addend;
+      add_clear <= (current_slot == 4'd0 && current_phase == 2'd0);
+      if (add_held)
+        cost[p] <= add_clear ? addend_held : cost[p] + addend_held;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst)
+    if (rst) begin
+      add_held <= 1'b0;
+      add_final <= 1'b0;
       cost_final <= 1'b0;
-    else
-      cost_final <= adding && current_slot == 4'(SLOTS - 1) && current_phase == 2'd3;
+    end else begin
+      add_held <= adding;
+      add_final <= adding && current_slot == 4'(SLOTS - 1) && current_phase == 2'd3;
+      cost_final <= add_final;
+    end
   end
 
   always_ff @(posedge clk) begin
     if (adding)
-      cost_mode <= current_mode;
+      add_mode <= current_mode;
+    if (add_held)
+      cost_mode <= add_mode;
   end
 
   // a < b, or a <= b where equal wins; one subtraction with the carry in

@@ -25,7 +25,7 @@ module imd_srch_pred #(
   input  logic [9*13-1:0]         unit_plane_c,
   input  logic [9*10-1:0]         unit_bilinear_t,
 
-  // four samples, registered at the end of cycle t + 2
+  // four samples, registered at the end of cycle t + 4
   output logic [31:0]             pred
 );
 
@@ -120,6 +120,50 @@ module imd_srch_pred #(
     end
   end
 
+  // parameters of the line's unit
+  logic [7:0] dc;
+  logic signed [15:0] plane_base;
+  logic signed [12:0] plane_b;
+  logic signed [12:0] plane_c;
+  logic signed [9:0] bilinear_t;
+  logic [7:0] far_above;
+  logic [7:0] far_left;
+
+  always_comb begin
+    dc = '0;
+    plane_base = '0;
+    plane_b = '0;
+    plane_c = '0;
+    bilinear_t = '0;
+    far_above = '0;
+    far_left = '0;
+    for (int p = 0; p < 9; p++) begin
+      if (REACH[p] && unit == 4'(p)) begin
+        dc = unit_dc[8*p +: 8];
+        plane_base = unit_plane_base[16*p +: 16];
+        plane_b = unit_plane_b[13*p +: 13];
+        plane_c = unit_plane_c[13*p +: 13];
+        bilinear_t = unit_bilinear_t[10*p +: 10];
+        if (p == 0) begin
+          far_above = square_sample(16);
+          far_left = square_sample(-16);
+        end else if (p == 1) begin
+          far_above = square_sample(16);
+          far_left = square_sample(-4);
+        end else if (p < 5) begin
+          far_above = row_ref[136*(p-2) + 8*16 +: 8];
+          far_left = square_sample(-4 * p);
+        end else if (p == 5) begin
+          far_above = square_sample(4);
+          far_left = square_sample(-16);
+        end else begin
+          far_above = square_sample(4 * (p - 4));
+          far_left = column_ref[136*(p-6) + 8*16 +: 8];
+        end
+      end
+    end
+  end
+
   logic signed [7:0] s1_index [4];
   logic [3:0] s1_unit;
   logic [3:0] s1_line;
@@ -128,6 +172,15 @@ module imd_srch_pred #(
   logic s1_dc;
   logic s1_plane;
   logic s1_bilinear;
+  logic s1_wide;
+  logic s1_tall;
+  logic [7:0] s1_dc_value;
+  logic signed [15:0] s1_plane_base;
+  logic signed [12:0] s1_plane_b;
+  logic signed [18:0] s1_plane_c_y;
+  logic signed [13:0] s1_t_times_y;
+  logic [7:0] s1_far_above;
+  logic [7:0] s1_far_left;
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < 4; c++)
@@ -139,22 +192,31 @@ module imd_srch_pred #(
     s1_dc <= (mode == 6'd0);
     s1_plane <= (mode == 6'd1);
     s1_bilinear <= (mode == 6'd2);
+    s1_wide <= !(unit >= 4'd5);
+    s1_tall <= !(unit >= 4'd1 && unit <= 4'd4);
+    s1_dc_value <= dc;
+    s1_plane_base <= plane_base;
+    s1_plane_b <= plane_b;
+    s1_plane_c_y <= 19'(18'(plane_c) * 18'($signed({1'b0, line})));
+    s1_t_times_y <= 14'(bilinear_t) * 14'($signed({1'b0, line}));
+    s1_far_above <= far_above;
+    s1_far_left <= far_left;
   end
 
-  // stage 1: one reference sample per predicted sample
+  // stage 1: reference index of every sample in the sources that this lane can reach
   //
   // Every unit's reference array is a piece of the square's array or of an inner row or
   // column, so each sample selects from the union of the sources that this lane can reach.
 
-  logic [7:0] tap [4];
+  logic signed [7:0] s2_square_index [4];
+  logic [4:0] s2_edge_index [4];
+  logic [5:0] s2_edge_select [4];
 
-  for (genvar c = 0; c < 4; c++) begin : g_tap
+  for (genvar c = 0; c < 4; c++) begin : g_map
     logic signed [7:0] k;
     logic signed [7:0] square_index;
     logic [4:0] edge_index;
     logic [5:0] edge_select;
-    logic [7:0] square_value;
-    logic [7:0] edge_value;
 
     assign k = s1_index[c];
 
@@ -193,76 +255,12 @@ module imd_srch_pred #(
       end
     end
 
-    always_comb begin
-      square_value = '0;
-      for (int j = -16; j <= 32; j++) begin
-        square_value = square_value | ({8{square_index == 8'(j)}} & square_sample(j));
-      end
-    end
-
-    always_comb begin
-      edge_value = '0;
-      for (int s = 0; s < 3; s++) begin
-        for (int e = 0; e <= 16; e++) begin
-          if (REACH[s+2] && edge_select[s] && edge_index == 5'(e))
-            edge_value = edge_value | row_ref[136*s + 8*e +: 8];
-          if (REACH[s+6] && edge_select[s+3] && edge_index == 5'(e))
-            edge_value = edge_value | column_ref[136*s + 8*e +: 8];
-        end
-      end
-    end
-
-    assign tap[c] = (edge_select != '0) ? edge_value : square_value;
-  end
-
-  // ramp of the line for plane and bilinear, with both scaled to a shift of 9
-  logic [7:0] dc;
-  logic signed [15:0] plane_base;
-  logic signed [12:0] plane_b;
-  logic signed [12:0] plane_c;
-  logic signed [9:0] bilinear_t;
-  logic [7:0] far_above;
-  logic [7:0] far_left;
-  logic wide;
-  logic tall;
-
-  always_comb begin
-    dc = '0;
-    plane_base = '0;
-    plane_b = '0;
-    plane_c = '0;
-    bilinear_t = '0;
-    far_above = '0;
-    far_left = '0;
-    for (int p = 0; p < 9; p++) begin
-      if (REACH[p] && s1_unit == 4'(p)) begin
-        dc = unit_dc[8*p +: 8];
-        plane_base = unit_plane_base[16*p +: 16];
-        plane_b = unit_plane_b[13*p +: 13];
-        plane_c = unit_plane_c[13*p +: 13];
-        bilinear_t = unit_bilinear_t[10*p +: 10];
-        if (p == 0) begin
-          far_above = square_sample(16);
-          far_left = square_sample(-16);
-        end else if (p == 1) begin
-          far_above = square_sample(16);
-          far_left = square_sample(-4);
-        end else if (p < 5) begin
-          far_above = row_ref[136*(p-2) + 8*16 +: 8];
-          far_left = square_sample(-4 * p);
-        end else if (p == 5) begin
-          far_above = square_sample(4);
-          far_left = square_sample(-16);
-        end else begin
-          far_above = square_sample(4 * (p - 4));
-          far_left = column_ref[136*(p-6) + 8*16 +: 8];
-        end
-      end
+    always_ff @(posedge clk) begin
+      s2_square_index[c] <= square_index;
+      s2_edge_index[c] <= edge_index;
+      s2_edge_select[c] <= edge_select;
     end
   end
-
-  assign wide = !(s1_unit >= 4'd5);
-  assign tall = !(s1_unit >= 4'd1 && s1_unit <= 4'd4);
 
   // K + c * S + (E[x+1] * (H-1-y) << log2 W), the standard's bilinear form along a row, with
   // strips scaled by 4 to a shift of 9; plane is K + c * S with a shift of 5
@@ -270,83 +268,154 @@ module imd_srch_pred #(
   logic [3:0] left_weight;
   logic [3:0] above_weight;
   logic [3:0] below_weight;
-  logic signed [13:0] t_times_y;
   logic [11:0] horizontal;
   logic [12:0] vertical;
   logic signed [18:0] term [4];
-  logic signed [18:0] ramp_k;
-  logic signed [18:0] ramp_s;
+  logic signed [18:0] slope_part [2];
 
   assign y_plus = {1'b0, s1_line} + 5'd1;
-  assign left_weight = wide ? 4'd15 - {s1_block, 2'd0} : 4'd3;
+  assign left_weight = s1_wide ? 4'd15 - {s1_block, 2'd0} : 4'd3;
   assign above_weight = {s1_block, 2'd1};
-  assign below_weight = (tall ? 4'd15 : 4'd3) - s1_line;
-  assign t_times_y = 14'(bilinear_t) * 14'($signed({1'b0, s1_line}));
-  assign horizontal = 12'(s1_left * left_weight) + 12'(far_above * above_weight);
-  assign vertical = 13'(far_left * y_plus);
+  assign below_weight = (s1_tall ? 4'd15 : 4'd3) - s1_line;
+  assign horizontal = 12'(s1_left * left_weight) + 12'(s1_far_above * above_weight);
+  assign vertical = 13'(s1_far_left * y_plus);
 
+  // the products by the line, c y and t y, are taken a stage early
   always_comb begin
     if (s1_plane) begin
-      term[0] = 19'(plane_base);
-      term[1] = (s1_block[0] ? 19'(plane_b) <<< 2 : 19'sd0) + (s1_block[1] ? 19'(plane_b) <<< 3 : 19'sd0);
-      term[2] = 19'(18'(plane_c) * 18'($signed({1'b0, s1_line})));
+      term[0] = 19'(s1_plane_base);
+      term[1] = 19'(19'(s1_plane_b) * 19'({s1_block, 2'd0}));
+      term[2] = s1_plane_c_y;
       term[3] = 19'sd0;
-      ramp_s = 19'(plane_b);
+      slope_part[0] = 19'(s1_plane_b);
+      slope_part[1] = 19'sd0;
     end else begin
-      term[0] = $signed({7'd0, horizontal} << (wide ? 4 : 6));
-      term[1] = $signed({6'd0, vertical} << (tall ? 4 : 6));
-      term[2] = ((s1_block[0] ? 19'(t_times_y) <<< 2 : 19'sd0) + (s1_block[1] ? 19'(t_times_y) <<< 3 : 19'sd0))
-                <<< ((wide && tall) ? 0 : 2);
+      term[0] = $signed({7'd0, horizontal} << (s1_wide ? 4 : 6));
+      term[1] = $signed({6'd0, vertical} << (s1_tall ? 4 : 6));
+      term[2] = 19'(19'(s1_t_times_y) * 19'({s1_block, 2'd0})) <<< ((s1_wide && s1_tall) ? 0 : 2);
       term[3] = 19'sd256;
-      ramp_s = (($signed({11'd0, far_above}) - $signed({11'd0, s1_left})) <<< (wide ? 4 : 6))
-             + (19'(t_times_y) <<< ((wide && tall) ? 0 : 2));
+      slope_part[0] = ($signed({11'd0, s1_far_above}) - $signed({11'd0, s1_left})) <<< (s1_wide ? 4 : 6);
+      slope_part[1] = 19'(s1_t_times_y) <<< ((s1_wide && s1_tall) ? 0 : 2);
     end
-    ramp_k = term[0] + term[1] + term[2] + term[3];
   end
 
-  logic [7:0] s2_tap [4];
-  logic signed [18:0] s2_k;
-  logic signed [18:0] s2_s;
+  logic signed [18:0] s2_term [4];
+  logic signed [18:0] s2_slope_part [2];
+  logic [7:0] s2_dc_value;
   logic [3:0] s2_weight;
   logic [2:0] s2_weight_shift;
+  logic s2_dc;
   logic s2_ramp;
   logic s2_bilinear;
 
   always_ff @(posedge clk) begin
-    for (int c = 0; c < 4; c++)
-      s2_tap[c] <= s1_dc ? dc : tap[c];
-    s2_k <= ramp_k;
-    s2_s <= ramp_s;
+    for (int i = 0; i < 4; i++)
+      s2_term[i] <= term[i];
+    s2_slope_part[0] <= slope_part[0];
+    s2_slope_part[1] <= slope_part[1];
+    s2_dc_value <= s1_dc_value;
     s2_weight <= below_weight;
-    s2_weight_shift <= (wide && !tall) ? 3'd6 : 3'd4;
+    s2_weight_shift <= (s1_wide && !s1_tall) ? 3'd6 : 3'd4;
+    s2_dc <= s1_dc;
     s2_ramp <= s1_plane || s1_bilinear;
     s2_bilinear <= s1_bilinear;
   end
 
-  // stage 2: sample values
-  for (genvar c = 0; c < 4; c++) begin : g_value
-    logic signed [18:0] above_term;
-    logic signed [18:0] slope_term;
-    logic signed [18:0] value;
-    logic signed [18:0] shifted;
-    logic [7:0] sample;
+  // stage 2: one reference sample per predicted sample, and the ramp of the line
+  logic [7:0] s3_tap [4];
+  logic signed [18:0] s3_k;
+  logic signed [18:0] s3_s;
+  logic signed [18:0] s3_s3;
+  logic [3:0] s3_weight;
+  logic [2:0] s3_weight_shift;
+  logic s3_ramp;
+  logic s3_bilinear;
 
-    assign above_term = s2_bilinear ? 19'(19'(s2_tap[c] * s2_weight) << s2_weight_shift) : 19'sd0;
+  for (genvar c = 0; c < 4; c++) begin : g_tap
+    logic [7:0] square_value;
+    logic [7:0] edge_value;
+
+    always_comb begin
+      square_value = '0;
+      for (int j = -16; j <= 32; j++) begin
+        square_value = square_value | ({8{s2_square_index[c] == 8'(j)}} & square_sample(j));
+      end
+    end
+
+    always_comb begin
+      edge_value = '0;
+      for (int s = 0; s < 3; s++) begin
+        for (int e = 0; e <= 16; e++) begin
+          if (REACH[s+2] && s2_edge_select[c][s] && s2_edge_index[c] == 5'(e))
+            edge_value = edge_value | row_ref[136*s + 8*e +: 8];
+          if (REACH[s+6] && s2_edge_select[c][s+3] && s2_edge_index[c] == 5'(e))
+            edge_value = edge_value | column_ref[136*s + 8*e +: 8];
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (s2_dc)
+        s3_tap[c] <= s2_dc_value;
+      else if (s2_edge_select[c] != '0)
+        s3_tap[c] <= edge_value;
+      else
+        s3_tap[c] <= square_value;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s3_k <= (s2_term[0] + s2_term[1]) + (s2_term[2] + s2_term[3]);
+    s3_s <= s2_slope_part[0] + s2_slope_part[1];
+    s3_s3 <= (s2_slope_part[0] + s2_slope_part[1]) + ((s2_slope_part[0] + s2_slope_part[1]) <<< 1);
+    s3_weight <= s2_weight;
+    s3_weight_shift <= s2_weight_shift;
+    s3_ramp <= s2_ramp;
+    s3_bilinear <= s2_bilinear;
+  end
+
+  // stage 3: ramp of every sample and the bilinear weight of its above sample
+  logic [7:0] s4_tap [4];
+  logic signed [18:0] s4_ramp_value [4];
+  logic [17:0] s4_above [4];
+  logic s4_ramp;
+  logic s4_bilinear;
+
+  for (genvar c = 0; c < 4; c++) begin : g_ramp
+    logic signed [18:0] slope_term;
 
     if (c == 0) begin : g_first
       assign slope_term = '0;
     end else if (c == 3) begin : g_last
-      assign slope_term = s2_s + (s2_s <<< 1);
+      assign slope_term = s3_s3;
     end else begin : g_middle
-      assign slope_term = s2_s <<< (c - 1);
+      assign slope_term = s3_s <<< (c - 1);
     end
 
-    assign value = s2_k + slope_term + above_term;
-    assign shifted = s2_bilinear ? value >>> 9 : value >>> 5;
+    always_ff @(posedge clk) begin
+      s4_tap[c] <= s3_tap[c];
+      s4_ramp_value[c] <= s3_k + slope_term;
+      s4_above[c] <= s3_bilinear ? 18'(s3_tap[c] * s3_weight) << s3_weight_shift : 18'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s4_ramp <= s3_ramp;
+    s4_bilinear <= s3_bilinear;
+  end
+
+  // stage 4: sample values
+  for (genvar c = 0; c < 4; c++) begin : g_value
+    logic signed [18:0] value;
+    logic signed [18:0] shifted;
+    logic [7:0] sample;
+
+    assign value = s4_ramp_value[c] + $signed(19'(s4_above[c]));
+    assign shifted = s4_bilinear ? value >>> 9 : value >>> 5;
     assign sample = (shifted < 0) ? 8'd0 : (shifted > 19'sd255) ? 8'd255 : shifted[7:0];
 
     always_ff @(posedge clk) begin
-      pred[8*c +: 8] <= s2_ramp ? sample : s2_tap[c];
+      pred[8*c +: 8] <= s4_ramp ? sample : s4_tap[c];
     end
   end
 

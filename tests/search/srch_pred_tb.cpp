@@ -172,7 +172,7 @@ int main(int argc, char **argv)
                         set_steps(top.cross_steps.data(), mode, !column, 0, 1);
                         flight.push_back(Line{p, mode, column, line, first});
                         tick(top);
-                        if (flight.size() == 3)
+                        if (flight.size() == 5)
                             check();
                     }
                 }
