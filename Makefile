@@ -69,7 +69,11 @@ finish: route
 
 # continuous integration: through global placement, then the constraint, floorplan and early sign-off checks
 .PHONY: ci-flow check-constraints check-floorplan early
-ci-flow: global_place check-constraints check-floorplan early
+# continuous integration checks legality and constraints, not timing, so it places in a work area of its own
+# without the timing-driven and routability-driven passes, which took most of the 57 minutes of global placement
+ci-flow:
+	$(MAKE) --no-print-directory check-constraints check-floorplan early WORK_HOME=$(CURDIR)/build/ci-flow \
+	  GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
 
 check-constraints: global_place
 	for mode in func shift; do \
@@ -82,7 +86,7 @@ check-floorplan: global_place
 	  CHECK_ODB=$(RESULTS)/3_3_place_gp.odb CHECK_UTIL_MIN=51 CHECK_UTIL_MAX=57
 
 early: global_place
-	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/3_3_place_gp.odb
+	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/3_3_place_gp.odb --out $(WORK_HOME)/signoff_early
 
 # timing and clock reports of a stage, outside CI
 .PHONY: report-place check-clocks
@@ -100,3 +104,8 @@ signoff: finish
 
 clean:
 	rm -rf $(WORK_HOME)
+
+# the test command of continuous integration
+.PHONY: test
+test:
+	scripts/run_ci.sh

@@ -40,8 +40,8 @@ export SYNTH_WRAPPERS = imd_sram_128x64 imd_sram_256x128 imd_clock_gate imd_rese
 
 # floorplan
 # 54% of the first full synthesis with scan, taps and SRAMs, in steps of 2.16 um
-export CORE_WIDTH ?= 466.560
-export CORE_HEIGHT ?= 311.040
+export CORE_WIDTH ?= 416.880
+export CORE_HEIGHT ?= 278.640
 export CORE_MARGIN_X = 1.944
 export CORE_MARGIN_Y = 2.160
 export DIE_AREA = 0 0 $(shell echo "$(CORE_WIDTH) + 2 * $(CORE_MARGIN_X)" | bc) $(shell echo "$(CORE_HEIGHT) + 2 * $(CORE_MARGIN_Y)" | bc)
