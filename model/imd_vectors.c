@@ -443,14 +443,14 @@ static void set_qp(const char *folder)
     write_stream(folder, "qp", &out);
 }
 
-static void set_single(const char *folder, const char *name, int width_cus, int first_column)
+static void set_single(const char *folder, const char *name, const char *seed, int width_cus, int first_column)
 {
     static picture pic;
     static stream out;
 
     memset(&pic, 0, sizeof(pic));
     memset(&out, 0, sizeof(out));
-    pic.seed = name;
+    pic.seed = seed;
     pic.first_column = first_column;
     pic.width_cus = width_cus;
     pic.height_cus = 2;
@@ -467,7 +467,9 @@ int main(int argc, char **argv)
     set_workload(folder);
     set_edges(folder);
     set_qp(folder);
-    set_single(folder, "single", 1, 7);
-    set_single(folder, "single4", 4, 20);
+    set_single(folder, "single", "single", 1, 7);
+    set_single(folder, "single4", "single4", 4, 20);
+    /* mode 3 stays the best of the third horizontal strip, and its second mode wins it */
+    set_single(folder, "directed", "directed 226", 1, 53);
     return 0;
 }

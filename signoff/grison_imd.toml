@@ -32,3 +32,8 @@ mode = "func"
 workload = "test=workload"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
+
+[[extra_bench]]
+top = "grison_imd_directed_tb"
+files = ["tb/grison_imd_directed_tb.sv"]
+plusargs = ["+test=column", "+test=reset_pulse"]
