@@ -1,0 +1,74 @@
+Verification
+============
+
+The self-checking testbench (``tb/grison_imd_tb.sv`` with
+``tb/imd_tb_harness.sv``) drives every port of ``grison_imd`` from the
+interface and compares every output beat with the reference model's vectors
+in ``tests/cases``. It has twelve runs, which ``signoff run --only bench``
+executes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - run
+     - what it covers
+   * - workload
+     - 24 CUs at full rate; cycles per CU, lanes, largest strip turnaround and
+       the load and idle windows for power
+   * - stalls (two seeds)
+     - random back-pressure on both outputs and gaps on both inputs
+   * - reset_core
+     - a core reset alone at beat 12 of a CU, mid-row on the row-above
+       stream and mid-packet on both outputs, a transfer in the first cycle
+       after the reset, the row restarted with its line resent
+   * - reset_cfg
+     - a configuration reset alone in mid-traffic, an AXI access in the first
+       cycle after it
+   * - edges, qp, single, single4
+     - row end at column 239, narrow frame, first row and column, QP 0 and 63
+       with the largest lambda, one CU alone and four back to back
+   * - axi
+     - register map, access types, strobes, SLVERR, and requests that meet on
+       one register
+   * - idle
+     - idle engine with clocks running, line words and a CU at an idle
+       engine, an isolated CU, ENABLE cleared while idle
+   * - line
+     - a CU that arrives before its line words, and a long row held by the
+       entropy-coder port
+
+The directed bench (``tb/grison_imd_directed_tb.sv``, an extra bench of
+the same top) has two runs written against mutants that survived the
+twelve runs. ``column`` sends line word 53 before its CU and a CU whose
+square keeps mode 3 best through the whole search (vector set
+``directed``). ``reset_pulse`` applies one-cycle core resets while a search
+result is in flight and then checks the next CU. The window of
+``reset_pulse`` was measured on the current search pipeline and must be
+moved if the search latency changes by more than about two cycles.
+
+Mutants without a test
+----------------------
+
+Two mutants of the last mutant run change no port, so no test can catch
+them:
+
+- The row write of the transpose store (``imd_rdo_store``) losing its
+  priority over a column write in the same cycle. The RDO sequence never
+  issues both in one cycle, which an instrumented copy confirmed over all
+  twelve runs.
+- The read register of ``imd_sram_128x64`` loading also in a write cycle.
+  Every reader samples it exactly two cycles after its own read, and it is
+  reloaded by then.
+
+Project tests
+-------------
+
+``tests/search``, ``tests/rdo`` and ``tests/ctrl`` test the search stage,
+the RDO stage and the control units alone against the model or against the
+interface. ``tests/lanes`` measures cycles per CU at 6, 8 and 12 lanes and
+compares the turnaround counter with a probe of the RDO predictor's row
+strobe. ``tests/xcheck`` is a four-state Icarus simulation in which no
+control output may be unknown after reset. ``scripts/run_ci.sh`` runs the
+function checks of signoff, these tests, the model's own check and the flow
+through global placement.
