@@ -17,3 +17,4 @@ flat ASAP7 hard macro at 1.0 GHz.
    design_review
    integration
    flow
+   verification
