@@ -256,6 +256,24 @@ module imd_inv_rec (
     end
   end
 
+  // the scale shifted left by 12 minus the shift, for the square and for
+  // strips, set the cycle after the start
+  logic        scale_load;
+  logic [23:0] scale_square;
+  logic [23:0] scale_strip;
+
+  always_ff @(posedge clk) begin
+    if (rst) scale_load <= 1'b0;
+    else scale_load <= rdo_start;
+  end
+
+  always_ff @(posedge clk) begin
+    if (scale_load) begin
+      scale_square <= 24'(dequant_scale) << (4'd12 - dequant_shift);
+      scale_strip <= 24'(dequant_scale) << (4'd13 - dequant_shift);
+    end
+  end
+
   // level buffer: two halves of 16 words, one a strip candidate, or the
   // odd and even column groups of the square
   // levels never pass 4096 in magnitude, so 14 bits are kept
@@ -297,8 +315,7 @@ module imd_inv_rec (
   imd_rdo_dequant u_dequant (
     .clk(clk),
     .en(slot_valid),
-    .shift((slot_shape == 2'd0) ? dequant_shift : dequant_shift - 4'd1),
-    .scale(dequant_scale),
+    .scale((slot_shape == 2'd0) ? scale_square : scale_strip),
     .level(slot_level),
     .coef(dequant_out)
   );
@@ -420,16 +437,39 @@ module imd_inv_rec (
 
   assign inv_token = pred_row_valid && tok_kind == KIND_INV;
 
+  // a dequantized column of the square is stored a cycle after the
+  // dequantizer, to keep its wide fan-out off the dequantizer's path; its
+  // inverse reads it six slots later
+  logic               col_pend;
+  logic [3:0]         col_pend_index;
+  logic [15:0]        col_pend_mask;
+  logic signed [15:0] col_pend_data [16];
+
+  always_ff @(posedge clk) begin
+    if (rst) col_pend <= 1'b0;
+    else col_pend <= dq_valid && dq_kind == SLOT_COLUMN;
+  end
+
+  always_ff @(posedge clk) begin
+    if (dq_valid && dq_kind == SLOT_COLUMN) begin
+      col_pend_index <= dq_col;
+      col_pend_mask <= dq_mask;
+    end
+    for (int n = 0; n < 16; n++) begin
+      if (dq_valid && dq_kind == SLOT_COLUMN) col_pend_data[n] <= dequant_out[n];
+    end
+  end
+
   always_comb begin
     col_we = 1'b0;
-    col_index = dq_col;
-    col_mask = dq_mask;
-    for (int n = 0; n < 16; n++) col_data[n] = inv_out_store ? inv_out[n] : dequant_out[n];
+    col_index = col_pend_index;
+    col_mask = col_pend_mask;
+    for (int n = 0; n < 16; n++) col_data[n] = inv_out_store ? inv_out[n] : col_pend_data[n];
     if (inv_out_store) begin
       col_we = 1'b1;
       col_index = inv_out_index;
       col_mask = 16'hffff;
-    end else if (dq_valid && dq_kind == SLOT_COLUMN) begin
+    end else if (col_pend) begin
       col_we = 1'b1;
     end
   end

@@ -13,7 +13,8 @@ module imd_rdo_quant (
 
   // the magnitude is taken as the one's complement, and the scale is added
   // once more for a negative coefficient, so no negation sits before the
-  // multiplier.
+  // multiplier. a negative coefficient also takes one unit of the final
+  // shift off its sum, so that its level is the bitwise inverse.
   logic [14:0] ones [16];
   logic [15:0] sign;
 
@@ -24,10 +25,12 @@ module imd_rdo_quant (
     end
   end
 
-  logic [22:0] low_q [16];
-  logic [22:0] high_q [16];
-  logic [15:0] sign_q;
-  logic        strip_q;
+  logic [22:0]        low_q [16];
+  logic [22:0]        high_q [16];
+  logic [15:0]        sign_q;
+  logic               strip_q;
+  logic signed [20:0] addend_pos;
+  logic signed [20:0] addend_neg;
 
   always_ff @(posedge clk) begin
     for (int n = 0; n < 16; n++) begin
@@ -36,23 +39,24 @@ module imd_rdo_quant (
     end
     if (en) sign_q <= sign;
     if (en) strip_q <= strip;
+    if (en) addend_pos <= strip ? 21'(OFFSET_STRIP) : 21'(OFFSET_SQUARE);
+    if (en) addend_neg <= strip ? 21'(scale) + 21'(OFFSET_STRIP) - 21'sd524288 : 21'(scale) + 21'(OFFSET_SQUARE) - 21'sd262144;
   end
 
-  logic [31:0] total [16];
-  logic [12:0] magnitude [16];
+  logic signed [32:0] total [16];
+  logic signed [15:0] shifted [16];
 
   always_comb begin
     for (int n = 0; n < 16; n++) begin
-      total[n] = {1'b0, high_q[n], 8'd0} + 32'(low_q[n]) + (sign_q[n] ? 32'(scale) : 32'd0)
-               + (strip_q ? OFFSET_STRIP : OFFSET_SQUARE);
-      magnitude[n] = strip_q ? 13'(total[n] >> 19) : 13'(total[n] >> 18);
+      total[n] = $signed({2'b0, high_q[n], 8'd0}) + $signed({10'd0, low_q[n]}) + (sign_q[n] ? addend_neg : addend_pos);
+      shifted[n] = strip_q ? 16'(total[n] >>> 19) : 16'(total[n] >>> 18);
     end
   end
 
-  // magnitudes stay at 4096 or less, so 13 bits carry them
+  // magnitudes stay at 4096 or less
   always_ff @(posedge clk) begin
     for (int n = 0; n < 16; n++) begin
-      if (en) level[n] <= sign_q[n] ? -16'(magnitude[n]) : 16'(magnitude[n]);
+      if (en) level[n] <= sign_q[n] ? ~shifted[n] : shifted[n];
     end
   end
 
