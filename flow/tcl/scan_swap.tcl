@@ -30,6 +30,42 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
+# a gate whose enable is tied high after flattening (a constant from another unit) gates nothing,
+# and timing passes no edge through it, so its flops go back on its input clock
+set dropped 0
+foreach inst [$block getInsts] {
+  if {![string match "ICG*" [[$inst getMaster] getName]]} {
+    continue
+  }
+  set enable_net [[$inst findITerm ENA] getNet]
+  set tied 0
+  foreach term [$enable_net getITerms] {
+    if {[$term isOutputSignal] && [string match "TIEHI*" [[[$term getInst] getMaster] getName]]} {
+      set tied 1
+    }
+  }
+  if {!$tied} {
+    continue
+  }
+  set input_clock [[$inst findITerm CLK] getNet]
+  set gated_clock [[$inst findITerm GCLK] getNet]
+  foreach term [$gated_clock getITerms] {
+    if {[$term getInst] ne $inst} {
+      $term disconnect
+      $term connect $input_clock
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $gated_clock
+  if {[llength [$enable_net getITerms]] == 1} {
+    set tie [[lindex [$enable_net getITerms] 0] getInst]
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $enable_net
+  }
+  incr dropped
+}
+puts "scan: $dropped clock gates with a tied-high enable removed"
+
 # the scan enable also opens every clock gate in shift
 set gates 0
 foreach inst [$block getInsts] {
