@@ -6,7 +6,11 @@ requirements and the plan. Each case below was worked through the plan step
 by step, and each fix is part of :doc:`spec` and :doc:`interface`. The last
 column names the check that covers the case. Bench runs are named by their
 test, project tests by their folder, and runs by the figure or report that
-they give. None of these checks had been run at this revision.
+they give. The bench runs, the mutant check, tests/lanes and tests/xcheck
+pass on the RTL that the README names, and the floorplan check and the early
+sign-off run pass on the database of the continuous-integration flow. The
+runs of the flow are recorded in runs/. signoff/pending lists every check
+that has not been run yet or fails, among them signoff timing in both modes.
 
 Design review findings
 ----------------------

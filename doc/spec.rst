@@ -639,35 +639,38 @@ taps and the macros over the core area.
 
 .. list-table:: Core size
    :header-rows: 1
-   :widths: 46 27 27
+   :widths: 40 30 30
 
    * - item
-     - estimate
-     - first synthesis (open)
+     - estimate (8 lanes)
+     - run r04 (6 lanes)
    * - scan flops (SDFHx1, 0.365 um2)
      - 16,000, 5,830 um2
-     - open
-   * - other cells (mean about 0.078 um2)
+     - 34,128, 12,460 um2 with the scan swap
+   * - other cells
      - 58,000, 4,520 um2
-     - open
+     - 468,945, 46,700 um2
    * - taps and end caps
      - about 150 um2
-     - open
-   * - standard cells
+     - about 0.35% of the core
+   * - standard cells after scan insertion
      - 10,500 um2
-     - open
+     - 59,160 um2
    * - macros (five 16.72 x 21.6 um, one 16.72 x 84.0 um)
      - 3,210 um2
      - 3,210 um2
-   * - core at 54% ((10,500 + 3,210) / 0.54)
+   * - core at 54%
      - 25,400 um2
-     - open
+     - 116,160 um2
    * - core, width x height at 3:2
      - 195 x 130 um
-     - open
+     - 416.88 x 278.64 um
 
-The estimate is for 8 lanes. The core is set from the first synthesis, and
-the open column is filled from that run with the run named.
+The core is set from run r04's synthesis, in steps of 2.16 um (eight rows),
+to 193 x 129 steps. The netlist is about ten times the estimate, because the
+RDO stage and the search lanes synthesize far above their cell estimates
+(see the design review's architecture changes). The next netlist, run r05,
+starts at 56% on this core.
 
 The data flows from west to east. Inputs enter on the west edge, outputs
 leave on the east edge and the AXI4-Lite port is on the north edge.

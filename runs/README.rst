@@ -44,3 +44,19 @@ something has its own record.
      -
      -
      - 88,560
+   * - :doc:`r04-six-lanes`
+     - detailed placement
+     - -2193
+     - -9,945
+     - -20
+     -
+     -
+     - 74,993
+   * - :doc:`r05-pipelined`
+     - detailed placement
+     - -2128
+     - -5,623
+     - -21
+     -
+     -
+     - 75,795
