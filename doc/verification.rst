@@ -71,4 +71,8 @@ compares the turnaround counter with a probe of the RDO predictor's row
 strobe. ``tests/xcheck`` is a four-state Icarus simulation in which no
 control output may be unknown after reset. ``scripts/run_ci.sh`` runs the
 function checks of signoff, these tests, the model's own check and the flow
-through global placement.
+through global placement. ``tests/scan`` simulates the placed or final
+netlist in shift with the engine idle and checks that every one of the 16
+chains delivers its input at ``scan_out`` after exactly its length, with its
+parity of inversions, and that a chain runs through a leaf-gated register
+whose gate enable stays 0.
