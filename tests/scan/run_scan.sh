@@ -59,7 +59,9 @@ python3 tests/scan/scan_chains.py "$source" $work/scan_chains.svh | tee $work/ch
 sed -E -e 's/^ SDFHx[123]_ASAP7_75t_[LRS] / scan_sdfh /' -e 's/_ASAP7_75t_[LS]\b/_ASAP7_75t_R/g' \
   "$source" > $work/netlist.v || fail "cannot read $source"
 
+# at -O0 the model builds in about 25 minutes instead of 70, and shifts in 200 s instead of 80
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 3 --x-initial unique \
+  -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLOW=-O0 \
   --top-module scan_tb -Mdir $work/obj -o Vscan +incdir+$work \
   $MODELS $MACROS tests/scan/scan_flop.sv $work/netlist.v tests/scan/scan_tb.sv > $work/build.log 2>&1 \
   || fail "build, see $work/build.log"

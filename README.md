@@ -74,8 +74,10 @@ Open, with their figures in [signoff/pending](signoff/pending) and the runs in
   row (1.4 to 2.3 ns). The strip loop has no spare cycle on vertical strips.
 - Utilization. The core was sized on r04's netlist; r05's pipelining raised
   the starting utilization to 56%.
-- Clock tree, routing, GDS, power, IR drop, DRC and LVS, the scan shift
-  simulation, coverage, and the hand-off views.
+- Clock tree, routing, GDS, power, IR drop, DRC and LVS, coverage, and the
+  hand-off views. The scan shift simulation (tests/scan) passes on run r04's
+  placed netlist (all 16 chains, including leaf-gated registers whose gate
+  enable stays 0) and waits for a final netlist.
 
 ## Tools
 
