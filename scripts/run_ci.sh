@@ -40,7 +40,7 @@ signoff_run() {
 }
 
 mkdir -p build/ci
-step function signoff_run build/ci/function.log --only lock,design,bench,mutants --out build/signoff/ci-function
+step function signoff_run build/ci/function.log --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
 step lanes tests/run_tests.sh lanes
 step xcheck tests/run_tests.sh xcheck
 step model make -C model check
