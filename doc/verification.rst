@@ -61,6 +61,15 @@ them:
   Every reader samples it exactly two cycles after its own read, and it is
   reloaded by then.
 
+Coverage
+--------
+
+``signoff run --only coverage`` measures line and branch coverage of the RTL
+over the twelve runs and the directed bench. On commit 9fd1e0b it gave 96.0%
+of lines and 92.3% of branches (the design's own bench alone gives the same
+figures), against 90% for each, in 78 seconds. No exclusion is configured.
+Continuous integration runs the check with the other function checks.
+
 Project tests
 -------------
 
