@@ -249,9 +249,12 @@ strip or of a square pass.
 Levels stay within 4096 in magnitude for every QP, so the dequantizer and
 the level buffer keep 14 bits of them. The forward and the inverse path
 each run both secondary-transform passes through one unit, because corners
-reach a path at least four cycles apart. The inverse 4-point stage makes one
-line of 16 samples a cycle, and a single multiplier forms lambda x bits for
-both candidates in turn.
+reach a path at least four cycles apart. The inverse 4-point stage of a
+horizontal strip makes 12 samples of a line in one cycle and the line's four
+corner samples, which wait for the secondary transform, a cycle later. A
+vertical strip gets all four of its lines in the cycle after its last 16-point
+output, and reconstruction selects one of them a cycle. A single multiplier,
+with its inputs registered, forms lambda x bits for both candidates in turn.
 
 Decision control
 ----------------

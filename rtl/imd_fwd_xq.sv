@@ -134,25 +134,6 @@ module imd_fwd_xq (
     endcase
   endfunction
 
-  // words of a strip outside its 4x4 corner, three groups of four, in the
-  // order of the quantizer slots; a horizontal strip's word w is row w / 4
-  function automatic logic [3:0] hor_word(input logic [1:0] group, input logic [1:0] quad);
-    case ({group, quad})
-      4'd0: hor_word = 4'd1;
-      4'd1: hor_word = 4'd2;
-      4'd2: hor_word = 4'd3;
-      4'd3: hor_word = 4'd5;
-      4'd4: hor_word = 4'd6;
-      4'd5: hor_word = 4'd7;
-      4'd6: hor_word = 4'd9;
-      4'd7: hor_word = 4'd10;
-      4'd8: hor_word = 4'd11;
-      4'd9: hor_word = 4'd13;
-      4'd10: hor_word = 4'd14;
-      default: hor_word = 4'd15;
-    endcase
-  endfunction
-
   // original samples, loaded once a CU
   logic [7:0] orig [16][16];
   logic [5:0] issued;
@@ -222,8 +203,8 @@ module imd_fwd_xq (
   logic signed [15:0] f16_in [16];
   logic [1:0]         f16_shift;
   logic signed [17:0] f16_out [16];
-  logic [2:0]         f16_valid;
-  logic [1:0]         f16_kind [3];
+  logic [1:0]         f16_valid;
+  logic [1:0]         f16_kind [2];
   logic [1:0]         f16_shape [3];
   logic               f16_cand [3];
   logic [3:0]         f16_index [3];
@@ -243,7 +224,7 @@ module imd_fwd_xq (
 
   imd_rdo_fwd16 u_fwd16 (
     .clk(clk),
-    .en(fwd_token || f16_valid[1:0] != 2'b00),
+    .en(fwd_token || f16_valid != 2'b00),
     .shift_sel(f16_shift),
     .x(f16_in),
     .y(f16_out)
@@ -251,18 +232,18 @@ module imd_fwd_xq (
 
   always_ff @(posedge clk) begin
     if (rst) f16_valid <= '0;
-    else f16_valid <= {f16_valid[1:0], fwd_token};
+    else f16_valid <= {f16_valid[0], fwd_token};
   end
 
   always_ff @(posedge clk) begin
-    if (fwd_token || f16_valid[1:0] != 2'b00) begin
+    if (fwd_token || f16_valid != 2'b00) begin
       f16_kind[0] <= tok_kind;
+      f16_kind[1] <= f16_kind[0];
       f16_shape[0] <= tok_shape;
       f16_cand[0] <= tok_cand;
       f16_index[0] <= tok_index;
       f16_sec[0] <= tok_sec;
       for (int s = 1; s < 3; s++) begin
-        f16_kind[s] <= f16_kind[s - 1];
         f16_shape[s] <= f16_shape[s - 1];
         f16_cand[s] <= f16_cand[s - 1];
         f16_index[s] <= f16_index[s - 1];
@@ -271,15 +252,23 @@ module imd_fwd_xq (
     end
   end
 
-  logic       out_valid;
   logic       out_fwd;
   logic       out_col;
   logic [1:0] out_shape;
   logic [3:0] out_index;
 
-  assign out_valid = f16_valid[2];
-  assign out_fwd = out_valid && f16_kind[2] == KIND_FWD;
-  assign out_col = out_valid && f16_kind[2] == KIND_COL;
+  // kinds leaving the 16-point stage, decoded a cycle ahead because they
+  // select the quantizer input
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_fwd <= 1'b0;
+      out_col <= 1'b0;
+    end else begin
+      out_fwd <= f16_valid[1] && f16_kind[1] == KIND_FWD;
+      out_col <= f16_valid[1] && f16_kind[1] == KIND_COL;
+    end
+  end
+
   assign out_shape = f16_shape[2];
   assign out_index = f16_index[2];
 
@@ -293,8 +282,13 @@ module imd_fwd_xq (
   // 4-point stage of a strip over its four gathered lines
   logic signed [17:0] gather [3][16];
   logic signed [17:0] f4_in [4][16];
-  logic signed [15:0] block [4][16];
+  logic signed [15:0] block_group [16];
+  logic signed [15:0] block_corner [16];
   logic               f4_fire;
+  logic [1:0]         block_shape;
+  logic               block_cand;
+  logic [1:0]         block_sec;
+  logic [2:0]         block_phase;
 
   assign f4_fire = out_fwd && out_shape != 2'd0 && out_index[1:0] == 2'd3;
 
@@ -315,18 +309,15 @@ module imd_fwd_xq (
 
   imd_rdo_fwd4 u_fwd4 (
     .clk(clk),
-    .en(f4_fire),
-    .shift9(out_shape == 2'd2),
+    .load(f4_fire),
+    .advance(block_phase == 3'd0 || block_phase == 3'd1),
+    .vertical(out_shape == 2'd2),
     .x(f4_in),
-    .y(block)
+    .group(block_group),
+    .corner(block_corner)
   );
 
   // block phase counts the four quantizer slots of a strip candidate
-  logic [1:0] block_shape;
-  logic       block_cand;
-  logic [1:0] block_sec;
-  logic [2:0] block_phase;
-
   always_ff @(posedge clk) begin
     if (rst) begin
       block_phase <= 3'd4;
@@ -379,13 +370,7 @@ module imd_fwd_xq (
   logic [1:0]         sec_shape;
 
   always_comb begin
-    for (int r = 0; r < 4; r++) begin
-      for (int c = 0; c < 4; c++) begin
-        if (corner_ready) corner_in[4 * r + c] = corner_gather[4 * r + c];
-        else if (block_shape == 2'd2) corner_in[4 * r + c] = block[c][r];
-        else corner_in[4 * r + c] = block[r][c];
-      end
-    end
+    for (int n = 0; n < 16; n++) corner_in[n] = corner_ready ? corner_gather[n] : block_corner[n];
   end
 
   assign sec_start = corner_ready || block_phase == 3'd0;
@@ -445,10 +430,6 @@ module imd_fwd_xq (
   logic [1:0]         quant_sec;
   logic [1:0]         quant_group;
   logic [15:0]        quant_mask;
-  logic [1:0]         group;
-  logic [3:0]         word;
-  logic [3:0]         row;
-  logic [3:0]         col;
 
   always_comb begin
     quant_valid = 1'b0;
@@ -460,11 +441,7 @@ module imd_fwd_xq (
     quant_first = 1'b0;
     quant_sec = block_sec;
     quant_mask = 16'hffff;
-    group = (block_phase == 3'd3) ? 2'd2 : block_phase[1:0];
-    word = '0;
-    row = '0;
-    col = '0;
-    quant_group = group;
+    quant_group = (block_phase == 3'd3) ? 2'd2 : block_phase[1:0];
     for (int n = 0; n < 16; n++) quant_in[n] = '0;
     if (out_col) begin
       quant_valid = 1'b1;
@@ -487,18 +464,7 @@ module imd_fwd_xq (
       quant_valid = 1'b1;
       quant_last = (block_phase == 3'd3);
       quant_first = (block_phase == 3'd0);
-      for (int n = 0; n < 16; n++) begin
-        if (block_shape == 2'd2) begin
-          row = 4'd4 + {group, 2'b00} + 4'(n >> 2);
-          col = 4'(n & 3);
-          quant_in[n] = block[col[1:0]][row];
-        end else begin
-          word = hor_word(group, 2'(n >> 2));
-          row = {2'b00, word[3:2]};
-          col = {word[1:0], 2'(n & 3)};
-          quant_in[n] = block[row[1:0]][col];
-        end
-      end
+      for (int n = 0; n < 16; n++) quant_in[n] = block_group[n];
     end
   end
 

@@ -256,11 +256,10 @@ module imd_inv_rec (
     end
   end
 
-  // the scale shifted left by 12 minus the shift, for the square and for
-  // strips, set the cycle after the start
+  // the scale of the square shifted left by 12 minus the shift, set the
+  // cycle after the start; a strip's scale is twice this
   logic        scale_load;
   logic [23:0] scale_square;
-  logic [23:0] scale_strip;
 
   always_ff @(posedge clk) begin
     if (rst) scale_load <= 1'b0;
@@ -270,7 +269,6 @@ module imd_inv_rec (
   always_ff @(posedge clk) begin
     if (scale_load) begin
       scale_square <= 24'(dequant_scale) << (4'd12 - dequant_shift);
-      scale_strip <= 24'(dequant_scale) << (4'd13 - dequant_shift);
     end
   end
 
@@ -315,7 +313,8 @@ module imd_inv_rec (
   imd_rdo_dequant u_dequant (
     .clk(clk),
     .en(slot_valid),
-    .scale((slot_shape == 2'd0) ? scale_square : scale_strip),
+    .twice(slot_shape != 2'd0),
+    .scale(scale_square),
     .level(slot_level),
     .coef(dequant_out)
   );
@@ -352,59 +351,65 @@ module imd_inv_rec (
     end
   end
 
-  // inverse secondary transform of the corner, rows then columns
-  logic signed [15:0] inv_row_out [16];
-  logic signed [15:0] inv_row [16];
-  logic signed [15:0] inv_col_out [16];
+  // inverse secondary transform of the corner: the dequantized corner is
+  // registered, then rows, then columns, a cycle each. The corner is
+  // therefore ready a cycle after the strip's last group, and enters the
+  // 16-point stage through its head inputs. One unit serves both passes,
+  // since corners come at least four cycles apart. Its input register
+  // takes the transposed corner and then the transposed row pass, so that
+  // the unit sees no select.
   logic signed [15:0] corner_inv [2][16];
+  logic signed [15:0] sec_line [16];
+  logic               sec_apply;
+  logic signed [15:0] sec_out [16];
+  logic               corner_valid;
+  logic               corner_square;
+  logic               corner_cand;
+  logic               corner_sec;
   logic               inv_row_valid;
   logic               inv_row_square;
   logic               inv_row_cand;
-  logic               inv_row_sec;
   logic               corner_slot;
 
   assign corner_slot = dq_valid && (dq_kind == SLOT_CORNER || dq_kind == SLOT_SQ_CORNER);
 
-  // one unit serves both passes, since corners come at least four cycles
-  // apart; the row pass runs on the transposed block
-  logic               sec_apply;
-  logic signed [15:0] sec_in [16];
-  logic signed [15:0] sec_out [16];
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      corner_valid <= 1'b0;
+      inv_row_valid <= 1'b0;
+    end else begin
+      corner_valid <= corner_slot;
+      inv_row_valid <= corner_valid;
+    end
+  end
 
-  always_comb begin
-    sec_apply = dq_sec[1];
-    if (inv_row_valid) sec_apply = inv_row_sec;
-    for (int n = 0; n < 16; n++) sec_in[n] = inv_row_valid ? inv_row[n] : dequant_out[4 * (n % 4) + n / 4];
+  always_ff @(posedge clk) begin
+    if (corner_slot) begin
+      corner_square <= (dq_kind == SLOT_SQ_CORNER);
+      corner_cand <= dq_cand;
+      corner_sec <= dq_sec[0];
+    end
+    if (corner_valid) begin
+      inv_row_square <= corner_square;
+      inv_row_cand <= corner_cand;
+    end
+    if (corner_slot) sec_apply <= dq_sec[1];
+    else if (corner_valid) sec_apply <= corner_sec;
+    for (int n = 0; n < 16; n++) begin
+      if (corner_slot) sec_line[n] <= dequant_out[4 * (n % 4) + n / 4];
+      else if (corner_valid) sec_line[n] <= sec_out[4 * (n % 4) + n / 4];
+      if (inv_row_valid && !inv_row_square && !inv_row_cand) corner_inv[0][n] <= sec_out[n];
+      if (inv_row_valid && !inv_row_square && inv_row_cand) corner_inv[1][n] <= sec_out[n];
+    end
   end
 
   imd_rdo_sec #(
     .INVERSE(1'b1)
   ) u_sec (
     .apply(sec_apply),
-    .x(sec_in),
+    .x(sec_line),
     .y(sec_out)
   );
-
-  assign inv_row_out = sec_out;
-  assign inv_col_out = sec_out;
-
-  always_ff @(posedge clk) begin
-    if (rst) inv_row_valid <= 1'b0;
-    else inv_row_valid <= corner_slot;
-  end
-
-  always_ff @(posedge clk) begin
-    if (corner_slot) begin
-      inv_row_square <= (dq_kind == SLOT_SQ_CORNER);
-      inv_row_cand <= dq_cand;
-      inv_row_sec <= dq_sec[0];
-    end
-    for (int n = 0; n < 16; n++) begin
-      if (corner_slot) inv_row[n] <= inv_row_out[4 * (n % 4) + n / 4];
-      if (inv_row_valid && !inv_row_square && !inv_row_cand) corner_inv[0][n] <= inv_col_out[n];
-      if (inv_row_valid && !inv_row_square && inv_row_cand) corner_inv[1][n] <= inv_col_out[n];
-    end
-  end
 
   // a strip candidate is complete once its last group is dequantized
   logic block_valid;
@@ -484,7 +489,7 @@ module imd_inv_rec (
     .col_mask(col_mask),
     .col_data(col_data),
     .corner_we(inv_row_valid && inv_row_square),
-    .corner_data(inv_col_out),
+    .corner_data(sec_out),
     .rd_row_index(lead_index),
     .rd_row(store_row),
     .rd_col_index(inv_token ? tok_index : store_col_index),
@@ -493,59 +498,125 @@ module imd_inv_rec (
 
   assign store_col_data = store_col;
 
-  // 4-point stage, one line a cycle. A horizontal strip's rows are made
-  // bottom first, a cycle before the 16-point stage takes them, from the
-  // candidate's coefficients, which hold still until the next strip. A
-  // vertical strip's columns are made in the cycle of their reconstruction
-  // from a copy of the 16-point outputs, because the second candidate's
-  // columns replace the gathered ones meanwhile. The shape of the last
-  // coded strip selects the source, to keep logic off this wide select.
+  // 4-point stage of a horizontal strip, one row a cycle, bottom first, a
+  // cycle before the 16-point stage takes it, from the candidate's
+  // coefficients, which hold still until the next strip. The row and the
+  // candidate are registered a cycle ahead from the dequantizer's
+  // descriptor, so that the wide input select sees local flops. The corner
+  // columns of a row follow a cycle later, into the head inputs.
   logic               i4_hor;
   logic               i4_ver;
   logic               i4_row_load;
   logic               i4_cand;
   logic [1:0]         i4_line;
-  logic signed [15:0] i4_in [4][16];
-  logic signed [15:0] i4_out [16];
-  logic signed [15:0] i4_row [16];
+  logic signed [15:0] i4_in [4][12];
+  logic signed [15:0] i4_out [12];
+  logic               i4_corner_load;
+  logic               i4_corner_cand;
+  logic [1:0]         i4_corner_line;
+  logic signed [15:0] i4_corner_in [4][4];
+  logic signed [15:0] i4_corner_out [4];
   logic signed [15:0] gather [3][16];
-  logic signed [15:0] columns [4][16];
   logic [2:0]         hor_count;
   logic               hor_cand;
   logic               out_valid;
   logic [1:0]         out_src;
   logic [3:0]         out_index;
+  logic               block_next;
+  logic               hor_next;
+  logic [2:0]         hor_count_next;
+  logic               hor_cand_next;
 
   assign i4_hor = block_valid && !block_vertical;
   assign i4_ver = out_valid && out_src == 2'd1 && out_index == 4'd3;
-  assign i4_row_load = i4_hor || hor_count < 3'd3;
-  assign i4_cand = i4_hor ? block_cand : hor_cand;
-  assign i4_line = i4_hor ? 2'd3 : 2'd2 - hor_count[1:0];
+  assign block_next = dq_valid && dq_kind == SLOT_PART && dq_last;
+  assign hor_next = block_next && !dq_vertical;
+
+  always_comb begin
+    hor_count_next = hor_count;
+    if (i4_hor) hor_count_next = 3'd0;
+    else if (hor_count != 3'd4) hor_count_next = hor_count + 3'd1;
+    hor_cand_next = i4_hor ? block_cand : hor_cand;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) i4_row_load <= 1'b0;
+    else i4_row_load <= hor_next || hor_count_next < 3'd3;
+  end
+
+  always_ff @(posedge clk) begin
+    i4_cand <= hor_next ? dq_cand : hor_cand_next;
+    i4_line <= hor_next ? 2'd3 : 2'd2 - hor_count_next[1:0];
+  end
 
   always_comb begin
     for (int u = 0; u < 4; u++) begin
-      for (int j = 0; j < 16; j++) begin
-        if (block_vertical) i4_in[u][j] = columns[u][j];
-        else if (j < 4) i4_in[u][j] = corner_inv[i4_cand][4 * u + j];
-        else i4_in[u][j] = coef_buf[i4_cand][4 * u + j / 4][j % 4];
-      end
+      for (int j = 0; j < 12; j++) i4_in[u][j] = coef_buf[i4_cand][4 * u + j / 4 + 1][j % 4];
+      for (int j = 0; j < 4; j++) i4_corner_in[u][j] = corner_inv[i4_corner_cand][4 * u + j];
     end
   end
 
-  imd_rdo_inv4 u_inv4 (
-    .second(block_vertical),
-    .row(block_vertical ? tok_index[1:0] : i4_line),
+  imd_rdo_inv4 #(
+    .N(12)
+  ) u_inv4 (
+    .second(1'b0),
+    .row(i4_line),
     .x(i4_in),
     .y(i4_out)
   );
 
+  imd_rdo_inv4 #(
+    .N(4)
+  ) u_inv4_corner (
+    .second(1'b0),
+    .row(i4_corner_line),
+    .x(i4_corner_in),
+    .y(i4_corner_out)
+  );
+
   always_ff @(posedge clk) begin
+    if (rst) i4_corner_load <= 1'b0;
+    else i4_corner_load <= i4_row_load;
+  end
+
+  always_ff @(posedge clk) begin
+    i4_corner_cand <= i4_cand;
+    i4_corner_line <= i4_line;
+  end
+
+  // 4-point stage of a vertical strip: all four columns at once, as soon
+  // as the last 16-point output is out (inv_out holds column 3), because
+  // the second candidate's outputs replace the gathered ones meanwhile.
+  // Reconstruction only selects a column.
+  logic signed [23:0] ver_even [2][16];
+  logic signed [23:0] ver_odd [2][16];
+  logic signed [23:0] ver_sum [4][16];
+  logic signed [11:0] ver_high [4][16];
+  logic signed [8:0]  ver_line [4][16];
+
+  always_comb begin
     for (int j = 0; j < 16; j++) begin
-      if (i4_row_load) i4_row[j] <= i4_out[j];
-      for (int u = 0; u < 3; u++) begin
-        if (i4_ver) columns[u][j] <= gather[u][j];
+      ver_even[0][j] = (24'(gather[0][j]) <<< 5) + (24'(gather[2][j]) <<< 5);
+      ver_even[1][j] = (24'(gather[0][j]) <<< 5) - (24'(gather[2][j]) <<< 5);
+      ver_odd[0][j] = (24'(gather[1][j]) <<< 5) + (24'(gather[1][j]) <<< 3) + (24'(gather[1][j]) <<< 1)
+                      + (24'(inv_out[j]) <<< 4) + 24'(inv_out[j]);
+      ver_odd[1][j] = (24'(gather[1][j]) <<< 4) + 24'(gather[1][j])
+                      - (24'(inv_out[j]) <<< 5) - (24'(inv_out[j]) <<< 3) - (24'(inv_out[j]) <<< 1);
+      ver_sum[0][j] = ver_even[0][j] + ver_odd[0][j] + 24'sd2048;
+      ver_sum[1][j] = ver_even[1][j] + ver_odd[1][j] + 24'sd2048;
+      ver_sum[2][j] = ver_even[1][j] - ver_odd[1][j] + 24'sd2048;
+      ver_sum[3][j] = ver_even[0][j] - ver_odd[0][j] + 24'sd2048;
+      for (int r = 0; r < 4; r++) ver_high[r][j] = 12'(ver_sum[r][j] >>> 12);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < 4; r++) begin
+      for (int j = 0; j < 16; j++) begin
+        if (i4_ver && ver_high[r][j] > 12'sd255) ver_line[r][j] <= 9'sd255;
+        else if (i4_ver && ver_high[r][j] < -12'sd256) ver_line[r][j] <= -9'sd256;
+        else if (i4_ver) ver_line[r][j] <= 9'(ver_high[r][j]);
       end
-      if (i4_ver) columns[3][j] <= inv_out[j];
     end
   end
 
@@ -558,20 +629,26 @@ module imd_inv_rec (
   logic               feed_valid;
   logic [1:0]         feed_src;
   logic [3:0]         feed_index;
-  logic               feed_cand;
   logic [3:0]         ver_col;
-  logic               late_cand;
-  logic [1:0]         late_col;
-  logic signed [15:0] line_in [16];
+  logic [2:0]         ver_count_next;
+  logic               ver_cand_next;
+  logic               ver_next;
+  logic               feed_hor;
+  logic               feed_ver;
+  logic               ver_feed_cand;
+  logic [1:0]         ver_feed_col;
   logic [3:0]         line_index;
   logic               line_second;
   logic               line_rec;
   logic               store_feed;
   logic               rec_lead;
-  logic signed [15:0] i16_x [16];
-  logic signed [15:0] i16_late [4];
+  logic signed [15:0] feed_line [4:15];
+  logic signed [15:0] feed_head [4];
+  logic               ver_load;
+  logic               ver_load_cand;
+  logic [1:0]         ver_load_col;
+  logic signed [15:0] late_head [4];
   logic               i16_second;
-  logic               i16_late_sel;
 
   assign ver_start = block_valid && block_vertical;
   assign rec_lead = lead_valid && lead_kind == KIND_REC && lead_shape == 2'd0;
@@ -582,20 +659,15 @@ module imd_inv_rec (
       ver_count <= 3'd4;
       store_feed <= 1'b0;
     end else begin
-      if (i4_hor) hor_count <= 3'd0;
-      else if (hor_count != 3'd4) hor_count <= hor_count + 3'd1;
-      if (ver_start) ver_count <= 3'd1;
-      else if (ver_count != 3'd4) ver_count <= ver_count + 3'd1;
+      hor_count <= hor_count_next;
+      ver_count <= ver_count_next;
       store_feed <= inv_token || rec_lead;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (i4_hor) hor_cand <= block_cand;
-    if (ver_start) ver_cand <= block_cand;
-    for (int n = 0; n < 16; n++) begin
-      if (inv_token || rec_lead) line_in[n] <= inv_token ? store_col[n] : store_row[n];
-    end
+    hor_cand <= hor_cand_next;
+    ver_cand <= ver_cand_next;
     if (inv_token) begin
       line_index <= tok_index;
       line_second <= 1'b0;
@@ -607,39 +679,88 @@ module imd_inv_rec (
     end
   end
 
+  // source select of the 16-point stage, registered a cycle ahead
+  assign ver_next = block_next && dq_vertical;
+
+  always_comb begin
+    ver_count_next = ver_count;
+    if (ver_start) ver_count_next = 3'd1;
+    else if (ver_count != 3'd4) ver_count_next = ver_count + 3'd1;
+    ver_cand_next = ver_start ? block_cand : ver_cand;
+  end
+
+  assign ver_load = hor_count_next == 3'd4 && (ver_next || ver_count_next != 3'd4);
+  assign ver_load_cand = ver_next ? dq_cand : ver_cand_next;
+  assign ver_load_col = ver_next ? 2'd0 : ver_count_next[1:0];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      feed_hor <= 1'b0;
+      feed_ver <= 1'b0;
+    end else begin
+      feed_hor <= hor_count_next != 3'd4;
+      feed_ver <= ver_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ver_feed_cand <= ver_load_cand;
+    ver_feed_col <= ver_load_col;
+  end
+
+  // the line of the 16-point stage is registered from its source a cycle
+  // ahead, so that the stage sees no select. The first column of a
+  // vertical strip meets its last group in the dequantizer, which is
+  // forwarded.
+  always_ff @(posedge clk) begin
+    for (int u = 4; u < 16; u++) begin
+      if (i4_row_load) begin
+        feed_line[u] <= i4_out[u - 4];
+      end else if (ver_load) begin
+        if (dq_valid && dq_kind == SLOT_PART && dq_cand == ver_load_cand && dq_group == source_group(dq_vertical, 4'(u))) begin
+          feed_line[u] <= dequant_out[{source_quad(dq_vertical, 4'(u)), ver_load_col}];
+        end else begin
+          feed_line[u] <= coef_buf[ver_load_cand][u][ver_load_col];
+        end
+      end else if (inv_token || rec_lead) begin
+        feed_line[u] <= inv_token ? store_col[u] : store_row[u];
+      end
+    end
+    for (int u = 0; u < 4; u++) begin
+      if (!i4_row_load && !ver_load && (inv_token || rec_lead)) feed_head[u] <= inv_token ? store_col[u] : store_row[u];
+    end
+  end
+
   always_comb begin
     feed_valid = 1'b1;
     feed_src = line_rec ? 2'd3 : 2'd2;
     feed_index = line_index;
-    feed_cand = hor_cand;
     ver_col = ver_start ? 4'd0 : {1'b0, ver_count};
     i16_second = line_second;
-    i16_late_sel = 1'b0;
-    for (int u = 0; u < 16; u++) i16_x[u] = line_in[u];
-    if (hor_count != 3'd4) begin
+    if (feed_hor) begin
       feed_src = 2'd0;
       feed_index = {2'b00, 2'd3 - hor_count[1:0]};
       i16_second = 1'b1;
-      for (int u = 0; u < 16; u++) i16_x[u] = i4_row[u];
-    end else if (ver_start || ver_count != 3'd4) begin
+    end else if (feed_ver) begin
       feed_src = 2'd1;
       feed_index = ver_col;
-      feed_cand = ver_start ? block_cand : ver_cand;
       i16_second = 1'b0;
-      i16_late_sel = 1'b1;
-      for (int u = 0; u < 16; u++) i16_x[u] = coef_buf[feed_cand][u][ver_col[1:0]];
     end else if (!store_feed) begin
       feed_valid = 1'b0;
     end
   end
 
+  // inputs 0 to 3, a cycle after the others: the corner columns of a
+  // horizontal row, the first four samples of a square line, or the corner
+  // rows of a vertical column. The first column of a vertical strip meets
+  // its corner's column pass, so that pass is forwarded.
   always_ff @(posedge clk) begin
-    late_cand <= feed_cand;
-    late_col <= ver_col[1:0];
-  end
-
-  always_comb begin
-    for (int u = 0; u < 4; u++) i16_late[u] = corner_inv[late_cand][{2'(u), late_col}];
+    for (int u = 0; u < 4; u++) begin
+      if (i4_corner_load) late_head[u] <= i4_corner_out[u];
+      else if (store_feed && !feed_hor && !feed_ver) late_head[u] <= feed_head[u];
+      else if (inv_row_valid && !inv_row_square && inv_row_cand == ver_feed_cand) late_head[u] <= sec_out[{2'(u), ver_feed_col}];
+      else late_head[u] <= corner_inv[ver_feed_cand][{2'(u), ver_feed_col}];
+    end
   end
 
   // 16-point stage and its output descriptor
@@ -651,9 +772,8 @@ module imd_inv_rec (
     .clk(clk),
     .en(feed_valid || i16_valid[1:0] != 2'b00),
     .second(i16_second),
-    .late(i16_late_sel),
-    .x(i16_x),
-    .x_late(i16_late),
+    .x(feed_line),
+    .head(late_head),
     .y(inv_out)
   );
 
@@ -704,7 +824,7 @@ module imd_inv_rec (
   always_comb begin
     for (int n = 0; n < 16; n++) begin
       logic signed [16:0] sum;
-      sum = 17'(pred_row[8 * n +: 8]) + 17'((tok_shape == 2'd2) ? i4_out[n] : inv_out[n]);
+      sum = 17'(pred_row[8 * n +: 8]) + 17'((tok_shape == 2'd2) ? ver_line[tok_index[1:0]][n] : inv_out[n]);
       if (sum < 0) rec_sample[n] = 8'd0;
       else if (sum > 17'sd255) rec_sample[n] = 8'd255;
       else rec_sample[n] = sum[7:0];
@@ -731,14 +851,16 @@ module imd_inv_rec (
   end
 
   // reconstruction of both strip candidates, in the order of the write
-  // words
+  // words. A line is copied from rec_line a cycle after its token, to keep
+  // the token decode off the reconstruction adders; the comparison reads
+  // the buffer two cycles later still.
   logic [7:0] rec_buf [2][64];
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < 2; c++) begin
       for (int n = 0; n < 64; n++) begin
-        if (rec_token && tok_cand == c[0] && tok_shape == 2'd1 && tok_index[1:0] == 2'(n / 16)) rec_buf[c][n] <= rec_sample[n % 16];
-        if (rec_token && tok_cand == c[0] && tok_shape == 2'd2 && tok_index[1:0] == 2'(n % 4)) rec_buf[c][n] <= rec_sample[n / 4];
+        if (rec_valid && rec_cand == c[0] && rec_shape == 2'd1 && rec_index[1:0] == 2'(n / 16)) rec_buf[c][n] <= rec_line[n % 16];
+        if (rec_valid && rec_cand == c[0] && rec_shape == 2'd2 && rec_index[1:0] == 2'(n % 4)) rec_buf[c][n] <= rec_line[n / 4];
       end
     end
   end
@@ -754,6 +876,8 @@ module imd_inv_rec (
   logic [24:0] ssd_acc [2];
   logic [31:0] cost [2];
   logic        term_cand;
+  logic        bits_cand;
+  logic [13:0] term_bits;
   logic        product_cand;
   logic [23:0] lambda_product;
   logic [38:0] shifted;
@@ -763,22 +887,30 @@ module imd_inv_rec (
   logic [1:0]  done_shape;
   logic [1:0]  done_strip;
 
-  logic signed [8:0] diff [16];
-  logic [15:0]       square [16];
+  logic [7:0]  distance [16];
+  logic [16:0] ssd_sum [2];
 
+  // each square is summed as its partial products, a_i (2^2i + 2^(2i+2)
+  // (a >> (i + 1))), so that one carry-save tree serves a half row
   always_comb begin
     for (int n = 0; n < 16; n++) begin
-      diff[n] = $signed({1'b0, ssd_orig[8 * n +: 8]}) - $signed({1'b0, rec_line[n]});
-      square[n] = 16'(diff[n] * diff[n]);
+      if (ssd_orig[8 * n +: 8] >= rec_line[n]) distance[n] = ssd_orig[8 * n +: 8] - rec_line[n];
+      else distance[n] = rec_line[n] - ssd_orig[8 * n +: 8];
+    end
+    for (int h = 0; h < 2; h++) begin
+      ssd_sum[h] = '0;
+      for (int k = 0; k < 8; k++) begin
+        for (int i = 0; i < 8; i++) begin
+          ssd_sum[h] = ssd_sum[h] + ({17{distance[8 * h + k][i]}} & ((17'(distance[8 * h + k] >> (i + 1)) << (2 * i + 2)) | (17'd1 << (2 * i))));
+        end
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (rec_valid) begin
-      ssd_half[0] <= 17'(square[0]) + 17'(square[1]) + 17'(square[2]) + 17'(square[3])
-                   + 17'(square[4]) + 17'(square[5]) + 17'(square[6]) + 17'(square[7]);
-      ssd_half[1] <= 17'(square[8]) + 17'(square[9]) + 17'(square[10]) + 17'(square[11])
-                   + 17'(square[12]) + 17'(square[13]) + 17'(square[14]) + 17'(square[15]);
+      ssd_half[0] <= ssd_sum[0];
+      ssd_half[1] <= ssd_sum[1];
       ssd_cand <= rec_cand;
       ssd_first <= rec_first;
       ssd_last <= rec_last;
@@ -794,7 +926,8 @@ module imd_inv_rec (
 
   // lambda x bits, rounded and kept below 2^35. One multiplier serves
   // both candidates in turn, since a candidate's bits are complete many
-  // cycles before its last distortion row.
+  // cycles before its last distortion row, which also leaves room for the
+  // register in front of the multiplier.
   always_ff @(posedge clk) begin
     if (rst) term_cand <= 1'b0;
     else term_cand <= !term_cand;
@@ -803,8 +936,10 @@ module imd_inv_rec (
   assign shifted = ((39'(lambda_product) << lambda_exp) + 39'd8) >> 4;
 
   always_ff @(posedge clk) begin
-    lambda_product <= lambda_mant * cand_bits[term_cand];
-    product_cand <= term_cand;
+    term_bits <= cand_bits[term_cand];
+    bits_cand <= term_cand;
+    lambda_product <= lambda_mant * term_bits;
+    product_cand <= bits_cand;
     for (int c = 0; c < 2; c++) begin
       if (product_cand == c[0]) lambda_bits[c] <= (shifted[38:35] != 4'd0) ? '1 : shifted[34:0];
     end
@@ -812,10 +947,12 @@ module imd_inv_rec (
 
   always_ff @(posedge clk) begin
     if (ssd_valid) begin
+      logic [24:0] acc;
       logic [24:0] total;
       logic [35:0] sum;
-      total = (ssd_first ? 25'd0 : ssd_acc[ssd_cand]) + 25'(ssd_half[0]) + 25'(ssd_half[1]);
-      sum = 36'(total) + 36'(lambda_bits[ssd_cand]);
+      acc = ssd_first ? 25'd0 : ssd_acc[ssd_cand];
+      total = acc + 25'(ssd_half[0]) + 25'(ssd_half[1]);
+      sum = 36'(acc) + 36'(ssd_half[0]) + 36'(ssd_half[1]) + 36'(lambda_bits[ssd_cand]);
       ssd_acc[ssd_cand] <= total;
       cost[ssd_cand] <= (sum[35:32] != 4'd0) ? 32'hffffffff : sum[31:0];
       done_cand <= ssd_cand;
@@ -837,15 +974,26 @@ module imd_inv_rec (
   logic [31:0] part_cost [3];
   logic [3:0]  pu;
 
+  logic [32:0] part_sum [2];
+
   assign compare = cand_done && done_cand;
   assign win = cost[1] < cost[0];
   assign win_cost = win ? cost[1] : cost[0];
+
+  // both sums are formed before the comparison settles
+  always_comb begin
+    for (int c = 0; c < 2; c++) part_sum[c] = 33'(part_cost[done_shape]) + 33'(cost[c]);
+  end
   assign strip_done = compare && done_shape != 2'd0;
 
   always_comb begin
     for (int n = 0; n < 16; n++) begin
-      if (done_shape == 2'd2) strip_edge[8 * n +: 8] = rec_buf[win][{4'(n), 2'd3}];
-      else strip_edge[8 * n +: 8] = rec_buf[win][{2'd3, 4'(n)}];
+      logic [7:0] edge_sample [2];
+      for (int c = 0; c < 2; c++) begin
+        if (done_shape == 2'd2) edge_sample[c] = rec_buf[c][{4'(n), 2'd3}];
+        else edge_sample[c] = rec_buf[c][{2'd3, 4'(n)}];
+      end
+      strip_edge[8 * n +: 8] = edge_sample[win];
     end
     case (done_shape)
       2'd1: pu = 4'd1 + {2'b00, done_strip};
@@ -870,9 +1018,7 @@ module imd_inv_rec (
       end else if (done_strip == 2'd0) begin
         part_cost[done_shape] <= win_cost;
       end else begin
-        logic [32:0] sum;
-        sum = 33'(part_cost[done_shape]) + 33'(win_cost);
-        part_cost[done_shape] <= sum[32] ? 32'hffffffff : sum[31:0];
+        part_cost[done_shape] <= part_sum[win][32] ? 32'hffffffff : part_sum[win][31:0];
       end
     end
   end
@@ -963,7 +1109,7 @@ module imd_inv_rec (
       rdo_lvl_word <= {group_row[3:0], group_next};
     end
     for (int p = 0; p < 4; p++) begin
-      if (strip_write || group_row != 5'd16) rdo_lvl_data[16 * p +: 16] <= 16'(level_buf[read_half][read_word][p]);
+      if (strip_write || group_row != 5'd16) rdo_lvl_data[16 * p +: 16] <= read_half ? 16'(level_buf[1][read_word][p]) : 16'(level_buf[0][read_word][p]);
     end
   end
 
@@ -1001,7 +1147,7 @@ module imd_inv_rec (
       rdo_rec_part <= strip_done ? done_shape : strip_shape;
       rdo_rec_cand <= 1'b0;
       rdo_rec_word <= {strip_done ? done_strip : strip_number, rec_word};
-      for (int n = 0; n < 8; n++) rdo_rec_data[8 * n +: 8] <= rec_buf[strip_win][{rec_word, 3'(n)}];
+      for (int n = 0; n < 8; n++) rdo_rec_data[8 * n +: 8] <= strip_win ? rec_buf[1][{rec_word, 3'(n)}] : rec_buf[0][{rec_word, 3'(n)}];
     end
   end
 

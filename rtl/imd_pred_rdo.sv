@@ -77,7 +77,11 @@ module imd_pred_rdo (
   logic [6:0]  rec_step;
   logic [1:0]  next_shape;
   logic [1:0]  next_strip;
+  logic [1:0]  follow_shape;
+  logic [1:0]  follow_strip;
   logic        load_ref;
+  logic        strip_release;
+  logic        busy;
 
   // sequencer
   always_ff @(posedge clk) begin
@@ -142,7 +146,7 @@ module imd_pred_rdo (
       end
       STRIP_RUN: step <= step + 7'd1;
       STRIP_WAIT: begin
-        step <= 7'd1;
+        step <= 7'd2;
         if (strip_done) begin
           strip <= strip + 2'd1;
           if (strip == 2'd3) shape <= 2'd2;
@@ -151,6 +155,8 @@ module imd_pred_rdo (
       default: ;
     endcase
   end
+
+  assign strip_release = (state == STRIP_WAIT) && strip_done && !(strip == 2'd3 && shape == 2'd2);
 
   assign rec_step = step - ((shape == 2'd1) ? 7'(REC_HOR) : 7'(REC_VER));
 
@@ -205,8 +211,12 @@ module imd_pred_rdo (
           issue_index = {2'b0, ~rec_step[1:0]};
         end
       end
-      // the next strip starts in the cycle of the comparison
-      STRIP_WAIT: issue = strip_done && !(strip == 2'd3 && shape == 2'd2);
+      // row 0 of the next strip waits in the first stage and is released
+      // by the comparison, which issues row 1 in the same cycle
+      STRIP_WAIT: begin
+        issue = strip_release;
+        issue_index = {3'd0, strip_done};
+      end
       default: ;
     endcase
   end
@@ -221,19 +231,32 @@ module imd_pred_rdo (
   assign issue_strip = next_strip;
 
   // candidate modes and the secondary transform flags
-  logic [3:0] pu;
+  logic [3:0] follow_pu;
   logic [5:0] issue_mode;
   logic       unit_left;
   logic       unit_above;
   logic [1:0] issue_sec;
 
+  // row 0 of a strip is issued before its comparison ends, so its mode
+  // comes from a register loaded while the strip before runs
+  logic [11:0] unit_modes;
+  logic [5:0]  follow_mode;
+
   always_comb begin
-    case (issue_shape)
-      2'd1: pu = 4'd1 + {2'b0, issue_strip};
-      2'd2: pu = 4'd5 + {2'b0, issue_strip};
-      default: pu = 4'd0;
+    case (follow_shape)
+      2'd1: follow_pu = 4'd1 + {2'b0, follow_strip};
+      2'd2: follow_pu = 4'd5 + {2'b0, follow_strip};
+      default: follow_pu = 4'd0;
     endcase
-    issue_mode = rdo_modes[12 * pu + 6 * issue_cand +: 6];
+  end
+
+  always_ff @(posedge clk) begin
+    if (busy) follow_mode <= rdo_modes[12 * follow_pu +: 6];
+  end
+
+  always_comb begin
+    issue_mode = issue_cand ? unit_modes[11:6] : unit_modes[5:0];
+    if (state == STRIP_WAIT) issue_mode = follow_mode;
     unit_left = rdo_avail[0] || (issue_shape == 2'd2 && issue_strip != 2'd0);
     unit_above = rdo_avail[1] || (issue_shape == 2'd1 && issue_strip != 2'd0);
     issue_sec[0] = (issue_mode <= 6'd23) && unit_above;
@@ -252,24 +275,23 @@ module imd_pred_rdo (
     for (int k = 0; k < 16; k++) edge_in[k] = strip_edge[8 * k +: 8];
   end
 
+  // next unit, kept off strip_done, which only enables the load
+  assign follow_shape = (strip == 2'd3) ? 2'd2 : shape;
+  assign follow_strip = strip + 2'd1;
+
   always_comb begin
-    load_ref = 1'b0;
     next_shape = shape;
     next_strip = strip;
-    if (state == SEQ_LOAD) begin
-      load_ref = 1'b1;
-      next_shape = 2'd0;
-      next_strip = 2'd0;
-    end else if (state == SQ_LAST && wait_count == 6'd0) begin
-      load_ref = 1'b1;
+    if (state == SQ_LAST) begin
       next_shape = 2'd1;
       next_strip = 2'd0;
-    end else if (state == STRIP_WAIT && strip_done) begin
-      load_ref = 1'b1;
-      next_shape = (strip == 2'd3) ? 2'd2 : shape;
-      next_strip = strip + 2'd1;
+    end else if (state == STRIP_WAIT) begin
+      next_shape = follow_shape;
+      next_strip = follow_strip;
     end
   end
+
+  assign load_ref = (state == SEQ_LOAD) || (state == SQ_LAST && wait_count == 6'd0) || (state == STRIP_WAIT && strip_done);
 
   always_comb begin
     for (int k = 0; k < 65; k++) build[k] = 8'd128;
@@ -315,31 +337,40 @@ module imd_pred_rdo (
   logic [1:0]   ref_shape;
   logic         ref_left;
   logic         ref_above;
+  logic [3:0]   unit_pu;
+
+  always_comb begin
+    case (next_shape)
+      2'd1: unit_pu = 4'd1 + {2'b0, next_strip};
+      2'd2: unit_pu = 4'd5 + {2'b0, next_strip};
+      default: unit_pu = 4'd0;
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (load_ref) begin
       for (int k = 0; k < 65; k++) ref_line[8 * k +: 8] <= build[k];
       ref_shape <= next_shape;
+      unit_modes <= rdo_modes[12 * unit_pu +: 12];
       ref_left <= rdo_avail[0] || (next_shape == 2'd2 && next_strip != 2'd0);
       ref_above <= rdo_avail[1] || (next_shape == 2'd1 && next_strip != 2'd0);
     end
   end
 
-  // token pipe, stage 0 is the issue cycle
-  logic [3:0] pipe_valid;
-  logic [1:0] pipe_kind [4];
-  logic [1:0] pipe_shape [4];
-  logic [1:0] pipe_strip [4];
-  logic       pipe_cand [4];
-  logic [3:0] pipe_index [4];
-  logic [1:0] pipe_sec [4];
-  logic       busy;
+  // token pipe, stage 0 is the cycle after issue
+  logic [4:0] pipe_valid;
+  logic [1:0] pipe_kind [5];
+  logic [1:0] pipe_shape [5];
+  logic [1:0] pipe_strip [5];
+  logic       pipe_cand [5];
+  logic [3:0] pipe_index [5];
+  logic [1:0] pipe_sec [5];
 
-  assign busy = (state != SEQ_IDLE) || (pipe_valid != 4'd0);
+  assign busy = (state != SEQ_IDLE) || (pipe_valid != 5'd0);
 
   always_ff @(posedge clk) begin
     if (rst) pipe_valid <= '0;
-    else pipe_valid <= {pipe_valid[2:0], issue};
+    else pipe_valid <= {pipe_valid[3:1], pipe_valid[0] || strip_release, issue};
   end
 
   always_ff @(posedge clk) begin
@@ -350,7 +381,7 @@ module imd_pred_rdo (
       pipe_cand[0] <= issue_cand;
       pipe_index[0] <= issue_index;
       pipe_sec[0] <= issue_sec;
-      for (int s = 1; s < 4; s++) begin
+      for (int s = 1; s < 5; s++) begin
         pipe_kind[s] <= pipe_kind[s - 1];
         pipe_shape[s] <= pipe_shape[s - 1];
         pipe_strip[s] <= pipe_strip[s - 1];
@@ -361,34 +392,36 @@ module imd_pred_rdo (
     end
   end
 
-  assign lead_valid = issue;
-  assign lead_kind = issue_kind;
-  assign lead_shape = issue_shape;
-  assign lead_index = issue_index;
+  assign lead_valid = pipe_valid[0] || strip_release;
+  assign lead_kind = pipe_kind[0];
+  assign lead_shape = pipe_shape[0];
+  assign lead_index = pipe_index[0];
 
-  assign early_valid = pipe_valid[2];
-  assign early_kind = pipe_kind[2];
-  assign early_shape = pipe_shape[2];
-  assign early_strip = pipe_strip[2];
-  assign early_index = pipe_index[2];
+  assign early_valid = pipe_valid[3];
+  assign early_kind = pipe_kind[3];
+  assign early_shape = pipe_shape[3];
+  assign early_strip = pipe_strip[3];
+  assign early_index = pipe_index[3];
 
-  assign pred_row_valid = pipe_valid[3];
-  assign tok_kind = pipe_kind[3];
-  assign tok_shape = pipe_shape[3];
-  assign tok_strip = pipe_strip[3];
-  assign tok_cand = pipe_cand[3];
-  assign tok_index = pipe_index[3];
-  assign tok_sec = pipe_sec[3];
+  assign pred_row_valid = pipe_valid[4];
+  assign tok_kind = pipe_kind[4];
+  assign tok_shape = pipe_shape[4];
+  assign tok_strip = pipe_strip[4];
+  assign tok_cand = pipe_cand[4];
+  assign tok_index = pipe_index[4];
+  assign tok_sec = pipe_sec[4];
 
   // prediction: the line enters a cycle after issue
   logic [5:0] line_mode;
   logic       line_column;
+  logic [1:0] line_shape;
   logic [3:0] line_index;
 
   always_ff @(posedge clk) begin
     if (busy) begin
       line_mode <= issue_mode;
       line_column <= (issue_shape == 2'd2);
+      line_shape <= issue_shape;
       line_index <= issue_index;
     end
   end
@@ -422,7 +455,7 @@ module imd_pred_rdo (
     .column(line_column),
     .line(line_index),
     .first(4'd0),
-    .shape(ref_shape),
+    .shape(line_shape),
     .ref_line(ref_line),
     .bilinear_t(bilinear_t),
     .dc(dc),

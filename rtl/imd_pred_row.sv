@@ -11,7 +11,8 @@ module imd_pred_row #(
   input  logic [3:0]     first,
   input  logic [1:0]     shape,
 
-  // unit references and parameters, cycles t+1 and t+2
+  // unit references from cycle t+1, bilinear and plane parameters from
+  // t+2, dc from t+3
   input  logic [519:0]   ref_line,
   input  logic [9:0]     bilinear_t,
   input  logic [7:0]     dc,
@@ -411,6 +412,68 @@ module imd_pred_row #(
     end
   end
 
+  // bilinear terms that need only the references. The near reference is
+  // read straight from the line to keep it off the window path.
+  logic [7:0] far_above;
+  logic [7:0] far_left;
+  logic [7:0] far_along;
+  logic [7:0] far_across;
+  logic [7:0] near;
+  logic signed [19:0] near_part;
+  logic signed [19:0] fixed_part;
+
+  assign far_above = (s1_shape == 2'd2) ? ref_line[8*36 +: 8] : ref_line[8*48 +: 8];
+  assign far_left = (s1_shape == 2'd1) ? ref_line[8*28 +: 8] : ref_line[8*16 +: 8];
+  assign far_along = s1_column ? far_left : far_above;
+  assign far_across = s1_column ? far_above : far_left;
+  assign near = s1_column ? ref_line[8*(33+s1_line) +: 8] : ref_line[8*(31-s1_line) +: 8];
+  assign near_part = $signed({8'd0, 12'(near * s1_near_weight)} << s1_log2_across);
+  assign fixed_part = $signed({4'd0, ({8'd0, far_across} * ({1'b0, s1_line} + 5'd1)
+                                      + (16'd1 << s1_log2_across))} << s1_log2_along)
+                    + $signed({12'd0, far_along} << s1_log2_across);
+
+  logic [7:0] s2_tap [N][4];
+  logic [4:0] s2_fraction [N];
+  logic s2_dc;
+  logic s2_plane;
+  logic s2_bilinear;
+  logic s2_copy;
+  logic s2_column;
+  logic [3:0] s2_line;
+  logic [3:0] s2_start;
+  logic [2:0] s2_log2_along;
+  logic [2:0] s2_log2_across;
+  logic signed [4:0] s2_along_offset;
+  logic signed [4:0] s2_across_offset;
+  logic signed [19:0] s2_far_along;
+  logic signed [19:0] s2_near;
+  logic signed [19:0] s2_bilinear_fixed;
+
+  always_ff @(posedge clk) begin
+    if (en) begin
+      for (int c = 0; c < N; c++) begin
+        for (int e = 0; e < 4; e++) s2_tap[c][e] <= tap[c][e];
+        s2_fraction[c] <= s1_fraction[c];
+      end
+      s2_dc <= s1_dc;
+      s2_plane <= s1_plane;
+      s2_bilinear <= s1_bilinear;
+      s2_copy <= s1_copy;
+      s2_column <= s1_column;
+      s2_line <= s1_line;
+      s2_start <= s1_start;
+      s2_log2_along <= s1_log2_along;
+      s2_log2_across <= s1_log2_across;
+      s2_along_offset <= s1_along_offset;
+      s2_across_offset <= s1_across_offset;
+      s2_far_along <= $signed({12'd0, far_along} << s1_log2_across);
+      s2_near <= $signed({12'd0, near} << s1_log2_across);
+      s2_bilinear_fixed <= near_part + fixed_part;
+    end
+  end
+
+  // stage 3: filter products and the ramp of the line
+
   // four-tap filter (32-f)a + (64-f)b + (32+f)c + fd as 32(a+2b+c) + f(c+d-a-b)
   logic signed [12:0] operand [N];
   logic [4:0] multiplier [N];
@@ -418,127 +481,83 @@ module imd_pred_row #(
 
   logic [3:0] bilinear_weight;
 
-  assign bilinear_weight = 4'((5'd1 << s1_log2_across) - {1'b0, s1_line} - 5'd1);
+  assign bilinear_weight = 4'((5'd1 << s2_log2_across) - {1'b0, s2_line} - 5'd1);
 
   for (genvar c = 0; c < N; c++) begin : g_filter
     logic signed [9:0] slope;
 
-    assign slope = $signed({2'd0, tap[c][2]} + {2'd0, tap[c][3]})
-                 - $signed({2'd0, tap[c][0]} + {2'd0, tap[c][1]});
+    assign slope = $signed({2'd0, s2_tap[c][2]} + {2'd0, s2_tap[c][3]})
+                 - $signed({2'd0, s2_tap[c][0]} + {2'd0, s2_tap[c][1]});
 
     always_comb begin
       operand[c] = 13'(slope);
-      multiplier[c] = s1_fraction[c];
-      base[c] = {2'd0, tap[c][0]} + {1'b0, tap[c][1], 1'b0} + {2'd0, tap[c][2]};
-      if (s1_copy) begin
+      multiplier[c] = s2_fraction[c];
+      base[c] = {2'd0, s2_tap[c][0]} + {1'b0, s2_tap[c][1], 1'b0} + {2'd0, s2_tap[c][2]};
+      if (s2_copy) begin
         multiplier[c] = '0;
-        base[c] = {tap[c][0], 2'd0};
-      end else if (s1_bilinear) begin
-        operand[c] = $signed({1'b0, 12'({4'd0, tap[c][0]} << s1_log2_along)});
+        base[c] = {s2_tap[c][0], 2'd0};
+      end else if (s2_bilinear) begin
+        operand[c] = $signed({1'b0, 12'({4'd0, s2_tap[c][0]} << s2_log2_along)});
         multiplier[c] = {1'b0, bilinear_weight};
         base[c] = '0;
-      end else if (s1_plane || s1_dc) begin
+      end else if (s2_plane || s2_dc) begin
         multiplier[c] = '0;
         base[c] = '0;
       end
     end
   end
 
-  // bilinear value is first_value + step * c + (weight * reference << log2 along). The near
-  // reference is read straight from the line to keep it off the window path.
-  logic [7:0] far_above;
-  logic [7:0] far_left;
-  logic [7:0] far_along;
-  logic [7:0] far_across;
-  logic [7:0] near;
+  // bilinear value is first_value + step * c + (weight * reference << log2 along)
   logic signed [19:0] along_part;
-  logic signed [19:0] near_part;
   logic signed [19:0] start_part;
-  logic signed [19:0] fixed_part;
-  logic signed [19:0] bilinear_step;
   logic signed [19:0] bilinear_first;
+  logic signed [19:0] bilinear_step;
 
-  assign far_above = (s1_shape == 2'd2) ? ref_line[8*36 +: 8] : ref_line[8*48 +: 8];
-  assign far_left = (s1_shape == 2'd1) ? ref_line[8*28 +: 8] : ref_line[8*16 +: 8];
-  assign far_along = s1_column ? far_left : far_above;
-  assign far_across = s1_column ? far_above : far_left;
-  assign near = s1_column ? ref_line[8*(33+s1_line) +: 8] : ref_line[8*(31-s1_line) +: 8];
+  assign along_part = s2_far_along + $signed({1'b0, s2_line}) * $signed(bilinear_t);
+  assign bilinear_step = along_part - s2_near;
+  assign start_part = (s2_start[2] ? along_part <<< 2 : 20'sd0) + (s2_start[3] ? along_part <<< 3 : 20'sd0);
+  assign bilinear_first = s2_bilinear_fixed + start_part;
 
-  assign along_part = $signed({12'd0, far_along} << s1_log2_across)
-                    + $signed({1'b0, s1_line}) * $signed(bilinear_t);
-  assign bilinear_step = along_part - $signed({12'd0, near} << s1_log2_across);
-  assign near_part = $signed({8'd0, 12'(near * s1_near_weight)} << s1_log2_across);
-  assign start_part = (s1_start[2] ? along_part <<< 2 : 20'sd0) + (s1_start[3] ? along_part <<< 3 : 20'sd0);
-  assign fixed_part = $signed({4'd0, ({8'd0, far_across} * ({1'b0, s1_line} + 5'd1)
-                                      + (16'd1 << s1_log2_across))} << s1_log2_along)
-                    + $signed({12'd0, far_along} << s1_log2_across);
-  assign bilinear_first = near_part + fixed_part + start_part;
-
-  logic signed [12:0] s2_operand [N];
-  logic [4:0] s2_multiplier [N];
-  logic [9:0] s2_base [N];
-  logic signed [19:0] s2_bilinear_first;
-  logic signed [19:0] s2_bilinear_step;
-  logic signed [19:0] s2_bilinear_step3;
-  logic s2_dc;
-  logic s2_plane;
-  logic s2_bilinear;
-  logic s2_column;
-  logic [3:0] s2_shift;
-  logic signed [4:0] s2_along_offset;
-  logic signed [4:0] s2_across_offset;
-
-  always_ff @(posedge clk) begin
-    if (en) begin
-      for (int c = 0; c < N; c++) begin
-        s2_operand[c] <= operand[c];
-        s2_multiplier[c] <= multiplier[c];
-        s2_base[c] <= base[c];
-      end
-      s2_bilinear_first <= bilinear_first;
-      s2_bilinear_step <= bilinear_step;
-      s2_bilinear_step3 <= bilinear_step + (bilinear_step <<< 1);
-      s2_dc <= s1_dc;
-      s2_plane <= s1_plane;
-      s2_bilinear <= s1_bilinear;
-      s2_column <= s1_column;
-      s2_shift <= s1_plane ? 4'd5 : s1_bilinear ? 4'(s1_log2_along + s1_log2_across + 3'd1) : 4'd7;
-      s2_along_offset <= s1_along_offset;
-      s2_across_offset <= s1_across_offset;
-    end
-  end
-
-  // stage 3: sample values
-
+  // plane parameters arrive in this stage
   logic signed [12:0] plane_along;
   logic signed [12:0] plane_across;
   logic signed [19:0] plane_first;
-  logic signed [19:0] plane_step3;
-  logic signed [19:0] first_value;
-  logic signed [19:0] step;
-  logic signed [19:0] step3;
-  logic ramp;
 
   assign plane_along = s2_column ? plane_c : plane_b;
   assign plane_across = s2_column ? plane_b : plane_c;
   assign plane_first = $signed({7'd0, plane_a}) + 20'sd16
                      + plane_along * s2_along_offset
                      + plane_across * s2_across_offset;
-  assign plane_step3 = 20'(plane_along) + 20'(plane_along <<< 1);
 
-  always_comb begin
-    first_value = 20'sd64;
-    if (s2_dc)
-      first_value = $signed({5'd0, dc, 7'd0});
-    else if (s2_plane)
-      first_value = plane_first;
-    else if (s2_bilinear)
-      first_value = s2_bilinear_first;
+  logic signed [18:0] s3_product [N];
+  logic [9:0] s3_base [N];
+  logic signed [19:0] s3_first;
+  logic signed [19:0] s3_step;
+  logic signed [19:0] s3_step3;
+  logic s3_dc;
+  logic s3_ramp;
+  logic [3:0] s3_shift;
+
+  always_ff @(posedge clk) begin
+    if (en) begin
+      for (int c = 0; c < N; c++) begin
+        s3_product[c] <= operand[c] * $signed({1'b0, multiplier[c]});
+        s3_base[c] <= base[c];
+      end
+      s3_first <= s2_bilinear ? bilinear_first : s2_plane ? plane_first : 20'sd64;
+      s3_step <= s2_bilinear ? bilinear_step : 20'(plane_along);
+      s3_step3 <= s2_bilinear ? bilinear_step + (bilinear_step <<< 1) : 20'(plane_along) + 20'(plane_along <<< 1);
+      s3_dc <= s2_dc;
+      s3_ramp <= s2_plane || s2_bilinear;
+      s3_shift <= s2_plane ? 4'd5 : s2_bilinear ? 4'(s2_log2_along + s2_log2_across + 3'd1) : 4'd7;
+    end
   end
 
-  assign ramp = s2_plane || s2_bilinear;
-  assign step = s2_bilinear ? s2_bilinear_step : 20'(plane_along);
-  assign step3 = s2_bilinear ? s2_bilinear_step3 : plane_step3;
+  // stage 4: sample values, with dc arriving here
+
+  logic signed [19:0] first_value;
+
+  assign first_value = s3_dc ? $signed({5'd0, dc, 7'd0}) : s3_first;
 
   logic [7:0] sample [N];
 
@@ -555,24 +574,24 @@ module imd_pred_row #(
     always_comb begin
       case (LOW)
         0: low_term = '0;
-        1: low_term = step;
-        2: low_term = step <<< 1;
-        default: low_term = step3;
+        1: low_term = s3_step;
+        2: low_term = s3_step <<< 1;
+        default: low_term = s3_step3;
       endcase
       case (HIGH)
         0: high_term = '0;
-        1: high_term = step <<< 2;
-        2: high_term = step <<< 3;
-        default: high_term = step3 <<< 2;
+        1: high_term = s3_step <<< 2;
+        2: high_term = s3_step <<< 3;
+        default: high_term = s3_step3 <<< 2;
       endcase
-      if (!ramp) begin
-        low_term = $signed({5'd0, s2_base[c], 5'd0});
+      if (!s3_ramp) begin
+        low_term = $signed({5'd0, s3_base[c], 5'd0});
         high_term = '0;
       end
     end
 
-    assign value = s2_operand[c] * $signed({1'b0, s2_multiplier[c]}) + first_value + low_term + high_term;
-    assign shifted = value >>> s2_shift;
+    assign value = 20'(s3_product[c]) + first_value + low_term + high_term;
+    assign shifted = value >>> s3_shift;
     assign sample[c] = shifted < 0 ? 8'd0 : shifted > 255 ? 8'd255 : shifted[7:0];
   end
 

@@ -1,21 +1,24 @@
 module imd_rdo_fwd4 (
   input  logic               clk,
-  input  logic               en,
-  input  logic               shift9,
+  input  logic               load,
+  input  logic               advance,
+  input  logic               vertical,
   input  logic signed [17:0] x [4][16],
-  output logic signed [15:0] y [4][16]
+  output logic signed [15:0] group [16],
+  output logic signed [15:0] corner [16]
 );
 
-  // 4-point forward transform across the four vectors, at every position;
-  // shift9: shift by 9, else by 7
+  // 4-point forward transform across the four vectors at every position,
+  // shifted by 9 for a vertical strip and by 7 for a horizontal one
   logic signed [18:0] even0 [16];
   logic signed [18:0] even1 [16];
   logic signed [18:0] odd0 [16];
   logic signed [18:0] odd1 [16];
   logic signed [25:0] sum [4][16];
+  logic signed [15:0] y [4][16];
   logic signed [25:0] round;
 
-  assign round = shift9 ? 26'sd256 : 26'sd64;
+  assign round = vertical ? 26'sd256 : 26'sd64;
 
   always_comb begin
     for (int j = 0; j < 16; j++) begin
@@ -28,14 +31,43 @@ module imd_rdo_fwd4 (
       sum[2][j] = (even0[j] <<< 5) - (even1[j] <<< 5) + round;
       sum[3][j] = (odd0[j] <<< 4) + odd0[j] - (odd1[j] <<< 5) - (odd1[j] <<< 3) - (odd1[j] <<< 1) + round;
     end
+    for (int k = 0; k < 4; k++) begin
+      for (int j = 0; j < 16; j++) y[k][j] = vertical ? 16'(sum[k][j] >>> 9) : 16'(sum[k][j] >>> 7);
+    end
   end
 
+  // coefficients are stored in quantizer slot order, so that the slot
+  // select sits on the write side. The three groups of four words outside
+  // the 4x4 corner advance one place a slot, and the corner stays. A
+  // horizontal strip's word w is row w / 4, and a vertical strip's group g
+  // covers columns 4g + 4 to 4g + 7.
+  function automatic int hor_word(input int slot);
+    hor_word = slot + slot / 3 + 1;
+  endfunction
+
+  logic signed [15:0] queue [3][16];
+
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 4; k++) begin
-      for (int j = 0; j < 16; j++) begin
-        if (en) y[k][j] <= shift9 ? 16'(sum[k][j] >>> 9) : 16'(sum[k][j] >>> 7);
+    if (load) begin
+      for (int g = 0; g < 3; g++) begin
+        for (int n = 0; n < 16; n++) begin
+          queue[g][n] <= vertical ? y[n % 4][4 + 4 * g + n / 4]
+                                  : y[hor_word(4 * g + n / 4) / 4][4 * (hor_word(4 * g + n / 4) % 4) + n % 4];
+        end
+      end
+      for (int r = 0; r < 4; r++) begin
+        for (int c = 0; c < 4; c++) corner[4 * r + c] <= vertical ? y[c][r] : y[r][c];
+      end
+    end else if (advance) begin
+      for (int n = 0; n < 16; n++) begin
+        queue[0][n] <= queue[1][n];
+        queue[1][n] <= queue[2][n];
       end
     end
+  end
+
+  always_comb begin
+    for (int n = 0; n < 16; n++) group[n] = queue[0][n];
   end
 
 endmodule

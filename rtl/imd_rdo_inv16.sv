@@ -2,15 +2,14 @@ module imd_rdo_inv16 (
   input  logic               clk,
   input  logic               en,
   input  logic               second,
-  input  logic               late,
-  input  logic signed [15:0] x [16],
-  input  logic signed [15:0] x_late [4],
+  input  logic signed [15:0] x [4:15],
+  input  logic signed [15:0] head [4],
   output logic signed [15:0] y [16]
 );
 
-  // with late set, inputs 0 to 3 come from x_late one cycle after the
-  // others, so they enter only the second stage. second: shift 12 and clip
-  // to 9 bits, else shift 5 and clip to 16 bits.
+  // inputs 0 to 3 (head) come one cycle after the others, so they enter
+  // only the second stage. second: shift 12 and clip to 9 bits, else shift
+  // 5 and clip to 16 bits.
 
   // inputs 4 to 15; the odd rows in two halves of three inputs
   logic signed [23:0] odd_a [8];
@@ -96,8 +95,6 @@ module imd_rdo_inv16 (
   logic signed [22:0] eo_part_q [4];
   logic signed [22:0] eeo_q [2];
   logic signed [21:0] eee_part_q [2];
-  logic signed [15:0] head_q [4];
-  logic               late_q;
   logic               second_q1;
 
   always_ff @(posedge clk) begin
@@ -112,24 +109,14 @@ module imd_rdo_inv16 (
       if (en) eeo_q[k] <= eeo[k];
       if (en) eee_part_q[k] <= eee_part[k];
     end
-    for (int u = 0; u < 4; u++) begin
-      if (en) head_q[u] <= x[u];
-    end
-    if (en) late_q <= late;
     if (en) second_q1 <= second;
   end
 
   // inputs 0 to 3 and the even tree
-  logic signed [15:0] head [4];
   logic signed [24:0] odd [8];
-  logic signed [23:0] eo [4];
-  logic signed [22:0] eee [2];
-  logic signed [23:0] ee [4];
   logic signed [24:0] even [8];
 
   always_comb begin
-    for (int u = 0; u < 4; u++) head[u] = late_q ? x_late[u] : head_q[u];
-
     odd[0] = odd_a_q[0] + odd_b_q[0] + (head[1] <<< 5) + (head[1] <<< 3) + (head[1] <<< 2) + head[1]
              + (head[3] <<< 5) + (head[3] <<< 3) + (head[3] <<< 1) + head[3];
     odd[1] = odd_a_q[1] + odd_b_q[1] + (head[1] <<< 5) + (head[1] <<< 3) + (head[1] <<< 1) + head[1]
@@ -147,22 +134,24 @@ module imd_rdo_inv16 (
     odd[7] = odd_a_q[7] + odd_b_q[7] + (head[1] <<< 2)
              - (head[3] <<< 3) - (head[3] <<< 2) - head[3];
 
-    eo[0] = eo_part_q[0] + (head[2] <<< 5) + (head[2] <<< 3) + (head[2] <<< 2);
-    eo[1] = eo_part_q[1] + (head[2] <<< 5) + (head[2] <<< 2) + (head[2] <<< 1);
-    eo[2] = eo_part_q[2] + (head[2] <<< 4) + (head[2] <<< 3) + head[2];
-    eo[3] = eo_part_q[3] + (head[2] <<< 3) + head[2];
-
-    eee[0] = eee_part_q[0] + (head[0] <<< 5);
-    eee[1] = eee_part_q[1] + (head[0] <<< 5);
-
-    for (int k = 0; k < 2; k++) begin
-      ee[k] = eee[k] + eeo_q[k];
-      ee[3 - k] = eee[k] - eeo_q[k];
-    end
-    for (int k = 0; k < 4; k++) begin
-      even[k] = ee[k] + eo[k];
-      even[7 - k] = ee[k] - eo[k];
-    end
+    // each even output as one sum, so that a single carry-propagate add
+    // ends it
+    even[0] = eee_part_q[0] + (head[0] <<< 5) + eeo_q[0]
+              + eo_part_q[0] + (head[2] <<< 5) + (head[2] <<< 3) + (head[2] <<< 2);
+    even[7] = eee_part_q[0] + (head[0] <<< 5) + eeo_q[0]
+              - eo_part_q[0] - (head[2] <<< 5) - (head[2] <<< 3) - (head[2] <<< 2);
+    even[1] = eee_part_q[1] + (head[0] <<< 5) + eeo_q[1]
+              + eo_part_q[1] + (head[2] <<< 5) + (head[2] <<< 2) + (head[2] <<< 1);
+    even[6] = eee_part_q[1] + (head[0] <<< 5) + eeo_q[1]
+              - eo_part_q[1] - (head[2] <<< 5) - (head[2] <<< 2) - (head[2] <<< 1);
+    even[2] = eee_part_q[1] + (head[0] <<< 5) - eeo_q[1]
+              + eo_part_q[2] + (head[2] <<< 4) + (head[2] <<< 3) + head[2];
+    even[5] = eee_part_q[1] + (head[0] <<< 5) - eeo_q[1]
+              - eo_part_q[2] - (head[2] <<< 4) - (head[2] <<< 3) - head[2];
+    even[3] = eee_part_q[0] + (head[0] <<< 5) - eeo_q[0]
+              + eo_part_q[3] + (head[2] <<< 3) + head[2];
+    even[4] = eee_part_q[0] + (head[0] <<< 5) - eeo_q[0]
+              - eo_part_q[3] - (head[2] <<< 3) - head[2];
   end
 
   logic signed [24:0] odd_q [8];
