@@ -89,18 +89,19 @@ early: global_place
 	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/3_3_place_gp.odb --out $(WORK_HOME)/signoff_early
 
 # timing and clock reports of a stage, outside CI
-.PHONY: report-place check-clocks
+.PHONY: report-place
 report-place: place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/report_timing.tcl RUN_LOG_NAME_STEM=report_place \
 	  REPORT_ODB=$(RESULTS)/3_place.odb
 
-check-clocks: cts
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_clocks.tcl RUN_LOG_NAME_STEM=check_clocks \
-	  CHECK_ODB=$(RESULTS)/4_cts.odb CHECK_TREE=1
+# own checks of the targets that signoff does not measure
+include scripts/targets.mk
 
 .PHONY: signoff clean
 signoff: finish
-	signoff run signoff/$(DESIGN).toml
+	signoff run signoff/$(DESIGN).toml; status=$$?; \
+	$(MAKE) --no-print-directory check-targets power-ratio || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(WORK_HOME)

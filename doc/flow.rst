@@ -312,13 +312,19 @@ mean clock arrival of both domains at the slow corner and adds
 ``BUFx4f_ASAP7_75t_L`` stages at the ``clk_cfg`` root until ``clk_cfg``
 arrives within 12 ps of ``clk_core``, so that the crossings keep their hold
 margin. Clock wires are estimated on M5 (``set_wire_rc -clock -layer M5``),
-and the tree uses ``BUFx12f``, ``BUFx8`` and ``BUFx4f`` in LVT.
+and the tree uses ``BUFx12f``, ``BUFx8`` and ``BUFx4f`` in LVT. Before the
+tree is built, ``clock.tcl`` places the root and unit gates beside the
+``clk_core`` port, so that every unit tree starts from one point. The
+``clk_cfg`` chain is sized from the delay of its second stage, because the
+first one also unloads the port's driver.
 
 The flow's own repair after the tree is switched off
 (``SKIP_CTS_REPAIR_TIMING``). ``post_cts.tcl`` instead sets
 ``::clock_tree_built``, reads the SDC again so that the port delays count
 from the built tree, and repairs setup and hold at SS and FF together with a
 hold margin of 10 ps, followed by detailed placement.
+``GRISON_POST_CTS_REPAIR`` narrows this repair to ``hold`` or ``none`` for a
+pass that must reach routing first.
 
 Checks in continuous integration
 --------------------------------

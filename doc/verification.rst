@@ -85,3 +85,40 @@ netlist in shift with the engine idle and checks that every one of the 16
 chains delivers its input at ``scan_out`` after exactly its length, with its
 parity of inversions, and that a chain runs through a leaf-gated register
 whose gate enable stays 0.
+
+Own target checks
+-----------------
+
+Two scripts judge the targets that signoff does not measure. Each prints its
+figures and exits non-zero on a miss or on anything that it cannot read.
+
+``make check-targets`` runs ``scripts/check_targets.tcl`` in OpenROAD on the
+newest database of the flow: ``6_final.odb`` if it exists, otherwise the
+later of ``4_cts.odb`` and ``3_place.odb``. The database path is passed in
+``CHECK_ODB``. The script finds the stage from the database itself (fill
+cells mean final, ``clkbuf_`` instances mean a built tree) and names it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - target
+     - how it is counted
+     - limit
+   * - gated flops
+     - Flops (sequential cells other than ICGs and SRAMs) whose clock pin is
+       reached from the clock port through at least one ICG, tracing back
+       through buffers and inverters.
+     - at least 90%
+   * - SLVT share
+     - Cells whose master ends in ``_SL``, over all standard cells. Taps and
+       fill are left out of the count, and the script lists them.
+     - at most 28%
+   * - utilization
+     - Standard cells, taps and macros over the core area. Fill is left out.
+     - 51% to 57% (``CHECK_UTIL_MIN``, ``CHECK_UTIL_MAX``)
+   * - clock insertion
+     - Mean arrival of ``clk_core`` and ``clk_cfg`` at their registers, at
+       slow and fast, with the setup skew of each tree. Parasitics are the
+       final SPEF where it exists, otherwise the placement estimate.
+     - the two means within 50 ps

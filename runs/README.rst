@@ -60,3 +60,19 @@ something has its own record.
      -
      -
      - 75,795
+   * - :doc:`r06-line-lookup`
+     - detailed placement
+     - -1322
+     - -5,813
+     - -21
+     -
+     -
+     - 70,314
+   * - :doc:`r07-rdo-pipelined`
+     - global route (no repair after placement)
+     - -573 (placed), -1305 (tree)
+     - -2,357 (placed)
+     - -21 (placed), -309 (tree)
+     - 0
+     -
+     - 69,329 (placed)

@@ -1,0 +1,15 @@
+module power_icg (
+  output GCLK,
+  input  ENA,
+  input  SE,
+  input  CLK
+);
+
+  ICGx1_ASAP7_75t_R u_cell (
+    .GCLK(GCLK),
+    .ENA(ENA),
+    .SE(SE),
+    .CLK(CLK)
+  );
+
+endmodule

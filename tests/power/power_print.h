@@ -1,0 +1,1 @@
+extern "C" int power_print(const char* format, ...);

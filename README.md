@@ -11,7 +11,7 @@ specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and the function is in
 [doc/algorithm.rst](doc/algorithm.rst).
 
-![Placed layout of run r05: the line and CU RAMs in the west column, the reconstruction and level RAMs in the east corners, M5 and M6 straps in green](runs/r05-placement.png)
+![Placed layout of run r07: the line and CU RAMs in the west column, the reconstruction and level RAMs in the east corners, M5 and M6 straps in green](runs/r07-placement.png)
 
 **The block is not signed off.** The RTL is complete and passes its testbench,
 its mutant check and the project's own tests, but it synthesizes to about ten
@@ -21,10 +21,9 @@ made.
 
 ## Targets and results
 
-Function figures are from `signoff run --only lock,design,bench` on commit
-80c9510 (the mutant check passed on commit b40f640, before the last change
-to `imd_above_in`); layout figures are from runs r04 and r05, whose
-records in [runs/](runs/README.rst) name the commits they were made from.
+Function figures are from `signoff run --only bench` and `--only
+lock,design,mutants` on commit cf4a292; layout figures are from run r07 on
+the same commit, whose record in [runs/](runs/README.rst) gives the reports.
 "Open" means not measured yet.
 
 | target | specification | result | source |
@@ -32,17 +31,27 @@ records in [runs/](runs/README.rst) name the commits they were made from.
 | throughput | cycles per CU x lanes at most 9,216 | 1,114 x 6 = 6,684 | bench workload |
 | strip turnaround | at most 28 cycles | 28 (horizontal strips 25, vertical 28) | bench workload; tests/rdo |
 | lanes | 6 to 12 | 6 | CAPABILITY register, bench workload |
-| cells | about 50,000 planned; at most 150,000 in the synthesized netlist (1.5 times the locked 100,000) | 513,523 | r05 synthesis |
-| setup at SS, func, 1.0 GHz, OCV 5% | slack at least 0; -50 ps (5% of the period) after placement | -2,128 ps, TNS -5,623 ns, after detailed placement | r05 |
-| hold at FF | slack at least 0 | open (no clock tree yet) | |
-| clk_cfg 500 MHz | slack at least 0 | +35.8 ps after detailed placement | r05 |
+| cells | about 50,000 planned; at most 150,000 in the synthesized netlist (1.5 times the locked 100,000) | 506,598 | r07 synthesis |
+| setup at SS, func, 1.0 GHz, OCV 5% | slack at least 0; -50 ps (5% of the period) after placement | -573 ps, TNS -2,357 ns, after detailed placement; -1,305 ps with the clock tree and no repair | r07 |
+| hold at FF | slack at least 0 | -309 ps with the clock tree, unrepaired | r07 |
+| clk_cfg 500 MHz | slack at least 0 | +86.2 ps after detailed placement | r07 |
 | port budgets | 400, 450, 500 ps and 1.0 ns | constrained; `signoff --early` passes sdc, constrained and exceptions | CI flow on commit b40f640 |
-| outline | rectangle 3:2 at 54% starting utilization | core 416.88 x 278.64 um (1.496:1); 54% on the r04 netlist, 56% on r05's | r04, r05 |
-| gated flops | at least 90% | 99.9% (36,681 of 36,725) on the floorplan database | r03, scripts/check_clocks.tcl |
-| SLVT share | at most 28% of cells | 0% (SLVT is not in the flow's cell lists) | flow/config.mk |
+| outline | rectangle 3:2 at 54% starting utilization | core 416.88 x 278.64 um (1.496:1); 62.4% after placement, 64.0% after the clock tree | r07, scripts/check_targets.tcl |
+| gated flops | at least 90% | 99.9% (38,251 of 38,305) after placement | r07, scripts/check_targets.tcl |
+| SLVT share | at most 28% of cells | 0% (0 of 595,256) after placement | r07, scripts/check_targets.tcl |
+| clock insertion | clk_cfg within 50 ps of clk_core | 1,086.6 against 1,084.4 ps at SS after 57 delay buffers (post-tree script); clk_core setup skew 1,185 ps | r07 |
+| global route | no overflow | 0 on every layer, 3,997 mm of wire | r07 |
 | idle power | at most 15% of full-load power | open | |
 | static IR drop | at most 3% per rail | open | |
 | DRC, LVS, antennas | clean | open | |
+
+## RTL freeze
+
+The RTL is frozen at commit cf4a292 with LANES = 6: 506,598 cells and
+61,688 um2 in synthesis (run r07), on a die of 420.768 x 282.960 um with a
+core of 416.88 x 278.64 um (margins of 1.944 um at the sides and 2.160 um at
+top and bottom). Later RTL changes need a reason from a report, a review or a
+failing test.
 
 ## What is closed and what is open
 
@@ -50,34 +59,34 @@ Closed:
 
 - The specification, the interface, the reference model and the review table
   (doc/).
-- The full RTL of every unit of the plan, at full size, integrated. All 12
-  runs of the self-checking testbench pass under `signoff run --only
-  lock,design,bench`, with every output beat compared with the reference
-  model's vectors.
+- The full RTL of every unit of the plan, at full size, integrated. Every run
+  of the self-checking testbench passes under `signoff run --only bench`, with
+  every output beat compared with the reference model's vectors, and the
+  mutant check passes.
 - The project's own tests: the search and RDO unit harnesses (tests/search,
   tests/rdo), the control smoke test (tests/ctrl), cycles per CU at 6, 8 and
-  12 lanes (tests/lanes) and the four-state Icarus simulation (tests/xcheck).
-- Constraints for the func and shift modes, the flow through detailed
-  placement with the floorplan of the plan, scan stitching (16 chains, one on
-  clk_cfg), and the early sign-off run on the placed database (lock,
-  placement, sdc, constrained and exceptions pass).
+  12 lanes (tests/lanes), the four-state Icarus simulation (tests/xcheck)
+  and coverage in CI (96.0% of lines and 92.3% of branches on commit
+  9fd1e0b).
+- Constraints for the func and shift modes, the flow through the clock tree
+  and global routing with the floorplan of the plan, scan stitching (16
+  chains), and the early sign-off run on the placed database.
 
 Open, with their figures in [signoff/pending](signoff/pending) and the runs in
 [runs/](runs/README.rst):
 
-- Size. The RDO stage alone synthesizes to about 320,000 cells and each
-  search lane to 12,000 to 15,000. The planned size must either be reached by
-  restructuring those units or be corrected to the measured one.
-- Timing. After placement the worst paths were the line RAM's flag lookup
-  (fixed in RTL after r05, not yet placed) and the RDO stage's
-  reconstruction buffer, 16-point transforms, quantizer and exact prediction
-  row (1.4 to 2.3 ns). The strip loop has no spare cycle on vertical strips.
-- Utilization. The core was sized on r04's netlist; r05's pipelining raised
-  the starting utilization to 56%.
-- Clock tree, routing, GDS, power, IR drop, DRC and LVS, coverage, and the
-  hand-off views. The scan shift simulation (tests/scan) passes on run r04's
-  placed netlist (all 16 chains, including leaf-gated registers whose gate
-  enable stays 0) and waits for a final netlist.
+- Size. The RDO stage alone synthesizes to about 390,000 cells and each
+  search lane to 12,000 to 15,000, ten times the plan.
+- Timing. After placement all 11,292 failing endpoints are in the RDO stage
+  (-573 ps worst). The clock tree has 1,084 ps of insertion and 1,185 ps of
+  setup skew across its gated branches, and hold (-309 ps, mostly scan inputs
+  between branches) is not repaired yet.
+- Utilization: 62.4% after placement against 51 to 57%.
+- Detailed routing, GDS, the full sign-off run, power, IR drop, DRC and LVS,
+  and the hand-off views. The idle-power script (tests/power) has not run to
+  a verdict. The scan shift simulation (tests/scan) passes on run r04's
+  placed netlist and waits for a final netlist.
+- Two mutants survive the bench (see signoff/pending).
 
 ## Tools
 
@@ -96,6 +105,8 @@ OpenROAD flow scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys with
 | `tests/run_tests.sh` | the testbench runs, tests/lanes and tests/xcheck |
 | `make synth`, `make floorplan`, `make global_place`, `make place` | the flow up to that stage, in build/flow |
 | `make ci-flow` | the flow through global placement with the constraint, floorplan and early sign-off checks |
-| `make signoff` | every stage to GDS and the full sign-off run |
+| `make signoff` | every stage to GDS, the full sign-off run, then `make check-targets` and `make power-ratio` |
+| `make check-targets` | utilization, gated-flop and SLVT shares, and clock insertion on the newest database |
+| `make power-ratio` | idle-to-full-load standard-cell power from the workload's activity |
 
 `build/` holds every result and is not committed.
