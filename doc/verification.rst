@@ -50,16 +50,32 @@ moved if the search latency changes by more than about two cycles.
 Mutants without a test
 ----------------------
 
-Two mutants of the last mutant run change no port, so no test can catch
-them:
+Two mutants of the mutant run on commit cf4a292 change no port, so no test
+can catch them. The argument below rests on the logic and on instrumented
+simulation. No formal proof was run, and signoff's own equivalence attempt
+did not settle either mutant.
 
-- The row write of the transpose store (``imd_rdo_store``) losing its
-  priority over a column write in the same cycle. The RDO sequence never
-  issues both in one cycle, which an instrumented copy confirmed over all
-  twelve runs.
-- The read register of ``imd_sram_128x64`` loading also in a write cycle.
-  Every reader samples it exactly two cycles after its own read, and it is
-  reloaded by then.
+The first removes the priority of a row write of the transpose store
+(``imd_rdo_store``) over a column write to the same entry in the same cycle.
+Row writes come only from forward rows of the square, and column writes only
+from its dequantized and inverse columns, which the sequencer issues in
+separate phases. Once the last forward row of a candidate is issued, the
+square's path has no stall, so the nearest row and column writes are always
+10 cycles apart. Grant stalls of the original-sample reads only delay forward
+rows ahead of the first column token, and a core reset clears every valid
+flag of the path. An instrumented bench found no pair closer than 10 cycles
+over the twelve runs, the two directed runs and the RDO stage test with 30%
+grant stalls.
+
+The second also loads the read register of ``u_rec_cand_ram``
+(``imd_sram_128x64``) in a write cycle. The RDO writes only the
+reconstruction RAM of its own CU, and only while it runs. The left column and
+the output port read only the RAM of the previous winner, which is always the
+other RAM while the RDO runs, so a read and a write of one RAM never meet in
+a cycle. Both readers sample the register exactly two cycles after their own
+read, which reloads it. In an instrumented bench, a shadow of the mutated
+register differed from the real one in 14,734 cycles over the twelve runs,
+but in none of the 2,064 cycles in which it was sampled.
 
 Coverage
 --------
