@@ -55,11 +55,14 @@ grt: cts
 	  --outputs $(RESULTS)/5_1_grt.odb \
 	  -- $(ORFS) do-5_1_grt
 
+# detailed routing, the longest stage, runs alone on more threads, pinned so that it repeats
+ROUTE_CORES ?= 14
 route: grt
-	$(STAGE) route --after grt \
+	$(PYTHON) flow/stage.py --stamps $(STAMPS) --settings 'NUM_CORES=$(ROUTE_CORES) DONT_USE_CELLS=$(DONT_USE)' \
+	  route --after grt --sections routing \
 	  --inputs flow/tcl/setup.tcl \
 	  --outputs $(RESULTS)/5_route.odb \
-	  -- $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	  -- $(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 finish: route
 	$(STAGE) finish --after route \

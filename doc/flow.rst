@@ -206,9 +206,9 @@ gets no tap.
 the north half and ``above_*`` in the south half of the west edge with the
 core clock, reset and ``scan_en`` between them, ``rec_*`` in the north half
 and ``ec_*`` in the south half of the east edge, all on M4, and the
-configuration port in the middle third of the north edge on M5. Each
-``scan_in`` and ``scan_out`` sits beside the band that its chain covers. The
-ports are fixed, so the flow's pin placer leaves them alone.
+configuration port in the middle third of the north edge on M5. The
+``scan_in`` ports are spread along the west edge and the ``scan_out`` ports
+along the east edge in chain order. The ports are fixed, so the flow's pin placer leaves them alone.
 
 Power grid
 ----------
@@ -293,13 +293,22 @@ none.
 
 ``scan_stitch.tcl`` runs after global placement. It traces every scan flop's
 clock back through gates and buffers to its port. The ``clk_cfg`` flops form
-chain 15. The ``clk_core`` flops are sorted by height into 15 bands of equal
-count, chains 0 to 14 from south to north, and each band is stitched from
-west to east in 2 um columns that snake up and down. Each chain starts at its
-``scan_in`` (behind the port buffer) and ends on its ``scan_out``, which
-replaces the tie cell that the RTL gives it. Stitching by location keeps the
-chain wires short, and the shift paths then get hold repair with the rest,
-because the flow leaves ``scan_en`` free.
+chain 15. The ``clk_core`` flops are ordered by clock branch: unit branch by
+unit branch (the nets behind the unit gates, in name order), inside each unit
+the leaf branches (the net behind each leaf gate) by their centres in 20 um
+columns that snake up and down, and inside each leaf branch the flops in 2 um
+columns that snake the same way. That order is cut into 15 runs of equal
+count, chains 0 to 14. A shift path then crosses from one gated branch to
+another only where a branch ends: 835 of the 38,182 ``clk_core`` shift paths
+in run r08 (the script's own count). Run r07 stitched bands of the die with
+no regard to branches, and its hold repair after the tree met 18,374 failing
+endpoints, the worst on scan inputs between gated branches whose arrivals
+differed by up to 1.2 ns. Each chain starts at its ``scan_in`` (behind the
+port buffer) and ends on its ``scan_out``, which replaces the tie cell that
+the RTL gives it. A chain no longer covers one band of the die, so the wires
+from the ports to the first and last flop of a chain can be long; they carry
+only shift data, timed at the 10 ns shift period. The shift paths get hold
+repair with the rest, because the flow leaves ``scan_en`` free.
 
 Clock tree
 ----------

@@ -74,3 +74,9 @@ export TNS_END_PERCENT = 100
 
 # reports
 export SKIP_REPORT_METRICS ?= 1
+
+# routing
+# the first full pass bounds the router's repair rounds and leaves out antenna repair after it:
+# at 500,000 cells each round sweeps the whole die, and what stays goes to the sign-off run
+export DETAILED_ROUTE_END_ITERATION = 8
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1

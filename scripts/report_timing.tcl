@@ -35,26 +35,35 @@ report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_c
 puts "== worst setup path at slow"
 report_checks -path_delay max -scenes slow -fields {fanout capacitance slew} -digits 1
 
-# violating endpoints by register, with bit indices dropped
+# violating endpoints by register, with bit indices dropped, and by the pin they end on
+proc by_register {delay scene} {
+  sta::redirect_string_begin
+  report_checks -path_delay $delay -scenes $scene -group_path_count 100000 -endpoint_path_count 1 -slack_max 0 -format end -digits 1
+  set text [sta::redirect_string_end]
+  set count [dict create]
+  set ::worst [dict create]
+  set pins [dict create]
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)/(\S+) \(\S+\)\s+\S+\s+\S+\s+(-[0-9.]+) \(VIOLATED\)} $line -> endpoint pin slack]} {
+      continue
+    }
+    dict incr pins $pin
+    regsub -all {\[[0-9]+\]} $endpoint {} register
+    regsub {\$_[A-Z_]+$} $register {} register
+    dict incr count $register
+    if {![dict exists $::worst $register] || $slack < [dict get $::worst $register]} {
+      dict set ::worst $register $slack
+    }
+  }
+  set registers [lsort -command {apply {{a b} {expr {[dict get $::worst $a] < [dict get $::worst $b] ? -1 : 1}}}} [dict keys $count]]
+  puts "[llength $registers] registers, [::tcl::mathop::+ 0 {*}[dict values $count]] endpoints, by pin: $pins"
+  foreach register [lrange $registers 0 39] {
+    puts [format "%8.1f %6d  %s" [dict get $::worst $register] [dict get $count $register] $register]
+  }
+}
 puts "== violating setup endpoints at slow by register"
-sta::redirect_string_begin
-report_checks -path_delay max -scenes slow -group_path_count 100000 -endpoint_path_count 1 -slack_max 0 -format end -digits 1
-set text [sta::redirect_string_end]
-set count [dict create]
-set worst [dict create]
-foreach line [split $text "\n"] {
-  if {![regexp {^(\S+)/\S+ \(\S+\)\s+\S+\s+\S+\s+(-[0-9.]+) \(VIOLATED\)} $line -> endpoint slack]} {
-    continue
-  }
-  regsub -all {\[[0-9]+\]} $endpoint {} register
-  regsub {\$_[A-Z_]+$} $register {} register
-  dict incr count $register
-  if {![dict exists $worst $register] || $slack < [dict get $worst $register]} {
-    dict set worst $register $slack
-  }
-}
-set registers [lsort -command {apply {{a b} {expr {[dict get $::worst $a] < [dict get $::worst $b] ? -1 : 1}}}} [dict keys $count]]
-puts "[llength $registers] registers, [::tcl::mathop::+ 0 {*}[dict values $count]] endpoints"
-foreach register [lrange $registers 0 39] {
-  puts [format "%8.1f %6d  %s" [dict get $worst $register] [dict get $count $register] $register]
-}
+by_register max slow
+puts "== violating hold endpoints at fast by register"
+by_register min fast
+puts "== worst hold path at fast"
+report_checks -path_delay min -scenes fast -fields {fanout capacitance slew} -digits 1

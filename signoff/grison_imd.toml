@@ -1,5 +1,7 @@
 include = "signoff/grison_imd.limits.toml"
 design = "design.json"
+# about 500,000 cells: every tool gets four times its usual time
+patience = 4
 
 [files]
 synth = "build/flow/results/asap7/grison_imd/base/1_2_yosys.v"
@@ -37,3 +39,8 @@ to_ns = "load_end_ns"
 top = "grison_imd_directed_tb"
 files = ["tb/grison_imd_directed_tb.sv"]
 plusargs = ["+test=column", "+test=reset_pulse"]
+
+# the outline frozen with the RTL (commit cf4a292): die 420.768 x 282.960 um
+[[goal]]
+figure = "die_area_um2"
+max = 119061

@@ -58,12 +58,36 @@ foreach inst [$block getInsts] {
   }
 }
 
-# chain order inside a band: west to east in 2 um columns, snaking up and down
-proc snake {entries} {
+# clock nets from the port down to a flop's clock net: one entry for each gate passed, buffers add none
+proc clock_path {net} {
+  global path_of
+  set name [$net getName]
+  if {[info exists path_of($name)]} {
+    return $path_of($name)
+  }
+  set path [list $name]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set driver [$iterm getInst]
+    set cell [[$driver getMaster] getName]
+    if {[string match "ICG*" $cell]} {
+      set path [concat [clock_path [[$driver findITerm CLK] getNet]] [list $name]]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $cell]} {
+      set path [clock_path [[$driver findITerm A] getNet]]
+    }
+  }
+  set path_of($name) $path
+  return $path
+}
+
+# chain order inside a band: west to east in columns of the given width, snaking up and down
+proc snake {entries {width 2.0}} {
   set keyed {}
   foreach entry $entries {
     lassign $entry x y
-    set column [expr {int(floor($x / 2.0))}]
+    set column [expr {int(floor($x / $width))}]
     set rank [expr {$column % 2 ? -$y : $y}]
     lappend keyed [list $column $rank $entry]
   }
@@ -148,9 +172,40 @@ proc stitch {chain entries} {
   chain_tail "scan_out\[$chain\]" $previous
 }
 
-# clk_cfg flops take the last chain, clk_core flops the others in bands of equal count
+# clk_core flops in clock-branch order: unit branch by unit branch, and inside each the leaf
+# branches (the nets behind each gate) by their centres, so that a shift path crosses from one
+# gated branch to another only where a branch ends; the tree's skew between branches then
+# reaches few scan inputs
+set leaf_members [dict create]
+set leaf_unit [dict create]
+foreach entry $core_flops {
+  set path [clock_path [[[lindex $entry 2] findITerm CLK] getNet]]
+  set leaf [join $path /]
+  dict lappend leaf_members $leaf $entry
+  dict set leaf_unit $leaf [lindex $path [expr {min(2, [llength $path] - 1)}]]
+}
+set unit_leaves [dict create]
+dict for {leaf members} $leaf_members {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach entry $members {
+    set sum_x [expr {$sum_x + [lindex $entry 0]}]
+    set sum_y [expr {$sum_y + [lindex $entry 1]}]
+  }
+  set count [llength $members]
+  dict lappend unit_leaves [dict get $leaf_unit $leaf] [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $leaf]
+}
+set ordered {}
+foreach unit [lsort [dict keys $unit_leaves]] {
+  foreach centre [snake [dict get $unit_leaves $unit] 20.0] {
+    lappend ordered {*}[snake [dict get $leaf_members [lindex $centre 2]]]
+  }
+}
+puts "scan: [llength $ordered] clk_core flops on [dict size $leaf_members] leaf branches under [dict size $unit_leaves] unit branches"
+
+# clk_cfg flops take the last chain, clk_core flops the others in runs of equal count
 set core_chains [expr {$chains - 1}]
-set core_flops [lsort -real -index 1 $core_flops]
+set core_flops $ordered
 set total [llength $core_flops]
 if {$total < $core_chains || [llength $cfg_flops] == 0} {
   error "scan: $total clk_core and [llength $cfg_flops] clk_cfg flops cannot fill $chains chains"
@@ -159,10 +214,19 @@ set lengths {}
 for {set chain 0} {$chain < $core_chains} {incr chain} {
   set first [expr {$chain * $total / $core_chains}]
   set last [expr {($chain + 1) * $total / $core_chains - 1}]
-  set members [snake [lrange $core_flops $first $last]]
+  set members [lrange $core_flops $first $last]
   stitch $chain $members
   lappend lengths [llength $members]
 }
+set crossings 0
+for {set index 1} {$index < $total} {incr index} {
+  if {$index % ($total / $core_chains) != 0
+      && [clock_path [[[lindex $core_flops $index 2] findITerm CLK] getNet]]
+         ne [clock_path [[[lindex $core_flops [expr {$index - 1}] 2] findITerm CLK] getNet]]} {
+    incr crossings
+  }
+}
+puts "scan: about $crossings shift paths cross from one leaf branch to another"
 stitch $core_chains [snake $cfg_flops]
 lappend lengths [llength $cfg_flops]
 puts "scan: chain lengths $lengths"

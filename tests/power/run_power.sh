@@ -64,7 +64,8 @@ if [ ! -f $work/netlist.v ] || [ "$design" -nt $work/netlist.v ] || [ "$(cat $wo
   echo "$design" > $work/source
 fi
 
-# model, built again only when an input is newer
+# model, built again only when an input is newer; the precompiled header is left out, because gcc
+# can't use it behind the -include of power_print.h and then stops on the missing header
 model=$work/obj/Vgrison_imd_tb
 rebuild=0
 for file in $work/netlist.v $MACROS $CELLS $BENCH $SOURCES; do
@@ -72,7 +73,7 @@ for file in $work/netlist.v $MACROS $CELLS $BENCH $SOURCES; do
 done
 if [ $rebuild -eq 1 ]; then
   verilator --cc --exe --build --timing --trace-saif -Wno-fatal -Wno-lint -Wno-style -j 4 --x-initial unique \
-    -MAKEFLAGS OPT_FAST=-O2 -MAKEFLAGS OPT_SLOW=-O2 \
+    -MAKEFLAGS OPT_FAST=-O2 -MAKEFLAGS OPT_SLOW=-O2 -MAKEFLAGS VK_PCH_I_FAST= -MAKEFLAGS VK_PCH_I_SLOW= \
     -CFLAGS -DVL_PRINTF=power_print -CFLAGS "-include $PWD/tests/power/power_print.h" \
     --top-module grison_imd_tb -Mdir $work/obj -o Vgrison_imd_tb \
     $MODELS $MACROS $CELLS $work/netlist.v $BENCH \
