@@ -56,7 +56,7 @@ grt: cts
 	  -- $(ORFS) do-5_1_grt
 
 # detailed routing, the longest stage, runs alone on more threads, pinned so that it repeats
-ROUTE_CORES ?= 14
+ROUTE_CORES ?= 12
 route: grt
 	$(PYTHON) flow/stage.py --stamps $(STAMPS) --settings 'NUM_CORES=$(ROUTE_CORES) DONT_USE_CELLS=$(DONT_USE)' \
 	  route --after grt --sections routing \

@@ -138,3 +138,15 @@ cells mean final, ``clkbuf_`` instances mean a built tree) and names it.
        slow and fast, with the setup skew of each tree. Parasitics are the
        final SPEF where it exists, otherwise the placement estimate.
      - the two means within 50 ps
+
+Each part of ``check_targets.tcl`` has been seen to fail. Utilization and
+clock insertion failed on run r07's placed database (62.4%) and on its tree
+before the ``clk_cfg`` delay chain (890.4 ps apart at SS); the record of
+r07 gives the lines. ``tests/targets/run_bad_inputs.sh`` spoils a copy of a
+database twice and passes only if the script fails on each with its own
+message: once with every flop moved above its clock gate, once with every
+third standard cell swapped for its SLVT twin. On run r08's floorplan
+database it printed::
+
+  bad input ungated: check_targets failed as it should: FAIL gated-flop share 0.0% is under 90%
+  bad input slvt: check_targets failed as it should: FAIL SLVT share 33.3% is over 28%

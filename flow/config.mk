@@ -76,7 +76,8 @@ export TNS_END_PERCENT = 100
 export SKIP_REPORT_METRICS ?= 1
 
 # routing
-# the first full pass bounds the router's repair rounds and leaves out antenna repair after it:
-# at 500,000 cells each round sweeps the whole die, and what stays goes to the sign-off run
-export DETAILED_ROUTE_END_ITERATION = 8
+# the first full pass runs the router's first round only and leaves out antenna repair after it:
+# at 500,000 cells pin access alone took 34 minutes in global routing, each repair round sweeps
+# the whole die, and what stays goes to the sign-off run
+export DETAILED_ROUTE_END_ITERATION = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1

@@ -76,3 +76,11 @@ something has its own record.
      - 0
      -
      - 69,329 (placed)
+   * - :doc:`r08-first-full-pass`
+     - global route running (no repair after placement)
+     - -672 (placed), -1288 (tree)
+     - -2,486 (placed), -3,285 (tree)
+     - -21 (placed), -256 (tree)
+     - extra rounds running
+     -
+     - 71,249 with taps (tree)

@@ -1,0 +1,221 @@
+r08: first full pass, scan stitched along clock branches
+========================================================
+
+The frozen RTL (commit cf4a292, LANES = 6) went through the flow from an
+empty build folder on a new machine, at 8 threads to global routing and 14
+threads in detailed routing. Two flow changes separate it from r07:
+
+- ``scan_stitch.tcl`` orders the ``clk_core`` flops by clock branch before it
+  cuts the 15 chains (``doc/flow.rst``, Scan). r07's hold repair had met
+  18,374 failing endpoints, the worst on scan inputs between gated branches.
+- detailed routing is bounded (``DETAILED_ROUTE_END_ITERATION``) and antenna
+  repair after it is left out, so that the pass reaches GDS and the sign-off
+  run in one session.
+
+As in r07, the clock tree stage ran with ``GRISON_POST_CTS_REPAIR=none`` and
+global routing with ``SKIP_INCREMENTAL_REPAIR=1``: neither setup nor hold is
+repaired after placement in this run.
+
+Stage times (logs of the flow; a Verilator build of the power model ran
+beside global placement and the clock tree): synthesis 11 minutes, floorplan
+6, global placement 46, resizing 6, detailed placement 8, clock tree 35 (15
+GB; 27 of them in the post-tree script, which re-estimates parasitics after
+each ``clk_cfg`` delay buffer).
+
+Scan
+----
+
+The stitching script's own lines::
+
+  scan: 38182 clk_core flops on 836 leaf branches under 47 unit branches
+  scan: about 833 shift paths cross from one leaf branch to another
+  scan: chain lengths 2545 2545 2546 2545 2546 2545 2546 2545 2546 2545 2546 2545 2546 2545 2546 123
+
+The ``clk_cfg`` chain holds the 123 flops of that domain; the 15 ``clk_core``
+chains differ by one flop.
+
+Placement
+---------
+
+``scripts/report_timing.tcl`` on ``3_place.odb`` (placement parasitics,
+ideal clocks):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - figure
+     - r07
+     - r08
+   * - WNS at SS, clk_core (ps)
+     - -573.3
+     - -671.7
+   * - TNS at SS (ns)
+     - -2,357
+     - -2,486
+   * - WNS at SS, clk_cfg (ps)
+     - 86.2
+     - 83.6
+   * - hold at FF (ps)
+     - -20.9
+     - -20.9
+   * - violating setup endpoints
+     - 11,292 on 97 registers
+     - 11,533 on 102 registers
+
+The RTL and the settings of placement are r07's; the scan order is applied
+after global placement and does not change it. Global placement took 46
+minutes against r07's 29, with a compile running beside it, and the run is
+not a repeat of r07's placement: the worst path is the same
+(``u_pred_rdo/tok_shape[1]`` through three placement buffers into the
+reconstruction sum of ``u_inv_rec/rec_line``, 1,618 ps), 98 ps longer. The
+worst registers::
+
+  -671.7    128  u_inv_rec/rec_line
+  -492.8    192  u_inv_rec/feed_line
+  -442.0     30  u_inv_rec/ssd_half
+  -441.9    256  u_fwd_xq/sec_row
+  -441.9    256  u_fwd_xq/sec_col
+  -430.1    438  u_inv_rec/u_dequant.upper_q
+  -404.5    134  u_inv_rec/u_inv16.odd_a_q
+  -396.1    325  u_fwd_xq/u_quant.low_q
+  -393.5     64  u_inv_rec/late_head
+  -390.3    512  u_pred_rdo/u_row.s2_tap
+  ...
+  -353.1     32  u_decision/cu_count
+
+``u_decision/cu_count`` is the first register outside the RDO stage in
+such a list.
+
+Clock tree
+----------
+
+The post-tree script's lines::
+
+  clock: mean arrival at slow, clk_core 1081.1056950249492 ps, clk_cfg 194.33191899423807 ps
+  clock: 56 delay buffers on clk_cfg, mean arrival 1070.4438011135437 ps against 1081.1056950249492 ps
+  post_cts: repairing nothing
+  worst slack max -1301.17
+  worst slack min -320.62
+
+``scripts/report_timing.tcl`` on ``4_cts.odb`` with the tree built
+(``REPORT_TREE_BUILT=1``, placement parasitics, propagated clocks):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25
+
+   * - figure
+     - r08 after the tree
+   * - setup WNS at SS, clk_core (ps)
+     - -1288.0
+   * - setup TNS at SS (ns)
+     - -3,285
+   * - setup WNS at SS, clk_cfg (ps)
+     - -51.3
+   * - hold WNS at FF, clk_core / clk_cfg (ps)
+     - -256.4 / -69.9
+   * - hold WNS at SS, clk_core / clk_cfg (ps)
+     - -320.6 / -114.9
+   * - violating hold endpoints at FF
+     - 2,829 on 207 registers and macros
+   * - of which scan inputs (SI)
+     - 260
+
+Hold. The report's own grouping at FF::
+
+  207 registers, 2829 endpoints, by pin: D 2061 SI 260 ENA 8 ... (SRAM data, address and enable pins)
+  -256.4     73  u_lvl_best_ram.u_macro
+  -239.9     73  u_lvl_cand_ram.u_macro
+  -212.4     73  u_rec_best_ram.u_macro
+  -200.7     73  u_rec_cand_ram.u_macro
+  -171.5     72  u_cu_ram.u_macro
+  -169.2      1  u_decision/command_seen
+  -169.1      1  u_above_in/wr_look_ok
+  -153.4    136  u_line_ram.u_macro
+
+Scan inputs are now 260 of the 2,829 hold misses. The r07 figure of 18,374
+is the hold repair's own count with its 10 ps margin, not this report's, so
+the two counts are not of the same kind; but in r07 the worst endpoints were
+scan inputs, and here no scan input is among the worst forty registers. The
+worst misses are the six SRAMs' input pins. In the worst path,
+``u_lvl_best_ram``'s clock arrives at 862.3 ps at FF and the register that
+drives its ``wd_in[10]`` at 581.7 ps: the post-tree script hangs each SRAM
+clock pin on the register leaf whose driver is nearest, and that leaf is 280
+ps later than the SRAM's data registers. Choosing the leaf by arrival, near
+the mean arrival of the registers that feed the SRAM, is the fix for the next
+run, before hold repair. The worst ``clk_cfg`` hold path is an input port
+(``cfg_awaddr[11]``) whose budget counts from the tree's mean arrival
+(596.6 ps), captured by a flop whose clock arrives at 677.2 ps.
+
+Setup. 14,923 endpoints on 435 registers miss at SS, 318 of them clock-gate
+enables (``ENA``). The worst is the root gate's enable::
+
+  435 registers, 14923 endpoints, by pin: D 14603 ENA 318 SI 2
+  -1288.0      1  u_cg_core.u_icg
+   -761.1    128  u_inv_rec/rec_line
+   -685.5      1  clone_1_u_decision/_5505_
+   -633.9    192  u_inv_rec/feed_line
+   -573.4    256  u_fwd_xq/sec_col
+
+Its path (the same report with ``-to u_cg_core.u_icg/ENA``) starts at the
+``rst_core_n`` port, whose 400 ps budget counts from the tree's mean arrival
+(1149.6 ps at SS), and ends at the root gate, which stands at the clock port
+and is clocked at 126.0 ps::
+
+               1149.6 1149.6   clock network delay (propagated)
+                400.0 1549.6 v input external delay
+   ...
+                      2272.5   data arrival time
+                126.0 1126.0   clock network delay (propagated)
+                      -1288.0  slack (VIOLATED)
+
+The unit gates beside it lose the same way (``u_cg_search`` -535.8 ps,
+``u_cg_out`` -472.0 ps): their enables come from registers at the leaves,
+about 1.1 ns down the tree, and they are clocked near the port. Placing the
+unit gates at the clock entry, as r07 did to start every unit tree from one
+point, costs each of their enables most of the insertion delay. The fixes to
+weigh for the next run are a tree with far less insertion, unit gates placed
+among their registers, and a root-gate enable registered on an early,
+ungated branch beside the gate; each changes the clock structure and needs
+its own run.
+
+The tree with the unit gates at the port (before the global route below):
+
+.. image:: r08-clock-tree.png
+
+``scripts/check_targets.tcl`` on ``4_cts.odb``::
+
+  gated flops: 38251 of 38305 (99.9%), 98.7% behind two gates or more
+  SLVT cells: 0 of 604194 (0.0%)
+  utilization 64.1% (cells and taps 71249 um2, macros 3210 um2, core 116159 um2)
+  FAIL utilization 64.1% is outside 51 to 57%
+  slow clk_core: mean insertion 1081.1 ps, setup skew 1170.1 ps
+  slow clk_cfg: mean insertion 1124.3 ps, setup skew 107.8 ps
+  slow: clk_core and clk_cfg insertion 43.2 ps apart
+  fast clk_core: mean insertion 639.6 ps, setup skew 730.5 ps
+  fast clk_cfg: mean insertion 639.1 ps, setup skew 74.2 ps
+  fast: clk_core and clk_cfg insertion 0.5 ps apart
+  check_targets: 1 failures on the clock tree database
+
+The post-tree script read ``clk_cfg`` at 1070.4 ps before its final
+detailed placement; the check reads it at 1124.3 ps on the saved tree.
+
+Global route
+------------
+
+Pin access took 2,037 seconds. The router then found overflow and ran its 30
+extra rounds, disabled the non-default rule of clock nets to relieve
+congestion (``GRT-0273``) and started 30 more; r07 had needed far fewer
+rounds and ended with no overflow.
+
+The branch order lengthens the scan wires. Summed from each flop to the
+driver of its ``SI`` on ``3_place.odb`` (a script run for this record, not
+part of the flow), the chains measure 200,923 um; the same 38,305 flops in 16
+bands snaking in 2 um columns, as in r07, measure 59,025 um. The extra 142 mm
+is about 3.5% of r07's 3,997 mm of global route, on two-pin nets that cross
+whole leaf branches. Whether it, or the different placement, caused the
+overflow is not settled by this run. A chain order that keeps branches
+together but walks each leaf branch in bands of its own, and stitches the
+leaf branches of a unit by nearness rather than by column, would shorten
+them.

@@ -15,16 +15,16 @@ specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 
 **The block is not signed off.** The RTL is complete and passes its testbench,
 its mutant check and the project's own tests, but it synthesizes to about ten
-times its planned cell count and misses 1.0 GHz by about 2.1 ns after
-placement. Clock tree, routing, GDS and the full sign-off run have not been
-made.
+times its planned cell count and misses 1.0 GHz by 672 ps after placement
+(run r08). Detailed routing, GDS and the full sign-off run have not been
+completed.
 
 ## Targets and results
 
 Function figures are from `signoff run --only bench` and `--only
-lock,design,mutants` on commit cf4a292; layout figures are from run r07 on
-the same commit, whose record in [runs/](runs/README.rst) gives the reports.
-"Open" means not measured yet.
+lock,design,mutants` on commit cf4a292; layout figures are from run r08 on
+the same RTL with the flow of commit 0afcbb5, whose record in
+[runs/](runs/README.rst) gives the reports. "Open" means not measured yet.
 
 | target | specification | result | source |
 |---|---|---|---|
@@ -32,14 +32,14 @@ the same commit, whose record in [runs/](runs/README.rst) gives the reports.
 | strip turnaround | at most 28 cycles | 28 (horizontal strips 25, vertical 28) | bench workload; tests/rdo |
 | lanes | 6 to 12 | 6 | CAPABILITY register, bench workload |
 | cells | about 50,000 planned; at most 150,000 in the synthesized netlist (1.5 times the locked 100,000) | 506,598 | r07 synthesis |
-| setup at SS, func, 1.0 GHz, OCV 5% | slack at least 0; -50 ps (5% of the period) after placement | -573 ps, TNS -2,357 ns, after detailed placement; -1,305 ps with the clock tree and no repair | r07 |
-| hold at FF | slack at least 0 | -309 ps with the clock tree, unrepaired | r07 |
-| clk_cfg 500 MHz | slack at least 0 | +86.2 ps after detailed placement | r07 |
+| setup at SS, func, 1.0 GHz, OCV 5% | slack at least 0; -50 ps (5% of the period) after placement | -671.7 ps, TNS -2,486 ns, after detailed placement; -1,288.0 ps with the clock tree and no repair (root clock gate enable) | r08 |
+| hold at FF | slack at least 0 | -256.4 ps with the clock tree, unrepaired (2,829 endpoints, the worst on SRAM inputs) | r08 |
+| clk_cfg 500 MHz | slack at least 0 | +83.6 ps after detailed placement; -51.3 ps with the clock tree | r08 |
 | port budgets | 400, 450, 500 ps and 1.0 ns | constrained; `signoff --early` passes sdc, constrained and exceptions | CI flow on commit b40f640 |
-| outline | rectangle 3:2 at 54% starting utilization | core 416.88 x 278.64 um (1.496:1); 62.4% after placement, 64.0% after the clock tree | r07, scripts/check_targets.tcl |
-| gated flops | at least 90% | 99.9% (38,251 of 38,305) after placement | r07, scripts/check_targets.tcl |
-| SLVT share | at most 28% of cells | 0% (0 of 595,256) after placement | r07, scripts/check_targets.tcl |
-| clock insertion | clk_cfg within 50 ps of clk_core | 1,086.6 against 1,084.4 ps at SS after 57 delay buffers (post-tree script); clk_core setup skew 1,185 ps | r07 |
+| outline | rectangle 3:2 at 54% starting utilization | core 416.88 x 278.64 um (1.496:1); 64.1% after the clock tree | r08, scripts/check_targets.tcl |
+| gated flops | at least 90% | 99.9% (38,251 of 38,305) after the clock tree | r08, scripts/check_targets.tcl |
+| SLVT share | at most 28% of cells | 0% (0 of 604,194) after the clock tree | r08, scripts/check_targets.tcl |
+| clock insertion | clk_cfg within 50 ps of clk_core | 1,124.3 against 1,081.1 ps at SS (43.2 apart), 639.1 against 639.6 ps at FF, after 56 delay buffers; clk_core setup skew 1,170.1 ps at SS | r08, scripts/check_targets.tcl |
 | global route | no overflow | 0 on every layer, 3,997 mm of wire | r07 |
 | idle power | at most 15% of full-load power | open | |
 | static IR drop | at most 3% per rail | open | |
@@ -70,22 +70,34 @@ Closed:
   9fd1e0b).
 - Constraints for the func and shift modes, the flow through the clock tree
   and global routing with the floorplan of the plan, scan stitching (16
-  chains), and the early sign-off run on the placed database.
+  chains, ordered along clock branches), and the early sign-off run on the
+  placed database.
+- The own target scripts: `scripts/check_targets.tcl` (utilization,
+  gated-flop and SLVT shares, clock insertion), each part seen to fail on a
+  bad input (`tests/targets/run_bad_inputs.sh` for the two shares).
+- The outline frozen with the RTL is a goal on `die_area_um2` in
+  signoff/grison_imd.toml.
 
 Open, with their figures in [signoff/pending](signoff/pending) and the runs in
 [runs/](runs/README.rst):
 
 - Size. The RDO stage alone synthesizes to about 390,000 cells and each
   search lane to 12,000 to 15,000, ten times the plan.
-- Timing. After placement all 11,292 failing endpoints are in the RDO stage
-  (-573 ps worst). The clock tree has 1,084 ps of insertion and 1,185 ps of
-  setup skew across its gated branches, and hold (-309 ps, mostly scan inputs
-  between branches) is not repaired yet.
-- Utilization: 62.4% after placement against 51 to 57%.
+- Timing. After placement the failing endpoints are in the RDO stage but one
+  register (-671.7 ps worst, run r08). With the tree built, the worst misses
+  are clock-gate enables: the root and unit gates stand at the clock port and
+  are clocked about 1 ns before the registers that drive their enables
+  (-1,288 ps at the root gate). The tree has 1,081 ps of insertion and 1,170
+  ps of setup skew across its gated branches. Hold is not repaired: 2,829
+  endpoints at FF, the worst on the SRAMs' inputs, whose clock pins hang on
+  leaves about 280 ps later than their data registers; scan inputs are 260
+  of them since the chains follow clock branches.
+- Utilization: 64.1% after the clock tree against 51 to 57%.
 - Detailed routing, GDS, the full sign-off run, power, IR drop, DRC and LVS,
   and the hand-off views. The idle-power script (tests/power) has not run to
-  a verdict. The scan shift simulation (tests/scan) passes on run r04's
-  placed netlist and waits for a final netlist.
+  a verdict: its gate-level model needs about 19 GB to compile one unit and
+  could not run beside the flow. The scan shift simulation (tests/scan)
+  passes on run r04's placed netlist and waits for a final netlist.
 - Two mutants survive the bench (see signoff/pending).
 
 ## Tools
