@@ -294,16 +294,24 @@ none.
 ``scan_stitch.tcl`` runs after global placement. It traces every scan flop's
 clock back through gates and buffers to its port. The ``clk_cfg`` flops form
 chain 15. The ``clk_core`` flops are ordered by clock branch: unit branch by
-unit branch (the nets behind the unit gates, in name order), inside each unit
-the leaf branches (the net behind each leaf gate) by their centres in 20 um
-columns that snake up and down, and inside each leaf branch the flops in 2 um
-columns that snake the same way. That order is cut into 15 runs of equal
-count, chains 0 to 14. A shift path then crosses from one gated branch to
-another only where a branch ends: 835 of the 38,182 ``clk_core`` shift paths
-in run r08 (the script's own count). Run r07 stitched bands of the die with
-no regard to branches, and its hold repair after the tree met 18,374 failing
-endpoints, the worst on scan inputs between gated branches whose arrivals
-differed by up to 1.2 ns. Each chain starts at its ``scan_in`` (behind the
+unit branch (the nets behind the unit gates, in name order), and inside each
+unit one leaf branch (the net behind a leaf gate) after another, always on
+to the branch whose centre is nearest to the last flop so far, entered from
+its nearer end. Inside a leaf branch of up to 6,000 flops the walk goes from
+flop to nearest flop; a larger one snakes in columns as wide as its flops'
+spacing. That order is cut into 15 runs of equal count, chains 0 to 14. A
+shift path then crosses from one gated branch to another only where a branch
+ends: 833 of the 38,182 ``clk_core`` shift paths in run r08 (the script's own
+count). Run r07 stitched bands of the die with no regard to branches, and its
+hold repair after the tree met 18,374 failing endpoints, the worst on scan
+inputs between gated branches whose arrivals differed by up to 1.2 ns; r08's
+tree has 260 scan inputs among its 2,829 hold misses at FF. The price is
+wire: a leaf branch's flops can lie far apart. On r08's placement the
+``clk_core`` chains measure 137.6 mm from flop to flop with this walk,
+against 200.9 mm for every flop from the driver of its scan input with r08's
+own order (leaf branches by centre, 2 um columns inside), and 59.0 mm for
+all flops in 16 bands as in r07 (a script run for the r08 record).
+Each chain starts at its ``scan_in`` (behind the
 port buffer) and ends on its ``scan_out``, which replaces the tie cell that
 the RTL gives it. A chain no longer covers one band of the die, so the wires
 from the ports to the first and last flop of a chain can be long; they carry

@@ -215,7 +215,11 @@ part of the flow), the chains measure 200,923 um; the same 38,305 flops in 16
 bands snaking in 2 um columns, as in r07, measure 59,025 um. The extra 142 mm
 is about 3.5% of r07's 3,997 mm of global route, on two-pin nets that cross
 whole leaf branches. Whether it, or the different placement, caused the
-overflow is not settled by this run. A chain order that keeps branches
-together but walks each leaf branch in bands of its own, and stitches the
-leaf branches of a unit by nearness rather than by column, would shorten
-them.
+overflow is not settled by this run. After r08, ``scan_stitch.tcl`` walks
+each leaf branch from flop to nearest flop and takes the leaf branches of a
+unit by nearness. Re-stitched on r08's ``3_place.odb`` with its scan inputs
+cut (a harness run, not a flow run), the ``clk_core`` chains measure 137.6
+mm from flop to flop (the script's own count, ``clk_core`` flops only),
+with 833 crossings between leaf branches; the driver count above, which also
+takes in the ``clk_cfg`` chain and the port buffers, gave 200.9 mm for r08's
+order. The walk has not been through a flow run yet.

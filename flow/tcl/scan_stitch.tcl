@@ -173,7 +173,7 @@ proc stitch {chain entries} {
 }
 
 # clk_core flops in clock-branch order: unit branch by unit branch, and inside each the leaf
-# branches (the nets behind each gate) by their centres, so that a shift path crosses from one
+# branches (the nets behind each gate) one after another, so that a shift path crosses from one
 # gated branch to another only where a branch ends; the tree's skew between branches then
 # reaches few scan inputs
 set leaf_members [dict create]
@@ -195,10 +195,76 @@ dict for {leaf members} $leaf_members {
   set count [llength $members]
   dict lappend unit_leaves [dict get $leaf_unit $leaf] [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $leaf]
 }
+# a leaf branch is walked in snaking columns as wide as its flops' spacing, so that a sparse
+# branch is not crossed top to bottom every 2 um
+proc walk {entries} {
+  set x_low 1e9
+  set x_high -1e9
+  set y_low 1e9
+  set y_high -1e9
+  foreach entry $entries {
+    lassign $entry x y
+    set x_low [expr {min($x_low, $x)}]
+    set x_high [expr {max($x_high, $x)}]
+    set y_low [expr {min($y_low, $y)}]
+    set y_high [expr {max($y_high, $y)}]
+  }
+  set spacing [expr {sqrt(max(1.0, ($x_high - $x_low) * ($y_high - $y_low)) / [llength $entries])}]
+  set order [snake $entries [expr {min(40.0, max(2.0, 1.4 * $spacing))}]]
+  if {[llength $order] > 6000} {
+    return $order
+  }
+  # a branch of up to 6,000 flops: from the snake's first flop, always on to the nearest one left
+  set left [lrange $order 1 end]
+  set path [list [lindex $order 0]]
+  while {[llength $left]} {
+    set here [lindex $path end]
+    set best 0
+    set best_distance 1e18
+    set index 0
+    foreach entry $left {
+      set gap [distance $here $entry]
+      if {$gap < $best_distance} {
+        set best $index
+        set best_distance $gap
+      }
+      incr index
+    }
+    lappend path [lindex $left $best]
+    set left [lreplace $left $best $best]
+  }
+  return $path
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# inside a unit, the next leaf branch is the one whose centre is nearest to the last flop so far,
+# entered from its nearer end
 set ordered {}
 foreach unit [lsort [dict keys $unit_leaves]] {
-  foreach centre [snake [dict get $unit_leaves $unit] 20.0] {
-    lappend ordered {*}[snake [dict get $leaf_members [lindex $centre 2]]]
+  set left [lsort -real -index 0 [dict get $unit_leaves $unit]]
+  set here [expr {[llength $ordered] ? [lindex $ordered end] : [lindex $left 0]}]
+  while {[llength $left]} {
+    set best 0
+    set best_distance 1e18
+    set index 0
+    foreach centre $left {
+      set gap [distance $here $centre]
+      if {$gap < $best_distance} {
+        set best $index
+        set best_distance $gap
+      }
+      incr index
+    }
+    set path [walk [dict get $leaf_members [lindex $left $best 2]]]
+    if {[distance $here [lindex $path end]] < [distance $here [lindex $path 0]]} {
+      set path [lreverse $path]
+    }
+    lappend ordered {*}$path
+    set here [lindex $path end]
+    set left [lreplace $left $best $best]
   }
 }
 puts "scan: [llength $ordered] clk_core flops on [dict size $leaf_members] leaf branches under [dict size $unit_leaves] unit branches"
@@ -226,7 +292,12 @@ for {set index 1} {$index < $total} {incr index} {
     incr crossings
   }
 }
+set length 0.0
+for {set index 1} {$index < $total} {incr index} {
+  set length [expr {$length + [distance [lindex $core_flops $index] [lindex $core_flops [expr {$index - 1}]]]}]
+}
 puts "scan: about $crossings shift paths cross from one leaf branch to another"
+puts "scan: clk_core flops [format %.0f $length] um apart along the chains, place to place"
 stitch $core_chains [snake $cfg_flops]
 lappend lengths [llength $cfg_flops]
 puts "scan: chain lengths $lengths"
