@@ -206,8 +206,38 @@ Global route
 
 Pin access took 2,037 seconds. The router then found overflow and ran its 30
 extra rounds, disabled the non-default rule of clock nets to relieve
-congestion (``GRT-0273``) and started 30 more; r07 had needed far fewer
-rounds and ended with no overflow.
+congestion (``GRT-0273``) and ran more, and ended with no overflow after 76.5
+minutes of routing (4,593 seconds for the command)::
+
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+  M2             2959227       1717209           58.03%             0 /  0 /  0
+  M3             4096159       1940999           47.39%             0 /  0 /  0
+  M4             3119482       1244065           39.88%             0 /  0 /  0
+  M5             3082235        508401           16.49%             0 /  0 /  0
+  M6             2056324        311607           15.15%             0 /  0 /  0
+  M7             2192582         68838            3.14%             0 /  0 /  0
+  Total         17506009       5791119           33.08%             0 /  0 /  0
+  [INFO GRT-0018] Total wirelength: 4200123 um
+  [INFO GRT-0014] Routed nets: 601445
+
+Against r07 the wire grew by 203 mm (3,997 to 4,200 mm) and M2 use from
+56.8% to 58.0%; r07's global route took 42 minutes in all, pin access
+included.
+
+``scripts/report_timing.tcl`` on ``5_1_grt.odb`` with global-route
+parasitics and the tree built: setup WNS -1549.9 ps and TNS -4,278 ns at SS
+(18,141 endpoints on 532 registers, 383 of them gate enables), ``clk_cfg``
+-77.1 ps; hold -251.2 ps at FF (3,075 endpoints, 301 of them scan inputs)
+and -318.4 ps at SS. The order of the worst registers is that of the tree,
+with ``u_pred_array/g_lane.u_lane.u_pred.s3_tap`` (-775.0 ps) now among
+them::
+
+  532 registers, 18141 endpoints, by pin: D 17754 ENA 383 SI 3 ...
+  -1549.9      1  u_cg_core.u_icg
+   -865.7      1  clone_1_u_decision/_5505_
+   -796.9    128  u_inv_rec/rec_line
+   -775.0    192  u_pred_array/g_lane.u_lane.u_pred.s3_tap
+   -706.2    192  u_inv_rec/feed_line
 
 The branch order lengthens the scan wires. Summed from each flop to the
 driver of its ``SI`` on ``3_place.odb`` (a script run for this record, not
@@ -223,3 +253,19 @@ mm from flop to flop (the script's own count, ``clk_core`` flops only),
 with 833 crossings between leaf branches; the driver count above, which also
 takes in the ``clk_cfg`` chain and the port buffers, gave 200.9 mm for r08's
 order. The walk has not been through a flow run yet.
+
+Detailed routing
+----------------
+
+The first ``make finish`` after global routing started again from global
+placement: ``scan_stitch.tcl``, an input of that stage, had changed in the
+meantime (the walk above), and the stage stamps follow content. It was
+stopped three minutes in, before it wrote anything past ``3_2_place_iop``,
+and detailed routing was started by hand from r08's ``5_1_grt.odb`` with
+the flow scripts' own targets (``do-5_2_route`` and on, at 12 threads),
+outside the stamps. A clean ``make`` from the committed files runs the new
+walk and so is a new run, not r08.
+
+The router reads ``DETAILED_ROUTE_END_ITERATION = 1``: it runs its first
+round only. It repeats pin access, which it does not take over from global
+routing (about 10,000 groups a minute, as there).

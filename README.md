@@ -23,7 +23,7 @@ completed.
 
 Function figures are from `signoff run --only bench` and `--only
 lock,design,mutants` on commit cf4a292; layout figures are from run r08 on
-the same RTL with the flow of commit 0afcbb5, whose record in
+the same RTL with the flow of commit 0641888, whose record in
 [runs/](runs/README.rst) gives the reports. "Open" means not measured yet.
 
 | target | specification | result | source |
@@ -32,15 +32,15 @@ the same RTL with the flow of commit 0afcbb5, whose record in
 | strip turnaround | at most 28 cycles | 28 (horizontal strips 25, vertical 28) | bench workload; tests/rdo |
 | lanes | 6 to 12 | 6 | CAPABILITY register, bench workload |
 | cells | about 50,000 planned; at most 150,000 in the synthesized netlist (1.5 times the locked 100,000) | 506,598 | r07 synthesis |
-| setup at SS, func, 1.0 GHz, OCV 5% | slack at least 0; -50 ps (5% of the period) after placement | -671.7 ps, TNS -2,486 ns, after detailed placement; -1,288.0 ps with the clock tree and no repair (root clock gate enable) | r08 |
-| hold at FF | slack at least 0 | -256.4 ps with the clock tree, unrepaired (2,829 endpoints, the worst on SRAM inputs) | r08 |
+| setup at SS, func, 1.0 GHz, OCV 5% | slack at least 0; -50 ps (5% of the period) after placement | -671.7 ps, TNS -2,486 ns, after detailed placement; -1,288.0 ps with the clock tree and no repair (root clock gate enable); -1,549.9 ps, TNS -4,278 ns, at global route | r08 |
+| hold at FF | slack at least 0 | -256.4 ps with the clock tree, unrepaired (2,829 endpoints, the worst on SRAM inputs); -251.2 ps at global route (3,075 endpoints) | r08 |
 | clk_cfg 500 MHz | slack at least 0 | +83.6 ps after detailed placement; -51.3 ps with the clock tree | r08 |
 | port budgets | 400, 450, 500 ps and 1.0 ns | constrained; `signoff --early` passes sdc, constrained and exceptions | CI flow on commit b40f640 |
 | outline | rectangle 3:2 at 54% starting utilization | core 416.88 x 278.64 um (1.496:1); 64.1% after the clock tree | r08, scripts/check_targets.tcl |
 | gated flops | at least 90% | 99.9% (38,251 of 38,305) after the clock tree | r08, scripts/check_targets.tcl |
 | SLVT share | at most 28% of cells | 0% (0 of 604,194) after the clock tree | r08, scripts/check_targets.tcl |
 | clock insertion | clk_cfg within 50 ps of clk_core | 1,124.3 against 1,081.1 ps at SS (43.2 apart), 639.1 against 639.6 ps at FF, after 56 delay buffers; clk_core setup skew 1,170.1 ps at SS | r08, scripts/check_targets.tcl |
-| global route | no overflow | 0 on every layer, 3,997 mm of wire | r07 |
+| global route | no overflow | 0 on every layer, 4,200 mm of wire | r08 |
 | idle power | at most 15% of full-load power | open | |
 | static IR drop | at most 3% per rail | open | |
 | DRC, LVS, antennas | clean | open | |
@@ -120,5 +120,6 @@ OpenROAD flow scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys with
 | `make signoff` | every stage to GDS, the full sign-off run, then `make check-targets` and `make power-ratio` |
 | `make check-targets` | utilization, gated-flop and SLVT shares, and clock insertion on the newest database |
 | `make power-ratio` | idle-to-full-load standard-cell power from the workload's activity |
+| `tests/targets/run_bad_inputs.sh [db]` | shows `check_targets.tcl` failing on an ungated copy and an SLVT-heavy copy of a database |
 
 `build/` holds every result and is not committed.
