@@ -343,6 +343,25 @@ hold margin of 10 ps, followed by detailed placement.
 ``GRISON_POST_CTS_REPAIR`` narrows this repair to ``hold`` or ``none`` for a
 pass that must reach routing first.
 
+Routing
+-------
+
+Global routing puts signal wires on M2 to M7 and clock wires on M4 to M7
+(the platform's lowest clock layer), and the timing estimate takes clock
+wires on M5, as ``setup.tcl`` sets. ``SKIP_INCREMENTAL_REPAIR=1`` in the environment leaves out
+its repair, for a pass that must reach detailed routing before timing is
+worked on; antenna repair before detailed routing stays in.
+
+Detailed routing is its own stage in the ``# routing`` section of
+``config.mk`` and runs on ``ROUTE_CORES`` threads (12 by default) rather than
+the 8 of the other stages, since nothing runs beside it; the count is part of
+the stage's stamp, so that a run repeats at the same count. At about 600,000
+cells pin access alone takes over half an hour in each routing stage (run
+r08). For the first full pass the router runs its first round only
+(``DETAILED_ROUTE_END_ITERATION = 1``) and antenna repair after it is left
+out (``SKIP_ANTENNA_REPAIR_POST_DRT = 1``): what stays is judged by the
+sign-off run. Both settings are to be lifted once timing is near.
+
 Checks in continuous integration
 --------------------------------
 
