@@ -269,3 +269,41 @@ walk and so is a new run, not r08.
 The router reads ``DETAILED_ROUTE_END_ITERATION = 1``: it runs its first
 round only. It repeats pin access, which it does not take over from global
 routing (about 10,000 groups a minute, as there).
+
+At 12 threads, pin access took 31.5 minutes (``cpu time = 05:58:40, elapsed
+time = 00:31:31``) and track assignment 2.5. The first round then ran out
+of memory. The router's own lines and the kernel's::
+
+  [INFO DRT-0195] Start 0th optimization iteration.
+      Completing 10% with 0 violations.
+      elapsed time = 00:09:16, memory = 42946.08 (MB).
+  Command terminated by signal 9
+  Elapsed time: 45:55.59[h:]min:sec. CPU time: user 29262.51 sys 222.14 (1069%). Peak memory: 48954444KB.
+  Out of memory: Killed process 16454 (openroad.bin) total-vm:49999856kB, anon-rss:48950076kB
+
+The router held 11.4 GB after its data preparation and 42.9 GB a tenth of
+the way through its first round; nothing else of size ran beside it (the
+power model's compile had been stopped at the start of the round to leave
+it the memory). The machine has 47 GB. At the rate seen, the first round
+alone would take about an hour and a half at 12 threads, and the router's
+memory grows with its threads, so fewer threads trade memory for hours.
+A second attempt at 6 threads was started from the same database after this
+record was written; its figures are not in this record.
+
+Outcome
+-------
+
+No detailed route, GDS or sign-off run came out of r08. What it settled:
+
+- ordering the chains along clock branches takes scan inputs from the bulk
+  of the hold misses to 260 of 2,829 after the tree, at the price of longer
+  scan wire;
+- with the tree built, the worst setup misses are the root and unit gate
+  enables, whose gates stand at the clock port: the placement of the unit
+  gates chosen in r07 has to be undone or their enables retimed;
+- the worst hold misses are the SRAM inputs, whose clock leaves are chosen
+  by distance and arrive 280 ps after their data registers' clocks;
+- detailed routing of the 600,000-cell netlist does not fit this machine's
+  memory at 12 threads, and its pin access alone takes half an hour in each
+  routing stage. The size of the netlist, ten times the plan, is the cause
+  that the flow cannot remove.

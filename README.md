@@ -17,7 +17,7 @@ specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 its mutant check and the project's own tests, but it synthesizes to about ten
 times its planned cell count and misses 1.0 GHz by 672 ps after placement
 (run r08). Detailed routing, GDS and the full sign-off run have not been
-completed.
+completed: r08's detailed routing ran out of memory.
 
 ## Targets and results
 
@@ -43,7 +43,7 @@ the same RTL with the flow of commit 0641888, whose record in
 | global route | no overflow | 0 on every layer, 4,200 mm of wire | r08 |
 | idle power | at most 15% of full-load power | open | |
 | static IR drop | at most 3% per rail | open | |
-| DRC, LVS, antennas | clean | open | |
+| DRC, LVS, antennas | clean | open: no detailed route (r08 ran out of memory) | r08 |
 
 ## RTL freeze
 
@@ -94,9 +94,11 @@ Open, with their figures in [signoff/pending](signoff/pending) and the runs in
   of them since the chains follow clock branches.
 - Utilization: 64.1% after the clock tree against 51 to 57%.
 - Detailed routing, GDS, the full sign-off run, power, IR drop, DRC and LVS,
-  and the hand-off views. The idle-power script (tests/power) has not run to
-  a verdict: its gate-level model needs about 19 GB to compile one unit and
-  could not run beside the flow. The scan shift simulation (tests/scan)
+  and the hand-off views. Run r08's detailed routing at 12 threads ran out of
+  the machine's 47 GB a tenth of the way through its first round (42.9 GB
+  at 10%), after 31.5 minutes of pin access. The idle-power script
+  (tests/power) has not run to a verdict: its gate-level model needs about
+  19 GB to compile one unit and could not run beside the flow. The scan shift simulation (tests/scan)
   passes on run r04's placed netlist and waits for a final netlist.
 - Two mutants survive the bench (see signoff/pending).
 
