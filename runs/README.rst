@@ -1,7 +1,8 @@
 Runs
 ====
 
-Each row is one run of the flow on the full RTL at 8 threads. WNS and TNS are
+Each row is one run of the flow on the full RTL at 8 threads (detailed routing
+at the count its record gives). WNS and TNS are
 setup at SS in func mode, hold is at FF, and both come from
 ``scripts/report_timing.tcl`` with the parasitics of the stage reached (none
 at synthesis). Overflow is global routing's, and the DRC count the router's.
