@@ -10,7 +10,7 @@ threads in detailed routing. Two flow changes separate it from r07:
   18,374 failing endpoints, the worst on scan inputs between gated branches.
 - detailed routing is bounded (``DETAILED_ROUTE_END_ITERATION``) and antenna
   repair after it is left out, so that the pass reaches GDS and the sign-off
-  run in one session.
+  run within a working day.
 
 As in r07, the clock tree stage ran with ``GRISON_POST_CTS_REPAIR=none`` and
 global routing with ``SKIP_INCREMENTAL_REPAIR=1``: neither setup nor hold is
