@@ -285,10 +285,18 @@ The router held 11.4 GB after its data preparation and 42.9 GB a tenth of
 the way through its first round; nothing else of size ran beside it (the
 power model's compile had been stopped at the start of the round to leave
 it the memory). The machine has 47 GB. At the rate seen, the first round
-alone would take about an hour and a half at 12 threads, and the router's
-memory grows with its threads, so fewer threads trade memory for hours.
-A second attempt at 6 threads was started from the same database after this
-record was written; its figures are not in this record.
+alone would take about an hour and a half at 12 threads.
+A second attempt at 6 threads from the same database took 52.8 minutes of
+pin access and was killed the same way::
+
+      Completing 10% with 0 violations.
+      elapsed time = 00:16:51, memory = 41488.17 (MB).
+  Command terminated by signal 9
+  Elapsed time: 1:17:40[h:]min:sec. CPU time: user 26496.12 sys 432.72 (577%). Peak memory: 49019460KB.
+
+Halving the threads lowered the memory at 10% only from 42.9 to 41.5 GB:
+the router's memory follows the routed design, not its threads, and the
+first round of this netlist does not fit in 47 GB at any thread count.
 
 Outcome
 -------
@@ -304,6 +312,6 @@ No detailed route, GDS or sign-off run came out of r08. What it settled:
 - the worst hold misses are the SRAM inputs, whose clock leaves are chosen
   by distance and arrive 280 ps after their data registers' clocks;
 - detailed routing of the 600,000-cell netlist does not fit this machine's
-  memory at 12 threads, and its pin access alone takes half an hour in each
-  routing stage. The size of the netlist, ten times the plan, is the cause
+  memory at 12 or at 6 threads, and its pin access alone takes half an hour
+  to an hour in each routing stage. The size of the netlist, ten times the plan, is the cause
   that the flow cannot remove.

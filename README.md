@@ -94,9 +94,10 @@ Open, with their figures in [signoff/pending](signoff/pending) and the runs in
   of them since the chains follow clock branches.
 - Utilization: 64.1% after the clock tree against 51 to 57%.
 - Detailed routing, GDS, the full sign-off run, power, IR drop, DRC and LVS,
-  and the hand-off views. Run r08's detailed routing at 12 threads ran out of
-  the machine's 47 GB a tenth of the way through its first round (42.9 GB
-  at 10%), after 31.5 minutes of pin access. The idle-power script
+  and the hand-off views. Run r08's detailed routing ran out of the
+  machine's 47 GB a tenth of the way through its first round, at 12 threads
+  (42.9 GB at 10%) and again at 6 (41.5 GB): the netlist's size, not the
+  thread count, sets the router's memory. The idle-power script
   (tests/power) has not run to a verdict: its gate-level model needs about
   19 GB to compile one unit and could not run beside the flow. The scan shift simulation (tests/scan)
   passes on run r04's placed netlist and waits for a final netlist.
