@@ -57,7 +57,10 @@ grt: cts
 
 # detailed routing, the longest stage, runs alone on more threads, pinned so that it repeats
 ROUTE_CORES ?= 12
+# memory and swap together that the router needs (about 93 GB at its peak in run r08)
+ROUTE_MEMORY_GB ?= 96
 route: grt
+	scripts/check_memory.sh $(ROUTE_MEMORY_GB)
 	$(PYTHON) flow/stage.py --stamps $(STAMPS) --settings 'NUM_CORES=$(ROUTE_CORES) DONT_USE_CELLS=$(DONT_USE)' \
 	  route --after grt --sections routing \
 	  --inputs flow/tcl/setup.tcl \

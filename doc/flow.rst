@@ -357,10 +357,21 @@ Detailed routing is its own stage in the ``# routing`` section of
 the 8 of the other stages, since nothing runs beside it; the count is part of
 the stage's stamp, so that a run repeats at the same count. At about 600,000
 cells pin access alone takes over half an hour in each routing stage (run
-r08). For the first full pass the router runs its first round only
-(``DETAILED_ROUTE_END_ITERATION = 1``) and antenna repair after it is left
+r08). For the first full pass the router's rounds are bounded
+(``DETAILED_ROUTE_END_ITERATION = 1``, which in run r08 ran the first round
+and then a second: the bound counts from 0) and antenna repair after it is left
 out (``SKIP_ANTENNA_REPAIR_POST_DRT = 1``): what stays is judged by the
 sign-off run. Both settings are to be lifted once timing is near.
+
+The router's memory follows the routed design, not its threads: on r08's
+600,000 cells it held 42.9 GB a tenth of the way into its first round at 12
+threads and 41.5 GB at 6, and at its peak about 93 GB of memory and swap
+together (48 GB resident). The stage therefore starts with
+``scripts/check_memory.sh $(ROUTE_MEMORY_GB)`` (96 GB by default), which
+fails at once where memory and swap together are smaller, rather than
+letting the router be killed hours in. On a machine of 47 GB, a swap file
+makes up the rest; r08's router kept its threads busy with half its pages
+in swap.
 
 Checks in continuous integration
 --------------------------------

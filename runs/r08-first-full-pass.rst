@@ -2,8 +2,8 @@ r08: first full pass, scan stitched along clock branches
 ========================================================
 
 The frozen RTL (commit cf4a292, LANES = 6) went through the flow from an
-empty build folder on a new machine, at 8 threads to global routing and 14
-threads in detailed routing. Two flow changes separate it from r07:
+empty build folder on a new machine, at 8 threads to global routing and 12
+(once 6) threads in detailed routing. Two flow changes separate it from r07:
 
 - ``scan_stitch.tcl`` orders the ``clk_core`` flops by clock branch before it
   cuts the 15 chains (``doc/flow.rst``, Scan). r07's hold repair had met
@@ -298,10 +298,59 @@ Halving the threads lowered the memory at 10% only from 42.9 to 41.5 GB:
 the router's memory follows the routed design, not its threads, and the
 first round of this netlist does not fit in 47 GB at any thread count.
 
+Detailed routing with swap
+--------------------------
+
+A third attempt ran from the same ``5_1_grt.odb`` at 12 threads, on a
+machine with the same 47 GB of memory and a swap file added for it (56 GB,
+then 32 GB more when the first filled; ``fallocate``, ``mkswap`` and
+``swapon`` under ``/var/cache``). The flow scripts' own targets were run by
+hand as before (``do-5_2_route`` and on), outside the stamps. The router's
+lines::
+
+  [INFO DRT-0267] cpu time = 05:59:36, elapsed time = 00:30:43, memory = 5193.36 (MB), peak = 5542.12 (MB)
+  [INFO DRT-0195] Start 0th optimization iteration.
+      Completing 10% with 0 violations.
+      elapsed time = 00:08:37, memory = 42825.33 (MB).
+      Completing 20% with 22680 violations.
+      elapsed time = 00:18:51, memory = 47331.46 (MB).
+      Completing 50% with 61899 violations.
+      elapsed time = 01:09:56, memory = 44033.45 (MB).
+      Completing 90% with 124023 violations.
+      elapsed time = 03:18:22, memory = 36649.65 (MB).
+      Completing 100% with 133950 violations.
+      elapsed time = 03:57:27, memory = 37126.88 (MB).
+  [INFO DRT-0199]   Number of violations = 168278.
+  [INFO DRT-0267] cpu time = 38:23:49, elapsed time = 03:58:29, memory = 35983.59 (MB), peak = 47802.11 (MB)
+  Total wire length = 3373625 um.
+  Total number of vias = 5999217.
+  [INFO DRT-0195] Start 1st optimization iteration.
+
+A sampler of ``free`` each minute read the router at its peak with 48 GB
+resident and 48 GB in swap, about 93 GB together, and its processor use
+stayed near 1,180% throughout (the pages pushed out were cold). Swap grew
+in steps, from 14 to 30 GB while the router worked between 30% and 40%,
+and to 48 GB between 80% and 90%, rather than with time. The first round
+took 3 hours 58 minutes, four times the hour and a half that its first
+tenth had promised: the tenths from 30% on took 18 to 40 minutes each.
+
+The first round ended with 168,278 violations, most on M2 and M3
+(end-of-line keep-outs 53,772 on M2, shorts 18,882 on M2, rechecks 18,952 on
+M2; 2,019 cut-spacing violations on V3). Its wire is 3,374 mm, against
+4,200 mm of global route, with 6.0 million vias.
+
+``DETAILED_ROUTE_END_ITERATION = 1`` does not stop the router after its
+first round, as the flow notes had said: the router went on to its second
+round (``Start 1st optimization iteration``) and writes its database only
+after it. That round was still running when this record was written; the
+router had already held the machine for 4.5 hours, and nothing of the
+routed design is on disk until it ends.
+
 Outcome
 -------
 
-No detailed route, GDS or sign-off run came out of r08. What it settled:
+No routed database, GDS or sign-off run came out of r08 by the time of this
+record. What it settled:
 
 - ordering the chains along clock branches takes scan inputs from the bulk
   of the hold misses to 260 of 2,829 after the tree, at the price of longer
@@ -312,6 +361,9 @@ No detailed route, GDS or sign-off run came out of r08. What it settled:
 - the worst hold misses are the SRAM inputs, whose clock leaves are chosen
   by distance and arrive 280 ps after their data registers' clocks;
 - detailed routing of the 600,000-cell netlist does not fit this machine's
-  memory at 12 or at 6 threads, and its pin access alone takes half an hour
-  to an hour in each routing stage. The size of the netlist, ten times the plan, is the cause
-  that the flow cannot remove.
+  47 GB of memory at 12 or at 6 threads; with swap it needs about 93 GB of
+  memory and swap together, and its first round takes four hours at 12
+  threads and leaves 168,278 violations. Pin access alone takes half an hour
+  to an hour in each routing stage. The size of the netlist, ten times the
+  plan, is the cause that the flow cannot remove;
+- ``DETAILED_ROUTE_END_ITERATION = 1`` runs two rounds, not one.

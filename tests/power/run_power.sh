@@ -72,8 +72,10 @@ for file in $work/netlist.v $MACROS $CELLS $BENCH $SOURCES; do
   [ -x $model ] && [ $model -nt $file ] || rebuild=1
 done
 if [ $rebuild -eq 1 ]; then
+  # at -O2 one unit of r08's 600,000-cell model needed 19 GB of compiler memory; -O0, as in tests/scan,
+  # cuts that, at the price of a slower simulation
   verilator --cc --exe --build --timing --trace-saif -Wno-fatal -Wno-lint -Wno-style -j 4 --x-initial unique \
-    -MAKEFLAGS OPT_FAST=-O2 -MAKEFLAGS OPT_SLOW=-O2 -MAKEFLAGS VK_PCH_I_FAST= -MAKEFLAGS VK_PCH_I_SLOW= \
+    -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLOW=-O0 -MAKEFLAGS VK_PCH_I_FAST= -MAKEFLAGS VK_PCH_I_SLOW= \
     -CFLAGS -DVL_PRINTF=power_print -CFLAGS "-include $PWD/tests/power/power_print.h" \
     --top-module grison_imd_tb -Mdir $work/obj -o Vgrison_imd_tb \
     $MODELS $MACROS $CELLS $work/netlist.v $BENCH \

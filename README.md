@@ -17,7 +17,10 @@ specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 its mutant check and the project's own tests, but it synthesizes to about ten
 times its planned cell count and misses 1.0 GHz by 672 ps after placement
 (run r08). Detailed routing, GDS and the full sign-off run have not been
-completed: r08's detailed routing ran out of memory.
+completed: r08's detailed routing needs about 93 GB of memory and swap on a
+47 GB machine; with swap added its first round ran through in four hours
+and left 168,278 violations, and its second round had not ended when these
+figures were written, so there is no routed database yet.
 
 ## Targets and results
 
@@ -43,7 +46,7 @@ the same RTL with the flow of commit 0641888, whose record in
 | global route | no overflow | 0 on every layer, 4,200 mm of wire | r08 |
 | idle power | at most 15% of full-load power | open | |
 | static IR drop | at most 3% per rail | open | |
-| DRC, LVS, antennas | clean | open: no detailed route (r08 ran out of memory) | r08 |
+| DRC, LVS, antennas | clean | open: no routed database; the router's first round left 168,278 violations (M2 and M3 the most), 3,374 mm of wire | r08 |
 
 ## RTL freeze
 
@@ -97,7 +100,11 @@ Open, with their figures in [signoff/pending](signoff/pending) and the runs in
   and the hand-off views. Run r08's detailed routing ran out of the
   machine's 47 GB a tenth of the way through its first round, at 12 threads
   (42.9 GB at 10%) and again at 6 (41.5 GB): the netlist's size, not the
-  thread count, sets the router's memory. The idle-power script
+  thread count, sets the router's memory. With a swap file it peaked at
+  about 93 GB of memory and swap, and its first round took 3 hours 58
+  minutes and left 168,278 violations; the bound
+  `DETAILED_ROUTE_END_ITERATION = 1` then ran a second round, and the
+  router writes nothing before that ends. The idle-power script
   (tests/power) has not run to a verdict: its gate-level model needs about
   19 GB to compile one unit and could not run beside the flow. The scan shift simulation (tests/scan)
   passes on run r04's placed netlist and waits for a final netlist.
@@ -109,6 +116,9 @@ The project needs the `signoff` command of this machine, which is its
 sign-off: only SIGNOFF PASS is signed off. It also needs the installed
 OpenROAD flow scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys with
 `read_slang`, OpenROAD, Verilator, Icarus Verilog, GCC and Python 3.
+Detailed routing needs about 96 GB of memory and swap together
+(`scripts/check_memory.sh`, which the route stage runs first); on a smaller
+machine, add a swap file before `make route`.
 
 ## Commands
 
