@@ -324,7 +324,16 @@ Clock tree
 ``clock.tcl`` takes the SRAM clock pins off their nets before the tree is
 built, because the tree builder would give them a macro tree of their own and
 clock them well before their flops. ``post_cts.tcl`` hangs each SRAM clock pin
-on the leaf net of its own tree whose driver is nearest. It then measures the
+on a net of its own tree, chosen by ``sram_clock.tcl``: of the root net and
+the buffered nets below it (never past a gate, which would change the
+macro's enable, nor after an odd number of inverters), the one whose
+driver's clock arrival at SS is nearest the mean arrival of the registers
+that feed the macro's inputs, with 0.25 ps a micron of distance added and no
+driver beyond 150 um. Run r08 chose the nearest leaf instead, which clocked
+the macros about 280 ps after their data registers; on r08's tree the new
+rule takes the worst SRAM hold miss from -256.4 to -147.9 ps with setup into
+and out of every macro met (``scripts/try_sram_clock.tcl``, in the r08
+record). It then measures the
 mean clock arrival of both domains at the slow corner and adds
 ``BUFx4f_ASAP7_75t_L`` stages at the ``clk_cfg`` root until ``clk_cfg``
 arrives within 12 ps of ``clk_core``, so that the crossings keep their hold
@@ -369,7 +378,9 @@ threads and 41.5 GB at 6, and at its peak about 93 GB of memory and swap
 together (48 GB resident). The stage therefore starts with
 ``scripts/check_memory.sh $(ROUTE_MEMORY_GB)`` (96 GB by default), which
 fails at once where memory and swap together are smaller, rather than
-letting the router be killed hours in. On a machine of 47 GB, a swap file
+letting the router be killed hours in (seen to fail: asked for 500 GB on a
+machine with 135 GB of memory and swap, it printed ``MEMORY FAIL 135 GB of
+memory and swap, the stage needs 500 GB`` and exited 1). On a machine of 47 GB, a swap file
 makes up the rest; r08's router kept its threads busy with half its pages
 in swap.
 

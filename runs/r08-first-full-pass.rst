@@ -298,6 +298,78 @@ Halving the threads lowered the memory at 10% only from 42.9 to 41.5 GB:
 the router's memory follows the routed design, not its threads, and the
 first round of this netlist does not fit in 47 GB at any thread count.
 
+SRAM clocks by arrival
+----------------------
+
+``flow/tcl/sram_clock.tcl`` replaces the nearest-leaf rule of
+``post_cts.tcl``: each SRAM clock pin goes on the net of its own tree
+(``gclk_core``, through buffers and never past a gate) whose driver's clock
+arrival at SS is nearest the mean clock arrival of the registers that feed
+the macro's inputs, with 0.25 ps a micron of wire added to the difference and
+no driver beyond 150 um. ``scripts/try_sram_clock.tcl`` tried it on r08's
+own tree, the snapshot that the tree stage writes before the post-tree script
+(``4_1_pre_repair_hold_setup.odb``), with no repair; its lines::
+
+  clock: u_cu_ram.u_macro clk on clknet_leaf_2_gclk_core, driver at 1103.9 ps against 1118.4 ps for its 89 input registers (slow), 19.2 um away
+  clock: u_line_ram.u_macro clk on clknet_leaf_10_gclk_core_regs, driver at 1145.3 ps against 1137.9 ps for its 152 input registers (slow), 78.0 um away
+  clock: u_lvl_best_ram.u_macro clk on delaynet_356_clk_core, driver at 1036.0 ps against 1060.6 ps for its 80 input registers (slow), 30.1 um away
+  clock: u_rec_best_ram.u_macro clk on delaynet_6_clk_core, driver at 1066.9 ps against 1066.8 ps for its 94 input registers (slow), 59.0 um away
+
+Worst slack of each macro, in ps, against the same tree with r08's
+nearest-leaf rule (the timing report on ``4_cts.odb``, hold at FF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - hold at FF, r08
+     - hold at FF, by arrival
+     - setup into, SS
+     - setup out of, SS
+   * - ``u_cu_ram``
+     - -171.5
+     - -101.7
+     - +364.9
+     - +679.2
+   * - ``u_line_ram``
+     - -153.4
+     - -147.9
+     - +73.4
+     - +442.0
+   * - ``u_lvl_best_ram``
+     - -256.4
+     - -79.4
+     - +69.6
+     - +774.8
+   * - ``u_lvl_cand_ram``
+     - -239.9
+     - -77.9
+     - +103.0
+     - +771.6
+   * - ``u_rec_best_ram``
+     - -212.4
+     - -145.5
+     - +74.3
+     - +756.7
+   * - ``u_rec_cand_ram``
+     - -200.7
+     - -137.8
+     - +92.1
+     - +757.1
+
+The worst SRAM hold miss falls from -256.4 to -147.9 ps with every setup
+path into and out of the macros still met. What stays comes from the spread
+of the input registers' arrivals around their mean, not from the macro's
+clock, and is left to hold repair, which has setup margin to spend on these
+short paths. The run printed its slacks scaled by 10^12 (the script took the
+slack property for seconds; the table gives them in ps, and the committed
+script no longer scales them) and stopped on its last line, a
+``report_worst_slack -corner`` that OpenROAD refused (STA-0562), which the
+committed script leaves out. The comparison is with the same tree but not
+quite the same database: r08's ``4_cts.odb`` also carries the 56
+``clk_cfg`` delay buffers, which ``clk_core`` paths do not pass. The new rule
+is in the flow from this record on and has not yet been through a flow run.
+
 Detailed routing with swap
 --------------------------
 
@@ -359,7 +431,8 @@ record. What it settled:
   enables, whose gates stand at the clock port: the placement of the unit
   gates chosen in r07 has to be undone or their enables retimed;
 - the worst hold misses are the SRAM inputs, whose clock leaves are chosen
-  by distance and arrive 280 ps after their data registers' clocks;
+  by distance and arrive 280 ps after their data registers' clocks; chosen
+  by arrival on the same tree, the worst falls from -256.4 to -147.9 ps;
 - detailed routing of the 600,000-cell netlist does not fit this machine's
   47 GB of memory at 12 or at 6 threads; with swap it needs about 93 GB of
   memory and swap together, and its first round takes four hours at 12

@@ -1,66 +1,15 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# nets of the buffered tree that grew from a net and clock flops directly
-proc register_leaves {net} {
-  set leaves {}
-  set flops 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set master [[$iterm getInst] getMaster]
-    if {[regexp {^(BUF|CKINV|INV)} [$master getName]]} {
-      set output [[[$iterm getInst] findITerm Y] getNet]
-      if {$output ne "NULL"} {
-        lappend leaves {*}[register_leaves $output]
-      }
-    } elseif {[$master isSequential] && ![string match "ICG*" [$master getName]]} {
-      set flops 1
-    }
-  }
-  if {$flops} {
-    lappend leaves $net
-  }
-  return [lsort -unique $leaves]
-}
-
-proc driver_location {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [[$iterm getInst] getLocation]
-    }
-  }
-  return {}
-}
-
-# each SRAM clock pin hangs on the register leaf of its own clock net whose driver is nearest,
-# never behind another gate, which would change its enable
-foreach entry $::sram_clocks {
-  lassign $entry name root_name
-  set inst [$block findInst $name]
-  set pin [$inst findITerm clk]
-  lassign [$pin getAvgXY] found x y
-  set best [$block findNet $root_name]
-  set best_distance -1
-  foreach leaf [register_leaves $best] {
-    set place [driver_location $leaf]
-    if {$place eq ""} {
-      continue
-    }
-    set distance [expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}]
-    if {$best_distance < 0 || $distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
-    }
-  }
-  $pin connect $best
-  puts "clock: $name clk on [$best getName], [expr {$best_distance / double($dbu)}] um from its driver"
-}
+# each SRAM clock pin hangs on the net of its own clock tree whose arrival is nearest its data
+# registers' (sram_clock.tcl), never behind another gate, which would change its enable
+source /opt/signoff/sdc.tcl
+source [file join [file dirname [info script]] sram_clock.tcl]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+::sram_clock::attach $::sram_clocks clk_core
 
 # clk_cfg reaches its flops as late as clk_core, so that crossings keep their hold margin
-source /opt/signoff/sdc.tcl
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set core_arrival [mean_clock_arrival clk_core slow]
 set cfg_arrival [mean_clock_arrival clk_cfg slow]

@@ -94,7 +94,10 @@ Open, with their figures in [signoff/pending](signoff/pending) and the runs in
   ps of setup skew across its gated branches. Hold is not repaired: 2,829
   endpoints at FF, the worst on the SRAMs' inputs, whose clock pins hang on
   leaves about 280 ps later than their data registers; scan inputs are 260
-  of them since the chains follow clock branches.
+  of them since the chains follow clock branches. The flow now chooses the
+  SRAM clock nets by arrival (`flow/tcl/sram_clock.tcl`): tried on r08's
+  tree it takes the worst SRAM hold miss from -256.4 to -147.9 ps, but it has
+  not been through a flow run.
 - Utilization: 64.1% after the clock tree against 51 to 57%.
 - Detailed routing, GDS, the full sign-off run, power, IR drop, DRC and LVS,
   and the hand-off views. Run r08's detailed routing ran out of the
