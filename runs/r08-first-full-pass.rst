@@ -414,9 +414,11 @@ M2; 2,019 cut-spacing violations on V3). Its wire is 3,374 mm, against
 ``DETAILED_ROUTE_END_ITERATION = 1`` does not stop the router after its
 first round, as the flow notes had said: the router went on to its second
 round (``Start 1st optimization iteration``) and writes its database only
-after it. That round was still running when this record was written; the
-router had already held the machine for 4.5 hours, and nothing of the
-routed design is on disk until it ends.
+after it. That round reported ``Completing 10% with 168278 violations``
+after 23 minutes (36.1 GB), so it would have taken about four hours more,
+and it was stopped there: the router writes nothing before it ends, so
+r08 has no routed database. A setting that ends the router after its
+first round is still to be found and tried: 1 allowed two rounds.
 
 Outcome
 -------

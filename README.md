@@ -19,8 +19,9 @@ times its planned cell count and misses 1.0 GHz by 672 ps after placement
 (run r08). Detailed routing, GDS and the full sign-off run have not been
 completed: r08's detailed routing needs about 93 GB of memory and swap on a
 47 GB machine; with swap added its first round ran through in four hours
-and left 168,278 violations, and its second round had not ended when these
-figures were written, so there is no routed database yet.
+and left 168,278 violations; its second round, which the bound allowed,
+would have taken about four hours more and was stopped, so there is no
+routed database yet.
 
 ## Targets and results
 
@@ -106,8 +107,9 @@ Open, with their figures in [signoff/pending](signoff/pending) and the runs in
   thread count, sets the router's memory. With a swap file it peaked at
   about 93 GB of memory and swap, and its first round took 3 hours 58
   minutes and left 168,278 violations; the bound
-  `DETAILED_ROUTE_END_ITERATION = 1` then ran a second round, and the
-  router writes nothing before that ends. The idle-power script
+  `DETAILED_ROUTE_END_ITERATION = 1` then ran a second round, which was
+  stopped a tenth of the way in (about four hours were left), and the
+  router writes nothing before its last round ends. The idle-power script
   (tests/power) has not run to a verdict: its gate-level model needs about
   19 GB to compile one unit and could not run beside the flow. The scan shift simulation (tests/scan)
   passes on run r04's placed netlist and waits for a final netlist.
