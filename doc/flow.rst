@@ -368,7 +368,7 @@ the stage's stamp, so that a run repeats at the same count. At about 600,000
 cells pin access alone takes over half an hour in each routing stage (run
 r08). For the first full pass the router's rounds are bounded
 (``DETAILED_ROUTE_END_ITERATION = 1``, which in run r08 ran the first round
-and then a second: the bound counts from 0) and antenna repair after it is left
+and began a second, which was stopped) and antenna repair after it is left
 out (``SKIP_ANTENNA_REPAIR_POST_DRT = 1``): what stays is judged by the
 sign-off run. Both settings are to be lifted once timing is near.
 
