@@ -420,6 +420,23 @@ and it was stopped there: the router writes nothing before it ends, so
 r08 has no routed database. A setting that ends the router after its
 first round is still to be found and tried: 1 allowed two rounds.
 
+Scan shift on r08's chains
+--------------------------
+
+``tests/scan/run_scan.sh`` on r08's ``5_1_grt.odb``, the last netlist of
+the run (global routing changes no logic), once the router had been
+stopped::
+
+  chains: lengths 2545 2545 2546 2545 2546 2545 2546 2545 2546 2545 2546 2545 2546 2545 2546 123, 38305 of 38305 scan flops, 841 leaf gates
+  scan: built in 1729 s
+  chain 14 holds u_above_in/word_col[0]$_DFF_P_ behind leaf gate u_above_in/_4687_, enable 0 in every shift cycle
+  chain 15 holds u_cfg_regs/cfg_rdata[0]$_DFF_P_ behind leaf gate u_cfg_regs/_984_, enable 0 in every shift cycle
+  chain 4 holds u_pred_rdo/rdo_turn[0]$_DFF_P_ behind leaf gate u_pred_rdo/_108499_, enable 0 in every shift cycle
+  SCAN PASS 16 chains, 38305 flops, 2802 cycles
+
+The chains stitched along clock branches shift end to end, each through
+its own clock domain, with every leaf gate's SE on ``scan_en``.
+
 Outcome
 -------
 

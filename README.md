@@ -112,7 +112,9 @@ Open, with their figures in [signoff/pending](signoff/pending) and the runs in
   router writes nothing before its last round ends. The idle-power script
   (tests/power) has not run to a verdict: its gate-level model needs about
   19 GB to compile one unit and could not run beside the flow. The scan shift simulation (tests/scan)
-  passes on run r04's placed netlist and waits for a final netlist.
+  passes on run r08's global-route netlist (16 chains, 38,305 flops, 2,802
+  shift cycles, leaf-gated registers with enable 0 on chains 4, 14 and 15)
+  and waits for a final netlist.
 - Two mutants survive the bench (see signoff/pending).
 
 ## Tools
