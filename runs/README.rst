@@ -85,3 +85,11 @@ something has its own record.
      - 0
      - 168,278 (router, first round)
      - 71,249 with taps (tree)
+   * - :doc:`r09-tree-without-balancing`
+     - clock tree (hold repaired, setup not)
+     - -589 (placed), -1035 (tree)
+     - -2,485 (placed), -4,340 (tree)
+     - -21 (placed), -293 (tree, after 13,616 hold buffers)
+     -
+     -
+     - 72,058 with taps (tree)
