@@ -100,6 +100,33 @@ report-place: place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/report_timing.tcl RUN_LOG_NAME_STEM=report_place \
 	  REPORT_ODB=$(RESULTS)/3_place.odb
 
+# hand-off views from the final database, or from VIEWS_ODB for a trial, which leaves the flow alone
+VIEWS_DIR ?= $(CURDIR)/build/views
+VIEWS_ODB ?=
+# 1 accepts parasitics estimated from placement where the database has no routing
+VIEWS_ALLOW_ESTIMATE ?= 0
+# one session at a time, since a timing model took 11 GB on the placed block
+VIEWS_CORES ?= 4
+VIEW = $(ORFS) NUM_CORES=$(VIEWS_CORES) WORK_HOME=$(abspath $(VIEWS_DIR))/work run \
+       VIEWS_ODB=$(abspath $(or $(VIEWS_ODB),$(RESULTS)/6_final.odb)) VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
+       VIEWS_ALLOW_ESTIMATE=$(VIEWS_ALLOW_ESTIMATE)
+
+# the SPEF step loads one corner, because estimate_parasitics writes one file for each corner loaded,
+# under names of its own, and the layer RC is the same at both
+.PHONY: views
+views: $(if $(VIEWS_ODB),,finish)
+	mkdir -p $(VIEWS_DIR)
+	rm -f $(VIEWS_DIR)/$(DESIGN).* $(VIEWS_DIR)/$(DESIGN)_*
+	$(VIEW) RUN_SCRIPT=$(CURDIR)/scripts/view_netlist.tcl RUN_LOG_NAME_STEM=view_netlist
+	$(VIEW) RUN_SCRIPT=$(CURDIR)/scripts/view_lef.tcl RUN_LOG_NAME_STEM=view_lef
+	for mode in func shift; do \
+	  $(VIEW) RUN_SCRIPT=$(CURDIR)/scripts/view_sdc.tcl RUN_LOG_NAME_STEM=view_sdc_$$mode VIEWS_MODE=$$mode || exit 1; \
+	done
+	$(VIEW) RUN_SCRIPT=$(CURDIR)/scripts/view_spef.tcl RUN_LOG_NAME_STEM=view_spef CORNERS=slow
+	for corner in slow fast; do \
+	  $(VIEW) RUN_SCRIPT=$(CURDIR)/scripts/view_liberty.tcl RUN_LOG_NAME_STEM=view_liberty_$$corner CORNERS=$$corner || exit 1; \
+	done
+
 # own checks of the targets that signoff does not measure
 include scripts/targets.mk
 

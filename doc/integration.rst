@@ -11,35 +11,124 @@ in :doc:`interface`, and the design in :doc:`spec`.
 Hand-off views
 --------------
 
-Every view is built by ``make`` from a clean checkout of the block.
+``make views`` writes the hand-off views into ``build/views`` once the flow's
+``finish`` stage has written ``6_final.odb`` and ``6_final.gds``. The GDS is
+the flow's own ``6_final.gds``. Every other view is written by a script of
+its own in ``scripts/``, each in an OpenROAD session of its own with four
+threads, one session at a time. A script checks what it wrote and fails
+otherwise. The file gets its name only after the checks pass, so a failed
+step leaves a ``.tmp`` file and no view. The target first removes the views
+of an earlier run, and the session logs go to ``build/views/work/logs``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 22 18 60
 
-   * - view
-     - contents
-   * - GDS
-     - Routed layout of the block. The six SRAMs are fakeram abstracts with
-       no layout, so they appear as empty cells of the macro names.
-   * - abstract LEF
-     - Outline, signal pins on M4 and M5, the ``VDD`` and ``VSS`` pins on the
-       M9 straps, and obstructions. The block uses every layer up to M9, so
-       no SoC signal may cross it.
-   * - netlist
-     - Gate-level Verilog of the routed block with scan inserted.
-   * - SDC
-     - One file per mode (func and shift) with the clocks, port delays and
-       every exception with its reason.
-   * - Liberty
-     - Timing models of the block at SS (0.63 V, 100 C) and FF (0.77 V,
-       0 C).
-   * - SPEF
-     - Parasitics of the routed block.
+   * - file
+     - script
+     - contents and checks
+   * - ``grison_imd.v``
+     - ``view_netlist.tcl``
+     - Gate-level netlist from ``write_verilog``, with scan and without
+       supply ports. The tap cells and the platform's fill cells (fillers
+       and decaps) are left out, because they have no Liberty model and no
+       logic. The ports must equal the database's signal ports, the cell
+       count must equal the database's less the cells left out, and every
+       cell must have a Liberty model.
+   * - ``grison_imd.lef``
+     - ``view_lef.tcl``
+     - Abstract from ``write_abstract_lef -bloat_occupied_layers``. Each
+       layer that the block occupies is one obstruction over the whole
+       outline, pins included, and the threshold-voltage implant layers are
+       listed too. The signal pins are on M4 and M5, and the ``VDD`` and
+       ``VSS`` pins are the M9 straps. The size must equal the die, every port
+       must have a pin on the layers of its pins in the database, the
+       supplies must be ``USE POWER`` and ``USE GROUND``, and every routing
+       layer up to the highest pin, M9, must be obstructed.
+   * - ``grison_imd_func.sdc``, ``grison_imd_shift.sdc``
+     - ``view_sdc.tcl``
+     - Copies of the flow's SDC in which the lines that choose the mode from
+       the environment and read the tree's state from the session are
+       replaced by the mode and a built tree. The SDC is copied and not
+       written by ``write_sdc``, because ``write_sdc`` drops the comments
+       that give the reason of each exception. Each copy is read on the
+       database and must give propagated clocks.
+   * - ``grison_imd.spef``
+     - ``view_spef.tcl``
+     - The flow's ``6_final.spef``, which its final report extracts from the
+       routed block with the platform's rules (``rcx_patterns.rules``),
+       taken as it is when it is newer than the database. A routed database
+       without one is extracted by ``extract_parasitics`` with the same
+       rules. The file must name ``grison_imd`` and hold one net for every
+       signal net with two pins or more.
+   * - ``grison_imd_ss.lib``, ``grison_imd_ff.lib``
+     - ``view_liberty.tcl``
+     - Timing models from ``write_timing_model`` in the func mode, with the
+       parasitics of ``grison_imd.spef``, at SS (0.63 V, 100 C) and FF
+       (0.77 V, 0 C). Each is written with only its own corner's libraries
+       loaded, because with both loaded the fast model takes the slow
+       clock-to-output and hides hold misses at the top. The constraints
+       are ``grison_imd_func.sdc`` with no driving cell on the clock ports,
+       because ``write_timing_model`` adds that cell to every arc. The model
+       must have a cell ``grison_imd`` with a pin for every port, a clock pin
+       for ``clk_core`` and ``clk_cfg``, and timing arcs.
+
+The SDC copies still source the sign-off command's ``sdc.tcl``, whose
+``at_mean_arrival`` counts the port delays from the register nearest the
+mean clock arrival. They are therefore read on the block's netlist, where
+that command is installed. The shift mode is not in the timing models.
 
 The kit's SRAM models are typical only (0.7 V, 25 C) and are used at every
 corner, so any path through a macro in the timing models is an estimate. The
 README states whether the delivered views are signed off.
+
+Trial views
+~~~~~~~~~~~
+
+``VIEWS_ODB`` points the scripts at another database and leaves out the
+flow, and ``VIEWS_DIR`` at another folder. For a database without routing,
+``VIEWS_ALLOW_ESTIMATE=1`` lets the SPEF step write parasitics estimated from
+placement, and it says so in its output. Without it, that step fails.
+For example::
+
+  make views VIEWS_ODB=build/flow/results/asap7/grison_imd/base/4_cts.odb \
+    VIEWS_DIR=build/views_trial VIEWS_ALLOW_ESTIMATE=1
+
+The target has been run twice in this way, on the databases of run r09
+before routing, with ``VIEWS_ALLOW_ESTIMATE=1``. Every step passed its checks
+on both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 18 16 18
+
+   * - database
+     - parasitics
+     - cells in the netlist
+     - time
+     - peak memory
+   * - ``3_place.odb``
+     - estimated from placement, 595,341 nets
+     - 595,499
+     - 13 min 53 s
+     - 11.1 GB
+   * - ``4_cts.odb``
+     - estimated from placement, 614,182 nets
+     - 617,047
+     - 13 min 52 s
+     - 8.1 GB
+
+Both wrote all seven files. The timing models took four to five minutes
+each and the largest memory. The netlists leave out the 11,482 tap cells,
+which were the only cells of the two databases left out. Both abstracts
+have 468 pins, with ``VDD`` on 19 and ``VSS`` on 20 M9 straps, and
+obstructions on M1 to M9. The models of ``3_place.odb`` have no clock tree
+and are of no use for timing. Those of ``4_cts.odb`` rest on estimated
+parasitics and are estimates too.
+
+No view has yet been made from a routed database, so the copy and the
+extraction of the SPEF, and every view with routed parasitics, are untried
+on this block.
 
 Bitstream settings
 ------------------
