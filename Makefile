@@ -9,8 +9,9 @@ STAMPS = $(WORK_HOME)/stamps
 RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC = flow/sdc/$(DESIGN).sdc
 
-# the platform sets DONT_USE_CELLS itself, so only the command line can add DFFHQx4, which has no scan twin
-DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# the platform sets DONT_USE_CELLS itself, so only the command line can add DFFHQx4, which has no scan twin,
+# and SLVT, which only the setup repair after placement may use (flow/tcl/place_repair.tcl)
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
        WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
 STAGE = $(PYTHON) flow/stage.py --stamps $(STAMPS) --settings 'NUM_CORES=$(NUM_CORES) DONT_USE_CELLS=$(DONT_USE)'
@@ -39,7 +40,7 @@ global_place: floorplan
 
 place: global_place
 	$(STAGE) place --after global_place --sections placement \
-	  --inputs flow/tcl/setup.tcl \
+	  --inputs flow/tcl/setup.tcl flow/tcl/place_repair.tcl \
 	  --outputs $(RESULTS)/3_place.odb \
 	  -- $(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 

@@ -159,8 +159,10 @@ and that cell has no scan twin. The stock adder map is left out
 and ``SYNTH_ARGS`` is ``-noabc``. ABC runs the flow's area script
 (``ABC_AREA = 1``), which maps for delay with ``map -B`` and took half the
 time of the speed script on the full RTL. Synthesis uses the WC (SS)
-libraries, and LVT and RVT are both free. SLVT is not offered to synthesis, since ABC would
-take it everywhere, so it can only come from a later swap on a failing path.
+libraries, and LVT and RVT are both free. The SLVT libraries are loaded
+(``ASAP7_USE_VT``) but SLVT is on the dont-use list of every step except the
+setup repair before detailed placement (Placement below), since ABC and the
+other repairs would take it everywhere.
 
 Floorplan
 ---------
@@ -209,6 +211,10 @@ and ``ec_*`` in the south half of the east edge, all on M4, and the
 configuration port in the middle third of the north edge on M5. The
 ``scan_in`` ports are spread along the west edge and the ``scan_out`` ports
 along the east edge in chain order. The ports are fixed, so the flow's pin placer leaves them alone.
+
+The flow's floorplan step sets no dont-use list of its own before its gate
+sizing on the netlist without wires, so ``floorplan.tcl`` sets it first. Up
+to run r09 that sizing could reach cells that the flow keeps out.
 
 Power grid
 ----------
@@ -280,6 +286,21 @@ widest M5 pitch that keeps the block within its 1.5% half of the limit, and
 the narrower 5.4 um would take twice the M5 and M6 tracks for no need. The
 figure is checked by sign-off's drop analysis at the measured power.
 
+Placement
+---------
+
+Global placement is timing-driven and routability-driven at a target
+density of 0.62. ``scan_stitch.tcl`` orders the chains after it (Scan
+below). Before detailed placement, ``place_repair.tcl`` repairs setup on
+placement parasitics with the flow's repair (sizing, threshold-voltage
+swaps, buffering and cloning), and this is the one step in which SLVT cells
+are free. It prints the SLVT share; ``scripts/check_targets.tcl`` holds it
+to 28%. Detailed placement then legalizes the repaired cells with the rest.
+In run r10 the repair took setup at SS from -546.8 to -251.0 ps in 22
+minutes, and the block then held 10,840 SLVT cells (1.8%, see the r10
+record for where they came from); it stops where sizing and buffering no longer help, and the paths that are
+left are long arithmetic in the RDO stage.
+
 Scan
 ----
 
@@ -342,11 +363,18 @@ and the tree uses ``BUFx12f``, ``BUFx8`` and ``BUFx4f`` in LVT. Before the
 tree is built, ``clock.tcl`` places the root gate beside the ``clk_core`` port
 and each unit gate at the mean place of the pins that its clock drives
 (``GRISON_UNIT_GATES=port`` puts them beside the root gate, as in run r08).
-The tree builder's latency balancing is off (``CTS_INSERTION_DELAY = 0``,
-``-no_insertion_delay``): in r08 it added 640 delay buffers, 16 of the 33
-cells of a mean clock path (``scripts/tree_depth.py``), and the skew that it
-would have taken out between gated branches is left to the repair after the
-tree. Neither setting has been through a whole flow run. The
+The tree builder's latency balancing is on. Run r09 turned it off
+(``CTS_INSERTION_DELAY = 0``, ``-no_insertion_delay``): the mean path lost
+its 16 delay buffers and the mean insertion at SS fell from 1,081 to 862 ps,
+but the registers under fewer gates were then clocked up to 400 ps before
+the rest, and hold repair met 9,027 endpoints (runs/r09 record). If an
+SRAM's chosen net arrives more than 30 ps before 50 ps ahead of the mean
+arrival of its input registers, ``sram_clock.tcl`` puts a chain of
+``BUFx4f`` stages of its own in front of the macro's clock pin, sized from
+the delay of the first stage. The 50 ps lead is the hold that the macro's
+inputs need. With the balancing on (run r10) every SRAM's net arrived within
+22 ps of its registers and no chain was needed, so the chain has not yet been
+built in a run. The
 ``clk_cfg`` chain is sized from the delay of its second stage, because the
 first one also unloads the port's driver.
 

@@ -21,7 +21,8 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 
 # corners
-export ASAP7_USE_VT = LVT RVT
+# SLVT is loaded but held back (Makefile DONT_USE) except in the setup repair after placement
+export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
@@ -62,6 +63,7 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY ?= 0.62
 export SCAN_CHAINS = 16
 export POST_GLOBAL_PLACE_TCL = $(FLOW_TCL)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_TCL)/place_repair.tcl
 
 # clock tree
 export PRE_CTS_TCL = $(FLOW_TCL)/clock.tcl
@@ -69,12 +71,11 @@ export POST_CTS_TCL = $(FLOW_TCL)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
 # the tree builder's latency balancing adds delay buffers so that branches under one, two
-# and three gates arrive together; in run r08 they were 16 of the 33 cells of a mean clock
-# path (640 in all). CTS_INSERTION_DELAY = 0 turns the balancing off (-no_insertion_delay;
-# -delay_buffer_derate 0 left all 640 in place). It also balances macro clock pins, which
-# this flow holds back from the tree (clock.tcl). CTS_ARGS replaces the stock flags, so
-# they are repeated here.
-export CTS_INSERTION_DELAY ?= 0
+# and three gates arrive together. Without it (CTS_INSERTION_DELAY = 0, -no_insertion_delay)
+# run r09's insertion fell from 1,081 to 862 ps, but the shallow branches clocked up to 400 ps
+# early: 9,027 hold endpoints and -814 ps of setup on u_decision/cu_count. CTS_ARGS replaces
+# the stock flags, so they are repeated here.
+export CTS_INSERTION_DELAY ?= 1
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} $(if $(filter 0,$(CTS_INSERTION_DELAY)),-no_insertion_delay)
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0

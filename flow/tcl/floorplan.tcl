@@ -1,3 +1,7 @@
+# the floorplan step sets no dont-use list of its own, and its setup repair would otherwise
+# reach for SLVT and the cells that the flow keeps out
+set_dont_use $::env(DONT_USE_CELLS)
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]

@@ -8,6 +8,8 @@ source [file join [file dirname [info script]] sram_clock.tcl]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 ::sram_clock::attach $::sram_clocks clk_core
+estimate_parasitics -placement
+::sram_clock::pad $::sram_clocks clk_core
 
 # clk_cfg reaches its flops as late as clk_core, so that crossings keep their hold margin
 estimate_parasitics -placement

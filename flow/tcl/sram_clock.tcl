@@ -148,6 +148,8 @@ proc ::sram_clock::attach {sram_clocks clock} {
     }
     lassign $best net arrival um
     lappend choices [list $pin $net]
+    set ::sram_clock::targets($name) $target_ps
+    set ::sram_clock::chosen($name) $arrival
     puts [format "clock: %s clk on %s, driver at %.1f ps against %.1f ps for its %d input registers (%s), %.1f um away" \
       $name [$net getName] $arrival $target_ps $registers $corner $um]
   }
@@ -155,4 +157,80 @@ proc ::sram_clock::attach {sram_clocks clock} {
     lassign $choice pin net
     $pin connect $net
   }
+}
+
+# a macro whose best net still arrives early gets a chain of buffers of its own in front of its
+# clock pin, up to 50 ps before the mean arrival of its input registers. With the tree's latency
+# balancing off the macros sit under one gate and their registers under three, 100 to 320 ps
+# later (run r09). The 50 ps lead is the hold that the macro's inputs need at every corner, which
+# its read data registers can spare.
+namespace eval ::sram_clock {
+  variable pad_cell BUFx4f_ASAP7_75t_L
+  variable lead_ps 50.0
+  # gaps smaller than this stay, since a stage costs about 16 ps at SS
+  variable pad_min_ps 30.0
+}
+
+# arrival at the output of the newest buffer in front of a macro's clock pin
+proc ::sram_clock::pad_arrival {label clock} {
+  set arrival [arrival_ps [sta::find_pin "$label/Y"] $clock]
+  if {$arrival eq ""} {
+    error "sram_clock: no $clock arrival at $label/Y"
+  }
+  return $arrival
+}
+
+proc ::sram_clock::add_stages {name count} {
+  variable pad_cell
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [[[$block findInst $name] findITerm clk] getAvgXY] found x y
+  set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  for {set i 0} {$i < $count} {incr i} {
+    set label "sram_clk_pad_$::sram_clock::pads"
+    insert_buffer -buffer_cell $pad_cell -load_pins [get_pins "$name/clk"] -location $location \
+      -buffer_name $label -net_name $label
+    incr ::sram_clock::pads
+  }
+  return $label
+}
+
+proc ::sram_clock::pad {sram_clocks clock} {
+  variable pad_min_ps
+  variable lead_ps
+  variable targets
+  variable chosen
+  set ::sram_clock::pads 0
+  set early {}
+  foreach entry $sram_clocks {
+    set name [lindex $entry 0]
+    set aim($name) [expr {$targets($name) - $lead_ps}]
+    if {$aim($name) - $chosen($name) > $pad_min_ps} {
+      lappend early $name
+    }
+  }
+  if {![llength $early]} {
+    puts "clock: no SRAM clock more than $pad_min_ps ps before its aim"
+    return
+  }
+
+  # one stage each gives the stage delay, which sizes the rest
+  foreach name $early {
+    set last($name) [add_stages $name 1]
+  }
+  estimate_parasitics -placement
+  foreach name $early {
+    set now [pad_arrival $last($name) $clock]
+    set step [expr {max(5.0, $now - $chosen($name))}]
+    set more [expr {int(($aim($name) - $now) / $step)}]
+    if {$more > 0} {
+      set last($name) [add_stages $name $more]
+    }
+  }
+  estimate_parasitics -placement
+  foreach name $early {
+    puts [format "clock: %s clk at %.1f ps after its own buffers, its input registers at %.1f ps" \
+      $name [pad_arrival $last($name) $clock] $targets($name)]
+  }
+  puts "clock: $::sram_clock::pads buffers in front of SRAM clock pins"
 }

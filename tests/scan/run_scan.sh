@@ -56,7 +56,7 @@ python3 tests/scan/scan_chains.py "$source" $work/scan_chains.svh | tee $work/ch
 [ "${PIPESTATUS[0]}" -eq 0 ] || fail "chains traced badly, see $work/chains.log"
 
 # flops behind the delay of scan_flop.sv; the kit's models are RVT only, with the same function in every flavor
-sed -E -e 's/^ SDFHx[123]_ASAP7_75t_[LRS] / scan_sdfh /' -e 's/_ASAP7_75t_[LS]\b/_ASAP7_75t_R/g' \
+sed -E -e 's/^ SDFHx[123]_ASAP7_75t_(L|R|SL) / scan_sdfh /' -e 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' \
   "$source" > $work/netlist.v || fail "cannot read $source"
 
 # at -O0 the model builds in about 25 minutes instead of 70, and shifts in 200 s instead of 80
