@@ -428,6 +428,40 @@ module imd_inv_rec (
     end
   end
 
+  // token fields that the wide selects need, rebuilt from the lead token
+  // and registered a cycle before the row, so that the selects start at
+  // local flops rather than at the predictor's token register. Stage s
+  // holds what the predictor's token pipe holds in its stage s.
+  logic [3:1] ahead_valid;
+  logic [1:0] ahead_kind [1:3];
+  logic       ahead_vertical [1:3];
+  logic [3:0] ahead_index [1:3];
+
+  always_ff @(posedge clk) begin
+    if (rst) ahead_valid <= '0;
+    else ahead_valid <= {ahead_valid[2:1], lead_valid};
+  end
+
+  logic       tok_inv;
+
+  always_ff @(posedge clk) begin
+    if (rst) tok_inv <= 1'b0;
+    else tok_inv <= ahead_valid[3] && ahead_kind[3] == KIND_INV;
+  end
+
+  always_ff @(posedge clk) begin
+    if (lead_valid || ahead_valid[2:1] != 2'b00) begin
+      ahead_kind[1] <= lead_kind;
+      ahead_vertical[1] <= (lead_shape == 2'd2);
+      ahead_index[1] <= lead_index;
+      for (int s = 2; s < 4; s++) begin
+        ahead_kind[s] <= ahead_kind[s - 1];
+        ahead_vertical[s] <= ahead_vertical[s - 1];
+        ahead_index[s] <= ahead_index[s - 1];
+      end
+    end
+  end
+
   // transpose store of the square
   logic               inv_out_store;
   logic [3:0]         inv_out_index;
@@ -440,7 +474,7 @@ module imd_inv_rec (
   logic signed [15:0] store_col [16];
   logic               inv_token;
 
-  assign inv_token = pred_row_valid && tok_kind == KIND_INV;
+  assign inv_token = tok_inv;
 
   // a dequantized column of the square is stored a cycle after the
   // dequantizer, to keep its wide fan-out off the dequantizer's path; its
@@ -549,10 +583,13 @@ module imd_inv_rec (
     i4_line <= hor_next ? 2'd3 : 2'd2 - hor_count_next[1:0];
   end
 
+  // each candidate select is a mux of its own, apart from the reads of the
+  // vertical feeds below; synthesis otherwise shares one read between the
+  // two and puts the feeds' late select in front of the 4-point stage
   always_comb begin
     for (int u = 0; u < 4; u++) begin
-      for (int j = 0; j < 12; j++) i4_in[u][j] = coef_buf[i4_cand][4 * u + j / 4 + 1][j % 4];
-      for (int j = 0; j < 4; j++) i4_corner_in[u][j] = corner_inv[i4_corner_cand][4 * u + j];
+      for (int j = 0; j < 12; j++) i4_in[u][j] = i4_cand ? coef_buf[1][4 * u + j / 4 + 1][j % 4] : coef_buf[0][4 * u + j / 4 + 1][j % 4];
+      for (int j = 0; j < 4; j++) i4_corner_in[u][j] = i4_corner_cand ? corner_inv[1][4 * u + j] : corner_inv[0][4 * u + j];
     end
   end
 
@@ -720,7 +757,7 @@ module imd_inv_rec (
         if (dq_valid && dq_kind == SLOT_PART && dq_cand == ver_load_cand && dq_group == source_group(dq_vertical, 4'(u))) begin
           feed_line[u] <= dequant_out[{source_quad(dq_vertical, 4'(u)), ver_load_col}];
         end else begin
-          feed_line[u] <= coef_buf[ver_load_cand][u][ver_load_col];
+          feed_line[u] <= ver_load_cand ? coef_buf[1][u][ver_load_col] : coef_buf[0][u][ver_load_col];
         end
       end else if (inv_token || rec_lead) begin
         feed_line[u] <= inv_token ? store_col[u] : store_row[u];
@@ -759,7 +796,7 @@ module imd_inv_rec (
       if (i4_corner_load) late_head[u] <= i4_corner_out[u];
       else if (store_feed && !feed_hor && !feed_ver) late_head[u] <= feed_head[u];
       else if (inv_row_valid && !inv_row_square && inv_row_cand == ver_feed_cand) late_head[u] <= sec_out[{2'(u), ver_feed_col}];
-      else late_head[u] <= corner_inv[ver_feed_cand][{2'(u), ver_feed_col}];
+      else late_head[u] <= ver_feed_cand ? corner_inv[1][{2'(u), ver_feed_col}] : corner_inv[0][{2'(u), ver_feed_col}];
     end
   end
 
@@ -819,15 +856,41 @@ module imd_inv_rec (
   logic        rec_first;
   logic        rec_last;
 
+  logic        rec_pick_vertical;
+  logic [3:0]  rec_pick_row;
+
   assign rec_token = pred_row_valid && tok_kind == KIND_REC;
 
+  // residual source of the row, a cycle ahead: a column of a vertical
+  // strip, or the 16-point stage
+  always_ff @(posedge clk) begin
+    if (ahead_valid[3]) begin
+      rec_pick_vertical <= ahead_vertical[3];
+      for (int r = 0; r < 4; r++) rec_pick_row[r] <= (ahead_index[3][1:0] == 2'(r));
+    end
+  end
+
+  // both sums are clipped before the source is selected. A row of the
+  // square or of a horizontal strip comes from the second 16-point pass,
+  // which clips to 9 bits, so 9 bits of it are added.
   always_comb begin
     for (int n = 0; n < 16; n++) begin
-      logic signed [16:0] sum;
-      sum = 17'(pred_row[8 * n +: 8]) + 17'((tok_shape == 2'd2) ? ver_line[tok_index[1:0]][n] : inv_out[n]);
-      if (sum < 0) rec_sample[n] = 8'd0;
-      else if (sum > 17'sd255) rec_sample[n] = 8'd255;
-      else rec_sample[n] = sum[7:0];
+      logic signed [8:0] ver_residual;
+      logic signed [9:0] ver_sum;
+      logic signed [9:0] inv_sum;
+      logic [7:0]        ver_sample;
+      logic [7:0]        inv_sample;
+      ver_residual = '0;
+      for (int r = 0; r < 4; r++) ver_residual = ver_residual | (rec_pick_row[r] ? ver_line[r][n] : 9'sd0);
+      ver_sum = $signed({2'b00, pred_row[8 * n +: 8]}) + 10'(ver_residual);
+      inv_sum = $signed({2'b00, pred_row[8 * n +: 8]}) + 10'($signed(inv_out[n][8:0]));
+      if (ver_sum[9]) ver_sample = 8'd0;
+      else if (ver_sum[8]) ver_sample = 8'd255;
+      else ver_sample = ver_sum[7:0];
+      if (inv_sum[9]) inv_sample = 8'd0;
+      else if (inv_sum[8]) inv_sample = 8'd255;
+      else inv_sample = inv_sum[7:0];
+      rec_sample[n] = rec_pick_vertical ? ver_sample : inv_sample;
     end
   end
 
@@ -877,7 +940,8 @@ module imd_inv_rec (
   logic [31:0] cost [2];
   logic        term_cand;
   logic        bits_cand;
-  logic [13:0] term_bits;
+  logic [16:0] product_low;
+  logic [16:0] product_high;
   logic        product_cand;
   logic [23:0] lambda_product;
   logic [38:0] shifted;
@@ -926,8 +990,9 @@ module imd_inv_rec (
 
   // lambda x bits, rounded and kept below 2^35. One multiplier serves
   // both candidates in turn, since a candidate's bits are complete many
-  // cycles before its last distortion row, which also leaves room for the
-  // register in front of the multiplier.
+  // cycles before its last distortion row. The two halves of the bits,
+  // seven each, are multiplied in the cycle that selects the candidate,
+  // and the two products are added in the next.
   always_ff @(posedge clk) begin
     if (rst) term_cand <= 1'b0;
     else term_cand <= !term_cand;
@@ -936,25 +1001,34 @@ module imd_inv_rec (
   assign shifted = ((39'(lambda_product) << lambda_exp) + 39'd8) >> 4;
 
   always_ff @(posedge clk) begin
-    term_bits <= cand_bits[term_cand];
+    product_low <= lambda_mant * cand_bits[term_cand][6:0];
+    product_high <= lambda_mant * cand_bits[term_cand][13:7];
     bits_cand <= term_cand;
-    lambda_product <= lambda_mant * term_bits;
+    lambda_product <= (24'(product_high) << 7) + 24'(product_low);
     product_cand <= bits_cand;
     for (int c = 0; c < 2; c++) begin
       if (product_cand == c[0]) lambda_bits[c] <= (shifted[38:35] != 4'd0) ? '1 : shifted[34:0];
     end
   end
 
+  // the cost adds lambda x bits below bit 25 only; the bits above take the
+  // carry of that sum, 0 to 2, from three sums formed beside it
   always_ff @(posedge clk) begin
     if (ssd_valid) begin
       logic [24:0] acc;
       logic [24:0] total;
-      logic [35:0] sum;
+      logic [26:0] low;
+      logic [10:0] high [3];
+      logic [10:0] upper;
       acc = ssd_first ? 25'd0 : ssd_acc[ssd_cand];
       total = acc + 25'(ssd_half[0]) + 25'(ssd_half[1]);
-      sum = 36'(acc) + 36'(ssd_half[0]) + 36'(ssd_half[1]) + 36'(lambda_bits[ssd_cand]);
+      low = 27'(acc) + 27'(ssd_half[0]) + 27'(ssd_half[1]) + 27'(lambda_bits[ssd_cand][24:0]);
+      for (int k = 0; k < 3; k++) high[k] = 11'(lambda_bits[ssd_cand][34:25]) + 11'(k);
+      upper = high[0];
+      if (low[26]) upper = high[2];
+      else if (low[25]) upper = high[1];
       ssd_acc[ssd_cand] <= total;
-      cost[ssd_cand] <= (sum[35:32] != 4'd0) ? 32'hffffffff : sum[31:0];
+      cost[ssd_cand] <= (upper[10:7] != 4'd0) ? 32'hffffffff : {upper[6:0], low[24:0]};
       done_cand <= ssd_cand;
       done_shape <= ssd_shape;
       done_strip <= ssd_strip;
