@@ -941,10 +941,9 @@ module imd_inv_rec (
   logic [31:0] cost [2];
   logic        term_cand;
   logic        bits_cand;
-  logic [16:0] product_low;
-  logic [16:0] product_high;
+  logic [14:0] product_part [3];
   logic        product_cand;
-  logic [23:0] lambda_product;
+  logic [38:0] lambda_product;
   logic [38:0] shifted;
   logic [34:0] lambda_bits [2];
   logic        cand_done;
@@ -991,45 +990,39 @@ module imd_inv_rec (
 
   // lambda x bits, rounded and kept below 2^35. One multiplier serves
   // both candidates in turn, since a candidate's bits are complete many
-  // cycles before its last distortion row. The two halves of the bits,
-  // seven each, are multiplied in the cycle that selects the candidate,
-  // and the two products are added in the next.
+  // cycles before its last distortion row. The bits are multiplied in
+  // slices of five, five and four in the cycle that selects the candidate,
+  // because the depth of a product grows with its multiplier's width. The
+  // next cycle adds the slices and applies the exponent.
   always_ff @(posedge clk) begin
     if (rst) term_cand <= 1'b0;
     else term_cand <= !term_cand;
   end
 
-  assign shifted = ((39'(lambda_product) << lambda_exp) + 39'd8) >> 4;
+  assign shifted = (lambda_product + 39'd8) >> 4;
 
   always_ff @(posedge clk) begin
-    product_low <= lambda_mant * cand_bits[term_cand][6:0];
-    product_high <= lambda_mant * cand_bits[term_cand][13:7];
+    product_part[0] <= lambda_mant * cand_bits[term_cand][4:0];
+    product_part[1] <= lambda_mant * cand_bits[term_cand][9:5];
+    product_part[2] <= lambda_mant * cand_bits[term_cand][13:10];
     bits_cand <= term_cand;
-    lambda_product <= (24'(product_high) << 7) + 24'(product_low);
+    lambda_product <= ((39'(product_part[2]) << 10) + (39'(product_part[1]) << 5) + 39'(product_part[0])) << lambda_exp;
     product_cand <= bits_cand;
     for (int c = 0; c < 2; c++) begin
       if (product_cand == c[0]) lambda_bits[c] <= (shifted[38:35] != 4'd0) ? '1 : shifted[34:0];
     end
   end
 
-  // the cost adds lambda x bits below bit 25 only; the bits above take the
-  // carry of that sum, 0 to 2, from three sums formed beside it
   always_ff @(posedge clk) begin
     if (ssd_valid) begin
       logic [24:0] acc;
       logic [24:0] total;
-      logic [26:0] low;
-      logic [10:0] high [3];
-      logic [10:0] upper;
+      logic [35:0] sum;
       acc = ssd_first ? 25'd0 : ssd_acc[ssd_cand];
       total = acc + 25'(ssd_half[0]) + 25'(ssd_half[1]);
-      low = 27'(acc) + 27'(ssd_half[0]) + 27'(ssd_half[1]) + 27'(lambda_bits[ssd_cand][24:0]);
-      for (int k = 0; k < 3; k++) high[k] = 11'(lambda_bits[ssd_cand][34:25]) + 11'(k);
-      upper = high[0];
-      if (low[26]) upper = high[2];
-      else if (low[25]) upper = high[1];
+      sum = 36'(acc) + 36'(ssd_half[0]) + 36'(ssd_half[1]) + 36'(lambda_bits[ssd_cand]);
       ssd_acc[ssd_cand] <= total;
-      cost[ssd_cand] <= (upper[10:7] != 4'd0) ? 32'hffffffff : {upper[6:0], low[24:0]};
+      cost[ssd_cand] <= (sum[35:32] != 4'd0) ? 32'hffffffff : sum[31:0];
       done_cand <= ssd_cand;
       done_shape <= ssd_shape;
       done_strip <= ssd_strip;

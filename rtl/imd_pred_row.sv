@@ -131,17 +131,14 @@ module imd_pred_row #(
     angle_step = {(whole > 12'd63) ? 6'd63 : whole[5:0], fixed[4:0]};
   endfunction
 
-  // position clamped to low..high, as an offset from low. The subtraction
-  // runs beside the comparisons, so that the window cut in stage 2 starts
-  // from the registered offset without an adder.
-  function automatic logic [6:0] clamp_offset(input logic signed [8:0] position, input int low,
+  function automatic logic signed [8:0] clamp(input logic signed [8:0] position, input int low,
                                               input int high);
     if (position > 9'(high))
-      clamp_offset = 7'(high - low);
+      clamp = 9'(high);
     else if (position < 9'(low))
-      clamp_offset = 7'd0;
+      clamp = 9'(low);
     else
-      clamp_offset = 7'(position - 9'(low));
+      clamp = position;
   endfunction
 
   // stage 1: geometry of the line
@@ -296,8 +293,8 @@ module imd_pred_row #(
   assign along_offset = $signed({1'b0, start}) - ((log2_along == 3'd4) ? 5'sd7 : 5'sd1);
   assign across_offset = $signed({1'b0, line}) - ((log2_across == 3'd4) ? 5'sd7 : 5'sd1);
 
-  logic [6:0] s1_offset_a;
-  logic [6:0] s1_offset_b;
+  logic signed [8:0] s1_cut_a;
+  logic signed [8:0] s1_cut_b;
   logic s1_column;
   logic s1_reverse_b;
   logic s1_forward;
@@ -321,8 +318,8 @@ module imd_pred_row #(
 
   always_ff @(posedge clk) begin
     if (en) begin
-      s1_offset_a <= clamp_offset(cut_a, -31 - W, 32);
-      s1_offset_b <= clamp_offset(cut_b, B_LOW, B_HIGH);
+      s1_cut_a <= clamp(cut_a, -31 - W, 32);
+      s1_cut_b <= clamp(cut_b, B_LOW, B_HIGH);
       s1_column <= column;
       s1_reverse_b <= reverse_b;
       s1_forward <= forward;
@@ -369,8 +366,8 @@ module imd_pred_row #(
     assign extended_b[8*i +: 8] = ref_line[8*(CLAMPED+32) +: 8];
   end
 
-  assign offset_a = s1_offset_a;
-  assign offset_b = s1_offset_b;
+  assign offset_a = 7'(s1_cut_a + 9'(31 + W));
+  assign offset_b = 7'(s1_cut_b - 9'(B_LOW));
 
   // logarithmic cut, widest shift first, so that each level keeps only the entries still reachable
   localparam int BITS_A = $clog2(EXT_A - W + 1);
@@ -585,9 +582,11 @@ module imd_pred_row #(
     end
   end
 
-  // stage 4: sample values, with dc arriving here. A dc line has no
-  // product, base or ramp, so its value is dc itself and is selected after
-  // the clip, to keep the late dc select off the adders.
+  // stage 4: sample values, with dc arriving here
+
+  logic signed [19:0] first_value;
+
+  assign first_value = s3_dc ? $signed({5'd0, dc, 7'd0}) : s3_first;
 
   logic [7:0] sample [N];
 
@@ -620,9 +619,9 @@ module imd_pred_row #(
       end
     end
 
-    assign value = 20'(s3_product[c]) + s3_first + low_term + high_term;
+    assign value = 20'(s3_product[c]) + first_value + low_term + high_term;
     assign shifted = value >>> s3_shift;
-    assign sample[c] = s3_dc ? dc : shifted < 0 ? 8'd0 : shifted > 255 ? 8'd255 : shifted[7:0];
+    assign sample[c] = shifted < 0 ? 8'd0 : shifted > 255 ? 8'd255 : shifted[7:0];
   end
 
   always_ff @(posedge clk) begin
