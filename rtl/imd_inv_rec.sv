@@ -624,26 +624,25 @@ module imd_inv_rec (
   // 4-point stage of a vertical strip: all four columns at once, as soon
   // as the last 16-point output is out (inv_out holds column 3), because
   // the second candidate's outputs replace the gathered ones meanwhile.
-  // Reconstruction only selects a column. Each column is one sum of all
-  // its terms, so that a single carry-propagate add ends it.
+  // Reconstruction only selects a column.
+  logic signed [23:0] ver_even [2][16];
+  logic signed [23:0] ver_odd [2][16];
   logic signed [23:0] ver_sum [4][16];
   logic signed [11:0] ver_high [4][16];
   logic signed [8:0]  ver_line [4][16];
 
   always_comb begin
     for (int j = 0; j < 16; j++) begin
-      ver_sum[0][j] = (24'(gather[0][j]) <<< 5) + (24'(gather[2][j]) <<< 5)
-                      + (24'(gather[1][j]) <<< 5) + (24'(gather[1][j]) <<< 3) + (24'(gather[1][j]) <<< 1)
-                      + (24'(inv_out[j]) <<< 4) + 24'(inv_out[j]) + 24'sd2048;
-      ver_sum[1][j] = (24'(gather[0][j]) <<< 5) - (24'(gather[2][j]) <<< 5)
-                      + (24'(gather[1][j]) <<< 4) + 24'(gather[1][j])
-                      - (24'(inv_out[j]) <<< 5) - (24'(inv_out[j]) <<< 3) - (24'(inv_out[j]) <<< 1) + 24'sd2048;
-      ver_sum[2][j] = (24'(gather[0][j]) <<< 5) - (24'(gather[2][j]) <<< 5)
-                      - (24'(gather[1][j]) <<< 4) - 24'(gather[1][j])
-                      + (24'(inv_out[j]) <<< 5) + (24'(inv_out[j]) <<< 3) + (24'(inv_out[j]) <<< 1) + 24'sd2048;
-      ver_sum[3][j] = (24'(gather[0][j]) <<< 5) + (24'(gather[2][j]) <<< 5)
-                      - (24'(gather[1][j]) <<< 5) - (24'(gather[1][j]) <<< 3) - (24'(gather[1][j]) <<< 1)
-                      - (24'(inv_out[j]) <<< 4) - 24'(inv_out[j]) + 24'sd2048;
+      ver_even[0][j] = (24'(gather[0][j]) <<< 5) + (24'(gather[2][j]) <<< 5);
+      ver_even[1][j] = (24'(gather[0][j]) <<< 5) - (24'(gather[2][j]) <<< 5);
+      ver_odd[0][j] = (24'(gather[1][j]) <<< 5) + (24'(gather[1][j]) <<< 3) + (24'(gather[1][j]) <<< 1)
+                      + (24'(inv_out[j]) <<< 4) + 24'(inv_out[j]);
+      ver_odd[1][j] = (24'(gather[1][j]) <<< 4) + 24'(gather[1][j])
+                      - (24'(inv_out[j]) <<< 5) - (24'(inv_out[j]) <<< 3) - (24'(inv_out[j]) <<< 1);
+      ver_sum[0][j] = ver_even[0][j] + ver_odd[0][j] + 24'sd2048;
+      ver_sum[1][j] = ver_even[1][j] + ver_odd[1][j] + 24'sd2048;
+      ver_sum[2][j] = ver_even[1][j] - ver_odd[1][j] + 24'sd2048;
+      ver_sum[3][j] = ver_even[0][j] - ver_odd[0][j] + 24'sd2048;
       for (int r = 0; r < 4; r++) ver_high[r][j] = 12'(ver_sum[r][j] >>> 12);
     end
   end

@@ -306,7 +306,6 @@ module imd_pred_row #(
   logic s1_bilinear;
   logic s1_copy;
   logic [3:0] s1_line;
-  logic [4:0] s1_line_count;
   logic [5:0] s1_line_triple;
   logic [3:0] s1_start;
   logic [1:0] s1_shape;
@@ -333,7 +332,6 @@ module imd_pred_row #(
       s1_bilinear <= is_bilinear;
       s1_copy <= is_vertical || is_horizontal;
       s1_line <= line;
-      s1_line_count <= {1'b0, line} + 5'd1;
       s1_line_triple <= 6'(3 * line);
       s1_start <= start;
       s1_shape <= shape;
@@ -423,26 +421,18 @@ module imd_pred_row #(
   logic [7:0] far_along;
   logic [7:0] far_across;
   logic [7:0] near;
-  logic signed [19:0] bilinear_fixed [2][2];
+  logic signed [19:0] near_part;
+  logic signed [19:0] fixed_part;
 
   assign far_above = (s1_shape == 2'd2) ? ref_line[8*36 +: 8] : ref_line[8*48 +: 8];
   assign far_left = (s1_shape == 2'd1) ? ref_line[8*28 +: 8] : ref_line[8*16 +: 8];
   assign far_along = s1_column ? far_left : far_above;
   assign far_across = s1_column ? far_above : far_left;
   assign near = s1_column ? ref_line[8*(33+s1_line) +: 8] : ref_line[8*(31-s1_line) +: 8];
-
-  // one sum for each pair of sizes along and across (4 or 16), so that the
-  // size select comes after a single carry-propagate add
-  always_comb begin
-    for (int along = 0; along < 2; along++) begin
-      for (int across = 0; across < 2; across++) begin
-        bilinear_fixed[along][across] = (20'(near * s1_near_weight) << (2 + 2 * across))
-                                      + (20'(far_across * s1_line_count) << (2 + 2 * along))
-                                      + (20'd1 << (4 + 2 * along + 2 * across))
-                                      + (20'(far_along) << (2 + 2 * across));
-      end
-    end
-  end
+  assign near_part = $signed({8'd0, 12'(near * s1_near_weight)} << s1_log2_across);
+  assign fixed_part = $signed({4'd0, ({8'd0, far_across} * ({1'b0, s1_line} + 5'd1)
+                                      + (16'd1 << s1_log2_across))} << s1_log2_along)
+                    + $signed({12'd0, far_along} << s1_log2_across);
 
   logic [7:0] s2_tap [N][4];
   logic [4:0] s2_fraction [N];
@@ -482,7 +472,7 @@ module imd_pred_row #(
       s2_across_offset <= s1_across_offset;
       s2_far_along <= $signed({12'd0, far_along} << s1_log2_across);
       s2_near <= $signed({12'd0, near} << s1_log2_across);
-      s2_bilinear_fixed <= bilinear_fixed[s1_log2_along == 3'd4][s1_log2_across == 3'd4];
+      s2_bilinear_fixed <= near_part + fixed_part;
     end
   end
 
@@ -528,35 +518,25 @@ module imd_pred_row #(
   logic signed [19:0] bilinear_step;
   logic signed [19:0] bilinear_step3;
 
-  // the step and three times the step are each one sum of their terms
+  // three times the step is one sum of its own terms, with the line
+  // tripled two stages ahead
   assign along_part = s2_far_along + $signed({1'b0, s2_line}) * $signed(bilinear_t);
-  assign bilinear_step = s2_far_along + $signed({1'b0, s2_line}) * $signed(bilinear_t) - s2_near;
+  assign bilinear_step = along_part - s2_near;
   assign bilinear_step3 = (s2_far_along <<< 1) + s2_far_along + $signed({1'b0, s2_line_triple}) * $signed(bilinear_t)
                         - (s2_near <<< 1) - s2_near;
   assign start_part = (s2_start[2] ? along_part <<< 2 : 20'sd0) + (s2_start[3] ? along_part <<< 3 : 20'sd0);
   assign bilinear_first = s2_bilinear_fixed + start_part;
 
-  // plane parameters arrive in this stage, late, so both orientations are
-  // summed and the line's is selected after
-  logic signed [12:0] slope_b;
-  logic signed [12:0] slope_c;
+  // plane parameters arrive in this stage
   logic signed [12:0] plane_along;
-  logic signed [19:0] plane_first_row;
-  logic signed [19:0] plane_first_column;
+  logic signed [12:0] plane_across;
   logic signed [19:0] plane_first;
-  logic signed [19:0] plane_step3;
 
-  assign slope_b = plane_b;
-  assign slope_c = plane_c;
-  assign plane_along = s2_column ? slope_c : slope_b;
-  assign plane_first_row = $signed({7'd0, plane_a}) + 20'sd16
-                         + slope_b * s2_along_offset
-                         + slope_c * s2_across_offset;
-  assign plane_first_column = $signed({7'd0, plane_a}) + 20'sd16
-                            + slope_c * s2_along_offset
-                            + slope_b * s2_across_offset;
-  assign plane_first = s2_column ? plane_first_column : plane_first_row;
-  assign plane_step3 = s2_column ? 20'(slope_c) + 20'(slope_c <<< 1) : 20'(slope_b) + 20'(slope_b <<< 1);
+  assign plane_along = s2_column ? plane_c : plane_b;
+  assign plane_across = s2_column ? plane_b : plane_c;
+  assign plane_first = $signed({7'd0, plane_a}) + 20'sd16
+                     + plane_along * s2_along_offset
+                     + plane_across * s2_across_offset;
 
   logic signed [18:0] s3_product [N];
   logic [9:0] s3_base [N];
@@ -575,7 +555,7 @@ module imd_pred_row #(
       end
       s3_first <= s2_bilinear ? bilinear_first : s2_plane ? plane_first : 20'sd64;
       s3_step <= s2_bilinear ? bilinear_step : 20'(plane_along);
-      s3_step3 <= s2_bilinear ? bilinear_step3 : plane_step3;
+      s3_step3 <= s2_bilinear ? bilinear_step3 : 20'(plane_along) + 20'(plane_along <<< 1);
       s3_dc <= s2_dc;
       s3_ramp <= s2_plane || s2_bilinear;
       s3_shift <= s2_plane ? 4'd5 : s2_bilinear ? 4'(s2_log2_along + s2_log2_across + 3'd1) : 4'd7;
