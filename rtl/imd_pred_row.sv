@@ -306,6 +306,7 @@ module imd_pred_row #(
   logic s1_bilinear;
   logic s1_copy;
   logic [3:0] s1_line;
+  logic [5:0] s1_line_triple;
   logic [3:0] s1_start;
   logic [1:0] s1_shape;
   logic [2:0] s1_log2_along;
@@ -331,6 +332,7 @@ module imd_pred_row #(
       s1_bilinear <= is_bilinear;
       s1_copy <= is_vertical || is_horizontal;
       s1_line <= line;
+      s1_line_triple <= 6'(3 * line);
       s1_start <= start;
       s1_shape <= shape;
       s1_log2_along <= log2_along;
@@ -440,6 +442,7 @@ module imd_pred_row #(
   logic s2_copy;
   logic s2_column;
   logic [3:0] s2_line;
+  logic [5:0] s2_line_triple;
   logic [3:0] s2_start;
   logic [2:0] s2_log2_along;
   logic [2:0] s2_log2_across;
@@ -461,6 +464,7 @@ module imd_pred_row #(
       s2_copy <= s1_copy;
       s2_column <= s1_column;
       s2_line <= s1_line;
+      s2_line_triple <= s1_line_triple;
       s2_start <= s1_start;
       s2_log2_along <= s1_log2_along;
       s2_log2_across <= s1_log2_across;
@@ -512,9 +516,14 @@ module imd_pred_row #(
   logic signed [19:0] start_part;
   logic signed [19:0] bilinear_first;
   logic signed [19:0] bilinear_step;
+  logic signed [19:0] bilinear_step3;
 
+  // three times the step is one sum of its own terms, with the line
+  // tripled two stages ahead
   assign along_part = s2_far_along + $signed({1'b0, s2_line}) * $signed(bilinear_t);
   assign bilinear_step = along_part - s2_near;
+  assign bilinear_step3 = (s2_far_along <<< 1) + s2_far_along + $signed({1'b0, s2_line_triple}) * $signed(bilinear_t)
+                        - (s2_near <<< 1) - s2_near;
   assign start_part = (s2_start[2] ? along_part <<< 2 : 20'sd0) + (s2_start[3] ? along_part <<< 3 : 20'sd0);
   assign bilinear_first = s2_bilinear_fixed + start_part;
 
@@ -546,7 +555,7 @@ module imd_pred_row #(
       end
       s3_first <= s2_bilinear ? bilinear_first : s2_plane ? plane_first : 20'sd64;
       s3_step <= s2_bilinear ? bilinear_step : 20'(plane_along);
-      s3_step3 <= s2_bilinear ? bilinear_step + (bilinear_step <<< 1) : 20'(plane_along) + 20'(plane_along <<< 1);
+      s3_step3 <= s2_bilinear ? bilinear_step3 : 20'(plane_along) + 20'(plane_along <<< 1);
       s3_dc <= s2_dc;
       s3_ramp <= s2_plane || s2_bilinear;
       s3_shift <= s2_plane ? 4'd5 : s2_bilinear ? 4'(s2_log2_along + s2_log2_across + 3'd1) : 4'd7;
