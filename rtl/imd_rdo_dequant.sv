@@ -10,30 +10,32 @@ module imd_rdo_dequant (
   // the scale comes shifted left by 12 minus the dequantizer shift, so
   // that the final shift is a fixed 12 and exact. levels never pass 4096
   // in magnitude, so only 14 bits enter the multipliers. twice doubles the
-  // level instead of the scale, to keep the shape select off the scale's
-  // wide fan-out. The level is split into its upper and lower seven bits,
-  // which halves the depth of each multiplier; the two products and the
-  // rounding offset are summed in the second cycle.
-  logic signed [32:0] upper_q [16];
-  logic signed [31:0] lower_q [16];
+  // product after the multiplier, because the shape select comes late and
+  // fans out to every lane.
+  logic signed [38:0] product [16];
+  logic signed [38:0] product_q [16];
+
+  always_comb begin
+    for (int n = 0; n < 16; n++) product[n] = $signed(level[n][13:0]) * $signed({1'b0, scale});
+  end
 
   always_ff @(posedge clk) begin
     for (int n = 0; n < 16; n++) begin
-      logic signed [14:0] factor;
-      factor = twice ? {level[n][13:0], 1'b0} : 15'(signed'(level[n][13:0]));
-      if (en) upper_q[n] <= $signed(factor[14:7]) * $signed({1'b0, scale});
-      if (en) lower_q[n] <= $signed({1'b0, factor[6:0]}) * $signed({1'b0, scale});
+      if (en) product_q[n] <= twice ? {product[n][37:0], 1'b0} : product[n];
     end
   end
 
-  logic signed [39:0] total [16];
+  // adding the rounding offset 2048 and shifting by 12 is the same as
+  // adding one to the product shifted by 11 and halving that, so the
+  // second cycle needs an increment instead of a full add
+  logic signed [28:0] halves [16];
   logic signed [27:0] scaled [16];
   logic               keep [16];
 
   always_comb begin
     for (int n = 0; n < 16; n++) begin
-      total[n] = (40'(upper_q[n]) <<< 7) + 40'(lower_q[n]) + 40'sd2048;
-      scaled[n] = 28'(total[n] >>> 12);
+      halves[n] = 29'($signed(product_q[n][38:11])) + 29'sd1;
+      scaled[n] = halves[n][28:1];
       keep[n] = (scaled[n][27:15] == '0) || (scaled[n][27:15] == '1);
     end
   end
