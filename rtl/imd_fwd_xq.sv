@@ -200,6 +200,7 @@ module imd_fwd_xq (
   // run first and unscaled, which is exact because its 4-point row stage
   // has no shift
   logic               fwd_token;
+  logic               column_token;
   logic signed [15:0] f16_in [16];
   logic [1:0]         f16_shift;
   logic signed [17:0] f16_out [16];
@@ -212,11 +213,20 @@ module imd_fwd_xq (
 
   assign fwd_token = pred_row_valid && (tok_kind == KIND_FWD || tok_kind == KIND_COL);
 
+  // a column token is known from its early strobe, so its input select is
+  // registered here rather than decoded from the token
+  always_ff @(posedge clk) begin
+    column_token <= early_valid && early_kind == KIND_COL;
+  end
+
   always_comb begin
     for (int k = 0; k < 16; k++) begin
-      if (tok_kind == KIND_COL) f16_in[k] = column_in[k];
+      if (column_token) f16_in[k] = column_in[k];
       else f16_in[k] = 16'($signed({1'b0, orig_row[8 * k +: 8]}) - $signed({1'b0, pred_row[8 * k +: 8]}));
     end
+  end
+
+  always_comb begin
     if (tok_kind == KIND_COL) f16_shift = 2'd2;
     else if (tok_shape == 2'd2) f16_shift = 2'd0;
     else f16_shift = 2'd1;
@@ -336,31 +346,27 @@ module imd_fwd_xq (
     end
   end
 
-  // 4x4 corner of the square, gathered from its first four columns
+  // 4x4 corner of the square, gathered from its first three columns; the
+  // fourth joins them on the way into the secondary transform
   logic signed [15:0] corner_gather [16];
-  logic               corner_ready;
-  logic               square_cand;
-  logic [1:0]         square_sec;
+  logic               square_corner;
+
+  assign square_corner = out_col && out_index == 4'd3;
 
   always_ff @(posedge clk) begin
-    if (out_col && out_index < 4'd4) begin
-      for (int n = 0; n < 16; n++) begin
-        if (out_index[1:0] == 2'(n % 4)) corner_gather[n] <= 16'(f16_out[n / 4]);
-      end
-      square_cand <= f16_cand[2];
-      square_sec <= f16_sec[2];
+    for (int n = 0; n < 16; n++) begin
+      if (out_col && out_index < 4'd3 && out_index[1:0] == 2'(n % 4)) corner_gather[n] <= 16'(f16_out[n / 4]);
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) corner_ready <= 1'b0;
-    else corner_ready <= out_col && out_index == 4'd3;
-  end
-
-  // secondary transform, columns then rows
-  logic signed [15:0] corner_in [16];
-  logic signed [15:0] sec_col [16];
+  // secondary transform, columns then rows. One unit serves both passes,
+  // since corners come at least four cycles apart. Its input register takes
+  // a corner and then the transposed column pass, so that the unit sees no
+  // select; the row pass therefore runs on the transposed block.
+  logic signed [15:0] sec_in [16];
+  logic signed [15:0] sec_out [16];
   logic signed [15:0] sec_row [16];
+  logic               sec_apply;
   logic               sec_start;
   logic               sec_col_valid;
   logic               sec_row_valid;
@@ -369,22 +375,17 @@ module imd_fwd_xq (
   logic [1:0]         sec_flags;
   logic [1:0]         sec_shape;
 
-  always_comb begin
-    for (int n = 0; n < 16; n++) corner_in[n] = corner_ready ? corner_gather[n] : block_corner[n];
-  end
-
-  assign sec_start = corner_ready || block_phase == 3'd0;
-
-  // one unit serves both passes, since corners come at least four cycles
-  // apart; the row pass runs on the transposed block
-  logic               sec_apply;
-  logic signed [15:0] sec_in [16];
-  logic signed [15:0] sec_out [16];
-
-  always_comb begin
-    sec_apply = corner_ready ? square_sec[0] : block_sec[0];
-    if (sec_col_valid) sec_apply = sec_flags[1];
-    for (int n = 0; n < 16; n++) sec_in[n] = sec_col_valid ? sec_col[4 * (n % 4) + n / 4] : corner_in[n];
+  always_ff @(posedge clk) begin
+    if (f4_fire) begin
+      for (int n = 0; n < 16; n++) sec_in[n] <= block_corner[n];
+      sec_apply <= f16_sec[2][0];
+    end else if (square_corner) begin
+      for (int n = 0; n < 16; n++) sec_in[n] <= (n % 4 == 3) ? 16'(f16_out[n / 4]) : corner_gather[n];
+      sec_apply <= f16_sec[2][0];
+    end else if (sec_start) begin
+      for (int n = 0; n < 16; n++) sec_in[n] <= sec_out[4 * (n % 4) + n / 4];
+      sec_apply <= sec_flags[1];
+    end
   end
 
   imd_rdo_sec #(
@@ -396,23 +397,24 @@ module imd_fwd_xq (
   );
 
   always_ff @(posedge clk) begin
-    if (sec_start) begin
-      sec_square <= corner_ready;
-      sec_cand <= corner_ready ? square_cand : block_cand;
-      sec_flags <= corner_ready ? square_sec : block_sec;
-      sec_shape <= corner_ready ? 2'd0 : block_shape;
+    if (f4_fire || square_corner) begin
+      sec_square <= square_corner;
+      sec_cand <= f16_cand[2];
+      sec_flags <= f16_sec[2];
+      sec_shape <= f4_fire ? out_shape : 2'd0;
     end
     for (int n = 0; n < 16; n++) begin
-      if (sec_start) sec_col[n] <= sec_out[n];
       if (sec_col_valid) sec_row[n] <= sec_out[4 * (n % 4) + n / 4];
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      sec_start <= 1'b0;
       sec_col_valid <= 1'b0;
       sec_row_valid <= 1'b0;
     end else begin
+      sec_start <= f4_fire || square_corner;
       sec_col_valid <= sec_start;
       sec_row_valid <= sec_col_valid;
     end
@@ -431,6 +433,29 @@ module imd_fwd_xq (
   logic [1:0]         quant_group;
   logic [15:0]        quant_mask;
 
+  // source of the quantizer input, one select for each source, decoded a
+  // cycle ahead (out_col is the select of a square column)
+  logic take_corner;
+  logic take_group;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      take_corner <= 1'b0;
+      take_group <= 1'b0;
+    end else begin
+      take_corner <= !(f16_valid[1] && f16_kind[1] == KIND_COL) && sec_col_valid;
+      take_group <= !(f16_valid[1] && f16_kind[1] == KIND_COL) && !sec_col_valid && (f4_fire || (block_phase != 3'd4 && block_phase != 3'd3));
+    end
+  end
+
+  always_comb begin
+    for (int n = 0; n < 16; n++) begin
+      quant_in[n] = ({16{out_col}} & 16'(f16_out[n]))
+                    | ({16{take_corner}} & sec_row[n])
+                    | ({16{take_group}} & block_group[n]);
+    end
+  end
+
   always_comb begin
     quant_valid = 1'b0;
     quant_kind = SLOT_PART;
@@ -442,7 +467,6 @@ module imd_fwd_xq (
     quant_sec = block_sec;
     quant_mask = 16'hffff;
     quant_group = (block_phase == 3'd3) ? 2'd2 : block_phase[1:0];
-    for (int n = 0; n < 16; n++) quant_in[n] = '0;
     if (out_col) begin
       quant_valid = 1'b1;
       quant_kind = SLOT_COLUMN;
@@ -451,7 +475,6 @@ module imd_fwd_xq (
       quant_sec = f16_sec[2];
       quant_mask = (out_index < 4'd4) ? 16'hfff0 : 16'hffff;
       quant_first = (out_index == 4'd0);
-      for (int n = 0; n < 16; n++) quant_in[n] = 16'(f16_out[n]);
     end else if (sec_row_valid) begin
       quant_valid = 1'b1;
       quant_kind = sec_square ? SLOT_SQ_CORNER : SLOT_CORNER;
@@ -459,12 +482,10 @@ module imd_fwd_xq (
       quant_cand = sec_cand;
       quant_sec = sec_flags;
       quant_group = 2'd3;
-      for (int n = 0; n < 16; n++) quant_in[n] = sec_row[n];
     end else if (block_phase != 3'd4) begin
       quant_valid = 1'b1;
       quant_last = (block_phase == 3'd3);
       quant_first = (block_phase == 3'd0);
-      for (int n = 0; n < 16; n++) quant_in[n] = block_group[n];
     end
   end
 

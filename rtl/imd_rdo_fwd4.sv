@@ -15,7 +15,6 @@ module imd_rdo_fwd4 (
   logic signed [18:0] odd0 [16];
   logic signed [18:0] odd1 [16];
   logic signed [25:0] sum [4][16];
-  logic signed [15:0] y [4][16];
   logic signed [25:0] round;
 
   assign round = vertical ? 26'sd256 : 26'sd64;
@@ -31,16 +30,14 @@ module imd_rdo_fwd4 (
       sum[2][j] = (even0[j] <<< 5) - (even1[j] <<< 5) + round;
       sum[3][j] = (odd0[j] <<< 4) + odd0[j] - (odd1[j] <<< 5) - (odd1[j] <<< 3) - (odd1[j] <<< 1) + round;
     end
-    for (int k = 0; k < 4; k++) begin
-      for (int j = 0; j < 16; j++) y[k][j] = vertical ? 16'(sum[k][j] >>> 9) : 16'(sum[k][j] >>> 7);
-    end
   end
 
   // coefficients are stored in quantizer slot order, so that the slot
   // select sits on the write side. The three groups of four words outside
-  // the 4x4 corner advance one place a slot, and the corner stays. A
-  // horizontal strip's word w is row w / 4, and a vertical strip's group g
-  // covers columns 4g + 4 to 4g + 7.
+  // the 4x4 corner advance one place a slot, and the corner leaves
+  // unregistered for the secondary transform. A horizontal strip's word w
+  // is row w / 4, and a vertical strip's group g covers columns 4g + 4 to
+  // 4g + 7. The direction selects the shift and the position together.
   function automatic int hor_word(input int slot);
     hor_word = slot + slot / 3 + 1;
   endfunction
@@ -51,12 +48,9 @@ module imd_rdo_fwd4 (
     if (load) begin
       for (int g = 0; g < 3; g++) begin
         for (int n = 0; n < 16; n++) begin
-          queue[g][n] <= vertical ? y[n % 4][4 + 4 * g + n / 4]
-                                  : y[hor_word(4 * g + n / 4) / 4][4 * (hor_word(4 * g + n / 4) % 4) + n % 4];
+          queue[g][n] <= vertical ? 16'(sum[n % 4][4 + 4 * g + n / 4] >>> 9)
+                                  : 16'(sum[hor_word(4 * g + n / 4) / 4][4 * (hor_word(4 * g + n / 4) % 4) + n % 4] >>> 7);
         end
-      end
-      for (int r = 0; r < 4; r++) begin
-        for (int c = 0; c < 4; c++) corner[4 * r + c] <= vertical ? y[c][r] : y[r][c];
       end
     end else if (advance) begin
       for (int n = 0; n < 16; n++) begin
@@ -68,6 +62,9 @@ module imd_rdo_fwd4 (
 
   always_comb begin
     for (int n = 0; n < 16; n++) group[n] = queue[0][n];
+    for (int r = 0; r < 4; r++) begin
+      for (int c = 0; c < 4; c++) corner[4 * r + c] = vertical ? 16'(sum[c][r] >>> 9) : 16'(sum[r][c] >>> 7);
+    end
   end
 
 endmodule

@@ -53,9 +53,8 @@ module imd_rdo_sec #(
     for (int n = 0; n < 16; n++) begin
       scaled[n] = 17'(sum[n] >>> 7);
       if (!apply) y[n] = x[n];
-      else if (scaled[n] > 17'sd32767) y[n] = 16'sd32767;
-      else if (scaled[n] < -17'sd32768) y[n] = -16'sd32768;
-      else y[n] = 16'(scaled[n]);
+      else if (scaled[n][16] != scaled[n][15]) y[n] = {scaled[n][16], {15{!scaled[n][16]}}};
+      else y[n] = scaled[n][15:0];
     end
   end
 
