@@ -102,6 +102,18 @@ chains delivers its input at ``scan_out`` after exactly its length, with its
 parity of inversions, and that a chain runs through a leaf-gated register
 whose gate enable stays 0.
 
+Every vector set of ``tests/rdo`` ends with three extreme CUs at QP 63 and
+the largest lambda, coded with the model's search modes. In each, eight
+samples of one line are far from a flat prediction and the quantizer leaves
+them almost uncoded, so the SSD of one half line of a candidate is 131,072
+or more. The first CU holds 255 at row 0, columns 8 to 15, on 0 beside a
+reconstruction of 0, and its square candidates reach 158,945 in that half
+line. The other two have no neighbours and hold 0 on 128, at row 7, columns
+0 to 7, and at column 4, rows 0 to 7. They reach exactly 131,072 in the
+square and in the second vertical strip, and in the model the square of the
+third CU wins only by the tie rule, against a vertical cost of the same
+131,072.
+
 Own target checks
 -----------------
 

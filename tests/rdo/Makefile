@@ -5,6 +5,7 @@ COUNT ?= 24
 SEED ?= 1
 STALL ?= 30
 STALL_COUNT ?= 100
+JOBS ?= 2
 
 SOURCES = rdo_top.sv $(RTL)/imd_pred_rdo.sv $(RTL)/imd_fwd_xq.sv $(RTL)/imd_inv_rec.sv \
           $(wildcard $(RTL)/imd_rdo_*.sv) $(RTL)/imd_pred_row.sv $(RTL)/imd_pred_params.sv
@@ -31,7 +32,7 @@ $(BUILD)/stall_%.txt: $(BUILD)/rdo_vectors
 
 $(BUILD)/obj/Vrdo_top: $(SOURCES) rdo_tb.cpp
 	@mkdir -p $(BUILD)/obj
-	verilator --cc --exe --build -j 8 -O2 -CFLAGS -O2 -Wno-fatal -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC \
+	verilator --cc --exe --build -j $(JOBS) -O2 -CFLAGS -O2 -Wno-fatal -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC \
 	  --top-module rdo_top -Mdir $(BUILD)/obj $(SOURCES) rdo_tb.cpp -o Vrdo_top
 
 clean:

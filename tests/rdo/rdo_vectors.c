@@ -51,6 +51,49 @@ static void paint(uint8_t window[48][48])
     }
 }
 
+/* extreme cases after the random ones: an 8-sample line that the quantizer
+   at QP 63 leaves almost uncoded, so that one half line of a candidate has
+   an SSD of 131,072 or more */
+#define EXTREME_COUNT 3
+
+static void extreme(int index, uint8_t orig[IMD_CU_SIZE][IMD_CU_SIZE], imd_desc *desc, imd_neighbours *nb)
+{
+    int available = index == 0;
+    int k;
+
+    memset(desc, 0, sizeof(*desc));
+    memset(nb, 0, sizeof(*nb));
+    desc->column = (unsigned)available;
+    desc->qp = 63;
+    desc->lambda_mant = 1023;
+    desc->lambda_exp = 15;
+    desc->left_avail = (unsigned)available;
+    desc->above_avail = (unsigned)available;
+    desc->above_right_avail = (unsigned)available;
+    nb->left_avail = desc->left_avail;
+    nb->above_avail = desc->above_avail;
+    nb->above_right_avail = desc->above_right_avail;
+
+    /* 255 at row 0, columns 8 to 15, on 0 beside a reconstruction of 0 */
+    if (index == 0) {
+        memset(orig, 0, IMD_CU_SAMPLES);
+        for (k = 8; k < 16; k++)
+            orig[0][k] = 255;
+    }
+
+    /* 0 on 128 without neighbours, at row 7, columns 0 to 7, then at
+       column 4, rows 0 to 7 */
+    if (index > 0) {
+        memset(orig, 128, IMD_CU_SAMPLES);
+        for (k = 0; k < 8; k++) {
+            if (index == 1)
+                orig[7][k] = 0;
+            else
+                orig[k][4] = 0;
+        }
+    }
+}
+
 static void lambda_form(int qp, unsigned *mant, unsigned *exp_out)
 {
     double lambda = 0.68 * pow(2.0, (qp - 11) / 4.0);
@@ -93,8 +136,8 @@ int main(int argc, char **argv)
     if (argc > 2)
         state = (uint32_t)strtoul(argv[2], NULL, 0) * 2654435761u | 1u;
 
-    printf("%d\n", count);
-    for (cu = 0; cu < count; cu++) {
+    printf("%d\n", count + EXTREME_COUNT);
+    for (cu = 0; cu < count + EXTREME_COUNT; cu++) {
         uint8_t window[48][48];
         uint8_t orig[IMD_CU_SIZE][IMD_CU_SIZE];
         uint8_t zero[IMD_CU_SIZE][IMD_CU_SIZE];
@@ -138,12 +181,14 @@ int main(int argc, char **argv)
             nb.above[k] = clip_sample(window[15][15 + k] + random_below(7) - 3);
         for (k = 0; k < IMD_CU_SIZE; k++)
             nb.left[k] = clip_sample(window[16 + k][15] + random_below(7) - 3);
+        if (cu >= count)
+            extreme(cu - count, orig, &desc, &nb);
 
-        /* candidates: the model's search for half the CUs, any two
-           distinct modes for the others */
+        /* candidates: the model's search for half the random CUs and for
+           the extreme ones, any two distinct modes for the others */
         imd_search(orig, &nb, &search);
         for (p = 0; p < IMD_NUM_PU; p++) {
-            if (cu % 2 == 0) {
+            if (cu % 2 == 0 || cu >= count) {
                 modes[p][0] = search.best[p][0];
                 modes[p][1] = search.best[p][1];
             } else {
