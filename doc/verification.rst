@@ -114,6 +114,11 @@ square and in the second vertical strip, and in the model the square of the
 third CU wins only by the tie rule, against a vertical cost of the same
 131,072.
 
+Eight squared distances can reach 520,200, so the half-line sums of the
+inverse path and their registers are 19 bits wide. With 17 bits (commit
+f50b743) the three CUs failed on the clean run, each with a partition cost
+131,072 below the model's, and the third CU's vertical partition cost 0.
+
 Own target checks
 -----------------
 

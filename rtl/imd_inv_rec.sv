@@ -866,7 +866,7 @@ module imd_inv_rec (
   end
 
   // distortion and cost of each candidate
-  logic [16:0] ssd_half [2];
+  logic [18:0] ssd_half [2];
   logic        ssd_valid;
   logic        ssd_cand;
   logic        ssd_first;
@@ -888,7 +888,7 @@ module imd_inv_rec (
   logic [1:0]  done_strip;
 
   logic [7:0]  distance [16];
-  logic [16:0] ssd_sum [2];
+  logic [18:0] ssd_sum [2];
 
   // each square is summed as its partial products, a_i (2^2i + 2^(2i+2)
   // (a >> (i + 1))), so that one carry-save tree serves a half row
@@ -901,7 +901,7 @@ module imd_inv_rec (
       ssd_sum[h] = '0;
       for (int k = 0; k < 8; k++) begin
         for (int i = 0; i < 8; i++) begin
-          ssd_sum[h] = ssd_sum[h] + ({17{distance[8 * h + k][i]}} & ((17'(distance[8 * h + k] >> (i + 1)) << (2 * i + 2)) | (17'd1 << (2 * i))));
+          ssd_sum[h] = ssd_sum[h] + ({19{distance[8 * h + k][i]}} & ((19'(distance[8 * h + k] >> (i + 1)) << (2 * i + 2)) | (19'd1 << (2 * i))));
         end
       end
     end
