@@ -93,3 +93,19 @@ something has its own record.
      -
      -
      - 72,058 with taps (tree)
+   * - :doc:`r11-synthesis-trials` (r11)
+     - floorplan (ABC speed script, frozen RTL)
+     - -606 (before wires)
+     - -1,964 (before wires)
+     -
+     -
+     -
+     -
+   * - :doc:`r11-synthesis-trials` (r12)
+     - floorplan (RTL timing changes)
+     - -124 (before wires)
+     - -128 (before wires)
+     -
+     -
+     -
+     -
