@@ -15,52 +15,61 @@ specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 
 **The block is not signed off.** The RTL is complete and passes its testbench,
 its mutant check and the project's own tests, but it synthesizes to about ten
-times its planned cell count and misses 1.0 GHz by 672 ps after placement
-(run r08). Run r08 is routed and streamed, dirty: the router was held to its
-first round, which took 3 h 25 min with swap beside the machine's 47 GB and
-left 168,278 violations, and the GDS followed. The sign-off groups have been
-run on r08's final database one group at a time (see "Sign-off on run r08"
-below); a single whole run has not been made.
+times its planned cell count and misses 1.0 GHz by 265 ps after placement
+(run r10). Run r08 was routed (the router held to its first round, 168,278
+violations) and streamed, and its sign-off was run group by group, but the
+machine was then replaced and the routed database and the unfinished sign-off
+reports went with it. Runs r09 and r10, on the new machine, stop at the clock
+tree. No single whole sign-off run has been made.
 
 ## Targets and results
 
-Function figures are from `signoff run --only bench` and `--only
-lock,design,mutants` on commit cf4a292; layout figures are from run r08 on
-the same RTL with the flow of commit 0641888 to global route and of commit
-270105d for detailed routing (the router's bound and the hook that saves its
-database), whose record in [runs/](runs/README.rst) gives the reports.
-Sign-off figures on r08's final database are from signoff 1.6d run group by
-group on commit 270105d's configuration plus the declarations of the commits
-that follow it. "Open" means not measured yet.
+Function figures are from `signoff run --only bench`, `--only mutants,coverage`
+and the project's tests on commit 7c822ae (the bench and the RDO stage test
+also on 92d6047). Layout figures name their run; the runs' records in
+[runs/](runs/README.rst) give the commits and reports. r08 ran the RTL of
+commit cf4a292 with the flow of 0641888 (270105d for routing); r09 ran the
+RTL of cf4a292 with the flow of 836c81a; r10 ran r09's netlist with the flow
+of commit 404da1a; r12 synthesized the RTL and flow of 7c822ae. "Open" means
+not measured yet.
 
 | target | specification | result | source |
 |---|---|---|---|
-| throughput | cycles per CU x lanes at most 9,216 | 1,114 x 6 = 6,684 | bench workload |
+| throughput | cycles per CU x lanes at most 9,216 | 1,114 x 6 = 6,684 | bench workload, tests/lanes |
 | strip turnaround | at most 28 cycles | 28 (horizontal strips 25, vertical 28) | bench workload; tests/rdo |
 | lanes | 6 to 12 | 6 | CAPABILITY register, bench workload |
-| cells | about 50,000 planned; at most 150,000 in the synthesized netlist (1.5 times the locked 100,000) | 506,598 | r07 synthesis |
-| setup at SS, func, 1.0 GHz, OCV 5% | slack at least 0; -50 ps (5% of the period) after placement | -671.7 ps, TNS -2,486 ns, after detailed placement; -1,288.0 ps with the clock tree and no repair (root clock gate enable); -1,549.9 ps, TNS -4,278 ns, at global route | r08 |
-| hold at FF | slack at least 0 | -256.4 ps with the clock tree, unrepaired (2,829 endpoints, the worst on SRAM inputs); -251.2 ps at global route (3,075 endpoints) | r08 |
-| clk_cfg 500 MHz | slack at least 0 | +83.6 ps after detailed placement; -51.3 ps with the clock tree | r08 |
-| port budgets | 400, 450, 500 ps and 1.0 ns | constrained; `signoff --early` passes sdc, constrained and exceptions | CI flow on commit b40f640 |
-| outline | rectangle 3:2 at 54% starting utilization | core 416.88 x 278.64 um (1.496:1); 64.1% after the clock tree | r08, scripts/check_targets.tcl |
-| gated flops | at least 90% | 99.9% (38,251 of 38,305) after the clock tree | r08, scripts/check_targets.tcl |
-| SLVT share | at most 28% of cells | 0% (0 of 604,194) after the clock tree | r08, scripts/check_targets.tcl |
-| clock insertion | clk_cfg within 50 ps of clk_core | 1,124.3 against 1,081.1 ps at SS (43.2 apart), 639.1 against 639.6 ps at FF, after 56 delay buffers; clk_core setup skew 1,170.1 ps at SS | r08, scripts/check_targets.tcl |
-| global route | no overflow | 0 on every layer, 4,200 mm of wire | r08 |
-| idle power | at most 15% of full-load power | open | |
+| cells | about 50,000 planned; at most 150,000 in the synthesized netlist (1.5 times the locked 100,000) | 502,259 | r12 synthesis |
+| setup at SS, func, 1.0 GHz, OCV 5% | slack at least 0; -50 ps (5% of the period) after placement | -265.3 ps, TNS -1,833 ns, after placement with setup repair and 1.8% SLVT (r10); -589.3 ps without the repair (r09); -1,034.5 ps with the tree built (r09, root gate enable) | r09, r10 |
+| hold at FF | slack at least 0 | -292.5 ps after 13,616 hold buffers with the unbalanced tree (r09); r10's balanced tree met 4,838 hold endpoints before repair | r09, r10 |
+| clk_cfg 500 MHz | slack at least 0 | +13.9 ps after placement (r10) | r10 |
+| port budgets | 400, 450, 500 ps and 1.0 ns | constrained; `signoff --early` passes sdc, constrained and exceptions | CI flow |
+| outline | rectangle 3:2 at 54% starting utilization | core 416.88 x 278.64 um (1.496:1); 64.8% after the clock tree | r09, scripts/check_targets.tcl |
+| gated flops | at least 90% | 99.9% (38,251 of 38,305) after the clock tree | r09, scripts/check_targets.tcl |
+| SLVT share | at most 28% of cells | 1.8% (10,840 of 595,116) after placement | r10, place_repair.tcl |
+| clock insertion | clk_cfg within 50 ps of clk_core | 885.1 against 862.4 ps at SS (22.8 apart), 503.6 against 506.9 ps at FF, after 44 delay buffers; clk_core setup skew 562.9 ps at SS | r09, scripts/check_targets.tcl |
+| global route | no overflow | 0 on every layer, 4,200 mm of wire (r08); not run since | r08 |
+| idle power | at most 15% of full-load power | open: the model of r09's tree database is built, its workload simulation had not finished | tests/power |
 | static IR drop | at most 3% per rail | open | |
-| detailed route | no violations | 168,278 after the router's first round (M2 and M3 the most), 3,374 mm of wire, 6.0 million vias | r08 |
-| antennas | clean | pass (the kit has no antenna rules; the flow's own check found 0 net violations) | r08, signoff --only layout |
-| DRC, LVS | clean | see "Sign-off on run r08" | r08 |
+| detailed route | no violations | 168,278 after the router's first round (r08) | r08 |
+| DRC, LVS | clean | DRC: 21 of 24 rule items fail in the windows read; LVS: 11,240 shorts (r08's GDS) | r08, signoff --only decks |
 
 ## RTL freeze
 
-The RTL is frozen at commit cf4a292 with LANES = 6: 506,598 cells and
-61,688 um2 in synthesis (run r07), on a die of 420.768 x 282.960 um with a
+The RTL was frozen at commit cf4a292 with LANES = 6 (506,598 cells and
+61,688 um2 in synthesis, run r07), on a die of 420.768 x 282.960 um with a
 core of 416.88 x 278.64 um (margins of 1.944 um at the sides and 2.160 um at
-top and bottom). Later RTL changes need a reason from a report, a review or a
-failing test.
+top and bottom). Since the freeze it has changed twice, each with a reason
+from a report or a failing test:
+
+- commit 7c822ae, timing of the RDO stage, from run r09's placed timing
+  report: logic moved across registers without adding a cycle (run r12:
+  502,259 cells, 3,147 failing endpoints before wires against 6,162);
+- commit 14eddc6, the half-line SSD sums of `imd_inv_rec` widened from 17 to
+  19 bits, from a failing case of the RDO stage test (three extreme CUs at QP
+  63 whose half-line SSD reaches 131,072 or more wrapped the cost to the
+  wrong value).
+
+The freeze now stands at commit 92d6047 with the same LANES, die and core.
 
 ## What is closed and what is open
 
@@ -71,71 +80,54 @@ Closed:
 - The full RTL of every unit of the plan, at full size, integrated. Every run
   of the self-checking testbench passes under `signoff run --only bench`, with
   every output beat compared with the reference model's vectors, and the
-  mutant check passes.
+  mutant check passes (93.3%).
 - The project's own tests: the search and RDO unit harnesses (tests/search,
-  tests/rdo), the control smoke test (tests/ctrl), cycles per CU at 6, 8 and
-  12 lanes (tests/lanes), the four-state Icarus simulation (tests/xcheck)
-  and coverage in CI (96.0% of lines and 92.3% of branches on commit
-  9fd1e0b).
+  tests/rdo, now with three extreme CUs), the control smoke test (tests/ctrl),
+  cycles per CU at 6, 8 and 12 lanes (tests/lanes), the four-state Icarus
+  simulation (tests/xcheck) and coverage in CI (96.1% of lines and 92.5% of
+  branches on commit 7c822ae).
 - Constraints for the func and shift modes, the flow through the clock tree
   and global routing with the floorplan of the plan, scan stitching (16
-  chains, ordered along clock branches), and the early sign-off run on the
+  chains, ordered along clock branches), setup repair before detailed
+  placement with SLVT held to failing paths, and the early sign-off run on the
   placed database.
 - The own target scripts: `scripts/check_targets.tcl` (utilization,
   gated-flop and SLVT shares, clock insertion), each part seen to fail on a
   bad input (`tests/targets/run_bad_inputs.sh` for the two shares).
+- `make views` writes the hand-off views with checks of its own; so far only
+  as trials from r09's unrouted databases (doc/integration.rst).
 - The outline frozen with the RTL is a goal on `die_area_um2` in
   signoff/grison_imd.toml.
 
 Open, with their figures in [signoff/pending](signoff/pending) and the runs in
 [runs/](runs/README.rst):
 
-- Size: 481,020 cells without buffers and ties (signoff) against 150,000. The
-  two coefficient units hold 330,000: every stage of the 28-cycle strip loop
-  handles 16 coefficients a cycle (scripts/unit_sizes.sh, r08 record). Meeting
-  the limit needs another architecture of the loop, which is not started.
-- Timing. After placement the failing endpoints are in the RDO stage but one
-  register (-671.7 ps worst, run r08). With the tree built, the worst misses
-  are clock-gate enables (-1,288 ps at the root gate), since the tree has
-  1,081 ps of insertion: `scripts/tree_depth.py` finds 33 cells on a mean
-  clock path, 16 of them the tree builder's latency-balancing delay buffers,
-  along 829 um from unit gates at the west port. A trial of the tree stage
-  with the unit gates among their sinks and the balancing off took the mean
-  arrival to 851 ps; its timing was not reached, and both settings are the
-  defaults for the next run. Hold is not repaired (2,829 endpoints at FF in
-  r08). The SRAM clock rule (`flow/tcl/sram_clock.tcl`) has not been through
-  a flow run.
-- Utilization: 64.1% after the clock tree against 51 to 57%.
-- Routing: r08's router was held to its first round (168,278 violations);
-  the sign-off checks of timing, routing, power, IR drop, DRC and LVS were
-  still running when this README was written, and gatesim and the final
-  netlist's `rtl` check have not completed (see "Sign-off on run r08"). The
-  idle-power script (tests/power) has not run to a verdict: its gate-level
-  model needs about 19 GB to compile one unit and could not run beside the
-  flow. The scan shift simulation (tests/scan) passes on r08's global-route
-  netlist (16 chains, 38,305 flops, 2,802 shift cycles) and has not been run
-  on the final netlist.
+- Size: 502,259 cells against 150,000. The two coefficient units hold about
+  two thirds: every stage of the 28-cycle strip loop handles 16 coefficients a
+  cycle (scripts/unit_sizes.sh, r08 record). Meeting the limit needs another
+  architecture of the loop, which is not started.
+- Timing. After placement and setup repair the failing registers all sit near
+  -250 ps in the RDO stage (r10); what is left is arithmetic depth plus wire
+  across the stage. The RTL changes of 7c822ae have been judged before wires
+  only (r12) and have not been placed. With the tree built, the worst miss is
+  the root gate's enable: its pin budget counts from the mean clock arrival
+  (860 to 1,030 ps), while the gate at the clock port is clocked at about 126
+  ps. Meeting it needs a change to the clock or port architecture (a wake-up
+  register on a delayed branch beside the gate, or ready held low while the
+  gate is closed), which is not started. Without latency balancing (r09) the
+  shallow branches clocked up to 400 ps early and hold repair met 9,027
+  endpoints; the balancing is on again, and r10's tree and hold repair are in
+  its record.
+- Utilization: 64.8% after the clock tree against 51 to 57%.
+- Routing and sign-off: no routed database exists on this machine. r08's
+  router was held to its first round (168,278 violations), and its sign-off
+  reports for timing, routing, power, IR drop and the rtl check were lost
+  with the machine before they finished. The idle-power script (tests/power)
+  has not run to a verdict: its model of r09's tree database compiled (one job
+  at a time; four jobs were killed for memory) and the simulation had not
+  finished. The scan shift simulation passes on r08's global-route netlist and
+  has not been run on a final netlist.
 - Two mutants survive the bench (see signoff/pending).
-
-## Sign-off on run r08
-
-signoff 1.6d was run on r08's final database, netlist and GDS one group at a
-time with its own `--out` (`--only logic`, `layout`, `timing`, `decks`, and
-`structure,crossings` again after the declarations of commit "Sign-off on
-r08's final netlist"). What had finished when this README was written:
-
-| check | result |
-|---|---|
-| size | open: 481,020 cells (at most 150,000) |
-| equiv | pass: the final netlist is proved equal to the synthesized one, with scan_en = 0 |
-| structure | pass, with cfg_bresp[0], cfg_rresp[0] and ec_side[7] constant and cfg_awaddr/araddr[1:0] unread by definition ([[allow]]) |
-| crossings | pass, with clk_cfg and clk_core declared related (divided by two, edges aligned); 207 crossings were unlisted before |
-| placement | pass |
-| antenna | pass (the kit has no antenna rules) |
-| drc | open: 21 of 24 rule items fail in the 250 windows read (M4 spacing the most), as expected after one router round |
-| lvs | open: 11,240 shorts, VDD to VSS among them; the other six items pass |
-| rtl, macros, grid, routing, power, ir, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions | still running, not judged here |
-| gatesim, goals, record | not run on the final netlist |
 
 ## Tools
 
