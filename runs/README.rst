@@ -93,6 +93,14 @@ something has its own record.
      -
      -
      - 72,058 with taps (tree)
+   * - :doc:`r10-placement-repair`
+     - clock tree (setup repaired before detailed placement, hold after the tree)
+     - -265 (placed), -1260 (tree)
+     - -1,833 (placed), -2,648 (tree)
+     - -20 (placed), -104 (tree, after 8,440 hold buffers)
+     -
+     -
+     - 72,249 with taps (tree)
    * - :doc:`r11-synthesis-trials` (r11)
      - floorplan (ABC speed script, frozen RTL)
      - -606 (before wires)
