@@ -151,6 +151,7 @@ machine, add a swap file before `make route`.
 | `make ci-flow` | the flow through global placement with the constraint, floorplan and early sign-off checks |
 | `make signoff` | every stage to GDS, the full sign-off run, then `make check-targets` and `make power-ratio` |
 | `make views` | netlist, abstract LEF, SDC per mode, SPEF and SS and FF Liberty in build/views from the final database (doc/integration.rst, Hand-off views); `VIEWS_ODB=... VIEWS_ALLOW_ESTIMATE=1` writes trial views from an unrouted database |
+| `scripts/unit_timing.sh MODULE` | one unit synthesized alone, its register paths at SS without wires or buffering, to rank logic depth |
 | `make check-targets` | utilization, gated-flop and SLVT shares, and clock insertion on the newest database |
 | `make power-ratio` | idle-to-full-load standard-cell power from the workload's activity |
 | `tests/targets/run_bad_inputs.sh [db]` | shows `check_targets.tcl` failing on an ungated copy and an SLVT-heavy copy of a database |
