@@ -24,9 +24,9 @@ tree. No single whole sign-off run has been made.
 
 ## Targets and results
 
-Function figures are from `signoff run --only bench`, `--only mutants,coverage`
-and the project's tests on commit 7c822ae (the bench and the RDO stage test
-also on 92d6047). Layout figures name their run; the runs' records in
+Function figures are from `signoff run --only lock,design,bench,mutants,coverage`
+on commit d9e7440 (RTL of 92d6047) and the project's tests on 7c822ae and
+92d6047. Layout figures name their run; the runs' records in
 [runs/](runs/README.rst) give the commits and reports. r08 ran the RTL of
 commit cf4a292 with the flow of 0641888 (270105d for routing); r09 ran the
 RTL of cf4a292 with the flow of 836c81a; r10 ran r09's netlist with the flow
@@ -85,7 +85,7 @@ Closed:
   tests/rdo, now with three extreme CUs), the control smoke test (tests/ctrl),
   cycles per CU at 6, 8 and 12 lanes (tests/lanes), the four-state Icarus
   simulation (tests/xcheck) and coverage in CI (96.1% of lines and 92.5% of
-  branches on commit 7c822ae).
+  branches on the RTL of commit 92d6047).
 - Constraints for the func and shift modes, the flow through the clock tree
   and global routing with the floorplan of the plan, scan stitching (16
   chains, ordered along clock branches), setup repair before detailed
