@@ -48,7 +48,7 @@ not measured yet.
 | SLVT share | at most 28% of cells | 1.8% (10,840 of 595,116) after placement | r10, place_repair.tcl |
 | clock insertion | clk_cfg within 50 ps of clk_core | 885.1 against 862.4 ps at SS (22.8 apart), 503.6 against 506.9 ps at FF, after 44 delay buffers; clk_core setup skew 562.9 ps at SS | r09, scripts/check_targets.tcl |
 | global route | no overflow | 0 on every layer, 4,200 mm of wire (r08); not run since | r08 |
-| idle power | at most 15% of full-load power | open: the model of r09's tree database is built, its workload simulation had not finished | tests/power |
+| idle power | at most 15% of full-load power | 0.28% (0.500 against 181.6 mW of standard-cell power at TT), not a verdict: the script fails because 448 of the 81,837 pins of the activity files were not matched | r09 tree database, tests/power |
 | static IR drop | at most 3% per rail | open | |
 | detailed route | no violations | 168,278 after the router's first round (r08) | r08 |
 | DRC, LVS | clean | DRC: 21 of 24 rule items fail in the windows read; LVS: 11,240 shorts (r08's GDS) | r08, signoff --only decks |
@@ -123,9 +123,11 @@ Open, with their figures in [signoff/pending](signoff/pending) and the runs in
   router was held to its first round (168,278 violations), and its sign-off
   reports for timing, routing, power, IR drop and the rtl check were lost
   with the machine before they finished. The idle-power script (tests/power)
-  has not run to a verdict: its model of r09's tree database compiled (one job
-  at a time; four jobs were killed for memory) and the simulation had not
-  finished. The scan shift simulation passes on r08's global-route netlist and
+  ran to its end for the first time, on r09's tree database (one compile job
+  at a time, since four were killed for memory; 7,131 s of simulation): 0.28%
+  idle to full-load standard-cell power, but it fails its own check because
+  448 of the 81,837 pins in the activity files were not matched, so the figure
+  is not a verdict. The scan shift simulation passes on r08's global-route netlist and
   has not been run on a final netlist.
 - Two mutants survive the bench (see signoff/pending).
 
