@@ -40,11 +40,22 @@ signoff_run() {
 }
 
 mkdir -p build/ci
+
+# the flow runs beside the function checks, since neither needs the other's results
+make ci-flow >build/ci/flow.log 2>&1 &
+flow_pid=$!
+flow_result() {
+  wait "$flow_pid"
+  local status=$?
+  cat build/ci/flow.log
+  return $status
+}
+
 step function signoff_run build/ci/function.log --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
 step lanes tests/run_tests.sh lanes
 step xcheck tests/run_tests.sh xcheck
 step model make -C model check
-step flow make ci-flow
+step flow flow_result
 
 echo "listed misses: $listed"
 echo "$passed passed, $failed failed"
