@@ -1,13 +1,14 @@
 #!/usr/bin/env bash
 # usage: tests/run_tests.sh [bench ['+test=NAME ...']...] [lanes] [xcheck], all three by default
+# BUILD sets the work folder and JOBS the compile threads
 set -u
 cd "$(dirname "$0")/.."
 
-BUILD=build/bench
+BUILD=${BUILD:-build/bench}
 KIT_SEQ=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 MACROS="tb/macros/fakeram7_128x64.sv tb/macros/fakeram_256x128.sv"
 BENCH_FILES="tb/imd_tb_harness.sv tb/grison_imd_tb.sv"
-VERILATOR_FLAGS="--binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4"
+VERILATOR_FLAGS="--binary --timing -Wno-fatal -Wno-lint -Wno-style -j ${JOBS:-4}"
 mkdir -p $BUILD/logs
 failures=0
 
