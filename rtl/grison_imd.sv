@@ -256,10 +256,23 @@ module grison_imd #(
   logic         rdo_enable;
   logic         out_enable;
   logic         decision_busy;
+  logic         engine_busy;
+  logic         awake;
 
-  // the pin terms wake an idle engine for the edge that takes a transfer,
-  // and the other terms hold the root gate open while work is left
-  assign core_enable = cu_valid | above_valid | ~rst_core_n | rst_core | cu_busy | above_busy | enable_changed | decision_busy;
+  // the gate enables come from flops only, because the root gate's clock pin
+  // is reached long before the registers and a port cannot meet its budget there
+  assign engine_busy = rst_core | cu_busy | above_busy | enable_changed | decision_busy;
+  assign core_enable = awake | engine_busy;
+
+  // wake on the free-running clock
+  imd_wake u_wake (
+    .clk(clk_core),
+    .rst_n_pin(rst_core_n),
+    .cu_valid(cu_valid),
+    .above_valid(above_valid),
+    .busy(engine_busy),
+    .awake(awake)
+  );
 
   imd_clock_gate u_cg_core (
     .clk(clk_core),
@@ -282,17 +295,18 @@ module grison_imd #(
     .gclk(gclk_rdo)
   );
 
-  // the output valid flops take the reset pin, so this gate opens for it too
+  // a valid flop holding 1 keeps this gate and the root gate open, so it
+  // still sees the reset pin at edge k
   imd_clock_gate u_cg_out (
     .clk(gclk_core),
-    .en(out_enable | ~rst_core_n),
+    .en(out_enable),
     .scan_en(scan_en),
     .gclk(gclk_out)
   );
 
   // resets
   imd_reset_reg u_rst_core (
-    .clk(gclk_core),
+    .clk(clk_core),
     .rst_n(rst_core_n),
     .rst(rst_core)
   );
@@ -345,7 +359,7 @@ module grison_imd #(
   imd_cu_in u_cu_in (
     .clk(gclk_core),
     .rst(rst_core),
-    .rst_n_pin(rst_core_n),
+    .awake(awake),
     .cu_valid(cu_valid),
     .cu_ready(cu_ready),
     .cu_first(cu_first),
@@ -368,7 +382,7 @@ module grison_imd #(
   imd_above_in u_above_in (
     .clk(gclk_core),
     .rst(rst_core),
-    .rst_n_pin(rst_core_n),
+    .awake(awake),
     .above_valid(above_valid),
     .above_ready(above_ready),
     .above_col(above_col),

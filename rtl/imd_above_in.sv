@@ -3,7 +3,7 @@ module imd_above_in
 (
   input  logic         clk,
   input  logic         rst,
-  input  logic         rst_n_pin,
+  input  logic         awake,
 
   input  logic         above_valid,
   output logic         above_ready,
@@ -27,6 +27,7 @@ module imd_above_in
 );
 
   logic                  accept;
+  logic                  ready_q;
   logic                  complete;
   logic                  low_valid;
   logic [63:0]           low_data;
@@ -74,10 +75,11 @@ module imd_above_in
   assign pending_next = (word_pending & ~write_now) | complete;
 
   always_ff @(posedge clk) begin
-    if (!rst_n_pin) above_ready <= 1'b0;
-    else if (rst) above_ready <= 1'b1;
-    else above_ready <= ~pending_next;
+    if (rst) ready_q <= 1'b1;
+    else ready_q <= ~pending_next;
   end
+
+  assign above_ready = ready_q & awake;
 
   // written flags, a column outside the line reading as unwritten. both
   // lookups are registered and corrected for the flag update at their edge,

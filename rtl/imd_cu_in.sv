@@ -3,7 +3,7 @@ module imd_cu_in
 (
   input  logic        clk,
   input  logic        rst,
-  input  logic        rst_n_pin,
+  input  logic        awake,
 
   input  logic        cu_valid,
   output logic        cu_ready,
@@ -37,6 +37,7 @@ module imd_cu_in
   logic [2:0] used;
   logic [2:0] used_next;
   logic       ready_next;
+  logic       ready_q;
   logic       enable_seen;
 
   assign accept = cu_valid & cu_ready;
@@ -63,12 +64,13 @@ module imd_cu_in
     end
   end
 
-  // the ready flop takes the reset pin, so it falls at the edge the reset starts
   always_ff @(posedge clk) begin
-    if (!rst_n_pin) cu_ready <= 1'b0;
-    else if (rst) cu_ready <= ctrl_enable;
-    else cu_ready <= ready_next;
+    if (rst) ready_q <= ctrl_enable;
+    else ready_q <= ready_next;
   end
+
+  // a beat can only be taken at an edge that the root gate passes
+  assign cu_ready = ready_q & awake;
 
   // beat register, written to the slot in the next cycle
   always_ff @(posedge clk) begin

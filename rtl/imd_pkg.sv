@@ -8,6 +8,7 @@ package imd_pkg;
   localparam int LINE_WORDS = 240;
   localparam int CU_SIZE = 16;
   localparam int CU_SLOTS = 4;
+  localparam int AWAKE_CYCLES = 8;
   localparam int VERSION = 1;
 
   // modes

@@ -265,6 +265,21 @@ module ctrl_tb;
     end
   end
 
+  // a handshake must complete at an edge that the root gate passes
+  logic cu_offer = 1'b0;
+  logic above_offer = 1'b0;
+
+  always @(negedge clk_core) begin
+    cu_offer = cu_valid && cu_ready;
+    above_offer = above_valid && above_ready;
+  end
+
+  always @(posedge clk_core) begin
+    #1;
+    if (cu_offer && dut.gclk_core !== 1'b1) fail("cu handshake at an edge that the root gate blocks");
+    if (above_offer && dut.gclk_core !== 1'b1) fail("above handshake at an edge that the root gate blocks");
+  end
+
   // handshakes are sampled at the falling edge before the rising edge that takes them
   task automatic wait_handshake_cu();
     logic taken;
@@ -453,13 +468,106 @@ module ctrl_tb;
     if (!cfg_awready || !cfg_wready || !cfg_arready || cfg_bvalid || cfg_rvalid) fail("cfg ports wrong after edge m");
   endtask
 
-  // idle: after the engine settles the root gate stops every edge
+  // idle: after the hold count the root gate stops every edge and both readies are 0
+  localparam int HOLD = imd_pkg::AWAKE_CYCLES;
+
   task automatic check_idle(input string name);
     int start_edges;
-    core_edges(8);
+    core_edges(HOLD + 2);
     start_edges = gated_edges;
     core_edges(40);
     if (gated_edges != start_edges) fail($sformatf("%s: engine clock ran %0d edges while idle", name, gated_edges - start_edges));
+    if (cu_ready || above_ready) fail($sformatf("%s: a ready is 1 while the engine sleeps", name));
+  endtask
+
+  task automatic wait_asleep();
+    int count = 0;
+    while (dut.core_enable !== 1'b0 && count < 5000) begin
+      core_edges(1);
+      count++;
+    end
+    if (count >= 5000) fail("the engine did not go to sleep");
+  endtask
+
+  // ENABLE written while asleep: cu_ready follows at the next edge and falls
+  // after the hold count, and the ready flop sees the edge
+  task automatic enable_while_asleep(input logic value);
+    wait_asleep();
+    fork
+      write_reg(12'h000, {31'b0, value});
+      begin
+        @(dut.ctrl_enable);
+        for (int i = 1; i <= HOLD + 1; i++) begin
+          @(posedge clk_core);
+          #DRIVE;
+          if (i == 1 && dut.u_cu_in.ready_q !== value) fail("the ready flop missed the edge after an ENABLE write");
+          if (cu_ready !== (value && i <= HOLD)) fail($sformatf("cu_ready %b at edge %0d after ENABLE was written to %b", cu_ready, i, value));
+        end
+      end
+    join
+  endtask
+
+  // the first half of a line word goes to a sleeping engine
+  task automatic wake_line_word(input int column, input logic [127:0] word);
+    line_queue[column].push_back(word);
+    above_valid <= 1'b1;
+    above_col <= 8'(column);
+    above_half <= 1'b0;
+    above_data <= word[63:0];
+    core_edges(1);
+    if (above_ready !== 1'b1 || dut.u_above_in.low_valid !== 1'b0) fail("above_ready did not rise one edge after above_valid");
+    core_edges(1);
+    if (dut.u_above_in.low_valid !== 1'b1) fail("the first line beat not taken two edges after above_valid");
+    above_half <= 1'b1;
+    above_data <= word[127:64];
+    wait_handshake_above();
+    above_valid <= 1'b0;
+  endtask
+
+  // the root gate blocks edge k, passes k + 1 to m for the registered reset,
+  // and the engine stays awake after m
+  task automatic reset_while_asleep(input int cycles);
+    int start_edges;
+    cu_t cu;
+    start_edges = gated_edges;
+    rst_core_n <= 1'b0;
+    core_edges(1);
+    if (gated_edges != start_edges) fail("the root gate passed edge k, so the engine was not asleep");
+    if (cu_ready || above_ready || rec_valid || ec_valid) fail("core ports not low after edge k while asleep");
+    core_in_reset = 1'b1;
+    repeat (cycles - 1) @(posedge clk_core);
+    #DRIVE;
+    rst_core_n <= 1'b1;
+    @(posedge clk_core);
+    core_in_reset = 1'b0;
+    #DRIVE;
+    if (gated_edges != start_edges + cycles) fail($sformatf("engine clock ran %0d edges from k + 1 to m, want %0d", gated_edges - start_edges, cycles));
+    if (dut.u_above_in.written !== '0 || dut.cu_count !== '0) fail("a written flag or CU_COUNT survived a reset while asleep");
+    check_core_restart(1'b1);
+    for (int i = 0; i < 256; i++) line_queue[i].delete();
+    cu = new_cu(make_desc(140, 20, 1'b0, 1'b1, 1'b0, 6'b010001, 1'b0));
+    line_queue[140].push_back({random64(), random64()});
+    cu.above = line_queue[140].pop_front();
+    expect_cu(cu);
+    cu_valid <= 1'b1;
+    cu_first <= 1'b1;
+    cu_data <= cu.data[0];
+    cu_desc <= cu.desc;
+    above_valid <= 1'b1;
+    above_col <= 8'd140;
+    above_half <= 1'b0;
+    above_data <= cu.above[63:0];
+    core_edges(1);
+    if (dut.u_cu_in.wr_valid !== 1'b1) fail("beat 0 offered after a reset while asleep not taken at m + 1");
+    if (dut.u_above_in.low_valid !== 1'b1) fail("line beat offered after a reset while asleep not taken at m + 1");
+    cu_valid <= 1'b0;
+    cu_first <= 1'b0;
+    above_half <= 1'b1;
+    above_data <= cu.above[127:64];
+    wait_handshake_above();
+    above_valid <= 1'b0;
+    send_beats(cu, 1, 31);
+    wait_drained(3000);
   endtask
 
   // the ready seen after edge m follows ENABLE
@@ -643,16 +751,21 @@ module ctrl_tb;
     check_reg(12'h004, 32'h0, "STATUS after W1C");
 
     // a W1C at the edge e at which the engine sets the bit, and one edge
-    // either side; the bit is set one edge after beat 0 is taken
+    // either side; the bit is set one edge after beat 0 is taken. the engine
+    // sleeps, so beat 0 is offered one cycle before the edge that takes it
     phase = "a W1C at the edge at which the engine sets the bit";
     for (int offset = -1; offset <= 1; offset++) begin
       cu = new_cu(make_desc(51, 9, 1'b1, 1'b0, 1'b0, 6'b000001, 1'b0));
       cu.desc[17] = 1'b1;
+      wait_asleep();
       @(posedge clk_cfg);
       #DRIVE;
-      for (int c = 1; c <= 4; c++) begin
-        @(posedge clk_core);
-        #DRIVE;
+      for (int c = 0; c <= 4; c++) begin
+        if (c > 0) begin
+          @(posedge clk_core);
+          #DRIVE;
+        end
+        if (c == 3 + offset && dut.u_cu_in.wr_valid !== 1'b1) fail($sformatf("beat 0 not taken at its edge, offset %0d", offset));
         if (c == 2) begin
           cfg_awvalid <= 1'b1;
           cfg_awaddr <= 12'h004;
@@ -665,7 +778,7 @@ module ctrl_tb;
           cfg_awvalid <= 1'b0;
           cfg_wvalid <= 1'b0;
         end
-        if (c == 2 + offset) begin
+        if (c == 1 + offset) begin
           cu_valid <= 1'b1;
           cu_first <= 1'b1;
           cu_data <= cu.data[0];
@@ -746,14 +859,39 @@ module ctrl_tb;
     wait_drained(3000);
     check_idle("after ENABLE cleared");
     if (cu_ready) fail("cu_ready high with ENABLE cleared");
-    write_reg(12'h000, 32'h1);
-    core_edges(4);
-    if (!cu_ready) fail("cu_ready did not follow ENABLE set while idle");
-    write_reg(12'h000, 32'h0);
-    core_edges(4);
-    if (cu_ready) fail("cu_ready did not follow ENABLE cleared while idle");
+    enable_while_asleep(1'b1);
+    enable_while_asleep(1'b0);
     check_idle("idle with ENABLE cleared");
-    write_reg(12'h000, 32'h1);
+    enable_while_asleep(1'b1);
+
+    phase = "a sleeping engine woken by cu_valid: cu_ready rises one edge after the offer";
+    check_idle("before the cu wake");
+    cu = new_cu(make_desc(63, 9, 1'b1, 1'b0, 1'b0, 6'b000100, 1'b0));
+    expect_cu(cu);
+    cu_valid <= 1'b1;
+    cu_first <= 1'b1;
+    cu_data <= cu.data[0];
+    cu_desc <= cu.desc;
+    core_edges(1);
+    if (cu_ready !== 1'b1 || dut.u_cu_in.wr_valid !== 1'b0) fail("cu_ready did not rise one edge after cu_valid");
+    core_edges(1);
+    if (dut.u_cu_in.wr_valid !== 1'b1) fail("beat 0 not taken two edges after cu_valid");
+    send_beats(cu, 1, 31);
+    wait_drained(3000);
+
+    phase = "a sleeping engine woken by above_valid, then a cu that reads the word";
+    check_idle("before the above wake");
+    wake_line_word(64, {random64(), random64()});
+    check_idle("after the line word that woke the engine");
+    cu = new_cu(make_desc(64, 9, 1'b1, 1'b1, 1'b0, 6'b000001, 1'b0));
+    send_cu(cu, 1'b0);
+    wait_drained(3000);
+
+    phase = "a core reset asserted while the engine sleeps, with a line word written and CUs counted";
+    send_line_word(150, {random64(), random64()});
+    check_idle("before a core reset while asleep");
+    if (dut.u_above_in.written[150] !== 1'b1 || dut.cu_count === '0) fail("nothing for the reset to clear");
+    reset_while_asleep(4);
 
     phase = "a cu cut short by cu_first";
     cu = new_cu(make_desc(61, 9, 1'b1, 1'b0, 1'b0, 6'b000001, 1'b0));

@@ -1,0 +1,32 @@
+module imd_wake
+  import imd_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n_pin,
+  input  logic cu_valid,
+  input  logic above_valid,
+  input  logic busy,
+  output logic awake
+);
+
+  localparam int HOLD_BITS = $clog2(AWAKE_CYCLES);
+
+  logic                 active;
+  logic [HOLD_BITS-1:0] hold;
+
+  assign active = cu_valid | above_valid | busy;
+
+  // no enable on these flops, so that synthesis infers no gate with the pins
+  // in its enable beside the root gate. the reset pin clears awake at edge k,
+  // so the masked readies fall there even when the root gate holds the ready flops
+  always_ff @(posedge clk) begin
+    if (!rst_n_pin) begin
+      awake <= 1'b0;
+      hold <= '0;
+    end else begin
+      awake <= active | (hold != '0);
+      hold <= active ? HOLD_BITS'(AWAKE_CYCLES - 1) : hold - HOLD_BITS'(hold != '0);
+    end
+  end
+
+endmodule
