@@ -243,8 +243,10 @@ those pins adds to it and must be budgeted by the SoC.
 An idle engine keeps its clocks running. The root clock gate behind the
 ``clk_core`` pin then stops the whole engine tree, and idle standard-cell
 power is at most 15% of full-load power. The SoC has nothing to do for this.
-A CU or line word offered to an idle engine is taken at the same edge as at
-a busy one, so idling adds no latency at the ports.
+An engine that has had no work for 8 cycles sleeps and holds ``cu_ready``
+and ``above_ready`` at 0. A CU or line word offered to it wakes it and is
+taken one edge later than at an awake engine, so a source must not wait for
+ready before it raises valid. Sustained traffic does not see the sleep.
 
 Scan
 ----

@@ -111,6 +111,40 @@ right) in bits ``[8i+7:8i]`` as an unsigned 8-bit value. Every 64-bit level
 beat carries level ``j`` (``j`` = 0 to 3) in bits ``[16j+15:16j]`` as a
 two's-complement 16-bit value.
 
+Sleep
+~~~~~
+
+The engine clock stops while the engine has no work. The engine is awake
+in the cycle after edge *e* if, at one of the edges of the hold count that
+end with *e*, ``cu_valid`` or ``above_valid`` was sampled 1 or the engine had
+work, and if ``rst_core_n`` has been sampled 1 at every edge since.
+Otherwise it sleeps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - value
+   * - work
+     - A CU from the edge that takes its beat 0 until the edge that takes
+       the last beat of both its outputs, a line word from the edge that
+       takes its second half until it is written, a W1C, ``STATS_CLEAR`` or
+       change of ``CTRL.ENABLE`` until the engine acts on it, and a core
+       reset from edge *k* + 1 to *m*.
+   * - hold count
+     - 8 edges (``AWAKE_CYCLES``), so edges *e* - 7 to *e*.
+   * - ``cu_ready``, ``above_ready`` while asleep
+     - 0.
+   * - wake latency
+     - A valid sampled 1 at edge *e* by a sleeping engine makes the ready of
+       the rules below visible after *e*, so the beat is taken at *e* + 1,
+       one edge later than at an awake engine.
+
+A stream with gaps shorter than the hold count, a stream to an engine that
+holds work, and the cycles after a core reset therefore see no change.
+Throughput and strip turnaround do not depend on sleep.
+
 CU input
 --------
 
@@ -160,13 +194,14 @@ same slot and ``STATUS.SYNC_ERR`` is set. After a core reset the port discards
 beats until one with ``cu_first`` = 1. The engine holds up to four CUs: two in
 process (search and rate-distortion stages) and two buffered.
 
-Outside a core reset, ``cu_ready`` is 1 while a CU is partly received, up to
-and including its last beat, and otherwise while ``CTRL.ENABLE`` is 1 and a CU
-slot is free. A CU whose beat 0 has been taken is therefore taken whole, and
-so is a CU that a beat with ``cu_first`` = 1 starts in its place. A write
-that changes ``CTRL.ENABLE`` takes effect at a ``clk_cfg`` edge, and
-``cu_ready`` follows it at the next ``clk_core`` edge, also when the engine
-is idle.
+Outside a core reset and while the engine is awake, ``cu_ready`` is 1 while
+a CU is partly received, up to and including its last beat, and otherwise
+while ``CTRL.ENABLE`` is 1 and a CU slot is free. A CU whose beat 0 has been
+taken is therefore taken whole, and so is a CU that a beat with
+``cu_first`` = 1 starts in its place. A write that changes ``CTRL.ENABLE``
+takes effect at a ``clk_cfg`` edge, and ``cu_ready`` follows it at the next
+``clk_core`` edge, also when the engine sleeps, because the change is work
+and wakes the engine.
 
 Row-above input
 ---------------
@@ -175,7 +210,8 @@ A line word is the bottom row of the CU above, 16 samples. It is sent as two
 beats with the same ``above_col``, ``above_half`` = 0 first. The word is
 written into the line RAM after its second beat. ``above_ready`` is 0 while an
 assembled word waits to be written, while the line RAM word at that column
-still holds a word that no CU has read, and during a core reset.
+still holds a word that no CU has read, during a core reset and while the
+engine sleeps.
 
 Each line word is read from the RAM once. A CU reads word ``column + 1`` if
 ``above_right_avail`` is 1. It takes its above word from the previous CU's
@@ -329,8 +365,8 @@ Line words do not count. Note that ``BUSY`` reads 0 in the single
 ``clk_core`` cycle in which the winner of the last held CU is handed to the
 output ports, because the ports count as busy only from the next edge.
 
-The root clock gate stops while the engine is idle, so ``CU_PERIOD`` equals
-the time between the two starts only when the engine did not go idle between
+The root clock gate stops while the engine sleeps, so ``CU_PERIOD`` equals
+the time between the two starts only when the engine did not sleep between
 them, as in a sustained stream of CUs.
 
 Core status (``STATUS``, ``CU_COUNT``, ``TURNAROUND_MAX`` and ``CU_PERIOD``)
@@ -415,7 +451,9 @@ later edge at which it is sampled 1.
        are 1 and both valids are 0.
 
 No handshake completes at edges *k* + 1 to *m*. A transfer offered in the
-first cycle after edge *m* completes at edge *m* + 1 and is processed.
+first cycle after edge *m* completes at edge *m* + 1 and is processed,
+because the reset is work and keeps the engine awake after edge *m*. A core
+reset that starts while the engine sleeps gives the same cycles.
 
 A core reset drops every accepted CU, every line word and written flag, any
 half-assembled word and every pending output. Both outputs restart at a packet

@@ -549,9 +549,13 @@ Resets and modes
 
 Each domain has its own active-low reset, synchronous to its clock
 (``rst_core_n`` and ``rst_cfg_n``). The pin is registered once per domain
-and then fanned out. The ready and valid output flops of each port take the
-pin directly, so that no port accepts a transfer while the logic behind it
-is in reset. A reset of one domain leaves the other running. A core reset
+and then fanned out. The core reset register ``u_rst_core`` runs on the
+free-running ``clk_core``, so the reset is registered whether the root gate
+is open or not, and the registered reset opens the root gate for edges
+*k* + 1 to *m*. No port accepts a transfer while the logic behind it is in
+reset. The valid output flops take the pin directly, and the readies of the
+input ports are masked by the wake register, which the pin clears. A reset
+of one domain leaves the other running. A core reset
 drops every accepted CU, every line word with its written flag and every
 pending output, and the SoC then restarts the CU row at its first CU. A
 configuration reset returns the registers to their defaults, so
@@ -584,9 +588,16 @@ Clock gating
 Gating has two levels. The root gate ``u_cg_core``, an ICG placed directly
 behind the ``clk_core`` pin, cuts the whole engine tree, the port registers
 included. Idle engines in multi-channel products keep their clocks running,
-so the tree must be cut near its root and not only at the leaves. The root
-enable is the OR of the terms below. Only the flops that form it run on the
-ungated clock.
+so the tree must be cut near its root and not only at the leaves.
+
+Every gate enable of the engine comes from flops. The root gate's clock pin
+is reached about 126 ps after the port, and the registers at the mean
+insertion of the tree (860 to 1,030 ps at SS in runs r09 and r10). An input
+budget counts from that mean arrival, so a path from an input pin to the
+root gate's enable misses by the insertion below the gate (1,034.5 ps in run
+r09), and no tree can recover it. The input pins reach only the wake
+register ``imd_wake``, which runs on the free-running ``clk_core`` and must
+be clocked at the mean arrival like a port register.
 
 .. list-table:: Root enable terms
    :header-rows: 1
@@ -594,21 +605,40 @@ ungated clock.
 
    * - term
      - needed for
-   * - ``cu_valid`` at the pin
-     - Beat 0 of a CU offered to an idle engine.
-   * - ``above_valid`` at the pin
-     - A line word offered to an idle engine.
+   * - ``awake`` (``imd_wake``)
+     - A CU or line word offered to a sleeping engine, and the hold count
+       after the last work.
    * - a line word waiting to be written
      - The RAM write after the second beat.
    * - a CU beat accepted and not yet written, until its slot is marked
        loaded
      - The last beats of an isolated CU, after ``cu_valid`` falls.
-   * - a CU slot loaded, a stage busy or an output pending
+   * - a CU slot loaded, a stage busy, an output pending or a command not
+       yet acted on
      - Normal work.
    * - ``CTRL.ENABLE`` differs from the engine-side copy
-     - ``cu_ready`` follows a change of ``ENABLE`` made while idle.
-   * - ``rst_core_n`` low at the pin, or the registered core reset active
-     - The synchronous reset needs clock edges.
+     - ``cu_ready`` follows a change of ``ENABLE`` made while asleep.
+   * - the registered core reset
+     - The synchronous reset needs edges *k* + 1 to *m*.
+
+``awake`` is sampled every cycle from ``cu_valid``, ``above_valid`` and the
+other terms, and it stays 1 for ``AWAKE_CYCLES`` (8) cycles after the last
+of them. A reset pin sampled 0 clears it. ``cu_ready`` and ``above_ready``
+are the port's ready flop ANDed with ``awake``, so a handshake can complete
+only at an edge that the root gate passes. A sleeping engine therefore holds
+both readies at 0, and a valid wakes it one edge before the transfer. The
+cycles are given in :doc:`interface`. One register serves both as the wake
+register and as the awake register, because a separate register for the pins
+would only add a cycle of wake latency. Only ``imd_wake``, with its three
+hold bits, and ``u_rst_core`` run on the ungated clock. Their flops have no
+enable, so that synthesis infers no gate with a pin in its enable beside the
+root gate. Leaf gates that synthesis infers for the load enables of the port
+registers do take pins, but they sit at the mean arrival like the registers.
+
+The output gate ``u_cg_out`` takes ``out_enable`` alone. A ``rec_valid`` or
+``ec_valid`` flop that holds 1 keeps its port busy, which holds both the
+output gate and the root gate open, so it sees the reset pin at edge *k* and
+falls there. A valid flop that holds 0 needs no edge.
 
 Unit gates (``imd_clock_gate``) sit below the root gate and are driven from
 the enables of ``imd_decision``. Leaf gates are inferred from register
@@ -683,7 +713,7 @@ leave on the east edge and the AXI4-Lite port is on the north edge.
      - contents
    * - west port strip, about 20 um
      - Input port registers and their hold buffers, the root gate beside the
-       ``clk_core`` pin, reset entry and ``scan_in``.
+       ``clk_core`` pin, the wake and reset registers and ``scan_in``.
    * - west macro column
      - ``u_line_ram`` (south) and ``u_cu_ram`` abutted in one stack, both
        mirrored (MY) so that their pins face east. A channel of at least

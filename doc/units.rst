@@ -2,7 +2,9 @@ Unit interfaces
 ===============
 
 All units run on the gated engine clock below ``u_cg_core`` and share the
-engine reset ``rst`` (active high, registered once from ``rst_core_n``).
+engine reset ``rst`` (active high, registered once from ``rst_core_n``). The
+reset register and ``imd_wake``, which forms the root gate's ``awake`` term
+and masks the input readies, run on the free-running ``clk_core``.
 Registers use clock enables, which synthesis maps to leaf clock gates, so a
 register is written only where its enable says so. Unit gates
 (``imd_clock_gate``) are instanced by ``grison_imd`` from the enables that

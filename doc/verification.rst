@@ -91,9 +91,11 @@ Project tests
 
 ``tests/search``, ``tests/rdo`` and ``tests/ctrl`` test the search stage,
 the RDO stage and the control units alone against the model or against the
-interface. ``tests/lanes`` measures cycles per CU at 6, 8 and 12 lanes and
-compares the turnaround counter with a probe of the RDO predictor's row
-strobe. ``tests/xcheck`` is a four-state Icarus simulation in which no
+interface. ``tests/ctrl`` also fails any CU or line-word handshake at an
+edge that the root gate blocks, wakes a sleeping engine by each valid, and
+resets it while it sleeps. ``tests/lanes`` measures cycles per CU at 6, 8
+and 12 lanes and compares the turnaround counter with a probe of the RDO
+predictor's row strobe. ``tests/xcheck`` is a four-state Icarus simulation in which no
 control output may be unknown after reset. ``scripts/run_ci.sh`` runs the
 function checks of signoff, these tests, the model's own check and the flow
 through global placement. ``tests/scan`` simulates the placed or final

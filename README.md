@@ -112,9 +112,11 @@ Open, with their figures in [signoff/pending](signoff/pending) and the runs in
   only (r12) and have not been placed. With the tree built, the worst miss is
   the root gate's enable: its pin budget counts from the mean clock arrival
   (860 to 1,030 ps), while the gate at the clock port is clocked at about 126
-  ps. Meeting it needs a change to the clock or port architecture (a wake-up
-  register on a delayed branch beside the gate, or ready held low while the
-  gate is closed), which is not started. Without latency balancing (r09) the
+  ps. The RTL now takes every gate enable from flops. The pins reach only the
+  wake register on the free-running clock, and the input readies are held low
+  while the engine sleeps (specification, Clock gating). This RTL has not been
+  placed, and the bench's idle and axi runs, written for the old interface,
+  fail on the new ready rule. Without latency balancing (r09) the
   shallow branches clocked up to 400 ps early and hold repair met 9,027
   endpoints; the balancing is on again, and r10's tree and hold repair are in
   its record.
