@@ -629,11 +629,12 @@ only at an edge that the root gate passes. A sleeping engine therefore holds
 both readies at 0, and a valid wakes it one edge before the transfer. The
 cycles are given in :doc:`interface`. One register serves both as the wake
 register and as the awake register, because a separate register for the pins
-would only add a cycle of wake latency. Only ``imd_wake``, with its three
-hold bits, and ``u_rst_core`` run on the ungated clock. Their flops have no
-enable, so that synthesis infers no gate with a pin in its enable beside the
-root gate. Leaf gates that synthesis infers for the load enables of the port
-registers do take pins, but they sit at the mean arrival like the registers.
+would only add a cycle of wake latency. Of the ``clk_core`` flops, only
+``imd_wake`` (awake and three hold bits) and ``u_rst_core`` run on the
+ungated clock. They have no enable, so that synthesis infers no gate with a
+pin in its enable beside the root gate. Leaf gates that synthesis infers for
+the load enables of the port registers do take pins, but they sit at the
+mean arrival like the registers.
 
 The output gate ``u_cg_out`` takes ``out_enable`` alone. A ``rec_valid`` or
 ``ec_valid`` flop that holds 1 keeps its port busy, which holds both the
