@@ -47,6 +47,15 @@ result is in flight and then checks the next CU. The window of
 ``reset_pulse`` was measured on the current search pipeline and must be
 moved if the search latency changes by more than about two cycles.
 
+A second extra bench, ``tests/wake/grison_imd_wake_tb.sv`` (run ``sleep``),
+checks the sleep rule of :doc:`interface` at the ports to the edge. The
+readies must hold for the hold count after power-on, after an ``ENABLE``
+write, after the last output beat of a CU and after a core reset that starts
+asleep, and be 0 from the next edge. A line word and a CU offered to a
+sleeping engine must be taken one edge late, and the CU is checked against
+the ``single`` vector set. The twelve runs predate the sleep rule and expect
+the readies of an idle engine at 1.
+
 Mutants without a test
 ----------------------
 

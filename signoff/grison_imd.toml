@@ -43,6 +43,11 @@ top = "grison_imd_directed_tb"
 files = ["tb/grison_imd_directed_tb.sv"]
 plusargs = ["+test=column", "+test=reset_pulse"]
 
+[[extra_bench]]
+top = "grison_imd_wake_tb"
+files = ["tests/wake/grison_imd_wake_tb.sv"]
+plusargs = ["+test=sleep"]
+
 # the outline frozen with the RTL (commit cf4a292): die 420.768 x 282.960 um
 [[goal]]
 figure = "die_area_um2"
