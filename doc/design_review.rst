@@ -29,10 +29,13 @@ Design review findings
        reset, meets a closed root gate. The handshake completes but beat 0
        and the descriptor are never stored, or the port stalls for good.
      - high
-     - Every port register sits behind the root gate, and the root enable
-       includes ``cu_valid`` and ``above_valid`` at the pins and a line word
-       waiting to be written.
-     - bench idle, reset_core
+     - The engine sleeps only after a hold count of idle cycles and then
+       holds both readies at 0, so a handshake can only complete at an edge
+       that the root gate passes. A wake register on the free-running
+       ``clk_core`` samples ``cu_valid`` and ``above_valid`` and opens the
+       root gate one edge later. A line word waiting to be written keeps the
+       gate open.
+     - bench idle, reset_core, axi; wake bench; tests/ctrl handshake check
    * - 2
      - In shift, unit and leaf gates follow enables that take random values,
        and the kit's ICG mapping ties SE low, so chain bits are lost.
@@ -85,9 +88,10 @@ Design review findings
        first cycle of internal reset, and an AXI write taken there was never
        answered.
      - medium
-     - The ready and valid output flops take the reset pin directly, and the
-       interface gives the exact cycles.
-     - bench reset_core, reset_cfg
+     - The reset pin clears the wake register at the first edge, which masks
+       both readies at once, and the valid output flops take the reset pin
+       directly. The interface gives the exact cycles.
+     - bench reset_core, reset_cfg; tests/ctrl reset while asleep
    * - 8
      - The quantizer makes four level words a cycle, so a strip's two
        candidates made 32 words in 8 cycles and the square 128 in 32, against
@@ -171,8 +175,9 @@ The second review worked the same way on the plan as revised after the first.
        accepted.
      - medium
      - The root enable has a term that is true while ``CTRL.ENABLE``
-       differs from the engine-side copy.
-     - bench idle
+       differs from the engine-side copy, and the same term wakes a sleeping
+       engine, so ``cu_ready`` follows at the next edge.
+     - bench idle; tests/ctrl enable change while asleep
    * - 17
      - A descriptor with below-left available asks for samples that are
        never coded first and that no port carries.
@@ -228,3 +233,15 @@ were worked through the same way, against the requirements and the plan.
        work, as the sizing rule of the specification allows. No function is
        cut.
      - first synthesis and its successors in runs/
+   * - 21
+     - The root gate stands at the clock entry, so its clock pin is reached
+       700 to 900 ps before the registers. An enable taken from
+       ``cu_valid``, ``above_valid`` or ``rst_core_n`` counts from the
+       registers' mean arrival plus the port budget and missed setup at the
+       gate by 1,034.5 ps (run r09) and 1,260.2 ps (run r10).
+     - high
+     - Every gate enable comes from flops. The wake register and the core
+       reset register run on the free-running ``clk_core``, and the input
+       readies are masked while the engine sleeps (the interface's Sleep
+       rule). The first transfer after a sleep waits one edge.
+     - wake bench; tests/ctrl; clock-tree runs from r14
