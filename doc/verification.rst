@@ -47,6 +47,15 @@ result is in flight and then checks the next CU. The window of
 ``reset_pulse`` was measured on the current search pipeline and must be
 moved if the search latency changes by more than about two cycles.
 
+A second extra bench, ``tests/wake/grison_imd_wake_tb.sv`` (run ``sleep``),
+checks the sleep rule of :doc:`interface` at the ports to the edge. The
+readies must hold for the hold count after power-on, after an ``ENABLE``
+write, after the last output beat of a CU and after a core reset that starts
+asleep, and be 0 from the next edge. A line word and a CU offered to a
+sleeping engine must be taken one edge late, and the CU is checked against
+the ``single`` vector set. The twelve runs predate the sleep rule and expect
+the readies of an idle engine at 1.
+
 Mutants without a test
 ----------------------
 
@@ -91,9 +100,11 @@ Project tests
 
 ``tests/search``, ``tests/rdo`` and ``tests/ctrl`` test the search stage,
 the RDO stage and the control units alone against the model or against the
-interface. ``tests/lanes`` measures cycles per CU at 6, 8 and 12 lanes and
-compares the turnaround counter with a probe of the RDO predictor's row
-strobe. ``tests/xcheck`` is a four-state Icarus simulation in which no
+interface. ``tests/ctrl`` also fails any CU or line-word handshake at an
+edge that the root gate blocks, wakes a sleeping engine by each valid, and
+resets it while it sleeps. ``tests/lanes`` measures cycles per CU at 6, 8
+and 12 lanes and compares the turnaround counter with a probe of the RDO
+predictor's row strobe. ``tests/xcheck`` is a four-state Icarus simulation in which no
 control output may be unknown after reset. ``scripts/run_ci.sh`` runs the
 function checks of signoff, these tests, the model's own check and the flow
 through global placement. ``tests/scan`` simulates the placed or final
