@@ -46,7 +46,7 @@ place: global_place
 
 cts: place
 	$(STAGE) cts --after place --sections "clock tree" \
-	  --inputs $(SDC) flow/tcl/setup.tcl flow/tcl/clock.tcl flow/tcl/post_cts.tcl flow/tcl/sram_clock.tcl \
+	  --inputs $(SDC) flow/tcl/setup.tcl flow/tcl/clock.tcl flow/tcl/gate_clone.tcl flow/tcl/post_cts.tcl flow/tcl/sram_clock.tcl \
 	  --outputs $(RESULTS)/4_cts.odb \
 	  -- $(ORFS) do-cts
 

@@ -12,53 +12,23 @@ foreach inst [$block getInsts] {
 }
 puts "clock: [llength $::sram_clocks] SRAM clock pins held back from the tree"
 
-# the root gate stands at the clock entry. Each unit gate stands at the mean place of the
-# pins that its clock drives (leaf gates and registers), so that its tree starts inside
-# its unit: in run r08, with the unit gates at the port, the mean clock path ran 829 um
-# (scripts/tree_depth.py). GRISON_UNIT_GATES=port puts them beside the root gate again.
-set unit_place [expr {[info exists ::env(GRISON_UNIT_GATES)] ? $::env(GRISON_UNIT_GATES) : "sinks"}]
-if {$unit_place ni {sinks port}} {
-  error "clock: GRISON_UNIT_GATES is $unit_place, not sinks or port"
-}
+# the root gate stands at the clock entry, and every gate below it beside its registers
 set dbu [$block getDbUnitsPerMicron]
 set box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
-set gate_x [expr {[$box xMax] + 6 * $dbu}]
-set gate_y [$box yMin]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set unit_gates {}
+set root [$block findInst u_cg_core.u_icg]
+if {$root eq "NULL"} {
+  error "clock: no root gate u_cg_core.u_icg"
+}
+$root setLocation [expr {[$box xMax] + 6 * $dbu}] [$box yMin]
+
+# the root and unit gates drive the die's trunk, so they take the stronger LVT gate
+set strong [[ord::get_db] findMaster ICGx2_ASAP7_75t_L]
 foreach inst [$block getInsts] {
-  if {![regexp {^u_cg_([a-z]+)\.u_icg$} [$inst getName] -> unit]} {
-    continue
+  if {[regexp {^u_cg_[a-z]+\.u_icg$} [$inst getName]]} {
+    $inst swapMaster $strong
   }
-  if {$unit eq "core" || $unit_place eq "port"} {
-    $inst setLocation $gate_x $gate_y
-    set gate_y [expr {$gate_y + 2 * $row_height}]
-    lappend unit_gates "[$inst getName] at the port"
-    continue
-  }
-  set sum_x 0
-  set sum_y 0
-  set count 0
-  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set sink [[$iterm getInst] getBBox]
-    incr sum_x [expr {([$sink xMin] + [$sink xMax]) / 2}]
-    incr sum_y [expr {([$sink yMin] + [$sink yMax]) / 2}]
-    incr count
-  }
-  if {$count == 0} {
-    error "clock: unit gate [$inst getName] drives no pin"
-  }
-  set x [expr {$sum_x / $count}]
-  set y [expr {$sum_y / $count}]
-  $inst setLocation $x $y
-  lappend unit_gates [format "%s at (%.1f, %.1f) um, the mean of %d sinks" [$inst getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $count]
 }
-foreach line $unit_gates {
-  puts "clock: $line"
-}
+source [file join [file dirname [info script]] gate_clone.tcl]
 
 # placement's repair buffers on the port net would drag the root gate's input back to their old places
 set port_buffers {}
