@@ -65,8 +65,16 @@ module imd_tb_harness (
   localparam int FILL_CUS = 3;
   localparam int MAX_ERRORS = 30;
 
-  // core cycles from an ENABLE change at a clk_cfg edge to cu_ready; the interface gives no figure
+  // a write of ENABLE reaches cu_ready at the next clk_core edge, but a configuration reset that clears
+  // ENABLE has no stated latency, so the bench allows these core cycles for it and waits as long after writes
   localparam int ENABLE_LATENCY = 6;
+
+  // sleep rule
+  localparam int AWAKE_CYCLES = 8;
+  localparam int ASLEEP = 0;
+  localparam int AWAKE = 1;
+  localparam int UNKNOWN = 2;
+  localparam longint NEVER = -64'sd1000000;
 
   // run settings
   real period_ns;
@@ -140,6 +148,8 @@ module imd_tb_harness (
   endtask
 
   task automatic finish_run();
+    $display("sleep model: %0d edges asleep, %0d awake with a known ready, %0d not predicted; wakes by cu_valid %0d, by above_valid %0d",
+             edges_asleep, edges_awake_checked, edges_unknown, cu_wakes, ab_wakes);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -376,9 +386,93 @@ module imd_tb_harness (
   int cu_blocked_run;
   int cu_blocked_max;
 
+  // sleep model, with work of uncertain length kept apart as possible work
+  longint sleep_work_edge;
+  longint sleep_maybe_edge;
+  longint cmd_edge;
+  longint cmd_maybe_edge;
+  longint enable_write_edge;
+  bit enable_write_value;
+  longint enable_reset_edge;
+  bit ctrl_enable;
+  bit engine_enable;
+  bit line_unwritten;
+  int words_since_reset;
+  bit cu_synced;
+  int cu_partial;
+  int cu_received;
+  int partial_before;
+  int held_before;
+  int sleep_state;
+  int cu_rule;
+  int above_rule;
+  longint cu_wake_edge;
+  longint ab_wake_edge;
+  int cu_wakes;
+  int ab_wakes;
+  int edges_asleep;
+  int edges_awake_checked;
+  int edges_unknown;
+
+  function automatic int cu_out_done();
+    return (rec_idx / CU_BEATS < ec_idx / EC_BEATS) ? rec_idx / CU_BEATS : ec_idx / EC_BEATS;
+  endfunction
+
+  function automatic bit enable_unknown(input longint edge_number);
+    return enable_reset_edge != NEVER && edge_number >= enable_reset_edge
+           && edge_number <= enable_reset_edge + ENABLE_LATENCY;
+  endfunction
+
+  // state in the cycle after an edge whose work is recorded
+  function automatic int sleep_after(input longint edge_number);
+    if (sleep_work_edge > edge_number - AWAKE_CYCLES)
+      return AWAKE;
+    if (sleep_maybe_edge > edge_number - AWAKE_CYCLES)
+      return UNKNOWN;
+    return ASLEEP;
+  endfunction
+
+  // state in the cycle after the next edge, if no valid is sampled there
+  function automatic int sleep_next();
+    longint next;
+    next = core_edge + 1;
+    if (!rst_core_n || core_rst_q1)
+      return UNKNOWN;
+    if (sleep_work_edge > next - AWAKE_CYCLES || cu_partial > 0 || cu_received > cu_out_done() || cmd_edge == core_edge)
+      return AWAKE;
+    if (sleep_maybe_edge > next - AWAKE_CYCLES || line_unwritten || cmd_edge == next || cmd_maybe_edge >= core_edge
+        || enable_unknown(next))
+      return UNKNOWN;
+    return ASLEEP;
+  endfunction
+
+  // readies of an awake engine in the cycle after the last edge
+  function automatic int cu_ready_rule();
+    if (cu_partial > 0)
+      return 1;
+    if (enable_unknown(core_edge - 1))
+      return UNKNOWN;
+    if (!engine_enable)
+      return 0;
+    if (cu_received - cu_out_done() < 4)
+      return 1;
+    return UNKNOWN;
+  endfunction
+
+  function automatic int above_ready_rule();
+    return (words_since_reset == 0) ? 1 : UNKNOWN;
+  endfunction
+
   always @(posedge clk_core) begin
     cu_hs = 1'b0;
     ab_hs = 1'b0;
+    partial_before = cu_partial;
+    held_before = cu_received - cu_out_done();
+
+    // commands that took effect at the last edge may count as work there, and surely count at this one
+    if (!core_rst_q1 && (cmd_edge == core_edge - 1 || cmd_maybe_edge == core_edge - 1 || enable_unknown(core_edge - 1))
+        && sleep_maybe_edge < core_edge - 1)
+      sleep_maybe_edge = core_edge - 1;
 
     // reset window from edge k+1 to m, and the edge after it
     if (core_rst_q1) begin
@@ -401,9 +495,66 @@ module imd_tb_harness (
       if (rec_valid === 1'b1 && $isunknown(rec_last))
         fail("rec_last is unknown while rec_valid is 1");
 
+      // sleep and wake
+      sleep_state = sleep_after(core_edge - 1);
+      cu_rule = cu_ready_rule();
+      above_rule = above_ready_rule();
+      if (above_ready === 1'b1)
+        line_unwritten = 1'b0;
+      if (sleep_state == ASLEEP)
+        edges_asleep = edges_asleep + 1;
+      else if (sleep_state == UNKNOWN)
+        edges_unknown = edges_unknown + 1;
+      else if (cu_rule != UNKNOWN || above_rule != UNKNOWN)
+        edges_awake_checked = edges_awake_checked + 1;
+      if (sleep_state == ASLEEP) begin
+        if (cu_ready !== 1'b0 || above_ready !== 1'b0)
+          fail($sformatf("engine asleep after edge %0d (last valid or work at edge %0d): cu_ready %b above_ready %b, both must be 0",
+                         core_edge - 1, sleep_work_edge, cu_ready, above_ready));
+      end else if (sleep_state == AWAKE) begin
+        if (cu_rule != UNKNOWN && cu_ready !== cu_rule[0])
+          fail($sformatf("engine awake after edge %0d (last valid or work at edge %0d): cu_ready %b, the CU input rule gives %0d",
+                         core_edge - 1, sleep_work_edge, cu_ready, cu_rule));
+        if (above_rule != UNKNOWN && above_ready !== above_rule[0])
+          fail($sformatf("engine awake after edge %0d (last valid or work at edge %0d): above_ready %b, the row-above rule gives %0d",
+                         core_edge - 1, sleep_work_edge, above_ready, above_rule));
+      end else if ((cu_rule == 1 && cu_ready === 1'b0) || (above_rule == 1 && above_ready === 1'b0)) begin
+        if ((cu_rule == 1 && cu_ready === 1'b1) || (above_rule == 1 && above_ready === 1'b1))
+          fail($sformatf("after edge %0d cu_ready %b and above_ready %b disagree on whether the engine is awake",
+                         core_edge - 1, cu_ready, above_ready));
+
+        // a sleeping engine has had no work for the hold count, so work of uncertain length is over
+        sleep_maybe_edge = NEVER;
+        line_unwritten = 1'b0;
+      end
+
       // input handshakes
       cu_hs = cu_valid && cu_ready;
       ab_hs = above_valid && above_ready;
+      if (sleep_state == ASLEEP && cu_valid === 1'b1)
+        cu_wake_edge = core_edge;
+      if (sleep_state == ASLEEP && above_valid === 1'b1)
+        ab_wake_edge = core_edge;
+      if (cu_hs && cu_wake_edge == core_edge - 1)
+        cu_wakes = cu_wakes + 1;
+      if (ab_hs && ab_wake_edge == core_edge - 1)
+        ab_wakes = ab_wakes + 1;
+      if (cu_hs) begin
+        if (cu_first) begin
+          cu_synced = 1'b1;
+          cu_partial = 1;
+        end else if (cu_synced && cu_partial > 0) begin
+          cu_partial = cu_partial + 1;
+        end
+        if (cu_partial == CU_BEATS) begin
+          cu_partial = 0;
+          cu_received = cu_received + 1;
+        end
+      end
+      if (ab_hs && above_half) begin
+        line_unwritten = 1'b1;
+        words_since_reset = words_since_reset + 1;
+      end
       if (cu_hs) begin
         cu_beats_hs = cu_beats_hs + 1;
         last_cu_hs_edge = core_edge;
@@ -412,7 +563,7 @@ module imd_tb_harness (
           last_cu_start_edge = core_edge;
           if (core_edge > cu_start_limit_edge)
             fail($sformatf("a CU started at edge %0d although CTRL.ENABLE is 0 since edge %0d",
-                           core_edge, cu_start_limit_edge - ENABLE_LATENCY));
+                           core_edge, cu_start_limit_edge - 1));
         end
       end
       if (ab_hs) begin
@@ -487,6 +638,27 @@ module imd_tb_harness (
       rec_idx = 0;
       ec_idx = 0;
     end
+
+    // work and valids of this edge; a reset pin sampled 0 cancels all earlier ones
+    if (!rst_core_n) begin
+      sleep_work_edge = NEVER;
+      sleep_maybe_edge = NEVER;
+      cu_synced = 1'b0;
+      cu_partial = 0;
+      cu_received = 0;
+      line_unwritten = 1'b0;
+      words_since_reset = 0;
+    end else if (core_seen_reset) begin
+      if (core_rst_q1 || cu_valid === 1'b1 || above_valid === 1'b1 || partial_before > 0 || cu_partial > 0
+          || held_before > 0 || cu_received > cu_out_done() || cmd_edge == core_edge - 1)
+        sleep_work_edge = core_edge;
+      if (line_unwritten || cmd_maybe_edge == core_edge - 1 || enable_unknown(core_edge))
+        sleep_maybe_edge = core_edge;
+    end
+    if (enable_write_edge == core_edge - 1)
+      engine_enable = enable_write_value;
+    if (enable_reset_edge != NEVER && core_edge == enable_reset_edge + ENABLE_LATENCY)
+      engine_enable = 1'b0;
     core_rst_q2 = core_rst_q1;
     core_rst_q1 = !rst_core_n;
   end
@@ -512,6 +684,31 @@ module imd_tb_harness (
   logic [1:0] r_hs_resp;
   longint cfg_reset_k;
   longint cfg_reset_m;
+  logic [11:0] cfg_write_addr;
+  logic [31:0] cfg_write_data;
+  logic [3:0] cfg_write_strb;
+
+  // commands that the engine acts on, and the ENABLE value
+  task automatic write_takes_effect();
+    if (cfg_write_addr[11:2] == 10'd0 && cfg_write_strb[0]) begin
+      if (cfg_write_data[0] != ctrl_enable) begin
+        enable_write_edge = core_edge;
+        enable_write_value = cfg_write_data[0];
+        cmd_edge = core_edge;
+      end
+      if (cfg_write_data[1])
+        cmd_edge = core_edge;
+      ctrl_enable = cfg_write_data[0];
+    end
+
+    // the interface does not say whether a write of zeros to the W1C bits counts as a W1C
+    if (cfg_write_addr[11:2] == 10'd1 && cfg_write_strb[1]) begin
+      if (cfg_write_data[9:8] != 2'b00)
+        cmd_edge = core_edge;
+      else
+        cmd_maybe_edge = core_edge;
+    end
+  endtask
 
   always @(posedge clk_cfg) begin
     if (cfg_rst_q1) begin
@@ -543,8 +740,12 @@ module imd_tb_harness (
     end
 
     if (!rst_cfg_n) begin
-      if (!cfg_rst_q1)
+      if (!cfg_rst_q1) begin
         cfg_reset_k = core_edge;
+        if (ctrl_enable)
+          enable_reset_edge = core_edge;
+      end
+      ctrl_enable = 1'b0;
       cfg_seen_reset = 1'b1;
       model_aw_done = 1'b0;
       model_w_done = 1'b0;
@@ -556,10 +757,13 @@ module imd_tb_harness (
       if (cfg_awvalid && cfg_awready) begin
         model_aw_done = 1'b1;
         aw_hs_edge = core_edge;
+        cfg_write_addr = cfg_awaddr;
       end
       if (cfg_wvalid && cfg_wready) begin
         model_w_done = 1'b1;
         w_hs_edge = core_edge;
+        cfg_write_data = cfg_wdata;
+        cfg_write_strb = cfg_wstrb;
       end
       if (cfg_bvalid && cfg_bready) begin
         model_b_pend = 1'b0;
@@ -569,6 +773,7 @@ module imd_tb_harness (
         model_b_pend = 1'b1;
         model_aw_done = 1'b0;
         model_w_done = 1'b0;
+        write_takes_effect();
       end
       if (cfg_rvalid && cfg_rready) begin
         model_r_pend = 1'b0;
@@ -681,8 +886,17 @@ module imd_tb_harness (
     write_ok(REG_CTRL, {31'd0, on}, 4'hF);
     enable_state = on;
     if (!on)
-      cu_start_limit_edge = w_hs_edge + ENABLE_LATENCY;
+      cu_start_limit_edge = w_hs_edge + 1;
     ticks(ENABLE_LATENCY);
+  endtask
+
+  task automatic wait_asleep(input int limit, input string what);
+    longint deadline;
+    deadline = core_edge + limit;
+    while (!(sleep_after(core_edge) == ASLEEP && sleep_next() == ASLEEP) && core_edge < deadline)
+      tick();
+    if (core_edge >= deadline)
+      fail($sformatf("%s: the engine is not known to sleep after %0d cycles", what, limit));
   endtask
 
   // run steps
@@ -860,7 +1074,8 @@ module imd_tb_harness (
     set_enable(1'b1);
     cu_total = cus;
 
-    // short core reset while idle, with CU 0 beat 0 and the first above beat offered from its first cycle
+    // short core reset that starts asleep, with CU 0 beat 0 and the first above beat offered from its first cycle
+    wait_asleep(20, "before the core reset at an idle engine");
     rst_core_n = 1'b0;
     tick();
     cu_manual = 1'b1;
@@ -1055,24 +1270,42 @@ module imd_tb_harness (
     longint enable_edge;
     longint start;
     int starts;
+    int wakes;
     int first_repeat;
-    $display("// review 1: idle engine with clocks running, above words and a CU at an idle engine, ENABLE while idle");
+    bit awake;
+    $display("// review 1: idle engine with clocks running, above words and a CU at a sleeping engine, ENABLE while idle");
     load_set(set_name == "" ? "single4" : set_name);
     if (num_cu < 2) begin
       fail("the idle run needs at least two CUs");
       finish_run();
     end
+
+    // the reset is work up to edge m, so above_ready holds for the hold count after it and the engine then sleeps
     power_on();
     for (int i = 0; i < 300; i++) begin
       tick();
-      if (above_ready !== 1'b1 || cu_ready !== 1'b0)
-        fail($sformatf("idle after reset with ENABLE 0: above_ready %b cu_ready %b", above_ready, cu_ready));
+      awake = core_edge - core_reset_m < AWAKE_CYCLES;
+      if (above_ready !== awake || cu_ready !== 1'b0)
+        fail($sformatf("idle after reset with ENABLE 0, %0d edges after m: above_ready %b cu_ready %b, expected %b and 0",
+                       core_edge - core_reset_m, above_ready, cu_ready, awake));
     end
     check_quiet(10, "idle after reset");
-    set_enable(1'b1);
-    ticks(300);
 
-    // above words arrive at an idle engine, up to the first column that is sent again
+    // ENABLE written while asleep is work, so cu_ready follows at the next edge and holds for the hold count
+    write_ok(REG_CTRL, 32'd1, 4'hF);
+    enable_state = 1'b1;
+    enable_edge = w_hs_edge;
+    if (core_edge > enable_edge + 2)
+      fail($sformatf("the ENABLE write at edge %0d returned at edge %0d, too late to see its wake", enable_edge, core_edge));
+    for (int i = 0; i < 300; i++) begin
+      awake = core_edge > enable_edge && core_edge - enable_edge <= AWAKE_CYCLES;
+      if (cu_ready !== awake || above_ready !== awake)
+        fail($sformatf("ENABLE set while asleep at edge %0d, %0d edges later: cu_ready %b above_ready %b, expected %b",
+                       enable_edge, core_edge - enable_edge, cu_ready, above_ready, awake));
+      tick();
+    end
+
+    // above words arrive at a sleeping engine, up to the first column that is sent again
     first_repeat = num_above;
     for (int i = num_above - 1; i >= 0; i--) begin
       for (int j = 0; j < i; j++) begin
@@ -1081,17 +1314,27 @@ module imd_tb_harness (
       end
     end
     cu_total = num_cu;
+    wait_asleep(20, "before the first line word");
+    wakes = ab_wakes;
     ab_limit = first_repeat;
     start = core_edge;
     while (ab_beats_hs < first_repeat && core_edge < start + 1000)
       tick();
     if (ab_beats_hs < first_repeat)
-      fail($sformatf("an idle engine took %0d of %0d above beats", ab_beats_hs, first_repeat));
+      fail($sformatf("a sleeping engine took %0d of %0d above beats", ab_beats_hs, first_repeat));
+    if (ab_wakes != wakes + 1)
+      fail($sformatf("%0d above beats were taken one edge after a sleeping engine sampled above_valid, expected 1",
+                     ab_wakes - wakes));
     check_quiet(300, "idle with the line written");
 
     // one CU alone, with no further traffic
+    wait_asleep(20, "before the single CU");
+    wakes = cu_wakes;
     cu_limit = CU_BEATS;
-    wait_outputs(1, timeout_for(1), "single CU at an idle engine");
+    wait_outputs(1, timeout_for(1), "single CU at a sleeping engine");
+    if (cu_wakes != wakes + 1)
+      fail($sformatf("%0d CU beats were taken one edge after a sleeping engine sampled cu_valid, expected 1",
+                     cu_wakes - wakes));
     check_quiet(500, "after a single CU");
     ab_limit = num_above;
 
@@ -1114,9 +1357,9 @@ module imd_tb_harness (
     enable_edge = w_hs_edge;
     while (cu_starts == starts && core_edge < enable_edge + 100)
       tick();
-    if (cu_starts == starts || last_cu_start_edge <= enable_edge || last_cu_start_edge > enable_edge + ENABLE_LATENCY)
-      fail($sformatf("CU offered while ENABLE was 0 was taken at edge %0d, ENABLE was set at edge %0d",
-                     last_cu_start_edge, enable_edge));
+    if (cu_starts == starts || last_cu_start_edge != enable_edge + 2)
+      fail($sformatf("CU offered while ENABLE was 0 was taken at edge %0d, ENABLE was set at edge %0d, so expected %0d",
+                     last_cu_start_edge, enable_edge, enable_edge + 2));
 
     // the rest back to back
     cu_limit = num_cu * CU_BEATS;
@@ -1202,16 +1445,27 @@ module imd_tb_harness (
 
   // a CU beat with cu_first, placed at a chosen edge, cuts the partial CU before it
   task automatic cut_beat_at(input longint edge_number, input logic [31:0] desc);
-    tick_to(edge_number - 1);
+    int state;
+    int taken;
+    tick_to(edge_number - 2);
+    taken = cu_beats_hs;
     cu_manual = 1'b1;
-    man_cu_valid = 1'b1;
     man_cu_first = 1'b1;
     man_cu_data = 64'h0123_4567_89ab_cdef;
     man_cu_desc = desc;
+
+    // a sleeping engine takes the beat one edge after it samples valid, so valid rises one edge early
+    state = sleep_next();
+    if (state == UNKNOWN)
+      fail($sformatf("cu_first beat meant for edge %0d: the sleep state before that edge is not known", edge_number));
+    man_cu_valid = (state == ASLEEP);
+    tick();
+    man_cu_valid = 1'b1;
     tick();
     man_cu_valid = 1'b0;
-    if (last_cu_hs_edge != edge_number)
-      fail($sformatf("cu_first beat meant for edge %0d was taken at edge %0d", edge_number, last_cu_hs_edge));
+    if (last_cu_hs_edge != edge_number || cu_beats_hs != taken + 1)
+      fail($sformatf("cu_first beat meant for edge %0d (engine %s before it) was taken at edge %0d, %0d beats taken",
+                     edge_number, state == ASLEEP ? "asleep" : "awake", last_cu_hs_edge, cu_beats_hs - taken));
   endtask
 
   // back-to-back reads, one every four clk_core edges, until (data & mask) == value
@@ -1570,6 +1824,35 @@ module imd_tb_harness (
     ab_blocked_max = 0;
     cu_blocked_run = 0;
     cu_blocked_max = 0;
+    sleep_work_edge = NEVER;
+    sleep_maybe_edge = NEVER;
+    cmd_edge = NEVER;
+    cmd_maybe_edge = NEVER;
+    enable_write_edge = NEVER;
+    enable_write_value = 1'b0;
+    enable_reset_edge = NEVER;
+    ctrl_enable = 1'b0;
+    engine_enable = 1'b0;
+    line_unwritten = 1'b0;
+    words_since_reset = 0;
+    cu_synced = 1'b0;
+    cu_partial = 0;
+    cu_received = 0;
+    partial_before = 0;
+    held_before = 0;
+    sleep_state = UNKNOWN;
+    cu_rule = UNKNOWN;
+    above_rule = UNKNOWN;
+    cu_wake_edge = NEVER;
+    ab_wake_edge = NEVER;
+    cu_wakes = 0;
+    ab_wakes = 0;
+    edges_asleep = 0;
+    edges_awake_checked = 0;
+    edges_unknown = 0;
+    cfg_write_addr = '0;
+    cfg_write_data = '0;
+    cfg_write_strb = '0;
     for (int i = 0; i < MAX_CU; i++) begin
       rec_cu_edge[i] = -1;
       ec_cu_edge[i] = -1;
