@@ -562,8 +562,8 @@ module imd_tb_harness (
           cu_starts = cu_starts + 1;
           last_cu_start_edge = core_edge;
           if (core_edge > cu_start_limit_edge)
-            fail($sformatf("a CU started at edge %0d although CTRL.ENABLE is 0 since edge %0d",
-                           core_edge, cu_start_limit_edge - 1));
+            fail($sformatf("a CU started at edge %0d, after edge %0d, the last at which CTRL.ENABLE allowed one",
+                           core_edge, cu_start_limit_edge));
         end
       end
       if (ab_hs) begin
