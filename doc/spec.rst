@@ -610,8 +610,8 @@ be clocked at the mean arrival like a port register.
        after the last work.
    * - a line word waiting to be written
      - The RAM write after the second beat.
-   * - a CU beat accepted and not yet written, until its slot is marked
-       loaded
+   * - a CU from the edge that takes its beat 0 until its last beat is
+       written and its slot is marked loaded
      - The last beats of an isolated CU, after ``cu_valid`` falls.
    * - a CU slot loaded, a stage busy, an output pending or a command not
        yet acted on

@@ -53,8 +53,8 @@ readies must hold for the hold count after power-on, after an ``ENABLE``
 write, after the last output beat of a CU and after a core reset that starts
 asleep, and be 0 from the next edge. A line word and a CU offered to a
 sleeping engine must be taken one edge late, and the CU is checked against
-the ``single`` vector set. The twelve runs predate the sleep rule and expect
-the readies of an idle engine at 1.
+the ``single`` vector set. The main bench's twelve runs also follow the
+sleep state at every edge and fail on a ready that the rule forbids.
 
 Mutants without a test
 ----------------------
