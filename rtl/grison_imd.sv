@@ -258,10 +258,11 @@ module grison_imd #(
   logic         decision_busy;
   logic         engine_busy;
   logic         awake;
+  logic         gate_reset;
 
   // the gate enables come from flops only, because the root gate's clock pin
   // is reached long before the registers and a port cannot meet its budget there
-  assign engine_busy = rst_core | cu_busy | above_busy | enable_changed | decision_busy;
+  assign engine_busy = gate_reset | cu_busy | above_busy | enable_changed | decision_busy;
   assign core_enable = awake | engine_busy;
 
   // wake on the free-running clock
@@ -271,7 +272,8 @@ module grison_imd #(
     .cu_valid(cu_valid),
     .above_valid(above_valid),
     .busy(engine_busy),
-    .awake(awake)
+    .awake(awake),
+    .gate_reset(gate_reset)
   );
 
   imd_clock_gate u_cg_core (
@@ -760,6 +762,7 @@ module grison_imd #(
     .cu_count(cu_count),
     .turnaround_max(turnaround_max),
     .cu_period(cu_period),
+    .gate_reset(gate_reset),
     .search_enable(search_enable),
     .rdo_enable(rdo_enable),
     .out_enable(out_enable),

@@ -111,6 +111,7 @@ module imd_decision
   output logic [7:0]   turnaround_max,
   output logic [31:0]  cu_period,
 
+  input  logic         gate_reset,
   output logic         search_enable,
   output logic         rdo_enable,
   output logic         out_enable,
@@ -477,9 +478,9 @@ module imd_decision
   assign status_busy = cu_held | (rdo_state != RDO_IDLE) | rec_busy | ec_busy;
 
   // clock enables
-  assign search_enable = rst | search_active;
-  assign rdo_enable = rst | (rdo_state == RDO_RUN);
-  assign out_enable = rst | rec_start | rec_busy | ec_busy;
+  assign search_enable = gate_reset | search_active;
+  assign rdo_enable = gate_reset | (rdo_state == RDO_RUN);
+  assign out_enable = gate_reset | rec_start | rec_busy | ec_busy;
   assign busy = (loaded_count != 3'd0) | search_active | result_pending | (rdo_state != RDO_IDLE) | rec_start | rec_busy | ec_busy | command_now;
 
 endmodule

@@ -6,7 +6,8 @@ module imd_wake
   input  logic cu_valid,
   input  logic above_valid,
   input  logic busy,
-  output logic awake
+  output logic awake,
+  output logic gate_reset
 );
 
   localparam int HOLD_BITS = $clog2(AWAKE_CYCLES);
@@ -27,6 +28,12 @@ module imd_wake
       awake <= active | (hold != '0);
       hold <= active ? HOLD_BITS'(AWAKE_CYCLES - 1) : hold - HOLD_BITS'(hold != '0);
     end
+  end
+
+  // a copy of the core reset for the gate enables alone, kept in this unit so that
+  // synthesis does not merge it with u_rst_core and its reset tree
+  always_ff @(posedge clk) begin
+    gate_reset <= ~rst_n_pin;
   end
 
 endmodule
