@@ -1,8 +1,8 @@
 Runs
 ====
 
-Each row is one run of the flow on the full RTL at 8 threads (detailed routing
-at the count its record gives). WNS and TNS are
+Each row is one run of the flow on the full RTL at 8 threads (12 from r13 on,
+and detailed routing at the count its record gives). WNS and TNS are
 setup at SS in func mode, hold is at FF, and both come from
 ``scripts/report_timing.tcl`` with the parasitics of the stage reached (none
 at synthesis). Overflow is global routing's, and the DRC count the router's.
@@ -117,3 +117,27 @@ something has its own record.
      -
      -
      -
+   * - :doc:`r13-gate-split` (r13)
+     - detailed placement (RTL of 92d6047, 12 threads)
+     - -297 (placed)
+     - -1,701 (placed)
+     - -20 (placed)
+     -
+     -
+     -
+   * - :doc:`r13-gate-split` (r13a)
+     - clock tree of r13, gates whole, no repair after it
+     - -1200 (tree)
+     - -2,448 (tree)
+     - -249 (tree)
+     -
+     -
+     - 69,139 with taps (tree)
+   * - :doc:`r13-gate-split` (r13b)
+     - clock tree of r13, gates split by tile, no repair after it
+     - -1074 (tree)
+     - -2,397 (tree)
+     - -187 (tree)
+     -
+     -
+     - 69,212 with taps (tree)
