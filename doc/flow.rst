@@ -292,14 +292,22 @@ Placement
 Global placement is timing-driven and routability-driven at a target
 density of 0.62. ``scan_stitch.tcl`` orders the chains after it (Scan
 below). Before detailed placement, ``place_repair.tcl`` repairs setup on
-placement parasitics with the flow's repair (sizing, threshold-voltage
-swaps, buffering and cloning), and this is the one step in which SLVT cells
-are free. It prints the SLVT share; ``scripts/check_targets.tcl`` holds it
-to 28%. Detailed placement then legalizes the repaired cells with the rest.
-In run r10 the repair took setup at SS from -546.8 to -251.0 ps in 22
-minutes, and the block then held 10,840 SLVT cells (1.8%, see the r10
-record for where they came from); it stops where sizing and buffering no longer help, and the paths that are
-left are long arithmetic in the RDO stage.
+placement parasitics, and this is the one step in which SLVT cells are free.
+It first reads the worst slack at the output of every logic cell and makes
+SLVT every cell below ``GRISON_VT_SLACK`` (-200 ps), reading all cells before
+the first swap because each swap makes the next query time the block again.
+The flow's repair (sizing, threshold-voltage swaps, buffering and cloning)
+then works on what is left, with every clock gate held by ``set_dont_touch``
+so that the clock-tree step finds the gates of the netlist. The step prints
+the SLVT share, and ``scripts/check_targets.tcl`` holds it to 28%. Detailed
+placement then legalizes the repaired cells with the rest.
+
+In run r13 the repair alone stalled at -291 ps after swapping 3,037 cells,
+since it works on one path at a time and tens of thousands of paths fail
+together. Swapping every cell below -120 ps took the placed WNS from -296.9
+to -168.3 ps, and every cell below 0 ps no further (-168.5 ps), so SLVT buys
+about 130 ps on the worst paths and the rest is logic depth. Below -200 ps lie
+114,426 cells, about 20% of the block.
 
 Scan
 ----
@@ -361,8 +369,20 @@ arrives within 12 ps of ``clk_core``, so that the crossings keep their hold
 margin. Clock wires are estimated on M5 (``set_wire_rc -clock -layer M5``),
 and the tree uses ``BUFx12f``, ``BUFx8`` and ``BUFx4f`` in LVT. Before the
 tree is built, ``clock.tcl`` places the root gate beside the ``clk_core`` port
-and each unit gate at the mean place of the pins that its clock drives
-(``GRISON_UNIT_GATES=port`` puts them beside the root gate, as in run r08).
+and gives the root and unit gates ``ICGx2`` in LVT. ``gate_clone.tcl`` then
+splits every gate below the root whose sinks span more than 100 um
+(``GRISON_GATE_TILE``): each 100 um tile that holds at least eight of its
+sinks gets a copy of the gate, with the same clock, enable and test enable,
+at the mean place of those sinks, smaller groups join the nearest copy, and
+every gate ends at the mean place of its own sinks. Only the root gate's tree
+then crosses the die. In run r13 the split took the mean clock path from 765
+to 601 um and the mean insertion at SS from 983 to 924 ps (trials r13a and
+r13b). The wake registers of ``imd_wake`` leave the tree builder too. After
+the tree, ``post_cts.tcl`` clocks them on a chain of ``BUFx4f`` stages of
+their own from the port, ``GRISON_WAKE_LEAD`` (350 ps) ahead of the mean
+arrival, because they take the input pins, whose budgets count from the
+mean arrival, and drive the root gate's enable, whose gate is clocked at the
+port. They are listed as offset registers in ``signoff/grison_imd.toml``.
 The tree builder's latency balancing is on. Run r09 turned it off
 (``CTS_INSERTION_DELAY = 0``, ``-no_insertion_delay``): the mean path lost
 its 16 delay buffers and the mean insertion at SS fell from 1,081 to 862 ps,

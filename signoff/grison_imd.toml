@@ -32,6 +32,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the 16 chains stitched after placement, so the RTL ties scan_out low and leaves scan_in unread"
 
+# the wake registers take cu_valid, above_valid and rst_core_n and drive the root gate's enable,
+# which is clocked at the clk_core port: the flow clocks them 350 ps ahead of the mean arrival
+# (flow, Clock tree), so that the pins keep 200 ps and the enable keeps the rest of the cycle
+[[timing.offset]]
+name = ["u_wake/*"]
+reason = "the root gate's enable comes from these registers and the gate is clocked at the port, about 800 ps before the mean arrival, so they run on an early branch of their own between the two budgets"
+
 [power]
 mode = "func"
 workload = "test=workload"

@@ -12,6 +12,16 @@ foreach inst [$block getInsts] {
 }
 puts "clock: [llength $::sram_clocks] SRAM clock pins held back from the tree"
 
+# the wake registers drive the root gate's enable, so post_cts.tcl clocks them on an early branch
+set ::wake_registers {}
+foreach inst [$block getInsts] {
+  if {[string match u_wake/* [$inst getName]] && [[$inst getMaster] isSequential]} {
+    lappend ::wake_registers [$inst getName]
+    [$inst findITerm CLK] disconnect
+  }
+}
+puts "clock: [llength $::wake_registers] wake registers held back from the tree"
+
 # the root gate stands at the clock entry, and every gate below it beside its registers
 set dbu [$block getDbUnitsPerMicron]
 set box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]

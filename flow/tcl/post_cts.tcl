@@ -54,6 +54,69 @@ if {abs($core_arrival - $cfg_arrival) > 50} {
   error "clk_cfg and clk_core insertion still differ by [expr {$core_arrival - $cfg_arrival}] ps"
 }
 
+# the wake registers take the pins, against the mean arrival, and drive the root gate's enable,
+# which is clocked at the port. A branch of their own clocks them GRISON_WAKE_LEAD ps ahead of the
+# mean (listed as offset registers in signoff/grison_imd.toml), so that both paths keep a margin.
+set wake_lead [expr {[info exists ::env(GRISON_WAKE_LEAD)] ? $::env(GRISON_WAKE_LEAD) : 350}]
+set ::wake_pins {}
+set sum_x 0
+set sum_y 0
+foreach name $::wake_registers {
+  set inst [$block findInst $name]
+  [$inst findITerm CLK] connect [[$block findBTerm clk_core] getNet]
+  lappend ::wake_pins [sta::find_pin "$name/CLK"]
+  set box [$inst getBBox]
+  incr sum_x [$box xMin]
+  incr sum_y [$box yMin]
+}
+# arrival at the driver of the wake registers' clock net, which sits beside them
+proc wake_arrival {} {
+  set name [lindex $::wake_registers 0]
+  set net [[[[ord::get_db_block] findInst $name] findITerm CLK] getNet]
+  set driver [::sram_clock::driver $net]
+  if {$driver eq "NULL"} {
+    return 0.0
+  }
+  sta::worst_slack_cmd max
+  set arrival [::sram_clock::arrival_ps [sta::find_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] clk_core]
+  if {$arrival eq ""} {
+    error "clock: no clk_core arrival at the driver of $name"
+  }
+  return $arrival
+}
+proc add_wake_delay {count} {
+  for {set i 0} {$i < $count} {incr i} {
+    set name "clk_wake_delay_$::wake_delays"
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $::wake_pins -location $::wake_location \
+      -buffer_name $name -net_name $name
+    incr ::wake_delays
+  }
+  estimate_parasitics -placement
+  return [wake_arrival]
+}
+set ::wake_delays 0
+if {[llength $::wake_pins]} {
+  set count [llength $::wake_pins]
+  set ::wake_location [list [expr {$sum_x / $count / double($dbu)}] [expr {$sum_y / $count / double($dbu)}]]
+  estimate_parasitics -placement
+  set target [expr {$core_arrival - $wake_lead}]
+  set wake_arrival [wake_arrival]
+  if {$wake_arrival < $target - 20} {
+    set before [add_wake_delay 1]
+    set wake_arrival [add_wake_delay 1]
+    set step [expr {max(5.0, $wake_arrival - $before)}]
+    set more [expr {int(($target - $wake_arrival) / $step)}]
+    if {$more > 0} {
+      set wake_arrival [add_wake_delay $more]
+    }
+    while {$wake_arrival < $target - $step / 2 && $::wake_delays < 80} {
+      set wake_arrival [add_wake_delay 1]
+    }
+  }
+  puts [format "clock: %d wake registers at %.1f ps behind %d buffers, %.1f ps ahead of the clk_core mean" \
+    $count $wake_arrival $::wake_delays [expr {$core_arrival - $wake_arrival}]]
+}
+
 # port budgets now count from the built tree
 set ::clock_tree_built 1
 source $::env(GRISON_SDC)

@@ -173,6 +173,8 @@ namespace eval ::sram_clock {
 
 # arrival at the output of the newest buffer in front of a macro's clock pin
 proc ::sram_clock::pad_arrival {label clock} {
+  # arrivals at a new buffer exist only once the block is timed again
+  sta::worst_slack_cmd max
   set arrival [arrival_ps [sta::find_pin "$label/Y"] $clock]
   if {$arrival eq ""} {
     error "sram_clock: no $clock arrival at $label/Y"
