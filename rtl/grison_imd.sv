@@ -256,14 +256,20 @@ module grison_imd #(
   logic         rdo_enable;
   logic         out_enable;
   logic         decision_busy;
+  logic         command_pending;
   logic         engine_busy;
+  logic         write_pending;
+  logic         engine_work;
   logic         awake;
   logic         gate_reset;
 
-  // the gate enables come from flops only, because the root gate's clock pin
-  // is reached long before the registers and a port cannot meet its budget there
-  assign engine_busy = gate_reset | cu_busy | above_busy | enable_changed | decision_busy;
-  assign core_enable = awake | engine_busy;
+  // the root gate's clock pin is reached long before the registers, so its
+  // enable takes the early-clocked imd_wake registers alone. work and register
+  // writes reach it only through the awake register, one edge later
+  assign engine_busy = cu_busy | above_busy | decision_busy;
+  assign write_pending = enable_changed | command_pending;
+  assign engine_work = engine_busy | write_pending;
+  assign core_enable = awake | gate_reset;
 
   // wake on the free-running clock
   imd_wake u_wake (
@@ -271,7 +277,7 @@ module grison_imd #(
     .rst_n_pin(rst_core_n),
     .cu_valid(cu_valid),
     .above_valid(above_valid),
-    .busy(engine_busy),
+    .busy(engine_work),
     .awake(awake),
     .gate_reset(gate_reset)
   );
@@ -766,6 +772,7 @@ module grison_imd #(
     .search_enable(search_enable),
     .rdo_enable(rdo_enable),
     .out_enable(out_enable),
+    .command_pending(command_pending),
     .busy(decision_busy)
   );
 

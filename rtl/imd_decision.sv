@@ -115,6 +115,7 @@ module imd_decision
   output logic         search_enable,
   output logic         rdo_enable,
   output logic         out_enable,
+  output logic         command_pending,
   output logic         busy
 );
 
@@ -481,6 +482,7 @@ module imd_decision
   assign search_enable = gate_reset | search_active;
   assign rdo_enable = gate_reset | (rdo_state == RDO_RUN);
   assign out_enable = gate_reset | rec_start | rec_busy | ec_busy;
-  assign busy = (loaded_count != 3'd0) | search_active | result_pending | (rdo_state != RDO_IDLE) | rec_start | rec_busy | ec_busy | command_now;
+  assign busy = (loaded_count != 3'd0) | search_active | result_pending | (rdo_state != RDO_IDLE) | rec_start | rec_busy | ec_busy;
+  assign command_pending = command_now;
 
 endmodule

@@ -15,8 +15,11 @@ module imd_wake
   logic                 active;
   logic [HOLD_BITS-1:0] hold;
 
-  assign active = cu_valid | above_valid | busy;
+  // the reset is work up to edge m, so the engine stays awake after it
+  assign active = cu_valid | above_valid | busy | gate_reset;
 
+  // every register that feeds the root gate's enable is in this unit and nothing
+  // else, because the layout clocks the unit on an early branch of its own.
   // no enable on these flops, so that synthesis infers no gate with the pins
   // in its enable beside the root gate. the reset pin clears awake at edge k,
   // so the masked readies fall there even when the root gate holds the ready flops
