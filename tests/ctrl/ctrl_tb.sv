@@ -280,6 +280,34 @@ module ctrl_tb;
     if (above_offer && dut.gclk_core !== 1'b1) fail("above handshake at an edge that the root gate blocks");
   end
 
+  // the root gate's enable is the two imd_wake registers and nothing else
+  always @(negedge clk_core) begin
+    if (dut.core_enable !== (dut.awake | dut.gate_reset)) fail("root enable differs from awake | gate_reset");
+  end
+
+  // the root gate may block an edge only from an engine without work. a register
+  // write finds it closed at most for the first edge after the write
+  logic awake_before = 1'b0;
+  logic enable_before = 1'b0;
+  logic toggle_before = 1'b0;
+  int   awake_falls = 0;
+  int   blocked_edges = 0;
+  int   write_pauses = 0;
+
+  always @(negedge clk_core) begin
+    if (dut.core_enable === 1'b0) begin
+      blocked_edges++;
+      if (awake_before) awake_falls++;
+      if (dut.engine_busy !== 1'b0) fail($sformatf("root gate closed while a busy term is 1, awake was %b a cycle before", awake_before));
+      if (dut.enable_changed === 1'b1 && dut.ctrl_enable === enable_before) fail("root gate closed a second edge after an ENABLE change");
+      if (dut.command_pending === 1'b1 && dut.command_toggle === toggle_before) fail("root gate closed a second edge after a command");
+      if (dut.write_pending === 1'b1) write_pauses++;
+    end
+    awake_before = dut.awake;
+    enable_before = dut.ctrl_enable;
+    toggle_before = dut.command_toggle;
+  end
+
   // handshakes are sampled at the falling edge before the rising edge that takes them
   task automatic wait_handshake_cu();
     logic taken;
@@ -489,22 +517,118 @@ module ctrl_tb;
     if (count >= 5000) fail("the engine did not go to sleep");
   endtask
 
-  // ENABLE written while asleep: cu_ready follows at the next edge and falls
-  // after the hold count, and the ready flop sees the edge
+  // ENABLE written while asleep wakes the engine at the next edge, the ready
+  // flop takes it one edge later, and cu_ready falls after the hold count that
+  // follows. in the cycle between, the awake engine shows the previous value
   task automatic enable_while_asleep(input logic value);
     wait_asleep();
     fork
       write_reg(12'h000, {31'b0, value});
       begin
         @(dut.ctrl_enable);
-        for (int i = 1; i <= HOLD + 1; i++) begin
+        for (int i = 1; i <= HOLD + 2; i++) begin
           @(posedge clk_core);
           #DRIVE;
-          if (i == 1 && dut.u_cu_in.ready_q !== value) fail("the ready flop missed the edge after an ENABLE write");
-          if (cu_ready !== (value && i <= HOLD)) fail($sformatf("cu_ready %b at edge %0d after ENABLE was written to %b", cu_ready, i, value));
+          if (i == 1 && dut.u_cu_in.ready_q !== !value) fail("the ready flop took an ENABLE write at the first edge of a sleeping engine");
+          if (i == 2 && dut.u_cu_in.ready_q !== value) fail("the ready flop missed the second edge after an ENABLE write");
+          if (cu_ready !== (i == 1 ? !value : value && i <= HOLD + 1)) fail($sformatf("cu_ready %b at edge %0d after ENABLE was written to %b", cu_ready, i, value));
         end
       end
     join
+  endtask
+
+  // what each kind of register write changes in the engine
+  localparam int EFFECT_READY = 0;
+  localparam int EFFECT_DESC = 1;
+  localparam int EFFECT_SYNC = 2;
+  localparam int EFFECT_COUNT = 3;
+
+  function automatic logic [31:0] effect(input int kind);
+    case (kind)
+      EFFECT_READY: return {31'b0, dut.u_cu_in.ready_q};
+      EFFECT_DESC: return {31'b0, dut.status_desc_error};
+      EFFECT_SYNC: return {31'b0, dut.status_sync_error};
+      default: return dut.cu_count;
+    endcase
+  endfunction
+
+  // a write that takes effect at clk_cfg edge e acts at e + 1 at an awake
+  // engine and at e + 2 at a sleeping one. cu_valid with cu_first at 0 keeps
+  // the engine awake, and the port drops those beats
+  task automatic write_acts(input string name, input logic [11:0] addr, input logic [31:0] data, input int kind, input logic asleep);
+    logic [31:0] previous;
+    int          acted;
+    if (asleep) begin
+      wait_asleep();
+    end else begin
+      cu_valid <= 1'b1;
+      cu_first <= 1'b0;
+      core_edges(2);
+    end
+    @(posedge clk_cfg);
+    #DRIVE;
+    previous = effect(kind);
+    cfg_awvalid <= 1'b1;
+    cfg_awaddr <= addr;
+    cfg_wvalid <= 1'b1;
+    cfg_wdata <= data;
+    cfg_wstrb <= 4'hf;
+    cfg_bready <= 1'b1;
+    @(posedge clk_cfg);
+    #DRIVE;
+    cfg_awvalid <= 1'b0;
+    cfg_wvalid <= 1'b0;
+    if (cfg_bvalid !== 1'b1) fail($sformatf("%s: the write did not take effect at its clk_cfg edge", name));
+    if (dut.awake !== !asleep) fail($sformatf("%s: awake %b after the write's edge, want %b", name, dut.awake, !asleep));
+    if (effect(kind) !== previous) fail($sformatf("%s: acted at the write's own edge", name));
+    acted = 0;
+    for (int i = 1; i <= 3; i++) begin
+      @(posedge clk_core);
+      #DRIVE;
+      if (acted == 0 && effect(kind) !== previous) acted = i;
+      if (kind == EFFECT_READY && i == 1 && cu_ready !== (asleep ? previous[0] : !previous[0]))
+        fail($sformatf("%s %s: cu_ready %b after the first edge", name, asleep ? "asleep" : "awake", cu_ready));
+      if (asleep && i == 1 && dut.awake !== 1'b1) fail($sformatf("%s: the write did not wake the engine at the first edge", name));
+    end
+    if (acted != (asleep ? 2 : 1)) fail($sformatf("%s %s: acted at edge e + %0d, want e + %0d", name, asleep ? "asleep" : "awake", acted, asleep ? 2 : 1));
+    cu_valid <= 1'b0;
+    cfg_edges(1);
+    cfg_bready <= 1'b0;
+  endtask
+
+  // a configuration reset clears ENABLE at clk_cfg edge k + 1, and the engine
+  // takes it as a write at that edge
+  task automatic cfg_reset_acts(input logic asleep);
+    int acted;
+    if (asleep) begin
+      wait_asleep();
+    end else begin
+      cu_valid <= 1'b1;
+      cu_first <= 1'b0;
+      core_edges(2);
+    end
+    @(posedge clk_cfg);
+    #DRIVE;
+    if (dut.u_cu_in.ready_q !== 1'b1) fail("ENABLE not 1 before a configuration reset");
+    rst_cfg_n <= 1'b0;
+    cfg_edges(1);
+    cfg_in_reset = 1'b1;
+    if (dut.ctrl_enable !== 1'b1) fail("ENABLE fell at edge k of a configuration reset");
+    cfg_edges(1);
+    if (dut.ctrl_enable !== 1'b0) fail("ENABLE did not fall at edge k + 1 of a configuration reset");
+    acted = 0;
+    for (int i = 1; i <= 3; i++) begin
+      @(posedge clk_core);
+      #DRIVE;
+      if (acted == 0 && dut.u_cu_in.ready_q !== 1'b1) acted = i;
+    end
+    if (acted != (asleep ? 2 : 1)) fail($sformatf("configuration reset %s: ENABLE acted at edge k + 1 + %0d, want %0d", asleep ? "asleep" : "awake", acted, asleep ? 2 : 1));
+    cu_valid <= 1'b0;
+    rst_cfg_n <= 1'b1;
+    @(posedge clk_cfg);
+    cfg_in_reset = 1'b0;
+    #DRIVE;
+    write_reg(12'h000, 32'h1);
   endtask
 
   // the first half of a line word goes to a sleeping engine
@@ -589,6 +713,7 @@ module ctrl_tb;
   logic [1:0]  resp;
   cu_t         cu;
   int          start_cycle;
+  int          gated_start;
 
   initial begin
     phase = "power-up: both in reset, the configuration leaves first";
@@ -864,6 +989,48 @@ module ctrl_tb;
     check_idle("idle with ENABLE cleared");
     enable_while_asleep(1'b1);
 
+    phase = "register writes act at e + 1 at an awake engine and at e + 2 at a sleeping one";
+    for (int asleep = 0; asleep <= 1; asleep++) begin
+      cu = new_cu(make_desc(65, 9, 1'b1, 1'b0, 1'b0, 6'b000001, 1'b0));
+      cu.desc[17] = 1'b1;
+      send_cu(cu, 1'b1);
+      cu = new_cu(make_desc(66, 9, 1'b1, 1'b0, 1'b0, 6'b000001, 1'b0));
+      send_beats(cu, 0, 9);
+      cu = new_cu(make_desc(67, 9, 1'b1, 1'b0, 1'b0, 6'b000100, 1'b0));
+      send_cu(cu, 1'b1);
+      wait_drained(5000);
+      check_reg(12'h004, 32'h300, "STATUS before the write timing");
+      write_acts("W1C DESC_ERR", 12'h004, 32'h100, EFFECT_DESC, asleep[0]);
+      write_acts("W1C SYNC_ERR", 12'h004, 32'h200, EFFECT_SYNC, asleep[0]);
+      write_acts("STATS_CLEAR", 12'h000, 32'h3, EFFECT_COUNT, asleep[0]);
+      write_acts("ENABLE cleared", 12'h000, 32'h0, EFFECT_READY, asleep[0]);
+      write_acts("ENABLE set", 12'h000, 32'h1, EFFECT_READY, asleep[0]);
+      cfg_reset_acts(asleep[0]);
+      check_reg(12'h004, 32'h0, "STATUS after the write timing");
+      check_reg(12'h00c, 32'h0, "CU_COUNT after the write timing");
+      packets_expected = 0;
+      turnaround_expected = 0;
+    end
+
+    phase = "work with long gaps keeps the root gate open";
+    cu = new_cu(make_desc(68, 9, 1'b1, 1'b0, 1'b0, 6'b000001, 1'b0));
+    expect_cu(cu);
+    send_beats(cu, 0, 9);
+    gated_start = gated_edges;
+    core_edges(4 * HOLD);
+    if (gated_edges - gated_start != 4 * HOLD) fail($sformatf("engine clock ran %0d of %0d edges with a CU partly received", gated_edges - gated_start, 4 * HOLD));
+    rec_stall = 100;
+    ec_manual = 1'b1;
+    ec_ready <= 1'b0;
+    send_beats(cu, 10, 31);
+    while (!rec_valid || !ec_valid) core_edges(1);
+    gated_start = gated_edges;
+    core_edges(4 * HOLD);
+    if (gated_edges - gated_start != 4 * HOLD) fail($sformatf("engine clock ran %0d of %0d edges with both outputs held", gated_edges - gated_start, 4 * HOLD));
+    rec_stall = 0;
+    ec_manual = 1'b0;
+    wait_drained(3000);
+
     phase = "a sleeping engine woken by cu_valid: cu_ready rises one edge after the offer";
     check_idle("before the cu wake");
     cu = new_cu(make_desc(63, 9, 1'b1, 1'b0, 1'b0, 6'b000100, 1'b0));
@@ -1010,6 +1177,8 @@ module ctrl_tb;
     wait_drained(3000);
     check_idle("at the end");
 
+    $display("root gate: %0d blocked edges, %0d where awake had just fallen, %0d blocked with a write pending", blocked_edges, awake_falls, write_pauses);
+    if (awake_falls == 0 || write_pauses == 0) fail("the pause check saw no falling awake or no write at a sleeping engine");
     if (errors == 0) $display("CTRL PASS");
     else $display("CTRL FAIL: %0d errors", errors);
     $finish;

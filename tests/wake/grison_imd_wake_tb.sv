@@ -339,10 +339,14 @@ module grison_imd_wake_tb;
     m = core_edge;
     expect_hold(m, 1'b0, "after power on");
 
-    // ENABLE written while asleep: cu_ready follows at the next edge for the hold count
+    // ENABLE written while asleep wakes the engine at the next edge, and cu_ready
+    // follows one edge later for the hold count
     ticks(20);
     write_ctrl(32'd1);
-    expect_hold(w_hs_edge + 1, 1'b1, "after ENABLE set while asleep");
+    expect_readies(1'b0, 1'b0, "at the edge of an ENABLE write while asleep");
+    tick();
+    expect_readies(1'b0, 1'b1, "one edge after ENABLE set while asleep");
+    expect_hold(w_hs_edge + 2, 1'b1, "after ENABLE set while asleep");
     ticks(20);
 
     // a line word wakes the engine, then the CU
@@ -390,6 +394,14 @@ module grison_imd_wake_tb;
     send_cu_beats(1);
     wait_outputs("CU after a core reset that started asleep");
     expect_hold(out_done_edge, 1'b1, "after the last output beat of the second CU");
+
+    // ENABLE cleared while asleep: the woken engine shows the previous value for one cycle
+    ticks(20);
+    write_ctrl(32'd0);
+    expect_readies(1'b0, 1'b0, "at the edge of an ENABLE clear while asleep");
+    tick();
+    expect_readies(1'b1, 1'b1, "one edge after ENABLE cleared while asleep");
+    expect_hold(w_hs_edge + 2, 1'b0, "after ENABLE cleared while asleep");
 
     if (errors == 0)
       $display("BENCH PASS");
