@@ -240,8 +240,15 @@ were worked through the same way, against the requirements and the plan.
        registers' mean arrival plus the port budget and missed setup at the
        gate by 1,034.5 ps (run r09) and 1,260.2 ps (run r10).
      - high
-     - Every gate enable comes from flops. The wake register and the core
-       reset register run on the free-running ``clk_core``, and the input
-       readies are masked while the engine sleeps (the interface's Sleep
-       rule). The first transfer after a sleep waits one edge.
-     - wake bench; tests/ctrl; clock-tree runs from r14
+     - Every gate enable comes from flops, and the root gate's enable from
+       the two registers of ``imd_wake`` alone (``awake | gate_reset``),
+       which run on the free-running ``clk_core`` on an early branch of
+       their own and are listed as offset registers. The pins, the busy
+       terms and register writes reach the root gate only through the awake
+       register, and the input readies are masked while the engine sleeps
+       (the interface's Sleep rule). The first transfer after a sleep waits
+       one edge, and a register write made while the engine sleeps is acted
+       on one edge later than at an awake engine, which replaces the direct
+       wake of row 16.
+     - wake bench; tests/ctrl root enable, write timing and pause checks;
+       clock-tree runs from r14

@@ -140,10 +140,18 @@ Otherwise it sleeps.
      - A valid sampled 1 at edge *e* by a sleeping engine makes the ready of
        the rules below visible after *e*, so the beat is taken at *e* + 1,
        one edge later than at an awake engine.
+   * - register write
+     - A change of ``CTRL.ENABLE``, a W1C or a ``STATS_CLEAR`` that takes
+       effect at ``clk_cfg`` edge *e* is acted on by the engine at edge
+       *e* + 1 if the engine is awake in the cycle after *e* or *e* is one
+       of the edges *k* to *m* - 1 of a core reset. Otherwise it is acted on
+       at edge *e* + 2, because the write first wakes the engine at *e* + 1.
+       The engine then stays awake up to the cycle after edge *e* + 9.
 
 A stream with gaps shorter than the hold count, a stream to an engine that
 holds work, and the cycles after a core reset therefore see no change.
-Throughput and strip turnaround do not depend on sleep.
+Throughput and strip turnaround do not depend on sleep. Only a register write
+made while the engine sleeps waits one edge more than at an awake engine.
 
 CU input
 --------
@@ -199,9 +207,13 @@ a CU is partly received, up to and including its last beat, and otherwise
 while ``CTRL.ENABLE`` is 1 and a CU slot is free. A CU whose beat 0 has been
 taken is therefore taken whole, and so is a CU that a beat with
 ``cu_first`` = 1 starts in its place. A write that changes ``CTRL.ENABLE``
-takes effect at a ``clk_cfg`` edge, and ``cu_ready`` follows it at the next
-``clk_core`` edge, also when the engine sleeps, because the change is work
-and wakes the engine.
+takes effect at a ``clk_cfg`` edge *e*, and ``cu_ready`` follows the new
+value after the edge at which the engine acts on it (see `Sleep`_), which is
+*e* + 1 at an awake engine and *e* + 2 at a sleeping one. Before that edge an
+awake engine applies the previous value. A write that clears ``ENABLE``
+while the engine sleeps therefore wakes it with ``cu_ready`` at 1 in the
+cycle after *e* + 1 if a CU slot is free, and a beat 0 offered in that cycle
+is taken at *e* + 2 together with the rest of its CU.
 
 Row-above input
 ---------------
@@ -375,8 +387,9 @@ edges *k* + 1 to *m* of the core reset (see `Resets`_) returns 0 for these
 four registers. The registers themselves are cleared at edge *k* + 1 and
 hold 0 until the engine next updates them.
 
-A W1C write or ``STATS_CLEAR`` acts in the engine at the first ``clk_core``
-edge after the ``clk_cfg`` edge at which the write takes effect.
+A W1C write or ``STATS_CLEAR`` that takes effect at ``clk_cfg`` edge *e*
+acts in the engine at ``clk_core`` edge *e* + 1, or at *e* + 2 if the engine
+sleeps in the cycle after *e* (see `Sleep`_).
 
 AXI4-Lite behaviour
 ~~~~~~~~~~~~~~~~~~~
@@ -463,4 +476,5 @@ Configuration registers keep their values.
 A configuration reset returns every configuration register to its reset value
 and drops an AXI transfer in progress without a response. ``CTRL.ENABLE``
 becomes 0, so the engine finishes the CUs that it has accepted and then keeps
-``cu_ready`` at 0.
+``cu_ready`` at 0. ``ENABLE`` falls at ``clk_cfg`` edge *k* + 1, and the
+engine acts on it as on a write that takes effect at that edge.

@@ -590,56 +590,91 @@ behind the ``clk_core`` pin, cuts the whole engine tree, the port registers
 included. Idle engines in multi-channel products keep their clocks running,
 so the tree must be cut near its root and not only at the leaves.
 
-Every gate enable of the engine comes from flops. The root gate's clock pin
-is reached about 126 ps after the port, and the registers at the mean
-insertion of the tree (860 to 1,030 ps at SS in runs r09 and r10). An input
-budget counts from that mean arrival, so a path from an input pin to the
-root gate's enable misses by the insertion below the gate (1,034.5 ps in run
-r09), and no tree can recover it. The input pins reach only the wake
-register ``imd_wake``, which runs on the free-running ``clk_core`` and must
-be clocked at the mean arrival like a port register.
+Every gate enable of the engine comes from flops, and the root gate's
+enable comes from the two registers of ``imd_wake`` alone (``core_enable =
+awake | gate_reset``). The root gate's clock pin is reached about 130 ps after
+the port, and the registers at the mean insertion of the tree (924 to 983 ps
+at SS in run r13). A path from a register clocked at the mean arrival to the
+root gate's enable therefore has the period less the insertion below the gate
+(about 800 ps), the register's clock-to-output and the gate's setup, which
+leaves about -100 ps before any logic. With the busy terms in the enable, run
+r13b missed by 1,073.5 ps. An input pin fares worse, because its budget also
+counts from the mean arrival (run r09 missed by 1,034.5 ps). The
+``imd_wake`` registers are therefore clocked on an early branch of their own,
+about 300 to 400 ps before the mean arrival, and are listed as offset
+registers for sign-off, so that both the paths into them and the path from
+them to the root gate have margin. Every register that feeds the root gate's
+enable must be in ``imd_wake``, and nothing else is placed there.
 
 .. list-table:: Root enable terms
+   :header-rows: 1
+   :widths: 30 70
+
+   * - term
+     - needed for
+   * - ``awake`` (``imd_wake``)
+     - Any work below, a CU or line word offered to a sleeping engine, and
+       the hold count after the last of them.
+   * - ``gate_reset`` (``imd_wake``)
+     - The synchronous reset needs edges *k* + 1 to *m*. It is the registered
+       core reset pin, a copy kept apart from ``u_rst_core``.
+
+.. list-table:: Work sampled by the awake register
    :header-rows: 1
    :widths: 45 55
 
    * - term
      - needed for
-   * - ``awake`` (``imd_wake``)
-     - A CU or line word offered to a sleeping engine, and the hold count
-       after the last work.
+   * - ``cu_valid``, ``above_valid``
+     - A CU or line word offered to a sleeping engine.
    * - a line word waiting to be written
      - The RAM write after the second beat.
    * - a CU from the edge that takes its beat 0 until its last beat is
        written and its slot is marked loaded
      - The last beats of an isolated CU, after ``cu_valid`` falls.
-   * - a CU slot loaded, a stage busy, an output pending or a command not
-       yet acted on
+   * - a CU slot loaded, a stage busy or an output pending
      - Normal work.
-   * - ``CTRL.ENABLE`` differs from the engine-side copy
-     - ``cu_ready`` follows a change of ``ENABLE`` made while asleep.
-   * - the registered core reset
-     - The synchronous reset needs edges *k* + 1 to *m*.
+   * - a command not yet acted on, or ``CTRL.ENABLE`` differing from the
+       engine-side copy
+     - A W1C, ``STATS_CLEAR`` or change of ``ENABLE`` made while asleep.
+   * - ``gate_reset``
+     - The engine stays awake after edge *m*.
 
-``awake`` is sampled every cycle from ``cu_valid``, ``above_valid`` and the
-other terms, and it stays 1 for ``AWAKE_CYCLES`` (8) cycles after the last
-of them. A reset pin sampled 0 clears it. ``cu_ready`` and ``above_ready``
-are the port's ready flop ANDed with ``awake``, so a handshake can complete
-only at an edge that the root gate passes. A sleeping engine therefore holds
-both readies at 0, and a valid wakes it one edge before the transfer. The
-cycles are given in :doc:`interface`. One register serves both as the wake
-register and as the awake register, because a separate register for the pins
-would only add a cycle of wake latency. Of the ``clk_core`` flops, only
-``imd_wake`` (awake and three hold bits) and ``u_rst_core`` run on the
-ungated clock. They have no enable, so that synthesis infers no gate with a
-pin in its enable beside the root gate. Leaf gates that synthesis infers for
-the load enables of the port registers do take pins, but they sit at the
-mean arrival like the registers.
+``awake`` is sampled every cycle from these terms, and it stays 1 for
+``AWAKE_CYCLES`` (8) cycles after the last of them. A reset pin sampled 0
+clears it. ``cu_ready`` and ``above_ready`` are the port's ready flop ANDed
+with ``awake``, so a handshake can complete only at an edge that the root gate
+passes. A sleeping engine therefore holds both readies at 0, and a valid wakes
+it one edge before the transfer. The cycles are given in :doc:`interface`.
+One register serves both as the wake register and as the awake register,
+because a separate register for the pins would only add a cycle of wake
+latency. Of the ``clk_core`` flops, only ``imd_wake`` (``awake``, three hold
+bits and ``gate_reset``) and ``u_rst_core`` run on the ungated clock. They
+have no enable, so that synthesis infers no gate with a pin in its enable
+beside the root gate. Leaf gates that synthesis infers for the load enables of
+the port registers do take pins, but they sit at the mean arrival like the
+registers.
+
+Work reaches the root gate one edge after it is held, through the awake
+register. This costs nothing for work that follows a handshake, because the
+valid of the handshake was sampled one edge earlier and the engine is already
+awake. The engine also never loses an edge while it holds work, because its
+busy terms have no gap from a CU's beat 0 to the last beat of its outputs. The fill state and the beat register overlap the loaded slot
+count, which overlaps the search, the result waiting for the RDO, the RDO
+sequencer, the start pulse of the outputs and the output ports with their
+valid flops. A line word is work from its second beat until its write. A busy
+term can therefore rise from an idle engine only at an edge that takes a beat.
+A register write is the exception, because it takes effect at a ``clk_cfg``
+edge without a valid at the core ports. A write made while the engine sleeps
+wakes it at the next edge and is acted on one edge later than at an awake
+engine. tests/ctrl checks every cycle that the root gate never blocks an edge
+while a busy term is 1, and that a write finds it closed for at most one edge.
 
 The output gate ``u_cg_out`` takes ``out_enable`` alone. A ``rec_valid`` or
-``ec_valid`` flop that holds 1 keeps its port busy, which holds both the
-output gate and the root gate open, so it sees the reset pin at edge *k* and
-falls there. A valid flop that holds 0 needs no edge.
+``ec_valid`` flop that holds 1 keeps its port busy, and the port was busy in
+the cycle before as well. The engine is therefore awake, both the root gate
+and the output gate pass edge *k*, and the valid flop sees the reset pin there
+and falls. A valid flop that holds 0 needs no edge.
 
 Unit gates (``imd_clock_gate``) sit below the root gate and are driven from
 the enables of ``imd_decision``. Leaf gates are inferred from register
