@@ -65,9 +65,8 @@ module imd_tb_harness (
   localparam int FILL_CUS = 3;
   localparam int MAX_ERRORS = 30;
 
-  // a write of ENABLE reaches cu_ready at the next clk_core edge, but a configuration reset that clears
-  // ENABLE has no stated latency, so the bench allows these core cycles for it and waits as long after writes
-  localparam int ENABLE_LATENCY = 6;
+  // drivers wait this many core cycles after an ENABLE write before their next step
+  localparam int ENABLE_WAIT = 6;
 
   // sleep rule
   localparam int AWAKE_CYCLES = 8;
@@ -150,6 +149,8 @@ module imd_tb_harness (
   task automatic finish_run();
     $display("sleep model: %0d edges asleep, %0d awake with a known ready, %0d not predicted; wakes by cu_valid %0d, by above_valid %0d",
              edges_asleep, edges_awake_checked, edges_unknown, cu_wakes, ab_wakes);
+    $display("register writes acted on: %0d awake at e+1, %0d asleep at e+2, %0d in a core reset, %0d not predicted",
+             writes_awake, writes_asleep, writes_in_reset, writes_unknown);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -389,15 +390,25 @@ module imd_tb_harness (
   // sleep model, with work of uncertain length kept apart as possible work
   longint sleep_work_edge;
   longint sleep_maybe_edge;
-  longint cmd_edge;
-  longint cmd_maybe_edge;
-  longint enable_write_edge;
-  bit enable_write_value;
-  longint enable_reset_edge;
   bit ctrl_enable;
   bit engine_enable;
+  bit enable_uncertain;
+  int wake_state;
+
+  // register writes that the engine acts on, each from the clk_cfg edge at which it takes effect
+  localparam int COMMAND_SLOTS = 4;
+  longint command_edge [0:COMMAND_SLOTS-1];
+  longint command_act_first [0:COMMAND_SLOTS-1];
+  longint command_act_last [0:COMMAND_SLOTS-1];
+  bit command_sure [0:COMMAND_SLOTS-1];
+  bit command_enable [0:COMMAND_SLOTS-1];
+  bit command_enable_value [0:COMMAND_SLOTS-1];
+  int command_next;
+  int writes_awake;
+  int writes_asleep;
+  int writes_in_reset;
+  int writes_unknown;
   bit line_unwritten;
-  int words_since_reset;
   bit cu_synced;
   int cu_partial;
   int cu_received;
@@ -418,10 +429,66 @@ module imd_tb_harness (
     return (rec_idx / CU_BEATS < ec_idx / EC_BEATS) ? rec_idx / CU_BEATS : ec_idx / EC_BEATS;
   endfunction
 
-  function automatic bit enable_unknown(input longint edge_number);
-    return enable_reset_edge != NEVER && edge_number >= enable_reset_edge
-           && edge_number <= enable_reset_edge + ENABLE_LATENCY;
+  // a possible command is work only maybe, like a W1C of zeros
+  task automatic push_command(input longint edge_number, input bit sure, input bit enable, input bit enable_value);
+    command_edge[command_next] = edge_number;
+    command_act_first[command_next] = NEVER;
+    command_act_last[command_next] = NEVER;
+    command_sure[command_next] = sure;
+    command_enable[command_next] = enable;
+    command_enable_value[command_next] = enable_value;
+    command_next = (command_next + 1) % COMMAND_SLOTS;
+  endtask
+
+  // a write is work from the edge after it takes effect up to the edge that acts on it
+  function automatic int command_work(input longint edge_number);
+    int state;
+    state = ASLEEP;
+    for (int i = 0; i < COMMAND_SLOTS; i++) begin
+      if (command_edge[i] == NEVER || edge_number <= command_edge[i])
+        continue;
+      if (command_act_first[i] == NEVER) begin
+        if (edge_number == command_edge[i] + 1 && command_sure[i])
+          return AWAKE;
+        if (edge_number <= command_edge[i] + 2)
+          state = UNKNOWN;
+      end else if (edge_number <= command_act_first[i] && command_sure[i]) begin
+        return AWAKE;
+      end else if (edge_number <= command_act_last[i]) begin
+        state = UNKNOWN;
+      end
+    end
+    return state;
   endfunction
+
+  // writes that took effect at the last edge are acted on at this one if the engine was awake after it or in a
+  // core reset, and otherwise at the next, once the write has woken the engine
+  task automatic schedule_commands(input int state, input bit in_reset);
+    for (int i = 0; i < COMMAND_SLOTS; i++) begin
+      if (command_edge[i] != core_edge - 1)
+        continue;
+      if (in_reset || state == AWAKE) begin
+        command_act_first[i] = core_edge;
+        command_act_last[i] = core_edge;
+      end else if (state == ASLEEP) begin
+        command_act_first[i] = core_edge + 1;
+        command_act_last[i] = core_edge + 1;
+      end else begin
+        command_act_first[i] = core_edge;
+        command_act_last[i] = core_edge + 1;
+      end
+      if (in_reset)
+        writes_in_reset = writes_in_reset + 1;
+      else if (state == AWAKE)
+        writes_awake = writes_awake + 1;
+      else if (state == ASLEEP)
+        writes_asleep = writes_asleep + 1;
+      else
+        writes_unknown = writes_unknown + 1;
+      if (command_enable[i])
+        cu_start_limit_edge = command_enable_value[i] ? 64'h7fff_ffff_ffff_ffff : command_act_last[i];
+    end
+  endtask
 
   // state in the cycle after an edge whose work is recorded
   function automatic int sleep_after(input longint edge_number);
@@ -438,10 +505,10 @@ module imd_tb_harness (
     next = core_edge + 1;
     if (!rst_core_n || core_rst_q1)
       return UNKNOWN;
-    if (sleep_work_edge > next - AWAKE_CYCLES || cu_partial > 0 || cu_received > cu_out_done() || cmd_edge == core_edge)
+    if (sleep_work_edge > next - AWAKE_CYCLES || cu_partial > 0 || cu_received > cu_out_done()
+        || command_work(next) == AWAKE)
       return AWAKE;
-    if (sleep_maybe_edge > next - AWAKE_CYCLES || line_unwritten || cmd_edge == next || cmd_maybe_edge >= core_edge
-        || enable_unknown(next))
+    if (sleep_maybe_edge > next - AWAKE_CYCLES || line_unwritten || command_work(next) == UNKNOWN)
       return UNKNOWN;
     return ASLEEP;
   endfunction
@@ -450,7 +517,7 @@ module imd_tb_harness (
   function automatic int cu_ready_rule();
     if (cu_partial > 0)
       return 1;
-    if (enable_unknown(core_edge - 1))
+    if (enable_uncertain)
       return UNKNOWN;
     if (!engine_enable)
       return 0;
@@ -459,8 +526,9 @@ module imd_tb_harness (
     return UNKNOWN;
   endfunction
 
+  // the word's write latency is not given, so only an engine with no assembled word waiting has a known ready
   function automatic int above_ready_rule();
-    return (words_since_reset == 0) ? 1 : UNKNOWN;
+    return line_unwritten ? UNKNOWN : 1;
   endfunction
 
   always @(posedge clk_core) begin
@@ -469,16 +537,14 @@ module imd_tb_harness (
     partial_before = cu_partial;
     held_before = cu_received - cu_out_done();
 
-    // commands that took effect at the last edge may count as work there, and surely count at this one
-    if (!core_rst_q1 && (cmd_edge == core_edge - 1 || cmd_maybe_edge == core_edge - 1 || enable_unknown(core_edge - 1))
-        && sleep_maybe_edge < core_edge - 1)
-      sleep_maybe_edge = core_edge - 1;
+    wake_state = UNKNOWN;
 
     // reset window from edge k+1 to m, and the edge after it
     if (core_rst_q1) begin
       if (cu_ready !== 1'b0 || above_ready !== 1'b0 || rec_valid !== 1'b0 || ec_valid !== 1'b0)
         fail($sformatf("core reset: cu_ready %b above_ready %b rec_valid %b ec_valid %b, all must be 0",
                        cu_ready, above_ready, rec_valid, ec_valid));
+      schedule_commands(UNKNOWN, 1'b1);
     end else if (core_rst_q2) begin
       core_reset_m = core_edge - 1;
       if (above_ready !== 1'b1)
@@ -508,25 +574,32 @@ module imd_tb_harness (
       else if (cu_rule != UNKNOWN || above_rule != UNKNOWN)
         edges_awake_checked = edges_awake_checked + 1;
       if (sleep_state == ASLEEP) begin
+        wake_state = ASLEEP;
         if (cu_ready !== 1'b0 || above_ready !== 1'b0)
           fail($sformatf("engine asleep after edge %0d (last valid or work at edge %0d): cu_ready %b above_ready %b, both must be 0",
                          core_edge - 1, sleep_work_edge, cu_ready, above_ready));
       end else if (sleep_state == AWAKE) begin
+        wake_state = AWAKE;
         if (cu_rule != UNKNOWN && cu_ready !== cu_rule[0])
           fail($sformatf("engine awake after edge %0d (last valid or work at edge %0d): cu_ready %b, the CU input rule gives %0d",
                          core_edge - 1, sleep_work_edge, cu_ready, cu_rule));
         if (above_rule != UNKNOWN && above_ready !== above_rule[0])
           fail($sformatf("engine awake after edge %0d (last valid or work at edge %0d): above_ready %b, the row-above rule gives %0d",
                          core_edge - 1, sleep_work_edge, above_ready, above_rule));
-      end else if ((cu_rule == 1 && cu_ready === 1'b0) || (above_rule == 1 && above_ready === 1'b0)) begin
-        if ((cu_rule == 1 && cu_ready === 1'b1) || (above_rule == 1 && above_ready === 1'b1))
-          fail($sformatf("after edge %0d cu_ready %b and above_ready %b disagree on whether the engine is awake",
-                         core_edge - 1, cu_ready, above_ready));
+      end else if (cu_ready === 1'b1 || above_ready === 1'b1) begin
+        // a sleeping engine holds both readies at 0, so either at 1 shows it awake and both rules apply
+        wake_state = AWAKE;
+        if ((cu_rule != UNKNOWN && cu_ready !== cu_rule[0]) || (above_rule != UNKNOWN && above_ready !== above_rule[0]))
+          fail($sformatf("after edge %0d cu_ready %b and above_ready %b disagree with the rules (%0d, %0d) of an awake engine",
+                         core_edge - 1, cu_ready, above_ready, cu_rule, above_rule));
+      end else if (cu_rule == 1 || above_rule == 1) begin
+        wake_state = ASLEEP;
 
         // a sleeping engine has had no work for the hold count, so work of uncertain length is over
         sleep_maybe_edge = NEVER;
         line_unwritten = 1'b0;
       end
+      schedule_commands(wake_state, 1'b0);
 
       // input handshakes
       cu_hs = cu_valid && cu_ready;
@@ -551,10 +624,8 @@ module imd_tb_harness (
           cu_received = cu_received + 1;
         end
       end
-      if (ab_hs && above_half) begin
+      if (ab_hs && above_half)
         line_unwritten = 1'b1;
-        words_since_reset = words_since_reset + 1;
-      end
       if (cu_hs) begin
         cu_beats_hs = cu_beats_hs + 1;
         last_cu_hs_edge = core_edge;
@@ -647,18 +718,23 @@ module imd_tb_harness (
       cu_partial = 0;
       cu_received = 0;
       line_unwritten = 1'b0;
-      words_since_reset = 0;
     end else if (core_seen_reset) begin
       if (core_rst_q1 || cu_valid === 1'b1 || above_valid === 1'b1 || partial_before > 0 || cu_partial > 0
-          || held_before > 0 || cu_received > cu_out_done() || cmd_edge == core_edge - 1)
+          || held_before > 0 || cu_received > cu_out_done() || command_work(core_edge) == AWAKE)
         sleep_work_edge = core_edge;
-      if (line_unwritten || cmd_maybe_edge == core_edge - 1 || enable_unknown(core_edge))
+      if (line_unwritten || command_work(core_edge) == UNKNOWN)
         sleep_maybe_edge = core_edge;
     end
-    if (enable_write_edge == core_edge - 1)
-      engine_enable = enable_write_value;
-    if (enable_reset_edge != NEVER && core_edge == enable_reset_edge + ENABLE_LATENCY)
-      engine_enable = 1'b0;
+
+    // the engine applies a new ENABLE from the edge that acts on it
+    for (int i = 0; i < COMMAND_SLOTS; i++) begin
+      if (command_enable[i] && command_act_last[i] == core_edge) begin
+        engine_enable = command_enable_value[i];
+        enable_uncertain = 1'b0;
+      end else if (command_enable[i] && command_act_first[i] == core_edge) begin
+        enable_uncertain = 1'b1;
+      end
+    end
     core_rst_q2 = core_rst_q1;
     core_rst_q1 = !rst_core_n;
   end
@@ -691,23 +767,14 @@ module imd_tb_harness (
   // commands that the engine acts on, and the ENABLE value
   task automatic write_takes_effect();
     if (cfg_write_addr[11:2] == 10'd0 && cfg_write_strb[0]) begin
-      if (cfg_write_data[0] != ctrl_enable) begin
-        enable_write_edge = core_edge;
-        enable_write_value = cfg_write_data[0];
-        cmd_edge = core_edge;
-      end
-      if (cfg_write_data[1])
-        cmd_edge = core_edge;
+      if (cfg_write_data[0] != ctrl_enable || cfg_write_data[1])
+        push_command(core_edge, 1'b1, cfg_write_data[0] != ctrl_enable, cfg_write_data[0]);
       ctrl_enable = cfg_write_data[0];
     end
 
     // the interface does not say whether a write of zeros to the W1C bits counts as a W1C
-    if (cfg_write_addr[11:2] == 10'd1 && cfg_write_strb[1]) begin
-      if (cfg_write_data[9:8] != 2'b00)
-        cmd_edge = core_edge;
-      else
-        cmd_maybe_edge = core_edge;
-    end
+    if (cfg_write_addr[11:2] == 10'd1 && cfg_write_strb[1])
+      push_command(core_edge, cfg_write_data[9:8] != 2'b00, 1'b0, 1'b0);
   endtask
 
   always @(posedge clk_cfg) begin
@@ -742,8 +809,10 @@ module imd_tb_harness (
     if (!rst_cfg_n) begin
       if (!cfg_rst_q1) begin
         cfg_reset_k = core_edge;
+
+        // ENABLE falls at clk_cfg edge k+1, two clk_core edges later, and is acted on as a write there
         if (ctrl_enable)
-          enable_reset_edge = core_edge;
+          push_command(core_edge + 2, 1'b1, 1'b1, 1'b0);
       end
       ctrl_enable = 1'b0;
       cfg_seen_reset = 1'b1;
@@ -881,13 +950,27 @@ module imd_tb_harness (
   endtask
 
   task automatic set_enable(input bit on);
-    if (on)
-      cu_start_limit_edge = 64'h7fff_ffff_ffff_ffff;
     write_ok(REG_CTRL, {31'd0, on}, 4'hF);
     enable_state = on;
-    if (!on)
-      cu_start_limit_edge = w_hs_edge + 1;
-    ticks(ENABLE_LATENCY);
+    ticks(ENABLE_WAIT);
+  endtask
+
+  // the run's intended case: the write at this edge found the engine awake (acted on at e+1) or asleep (e+2)
+  task automatic expect_wake_case(input longint edge_number, input bit asleep, input string what);
+    longint act;
+    bit found;
+    act = edge_number + (asleep ? 2 : 1);
+    found = 1'b0;
+    for (int i = 0; i < COMMAND_SLOTS; i++) begin
+      if (command_edge[i] == edge_number && command_sure[i]) begin
+        found = 1'b1;
+        if (command_act_first[i] != act || command_act_last[i] != act)
+          fail($sformatf("%s: the write of edge %0d is acted on at edges %0d to %0d by the sleep state, the run needs %0d (engine %s)",
+                         what, edge_number, command_act_first[i], command_act_last[i], act, asleep ? "asleep" : "awake"));
+      end
+    end
+    if (!found)
+      fail($sformatf("%s: no register write for the engine took effect at edge %0d", what, edge_number));
   endtask
 
   task automatic wait_asleep(input int limit, input string what);
@@ -910,6 +993,34 @@ module imd_tb_harness (
     rst_cfg_n = 1'b1;
     ticks(4);
   endtask
+
+  // a line word waits while the word before it at its column is unread, so the above stream stops at the first
+  // word that no CU of the run frees, and the engine can sleep at the end
+  function automatic int line_beats_for(input int cus);
+    int reads [0:255];
+    int writes [0:255];
+    int column;
+    for (int i = 0; i < 256; i++) begin
+      reads[i] = 0;
+      writes[i] = 0;
+    end
+    for (int cu = 0; cu < cus; cu++) begin
+      column = int'(desc_of(cu)[7:0]);
+      if (desc_of(cu)[15])
+        reads[column] = reads[column] + 1;
+      if (desc_of(cu)[16] && column < 255)
+        reads[column + 1] = reads[column + 1] + 1;
+    end
+    for (int i = 0; i < num_above; i++) begin
+      column = int'(above_mem[i][71:64]);
+      if (above_mem[i][72] == 1'b0) begin
+        if (writes[column] > reads[column])
+          return i;
+        writes[column] = writes[column] + 1;
+      end
+    end
+    return num_above;
+  endfunction
 
   task automatic start_streams(input int cus);
     cu_total = cus;
@@ -1061,6 +1172,7 @@ module imd_tb_harness (
     int stop_above;
     int taken;
     longint deadline;
+    longint enable_edge;
     logic [31:0] stopped_col;
     $display("// review 1, 3, 7: core reset alone in mid-traffic, transfers in the first cycle after it, row restart");
     load_set(set_name == "" ? "workload" : set_name);
@@ -1071,7 +1183,6 @@ module imd_tb_harness (
     end
     power_on();
     write_ok(REG_SCRATCH, 32'h5a5a_0001, 4'hF);
-    set_enable(1'b1);
     cu_total = cus;
 
     // short core reset that starts asleep, with CU 0 beat 0 and the first above beat offered from its first cycle
@@ -1086,9 +1197,20 @@ module imd_tb_harness (
     ab_manual = num_above > 0;
     man_ab_valid = 1'b1;
     man_ab_word = above_mem[0];
-    ticks(4);
-    rst_core_n = 1'b1;
-    tick();
+
+    // ENABLE written at edge m-1 inside the reset is acted on at m, so the CU is taken at m+1
+    enable_edge = cfg_edge_from(core_edge + 3);
+    fork
+      write_at(enable_edge, REG_CTRL, 32'd1);
+      begin
+        tick_to(enable_edge);
+        rst_core_n = 1'b1;
+        enable_state = 1'b1;
+      end
+    join
+    expect_wake_case(enable_edge, 1'b0, "ENABLE written at edge m-1 of a core reset");
+    if (core_reset_m != enable_edge + 1)
+      fail($sformatf("the core reset ended at edge %0d, the run needs %0d", core_reset_m, enable_edge + 1));
     deadline = core_edge + 20;
     while (cu_beats_hs == 0 && core_edge < deadline)
       tick();
@@ -1187,6 +1309,7 @@ module imd_tb_harness (
     int accepted;
     longint deadline;
     longint start;
+    longint fall;
     $display("// review 7: configuration reset alone in mid-traffic, AXI access in the first cycle after it");
     load_set(set_name == "" ? "workload" : set_name);
     cus = num_cu > 8 ? 8 : num_cu;
@@ -1198,6 +1321,7 @@ module imd_tb_harness (
     write_ok(REG_SCRATCH, 32'h1234_5678, 4'hF);
     set_enable(1'b1);
     start_streams(cus);
+    ab_limit = line_beats_for(cus);
     deadline = core_edge + timeout_for(3);
     while (cu_beats_hs < 2 * CU_BEATS + 12 && core_edge < deadline)
       tick();
@@ -1213,7 +1337,6 @@ module imd_tb_harness (
     rst_cfg_n = 1'b0;
     tick();
     enable_state = 1'b0;
-    cu_start_limit_edge = cfg_reset_k + ENABLE_LATENCY;
     cfg_awvalid = 1'b1;
     cfg_awaddr = REG_SCRATCH;
     cfg_wvalid = 1'b1;
@@ -1245,10 +1368,11 @@ module imd_tb_harness (
                      r_hs_data, r_hs_resp));
     if (b_hs_resp !== RESP_OKAY)
       fail("write in the first cycle after the configuration reset was not OKAY");
+    expect_wake_case(cfg_reset_k + 2, 1'b0, "ENABLE fall of a configuration reset in mid-traffic");
     expect_reg(REG_SCRATCH, 32'hcafe_0002, "SCRATCH written in the first cycle after the configuration reset");
 
     // the engine finishes what it took and then holds cu_ready low
-    ticks(ENABLE_LATENCY + 4);
+    ticks(ENABLE_WAIT + 4);
     accepted = cu_starts;
     if (accepted < 3)
       fail($sformatf("only %0d CUs started before the configuration reset", accepted));
@@ -1264,6 +1388,28 @@ module imd_tb_harness (
     wait_outputs(cus, timeout_for(cus), "reset_cfg after ENABLE is set again");
     check_quiet(300, "reset_cfg");
     check_final_status(cus, "reset_cfg");
+
+    // at a sleeping engine ENABLE falls at clk_cfg edge k+1 and is acted on one edge late, so cu_ready shows the
+    // old value for one cycle
+    wait_asleep(20, "before the configuration reset at an idle engine");
+    tick_to(cfg_edge_from(core_edge + 2) - 1);
+    rst_cfg_n = 1'b0;
+    tick();
+    enable_state = 1'b0;
+    fall = cfg_reset_k + 2;
+    while (core_edge <= fall + AWAKE_CYCLES + 3) begin
+      if (cu_ready !== (core_edge == fall + 1)
+          || above_ready !== (core_edge > fall && core_edge <= fall + AWAKE_CYCLES + 1))
+        fail($sformatf("configuration reset at a sleeping engine, %0d edges after ENABLE fell at edge %0d: cu_ready %b above_ready %b",
+                       core_edge - fall, fall, cu_ready, above_ready));
+      tick();
+    end
+    expect_wake_case(fall, 1'b1, "ENABLE fall of a configuration reset at a sleeping engine");
+    while (core_edge % 2 == 1)
+      tick();
+    rst_cfg_n = 1'b1;
+    ticks(4);
+    expect_reg(REG_CTRL, 32'd0, "CTRL after the configuration reset at an idle engine");
   endtask
 
   task automatic run_idle();
@@ -1275,8 +1421,8 @@ module imd_tb_harness (
     bit awake;
     $display("// review 1: idle engine with clocks running, above words and a CU at a sleeping engine, ENABLE while idle");
     load_set(set_name == "" ? "single4" : set_name);
-    if (num_cu < 2) begin
-      fail("the idle run needs at least two CUs");
+    if (num_cu < 3) begin
+      fail("the idle run needs at least three CUs");
       finish_run();
     end
 
@@ -1291,17 +1437,19 @@ module imd_tb_harness (
     end
     check_quiet(10, "idle after reset");
 
-    // ENABLE written while asleep is work, so cu_ready follows at the next edge and holds for the hold count
+    // ENABLE set at edge e while asleep wakes the engine at e+1 and is acted on at e+2, which starts the hold count
     write_ok(REG_CTRL, 32'd1, 4'hF);
     enable_state = 1'b1;
     enable_edge = w_hs_edge;
+    expect_wake_case(enable_edge, 1'b1, "ENABLE set at an idle engine");
     if (core_edge > enable_edge + 2)
       fail($sformatf("the ENABLE write at edge %0d returned at edge %0d, too late to see its wake", enable_edge, core_edge));
     for (int i = 0; i < 300; i++) begin
-      awake = core_edge > enable_edge && core_edge - enable_edge <= AWAKE_CYCLES;
-      if (cu_ready !== awake || above_ready !== awake)
-        fail($sformatf("ENABLE set while asleep at edge %0d, %0d edges later: cu_ready %b above_ready %b, expected %b",
-                       enable_edge, core_edge - enable_edge, cu_ready, above_ready, awake));
+      awake = core_edge > enable_edge && core_edge - enable_edge <= AWAKE_CYCLES + 1;
+      if (cu_ready !== (awake && core_edge > enable_edge + 1) || above_ready !== awake)
+        fail($sformatf("ENABLE set while asleep at edge %0d, %0d edges later: cu_ready %b above_ready %b, expected %b and %b",
+                       enable_edge, core_edge - enable_edge, cu_ready, above_ready, awake && core_edge > enable_edge + 1,
+                       awake));
       tick();
     end
 
@@ -1336,11 +1484,32 @@ module imd_tb_harness (
       fail($sformatf("%0d CU beats were taken one edge after a sleeping engine sampled cu_valid, expected 1",
                      cu_wakes - wakes));
     check_quiet(500, "after a single CU");
-    ab_limit = num_above;
 
-    // ENABLE cleared while idle: the next CU waits
-    set_enable(1'b0);
-    cu_limit = 2 * CU_BEATS;
+    // ENABLE cleared at edge e while asleep: the engine wakes with cu_ready 1 after e+1, so a CU offered then is
+    // taken at e+2 and whole
+    wait_asleep(20, "before ENABLE is cleared");
+    starts = cu_starts;
+    enable_edge = cfg_edge_from(core_edge + 4);
+    fork
+      write_at(enable_edge, REG_CTRL, 32'd0);
+      begin
+        tick_to(enable_edge + 1);
+        cu_limit = 2 * CU_BEATS;
+      end
+    join
+    enable_state = 1'b0;
+    expect_wake_case(enable_edge, 1'b1, "ENABLE cleared at an idle engine");
+    ab_limit = num_above;
+    start = core_edge;
+    while (cu_beats_hs < 2 * CU_BEATS && core_edge < start + 200)
+      tick();
+    if (cu_starts != starts + 1 || last_cu_start_edge != enable_edge + 2 || cu_beats_hs != 2 * CU_BEATS)
+      fail($sformatf("ENABLE cleared at edge %0d while asleep: the CU offered after edge %0d started at edge %0d (%0d starts, %0d beats), expected edge %0d and %0d beats",
+                     enable_edge, enable_edge + 1, last_cu_start_edge, cu_starts - starts, cu_beats_hs, enable_edge + 2,
+                     2 * CU_BEATS));
+
+    // the next CU waits while ENABLE is 0
+    cu_limit = 3 * CU_BEATS;
     starts = cu_starts;
     for (int i = 0; i < 400; i++) begin
       tick();
@@ -1351,7 +1520,6 @@ module imd_tb_harness (
     end
     if (cu_starts != starts)
       fail("a CU was taken while CTRL.ENABLE was 0");
-    cu_start_limit_edge = 64'h7fff_ffff_ffff_ffff;
     write_ok(REG_CTRL, 32'd1, 4'hF);
     enable_state = 1'b1;
     enable_edge = w_hs_edge;
@@ -1458,6 +1626,9 @@ module imd_tb_harness (
     state = sleep_next();
     if (state == UNKNOWN)
       fail($sformatf("cu_first beat meant for edge %0d: the sleep state before that edge is not known", edge_number));
+    if (state == ASLEEP && sleep_after(core_edge) != ASLEEP)
+      fail($sformatf("cu_first beat meant for edge %0d: the hold count ends after edge %0d, so no beat can be placed there",
+                     edge_number, core_edge));
     man_cu_valid = (state == ASLEEP);
     tick();
     man_cu_valid = 1'b1;
@@ -1503,6 +1674,35 @@ module imd_tb_harness (
       fail($sformatf("write meant for edge %0d was taken at edges %0d and %0d", edge_number, aw_hs_edge, w_hs_edge));
     while (b_hs_edge < edge_number)
       tick();
+  endtask
+
+  task automatic read_at(input longint edge_number, input logic [11:0] addr, output logic [31:0] data);
+    tick_to(edge_number - 1);
+    cfg_arvalid = 1'b1;
+    cfg_araddr = addr;
+    cfg_rready = 1'b1;
+    tick();
+    cfg_arvalid = 1'b0;
+    if (ar_hs_edge != edge_number)
+      fail($sformatf("read meant for edge %0d was taken at edge %0d", edge_number, ar_hs_edge));
+    while (r_hs_edge < edge_number)
+      tick();
+    data = r_hs_data;
+    if (r_hs_resp !== RESP_OKAY)
+      fail($sformatf("read of %h at edge %0d: response %b, expected OKAY", addr, edge_number, r_hs_resp));
+  endtask
+
+  // after a write at edge e to a sleeping engine with ENABLE 1 and no line word waiting, both readies show the
+  // engine awake after edges e+1 to e+9
+  task automatic check_write_hold(input longint edge_number, input string what);
+    bit awake;
+    while (core_edge <= edge_number + AWAKE_CYCLES + 3) begin
+      awake = core_edge > edge_number && core_edge <= edge_number + AWAKE_CYCLES + 1;
+      if (cu_ready !== awake || above_ready !== awake)
+        fail($sformatf("%s at edge %0d, %0d edges later: cu_ready %b above_ready %b, expected %b", what, edge_number,
+                       core_edge - edge_number, cu_ready, above_ready, awake));
+      tick();
+    end
   endtask
 
   task automatic run_axi();
@@ -1665,6 +1865,7 @@ module imd_tb_harness (
     // error bits: a cut CU sets SYNC_ERR, a below-left descriptor sets DESC_ERR, W1C clears each alone
     set_enable(1'b1);
     desc = desc_of(0);
+    wait_asleep(20, "before the first cu_first beat");
     cut_beat_at(core_edge + 3, desc);
     ticks(40);
     read_ok(REG_STATUS, data);
@@ -1721,14 +1922,30 @@ module imd_tb_harness (
     end
     ec_hold_last = 1'b1;
     ec_release_edge = -1;
+
+    // the last CU's descriptor has below_left_avail, which sets DESC_ERR and is otherwise treated as 0
+    cu_mem[(cu_total - 1) * CU_BEATS][64 + 17] = 1'b1;
     cu_next = 0;
     cu_limit = cu_total * CU_BEATS;
-    ab_limit = num_above;
+    ab_limit = line_beats_for(cu_total);
     cu_manual = 1'b0;
     while (cu_next == 0)
       tick();
     ticks(40);
-    write_ok(REG_STATUS, 32'h0000_0300, 4'hF);
+
+    // W1C at an awake engine is acted on at e+1, so a read at e+2 sees the bit clear
+    read_ok(REG_STATUS, data);
+    if (data[9:8] !== 2'b10)
+      fail($sformatf("STATUS %h after the first CU cut the partial one, expected SYNC_ERR alone", data));
+    target = cfg_edge_from(core_edge + 4);
+    fork
+      write_at(target, REG_STATUS, 32'h0000_0300);
+      read_at(target + 2, REG_STATUS, data);
+    join
+    expect_wake_case(target, 1'b0, "W1C at an awake engine");
+    if (data[9:8] !== 2'b00)
+      fail($sformatf("W1C at edge %0d at an awake engine: STATUS read at edge %0d gives %h, expected the error bits clear",
+                     target, target + 2, data));
 
     // STATS_CLEAR against a CU_COUNT update, found the same way
     best = 1 << 30;
@@ -1753,7 +1970,14 @@ module imd_tb_harness (
         tick();
       target = cfg_edge_from(core_edge + 20 + latency);
       ec_release_edge = target - latency + (cu == 4 ? 0 : 2);
-      write_at(target, REG_CTRL, 32'h0000_0003);
+      fork
+        write_at(target, REG_CTRL, 32'h0000_0003);
+        read_at(target + 2, REG_CU_COUNT, data);
+      join
+      expect_wake_case(target, 1'b0, "STATS_CLEAR at an awake engine");
+      if (data !== 32'd0)
+        fail($sformatf("STATS_CLEAR at edge %0d at an awake engine: CU_COUNT read at edge %0d gives %0d, expected 0",
+                       target, target + 2, data));
       ticks(10);
       read_ok(REG_CU_COUNT, data);
       if (data !== (cu == 4 ? 32'd0 : 32'd1))
@@ -1767,6 +1991,38 @@ module imd_tb_harness (
     if (data == 0)
       fail("CU_PERIOD is 0 after six CUs");
     check_quiet(300, "axi run");
+
+    // W1C at a sleeping engine is acted on at e+2, so a read at e+2 still sees the bit
+    wait_asleep(20, "before the W1C at a sleeping engine");
+    expect_reg(REG_STATUS, 32'h0000_0100, "STATUS after a CU with below_left_avail");
+    target = cfg_edge_from(core_edge + 4);
+    fork
+      write_at(target, REG_STATUS, 32'h0000_0100);
+      read_at(target + 2, REG_STATUS, data);
+    join
+    expect_wake_case(target, 1'b1, "W1C at a sleeping engine");
+    if (data !== 32'h0000_0100)
+      fail($sformatf("W1C at edge %0d at a sleeping engine: STATUS read at edge %0d gives %h, expected 00000100",
+                     target, target + 2, data));
+    check_write_hold(target, "W1C at a sleeping engine");
+    expect_reg(REG_STATUS, 32'd0, "STATUS after the W1C at a sleeping engine");
+
+    // STATS_CLEAR at a sleeping engine, the same way
+    wait_asleep(20, "before STATS_CLEAR at a sleeping engine");
+    read_ok(REG_CU_COUNT, old);
+    if (old == 32'd0)
+      fail("CU_COUNT is 0 before STATS_CLEAR at a sleeping engine, so the clear cannot be seen");
+    target = cfg_edge_from(core_edge + 4);
+    fork
+      write_at(target, REG_CTRL, 32'h0000_0003);
+      read_at(target + 2, REG_CU_COUNT, data);
+    join
+    expect_wake_case(target, 1'b1, "STATS_CLEAR at a sleeping engine");
+    if (data !== old)
+      fail($sformatf("STATS_CLEAR at edge %0d at a sleeping engine: CU_COUNT read at edge %0d gives %0d, expected %0d",
+                     target, target + 2, data, old));
+    check_write_hold(target, "STATS_CLEAR at a sleeping engine");
+    expect_reg(REG_CU_COUNT, 32'd0, "CU_COUNT after STATS_CLEAR at a sleeping engine");
     expect_reg(REG_STATUS, 32'd0, "STATUS at the end of the axi run");
   endtask
 
@@ -1826,15 +2082,24 @@ module imd_tb_harness (
     cu_blocked_max = 0;
     sleep_work_edge = NEVER;
     sleep_maybe_edge = NEVER;
-    cmd_edge = NEVER;
-    cmd_maybe_edge = NEVER;
-    enable_write_edge = NEVER;
-    enable_write_value = 1'b0;
-    enable_reset_edge = NEVER;
+    for (int i = 0; i < COMMAND_SLOTS; i++) begin
+      command_edge[i] = NEVER;
+      command_act_first[i] = NEVER;
+      command_act_last[i] = NEVER;
+      command_sure[i] = 1'b0;
+      command_enable[i] = 1'b0;
+      command_enable_value[i] = 1'b0;
+    end
+    command_next = 0;
+    writes_awake = 0;
+    writes_asleep = 0;
+    writes_in_reset = 0;
+    writes_unknown = 0;
     ctrl_enable = 1'b0;
     engine_enable = 1'b0;
+    enable_uncertain = 1'b0;
+    wake_state = UNKNOWN;
     line_unwritten = 1'b0;
-    words_since_reset = 0;
     cu_synced = 1'b0;
     cu_partial = 0;
     cu_received = 0;
