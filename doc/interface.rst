@@ -145,8 +145,8 @@ Otherwise it sleeps.
        effect at ``clk_cfg`` edge *e* is acted on by the engine at edge
        *e* + 1 if the engine is awake in the cycle after *e* or *e* is one
        of the edges *k* to *m* - 1 of a core reset. Otherwise it is acted on
-       at edge *e* + 2, because the write first wakes the engine at *e* + 1.
-       The engine then stays awake up to the cycle after edge *e* + 9.
+       at edge *e* + 2, because the write first wakes the engine at *e* + 1,
+       and the engine then stays awake up to the cycle after edge *e* + 9.
 
 A stream with gaps shorter than the hold count, a stream to an engine that
 holds work, and the cycles after a core reset therefore see no change.

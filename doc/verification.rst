@@ -54,7 +54,13 @@ write, after the last output beat of a CU and after a core reset that starts
 asleep, and be 0 from the next edge. A line word and a CU offered to a
 sleeping engine must be taken one edge late, and the CU is checked against
 the ``single`` vector set. The main bench's twelve runs also follow the
-sleep state at every edge and fail on a ready that the rule forbids.
+sleep state at every edge and fail on a ready that the rule forbids. They
+time every register write that acts in the engine (``CTRL.ENABLE``, the W1C
+bits, ``STATS_CLEAR`` and the ``ENABLE`` fall of a configuration reset)
+against the edge that the Sleep rule gives, at an awake and at a sleeping
+engine. tests/ctrl also holds the root enable to ``awake | gate_reset`` in
+every cycle and fails if the root gate blocks an edge while any busy term is
+1.
 
 Mutants without a test
 ----------------------
