@@ -135,8 +135,14 @@ once the SDC is read again after clock tree synthesis.
      - 400 ps
      - 2000 ps
 
-Minimum delays are 0 on every port. The SDC has no false path, multicycle
-path or clock group.
+Minimum delays are 0 on every port. The func and shift modes, which
+sign-off reads, have no false path, multicycle path or clock group. The
+flow's own mode, which leaves ``scan_en`` free so that the chains get hold
+repair, gives the paths from ``scan_en`` a multicycle of 10 for setup and 9
+for hold. ``scan_en`` changes only under shift timing (0 by case analysis in
+func, a 10 ns period in shift), so at 1 GHz these paths are not real: after
+run r14's tree the repair began on ``scan_en`` into the SE pin of a split
+gate at -675.2 ps, which neither sign-off mode times.
 
 Synthesis
 ---------

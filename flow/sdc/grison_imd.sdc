@@ -124,3 +124,11 @@ if {$mode eq "shift"} {
   set_output_delay {*}$cfg -max 400 $cfg_scan_out
   set_output_delay {*}$cfg -min 0 $cfg_scan_out
 }
+
+# flow only: scan_en changes under shift timing alone (held at 0 in func, a 10 ns period in shift),
+# so the flow gives its paths the shift period. At 1 GHz the repair after run r14's tree chased
+# scan_en into the split gates' SE pins (-675 ps), a path that no sign-off mode times.
+if {$mode eq "flow"} {
+  set_multicycle_path -setup 10 -from [get_ports scan_en]
+  set_multicycle_path -hold 9 -from [get_ports scan_en]
+}
