@@ -175,8 +175,9 @@ The second review worked the same way on the plan as revised after the first.
        accepted.
      - medium
      - The root enable has a term that is true while ``CTRL.ENABLE``
-       differs from the engine-side copy, and the same term wakes a sleeping
-       engine, so ``cu_ready`` follows at the next edge.
+       differs from the engine-side copy. The same term wakes a sleeping
+       engine through the awake register, so ``cu_ready`` follows at the next
+       edge at an awake engine and one edge later at a sleeping one (row 21).
      - bench idle; tests/ctrl enable change while asleep
    * - 17
      - A descriptor with below-left available asks for samples that are

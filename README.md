@@ -11,42 +11,38 @@ specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and the function is in
 [doc/algorithm.rst](doc/algorithm.rst).
 
-![Routed layout of run r08 after the router's first round: the line and CU RAMs in the west column, the reconstruction and level RAMs in the east corners, M9 straps in green, the router's violation markers in red](runs/r08-routed.png)
+![Placed layout of run r14: the line and CU RAMs in the west column, the reconstruction and level RAMs in the east corners, power straps in green](runs/r14-placement.png)
 
 **The block is not signed off.** The RTL is complete and passes its testbench,
 its mutant check and the project's own tests, but it synthesizes to about ten
-times its planned cell count and misses 1.0 GHz by 265 ps after placement
-(run r10). Run r08 was routed (the router held to its first round, 168,278
-violations) and streamed, and its sign-off was run group by group, but the
-machine was then replaced and the routed database and the unfinished sign-off
-reports went with it. Runs r09 and r10, on the new machine, stop at the clock
-tree. No single whole sign-off run has been made.
+times its planned cell count and misses 1.0 GHz by 145.5 ps after placement
+(run r14). No routed database exists: run r08's was lost with an earlier
+machine, and runs r09 to r14 stop at the clock tree. No whole sign-off run
+has been made.
 
 ## Targets and results
 
 Function figures are from `signoff run --only lock,design,bench,mutants,coverage`
-on commit d9e7440 (RTL of 92d6047) and the project's tests on 7c822ae and
-92d6047. Layout figures name their run; the runs' records in
-[runs/](runs/README.rst) give the commits and reports. r08 ran the RTL of
-commit cf4a292 with the flow of 0641888 (270105d for routing); r09 ran the
-RTL of cf4a292 with the flow of 836c81a; r10 ran r09's netlist with the flow
-of commit 404da1a; r12 synthesized the RTL and flow of 7c822ae. "Open" means
-not measured yet.
+on commit e27594c and from the project's tests on the same commit. Layout
+figures name their run, and the runs' records in [runs/](runs/README.rst) give
+the commits and reports. r14 ran the RTL of commit 9290e53 with the flow of
+commit 5f68d17 at 12 threads; the RTL has changed once since (commit e29e818,
+below), and no layout run has seen that change. "Open" means not measured yet.
 
 | target | specification | result | source |
 |---|---|---|---|
 | throughput | cycles per CU x lanes at most 9,216 | 1,114 x 6 = 6,684 | bench workload, tests/lanes |
 | strip turnaround | at most 28 cycles | 28 (horizontal strips 25, vertical 28) | bench workload; tests/rdo |
 | lanes | 6 to 12 | 6 | CAPABILITY register, bench workload |
-| cells | about 50,000 planned; at most 150,000 in the synthesized netlist (1.5 times the locked 100,000) | 502,259 | r12 synthesis |
-| setup at SS, func, 1.0 GHz, OCV 5% | slack at least 0; -50 ps (5% of the period) after placement | -265.3 ps, TNS -1,833 ns, after placement with setup repair and 1.8% SLVT (r10); -589.3 ps without the repair (r09); -1,034.5 ps with the tree built (r09, root gate enable) | r09, r10 |
-| hold at FF | slack at least 0 | -292.5 ps after 13,616 hold buffers with the unbalanced tree (r09); r10's balanced tree met 4,838 hold endpoints before repair | r09, r10 |
-| clk_cfg 500 MHz | slack at least 0 | +13.9 ps after placement (r10) | r10 |
+| cells | about 50,000 planned; at most 150,000 in the synthesized netlist (1.5 times the locked 100,000) | 494,688 | r14 synthesis |
+| setup at SS, func, 1.0 GHz, OCV 5% | slack at least 0; -50 ps (5% of the period) after placement | -145.5 ps, TNS -339.3 ns, 5,383 endpoints, after placement with 26.0% SLVT (r14); R14_TREE_SETUP | r14 |
+| hold at FF | slack at least 0 | R14_TREE_HOLD | r14 |
+| clk_cfg 500 MHz | slack at least 0 | -11.8 ps after placement (r14) | r14 |
 | port budgets | 400, 450, 500 ps and 1.0 ns | constrained; `signoff --early` passes sdc, constrained and exceptions | CI flow |
-| outline | rectangle 3:2 at 54% starting utilization | core 416.88 x 278.64 um (1.496:1); 64.8% after the clock tree | r09, scripts/check_targets.tcl |
-| gated flops | at least 90% | 99.9% (38,251 of 38,305) after the clock tree | r09, scripts/check_targets.tcl |
-| SLVT share | at most 28% of cells | 1.8% (10,840 of 595,116) after placement | r10, place_repair.tcl |
-| clock insertion | clk_cfg within 50 ps of clk_core | 885.1 against 862.4 ps at SS (22.8 apart), 503.6 against 506.9 ps at FF, after 44 delay buffers; clk_core setup skew 562.9 ps at SS | r09, scripts/check_targets.tcl |
+| outline | rectangle 3:2 at 54% starting utilization | core 416.88 x 278.64 um (1.496:1); R14_UTIL after the clock tree | r14, scripts/check_targets.tcl |
+| gated flops | at least 90% | R14_GATED after the clock tree | r14, scripts/check_targets.tcl |
+| SLVT share | at most 28% of cells | 26.0% (150,157 of 576,467) after placement; R14_SLVT after the clock tree | r14, place_repair.tcl, scripts/check_targets.tcl |
+| clock insertion | clk_cfg within 50 ps of clk_core | R14_INSERTION | r14, scripts/check_targets.tcl |
 | global route | no overflow | 0 on every layer, 4,200 mm of wire (r08); not run since | r08 |
 | idle power | at most 15% of full-load power | 0.28% (0.500 against 181.6 mW of standard-cell power at TT), not a verdict: the script fails because 448 of the 81,837 pins of the activity files were not matched | r09 tree database, tests/power |
 | static IR drop | at most 3% per rail | open | |
@@ -58,8 +54,8 @@ not measured yet.
 The RTL was frozen at commit cf4a292 with LANES = 6 (506,598 cells and
 61,688 um2 in synthesis, run r07), on a die of 420.768 x 282.960 um with a
 core of 416.88 x 278.64 um (margins of 1.944 um at the sides and 2.160 um at
-top and bottom). Since the freeze it has changed twice, each with a reason
-from a report or a failing test:
+top and bottom). Since the freeze it has changed five times, each with a
+reason from a report or a failing test:
 
 - commit 7c822ae, timing of the RDO stage, from run r09's placed timing
   report: logic moved across registers without adding a cycle (run r12:
@@ -67,9 +63,22 @@ from a report or a failing test:
 - commit 14eddc6, the half-line SSD sums of `imd_inv_rec` widened from 17 to
   19 bits, from a failing case of the RDO stage test (three extreme CUs at QP
   63 whose half-line SSD reaches 131,072 or more wrapped the cost to the
-  wrong value).
+  wrong value);
+- commit f72b2cb (merge), gate enables from flops only, from the root gate's
+  enable in runs r09 and r10 (-1,034.5 and -1,260.2 ps): a wake register on
+  the free-running `clk_core` takes `cu_valid` and `above_valid`, the input
+  readies are held at 0 while the engine sleeps, and the first transfer after
+  a sleep waits one edge (interface, Sleep);
+- commit 9290e53, a copy of the core reset for the gate enables, from trial
+  r13b, where the enable of a `u_cg_search` copy missed by 982.5 ps through
+  the reset's buffer tree;
+- commit e29e818 (merge), the root gate's enable from the two registers of
+  `imd_wake` only, from trial r13b (-1,073.5 ps on the root gate from
+  `u_rec_out/active`): a register write made while the engine sleeps now acts
+  one edge later.
 
-The freeze now stands at commit 92d6047 with the same LANES, die and core.
+The freeze now stands at commit e29e818 with the same LANES, die and core.
+r14 synthesized the RTL of 9290e53 to 494,688 cells.
 
 ## What is closed and what is open
 
@@ -80,17 +89,18 @@ Closed:
 - The full RTL of every unit of the plan, at full size, integrated. Every run
   of the self-checking testbench passes under `signoff run --only bench`, with
   every output beat compared with the reference model's vectors, and the
-  mutant check passes (93.3%).
+  mutant check passes (93.3% of all mutants; 90.0% of the control-logic mutants by the main bench alone).
 - The project's own tests: the search and RDO unit harnesses (tests/search,
-  tests/rdo, now with three extreme CUs), the control smoke test (tests/ctrl),
-  cycles per CU at 6, 8 and 12 lanes (tests/lanes), the four-state Icarus
-  simulation (tests/xcheck) and coverage in CI (96.1% of lines and 92.5% of
-  branches on the RTL of commit 92d6047).
+  tests/rdo), the control test (tests/ctrl, now with the root enable, the
+  sleep and wake, and register writes while asleep), the sleep bench at the
+  ports (tests/wake), cycles per CU at 6, 8 and 12 lanes (tests/lanes), the
+  four-state Icarus simulation (tests/xcheck) and coverage in CI (96.2% of
+  lines and 92.5% of branches on commit e27594c).
 - Constraints for the func and shift modes, the flow through the clock tree
-  and global routing with the floorplan of the plan, scan stitching (16
-  chains, ordered along clock branches), setup repair before detailed
-  placement with SLVT held to failing paths, and the early sign-off run on the
-  placed database.
+  with the floorplan of the plan, scan stitching (16 chains, ordered along
+  clock branches), the bulk SLVT swap and setup repair before detailed
+  placement, clock gates split by tile, the wake registers on an early branch
+  of their own, and the early sign-off run on the placed database.
 - The own target scripts: `scripts/check_targets.tcl` (utilization,
   gated-flop and SLVT shares, clock insertion), each part seen to fail on a
   bad input (`tests/targets/run_bad_inputs.sh` for the two shares).
@@ -102,35 +112,25 @@ Closed:
 Open, with their figures in [signoff/pending](signoff/pending) and the runs in
 [runs/](runs/README.rst):
 
-- Size: 502,259 cells against 150,000. The two coefficient units hold about
+- Size: 494,688 cells against 150,000. The two coefficient units hold about
   two thirds: every stage of the 28-cycle strip loop handles 16 coefficients a
   cycle (scripts/unit_sizes.sh, r08 record). Meeting the limit needs another
   architecture of the loop, which is not started.
-- Timing. After placement and setup repair the failing registers all sit near
-  -250 ps in the RDO stage (r10); what is left is arithmetic depth plus wire
-  across the stage. The RTL changes of 7c822ae have been judged before wires
-  only (r12) and have not been placed. With the tree built, the worst miss is
-  the root gate's enable: its pin budget counts from the mean clock arrival
-  (860 to 1,030 ps), while the gate at the clock port is clocked at about 126
-  ps. The RTL now takes every gate enable from flops. The pins reach only the
-  wake register on the free-running clock, and the input readies are held low
-  while the engine sleeps (specification, Clock gating). This RTL has not been
-  placed, and the bench's idle and axi runs, written for the old interface,
-  fail on the new ready rule. Without latency balancing (r09) the
-  shallow branches clocked up to 400 ps early and hold repair met 9,027
-  endpoints; the balancing is on again, and r10's tree and hold repair are in
-  its record.
-- Utilization: 64.8% after the clock tree against 51 to 57%.
-- Routing and sign-off: no routed database exists on this machine. r08's
-  router was held to its first round (168,278 violations), and its sign-off
-  reports for timing, routing, power, IR drop and the rtl check were lost
-  with the machine before they finished. The idle-power script (tests/power)
-  ran to its end for the first time, on r09's tree database (one compile job
-  at a time, since four were killed for memory; 7,131 s of simulation): 0.28%
-  idle to full-load standard-cell power, but it fails its own check because
-  448 of the 81,837 pins in the activity files were not matched, so the figure
-  is not a verdict. The scan shift simulation passes on r08's global-route netlist and
-  has not been run on a final netlist.
+- Timing. After placement, SLVT on every cell 200 ps short (26% of cells) and
+  the repair leave -145.5 ps (r14); SLVT alone stops at about -168 ps on the
+  worst paths (r13), so the rest is arithmetic depth in the RDO stage and the
+  prediction rows (`u_pred_rdo/u_row`, `u_fwd_xq`, `u_inv_rec`). R14_TREE_TEXT
+- Utilization: R14_UTIL after the clock tree against 51 to 57%.
+- Routing and sign-off: no routed database exists. r08's router was held to
+  its first round (168,278 violations), and its sign-off reports were lost
+  with that machine. The idle-power script (tests/power) has one figure,
+  0.28% on r09's tree, which is not a verdict because 448 of the 81,837 pins
+  in the activity files were not matched. The scan shift simulation passes on
+  r08's global-route netlist and has not been run on a final netlist.
+- Synthesis of the same RTL is not repeatable: `imd_inv_rec`, unchanged
+  between runs r13 and r14, mapped to 174,509 and 174,161 cells, and r14's
+  worst path before the repair was a ripple carry of 1,732 ps (-792.3 ps)
+  where r13's was -452.9 ps. The cause has not been traced.
 - Two mutants survive the bench (see signoff/pending).
 
 ## Tools
