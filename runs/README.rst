@@ -141,3 +141,19 @@ something has its own record.
      -
      -
      - 69,212 with taps (tree)
+   * - :doc:`r14-bulk-slvt-and-wake-branch` (r14)
+     - clock tree, repair after it stopped (RTL of 9290e53, 12 threads)
+     - -146 (placed)
+     - -339 (placed)
+     - -21 (placed)
+     -
+     -
+     -
+   * - :doc:`r14-bulk-slvt-and-wake-branch` (r14n)
+     - clock tree of r14, no repair after it
+     - -623 (tree)
+     - -936 (tree)
+     - -488 (tree)
+     -
+     -
+     - 69,616 with taps (tree)

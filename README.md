@@ -35,14 +35,14 @@ below), and no layout run has seen that change. "Open" means not measured yet.
 | strip turnaround | at most 28 cycles | 28 (horizontal strips 25, vertical 28) | bench workload; tests/rdo |
 | lanes | 6 to 12 | 6 | CAPABILITY register, bench workload |
 | cells | about 50,000 planned; at most 150,000 in the synthesized netlist (1.5 times the locked 100,000) | 494,688 | r14 synthesis |
-| setup at SS, func, 1.0 GHz, OCV 5% | slack at least 0; -50 ps (5% of the period) after placement | -145.5 ps, TNS -339.3 ns, 5,383 endpoints, after placement with 26.0% SLVT (r14); R14_TREE_SETUP | r14 |
-| hold at FF | slack at least 0 | R14_TREE_HOLD | r14 |
+| setup at SS, func, 1.0 GHz, OCV 5% | slack at least 0; -50 ps (5% of the period) after placement | -145.5 ps, TNS -339.3 ns, 5,383 endpoints, after placement with 26.0% SLVT (r14); -623.1 ps with the tree built and no repair after it, on the root gate's enable, and -371.4 ps on the wake registers' inputs (r14n, RTL of 9290e53) | r14 |
+| hold at FF | slack at least 0 | -488.2 ps with r14's tree before any hold repair (r14n); the repair after r14's tree was stopped unfinished | r14 |
 | clk_cfg 500 MHz | slack at least 0 | -11.8 ps after placement (r14) | r14 |
 | port budgets | 400, 450, 500 ps and 1.0 ns | constrained; `signoff --early` passes sdc, constrained and exceptions | CI flow |
-| outline | rectangle 3:2 at 54% starting utilization | core 416.88 x 278.64 um (1.496:1); R14_UTIL after the clock tree | r14, scripts/check_targets.tcl |
-| gated flops | at least 90% | R14_GATED after the clock tree | r14, scripts/check_targets.tcl |
-| SLVT share | at most 28% of cells | 26.0% (150,157 of 576,467) after placement; R14_SLVT after the clock tree | r14, place_repair.tcl, scripts/check_targets.tcl |
-| clock insertion | clk_cfg within 50 ps of clk_core | R14_INSERTION | r14, scripts/check_targets.tcl |
+| outline | rectangle 3:2 at 54% starting utilization | core 416.88 x 278.64 um (1.496:1); 62.7% after the clock tree | r14, scripts/check_targets.tcl |
+| gated flops | at least 90% | 99.8% (37,553 of 37,613) after the clock tree | r14, scripts/check_targets.tcl |
+| SLVT share | at most 28% of cells | 26.0% (150,157 of 576,467) after placement; 25.6% (150,159 of 585,430) after the clock tree | r14, place_repair.tcl, scripts/check_targets.tcl |
+| clock insertion | clk_cfg within 50 ps of clk_core | clk_cfg 730.9 against clk_core 750.5 ps at SS (19.7 apart), 416.9 against 444.5 ps at FF (27.6 apart); clk_core setup skew 697.8 ps at SS | r14, scripts/check_targets.tcl |
 | global route | no overflow | 0 on every layer, 4,200 mm of wire (r08); not run since | r08 |
 | idle power | at most 15% of full-load power | 0.28% (0.500 against 181.6 mW of standard-cell power at TT), not a verdict: the script fails because 448 of the 81,837 pins of the activity files were not matched | r09 tree database, tests/power |
 | static IR drop | at most 3% per rail | open | |
@@ -119,8 +119,8 @@ Open, with their figures in [signoff/pending](signoff/pending) and the runs in
 - Timing. After placement, SLVT on every cell 200 ps short (26% of cells) and
   the repair leave -145.5 ps (r14); SLVT alone stops at about -168 ps on the
   worst paths (r13), so the rest is arithmetic depth in the RDO stage and the
-  prediction rows (`u_pred_rdo/u_row`, `u_fwd_xq`, `u_inv_rec`). R14_TREE_TEXT
-- Utilization: R14_UTIL after the clock tree against 51 to 57%.
+  prediction rows (`u_pred_rdo/u_row`, `u_fwd_xq`, `u_inv_rec`). With r14's tree (mean insertion 750.5 ps at SS, against 983.1 ps with the gates whole in r13a) the root gate's enable still missed by 623.1 ps with the RTL of 9290e53, and the wake registers, clocked 357 ps early, missed by 371.4 ps on their inputs from the engine's busy terms, which cross about 700 ps of logic and wire (r14n). The RTL of e29e818 takes the root enable from the wake registers alone but feeds them the same busy terms, so those terms must be registered near the wake registers, which is not started. The repair after r14's tree ran 620 of 45,983 endpoints in 35 minutes and was stopped, and hold before any repair is -488.2 ps.
+- Utilization: 62.7% after the clock tree against 51 to 57%.
 - Routing and sign-off: no routed database exists. r08's router was held to
   its first round (168,278 violations), and its sign-off reports were lost
   with that machine. The idle-power script (tests/power) has one figure,
