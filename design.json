@@ -6,6 +6,7 @@
     "rtl/imd_clock_gate.sv",
     "rtl/imd_reset_reg.sv",
     "rtl/imd_wake.sv",
+    "rtl/imd_work_reg.sv",
     "rtl/imd_sram_128x64.sv",
     "rtl/imd_sram_256x128.sv",
     "rtl/imd_cfg_regs.sv",

@@ -648,8 +648,15 @@ passes. A sleeping engine therefore holds both readies at 0, and a valid wakes
 it one edge before the transfer. The cycles are given in :doc:`interface`.
 One register serves both as the wake register and as the awake register,
 because a separate register for the pins would only add a cycle of wake
-latency. Of the ``clk_core`` flops, only ``imd_wake`` (``awake``, three hold
-bits and ``gate_reset``) and ``u_rst_core`` run on the ungated clock. They
+latency. The busy terms of the line word, the CU, the slots, the stages and
+the outputs come from registers all over the die, while ``imd_wake`` is
+clocked early (see Clock tree). They therefore pass one register at the mean
+clock arrival first (``u_work``), and ``imd_wake`` reloads its hold count one
+lower for that late copy. Work that starts without a valid at the same edge is
+only a register write, which reaches ``imd_wake`` directly, so the late copy
+changes no cycle of the rule above. Of the ``clk_core`` flops, only
+``imd_wake`` (``awake``, three hold bits and ``gate_reset``), ``u_work`` and
+``u_rst_core`` run on the ungated clock. They
 have no enable, so that synthesis infers no gate with a pin in its enable
 beside the root gate. Leaf gates that synthesis infers for the load enables of
 the port registers do take pins, but they sit at the mean arrival like the

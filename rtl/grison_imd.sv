@@ -259,17 +259,25 @@ module grison_imd #(
   logic         command_pending;
   logic         engine_busy;
   logic         write_pending;
-  logic         engine_work;
+  logic         engine_busy_q;
   logic         awake;
   logic         gate_reset;
 
   // the root gate's clock pin is reached long before the registers, so its
   // enable takes the early-clocked imd_wake registers alone. work and register
-  // writes reach it only through the awake register, one edge later
+  // writes reach it only through the awake register, one edge later. the busy
+  // terms come from all over the die, so they pass a register at the mean
+  // clock arrival first (imd_wake keeps the sleep cycles unchanged)
   assign engine_busy = cu_busy | above_busy | decision_busy;
   assign write_pending = enable_changed | command_pending;
-  assign engine_work = engine_busy | write_pending;
   assign core_enable = awake | gate_reset;
+
+  imd_work_reg u_work (
+    .clk(clk_core),
+    .rst_n_pin(rst_core_n),
+    .work(engine_busy),
+    .work_q(engine_busy_q)
+  );
 
   // wake on the free-running clock
   imd_wake u_wake (
@@ -277,7 +285,8 @@ module grison_imd #(
     .rst_n_pin(rst_core_n),
     .cu_valid(cu_valid),
     .above_valid(above_valid),
-    .busy(engine_work),
+    .busy_q(engine_busy_q),
+    .write_pending(write_pending),
     .awake(awake),
     .gate_reset(gate_reset)
   );

@@ -5,7 +5,8 @@ module imd_wake
   input  logic rst_n_pin,
   input  logic cu_valid,
   input  logic above_valid,
-  input  logic busy,
+  input  logic busy_q,
+  input  logic write_pending,
   output logic awake,
   output logic gate_reset
 );
@@ -13,10 +14,19 @@ module imd_wake
   localparam int HOLD_BITS = $clog2(AWAKE_CYCLES);
 
   logic                 active;
+  logic                 prompt;
   logic [HOLD_BITS-1:0] hold;
 
-  // the reset is work up to edge m, so the engine stays awake after it
-  assign active = cu_valid | above_valid | busy | gate_reset;
+  // the reset is work up to edge m, so the engine stays awake after it.
+  // busy_q is the engine's busy terms one edge late (imd_work_reg), so it
+  // reloads the hold count one lower: work sampled at edge j then keeps the
+  // engine awake up to the cycle after j + AWAKE_CYCLES - 1, as if sampled at
+  // j. Work that starts at an edge without a valid there is only a register
+  // write, which write_pending brings in without the extra register. Any
+  // other busy term rises in the cycle after an edge that takes a beat, whose
+  // valid was sampled there, so the late busy_q loses no cycle of wake
+  assign prompt = cu_valid | above_valid | write_pending | gate_reset;
+  assign active = prompt | busy_q;
 
   // every register that feeds the root gate's enable is in this unit and nothing
   // else, because the layout clocks the unit on an early branch of its own.
@@ -29,7 +39,13 @@ module imd_wake
       hold <= '0;
     end else begin
       awake <= active | (hold != '0);
-      hold <= active ? HOLD_BITS'(AWAKE_CYCLES - 1) : hold - HOLD_BITS'(hold != '0);
+      if (prompt) begin
+        hold <= HOLD_BITS'(AWAKE_CYCLES - 1);
+      end else if (busy_q) begin
+        hold <= HOLD_BITS'(AWAKE_CYCLES - 2);
+      end else begin
+        hold <= hold - HOLD_BITS'(hold != '0);
+      end
     end
   end
 

@@ -1,6 +1,6 @@
 ROOT := ../..
 BUILD := $(ROOT)/build/ctrl
-RTL := $(addprefix $(ROOT)/rtl/,imd_pkg.sv imd_clock_gate.sv imd_reset_reg.sv imd_wake.sv imd_sram_128x64.sv \
+RTL := $(addprefix $(ROOT)/rtl/,imd_pkg.sv imd_clock_gate.sv imd_reset_reg.sv imd_wake.sv imd_work_reg.sv imd_sram_128x64.sv \
   imd_sram_256x128.sv imd_cfg_regs.sv imd_cu_in.sv imd_above_in.sv imd_rec_out.sv imd_ec_out.sv \
   imd_decision.sv grison_imd.sv)
 STANDINS := imd_ref_builder.sv imd_pred_array.sv imd_satd_search.sv imd_pred_rdo.sv imd_fwd_xq.sv imd_inv_rec.sv
