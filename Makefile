@@ -51,7 +51,7 @@ cts: place
 	  -- $(ORFS) do-cts
 
 grt: cts
-	$(STAGE) grt --after cts \
+	$(STAGE) grt --after cts --sections routing \
 	  --inputs flow/tcl/setup.tcl \
 	  --outputs $(RESULTS)/5_1_grt.odb \
 	  -- $(ORFS) do-5_1_grt

@@ -77,6 +77,9 @@ export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
 # the stock flags, so they are repeated here.
 export CTS_INSERTION_DELAY ?= 1
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} $(if $(filter 0,$(CTS_INSERTION_DELAY)),-no_insertion_delay)
+# setup is repaired before legalization (place_repair.tcl). After the tree only hold is
+# repaired, because run r14's repair of both ran 620 of its 45,983 endpoints in 35 minutes
+export GRISON_POST_CTS_REPAIR ?= hold
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
@@ -91,5 +94,7 @@ export SKIP_REPORT_METRICS ?= 1
 # the router stops once its iteration count exceeds this bound, so 0 ends it after the
 # first round (run r08: a bound of 1 began a second round)
 export DETAILED_ROUTE_END_ITERATION = 0
+# global routing repairs nothing in this pass, for the same reason as the tree stage
+export SKIP_INCREMENTAL_REPAIR = 1
 export POST_DETAIL_ROUTE_TCL = $(FLOW_TCL)/post_route.tcl
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
