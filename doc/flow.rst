@@ -407,19 +407,21 @@ first one also unloads the port's driver.
 The flow's own repair after the tree is switched off
 (``SKIP_CTS_REPAIR_TIMING``). ``post_cts.tcl`` instead sets
 ``::clock_tree_built``, reads the SDC again so that the port delays count
-from the built tree, and repairs setup and hold at SS and FF together with a
-hold margin of 10 ps, followed by detailed placement.
-``GRISON_POST_CTS_REPAIR`` narrows this repair to ``hold`` or ``none`` for a
-pass that must reach routing first.
+from the built tree, and repairs hold at SS and FF together with a margin of
+10 ps, followed by detailed placement. ``GRISON_POST_CTS_REPAIR`` (``hold``
+in ``config.mk``) can widen the repair to ``setup hold`` or drop it
+(``none``). Setup is repaired before legalization only, because run r14's
+repair of both after the tree ran 620 of its 45,983 failing endpoints in 35
+minutes without moving the worst slack.
 
 Routing
 -------
 
 Global routing puts signal wires on M2 to M7 and clock wires on M4 to M7
 (the platform's lowest clock layer), and the timing estimate takes clock
-wires on M5, as ``setup.tcl`` sets. ``SKIP_INCREMENTAL_REPAIR=1`` in the environment leaves out
-its repair, for a pass that must reach detailed routing before timing is
-worked on; antenna repair before detailed routing stays in.
+wires on M5, as ``setup.tcl`` sets. ``SKIP_INCREMENTAL_REPAIR = 1`` in
+``config.mk`` leaves out its timing repair for the same reason as after the
+tree. Antenna repair before detailed routing stays in.
 
 Detailed routing is its own stage in the ``# routing`` section of
 ``config.mk`` and runs on ``ROUTE_CORES`` threads (12 by default) rather than

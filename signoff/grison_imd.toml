@@ -6,10 +6,14 @@ patience = 4
 # (specification, Clocks): the SDC times paths between them as synchronous 1.0 ns paths
 related_clocks = [["clk_cfg", "clk_core"]]
 
+# a trial's databases are judged with -D results=FOLDER
+[vars]
+results = "build/flow/results/asap7/grison_imd/base"
+
 [files]
-synth = "build/flow/results/asap7/grison_imd/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/grison_imd/base/6_final.odb"
-gds = "build/flow/results/asap7/grison_imd/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 [[mode]]
 name = "func"
