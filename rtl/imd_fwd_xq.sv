@@ -167,11 +167,15 @@ module imd_fwd_xq (
     end
   end
 
-  // quantizer scale of the CU
-  logic [15:0] quant_scale;
+  // quantizer scale of the CU, one copy for every four coefficients. Each
+  // copy is its own kept register, because synthesis merges equal flops.
+  logic [15:0] quant_scale [4];
 
-  always_ff @(posedge clk) begin
-    if (rdo_start) quant_scale <= quant_scale_of(rdo_qp);
+  for (genvar i = 0; i < 4; i++) begin : scale_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rdo_start) quant_scale[i] <= quant_scale_of(rdo_qp);
+    end
   end
 
   // originals of a forward or reconstruction row, read one cycle ahead of
@@ -200,7 +204,7 @@ module imd_fwd_xq (
   // run first and unscaled, which is exact because its 4-point row stage
   // has no shift
   logic               fwd_token;
-  logic               column_token;
+  logic [15:0]        column_token;
   logic signed [15:0] f16_in [16];
   logic [1:0]         f16_shift;
   logic signed [17:0] f16_out [16];
@@ -214,14 +218,18 @@ module imd_fwd_xq (
   assign fwd_token = pred_row_valid && (tok_kind == KIND_FWD || tok_kind == KIND_COL);
 
   // a column token is known from its early strobe, so its input select is
-  // registered here rather than decoded from the token
-  always_ff @(posedge clk) begin
-    column_token <= early_valid && early_kind == KIND_COL;
+  // registered here rather than decoded from the token, one kept copy a
+  // sample
+  for (genvar k = 0; k < 16; k++) begin : column_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      column_token[k] <= early_valid && early_kind == KIND_COL;
+    end
   end
 
   always_comb begin
     for (int k = 0; k < 16; k++) begin
-      if (column_token) f16_in[k] = column_in[k];
+      if (column_token[k]) f16_in[k] = column_in[k];
       else f16_in[k] = 16'($signed({1'b0, orig_row[8 * k +: 8]}) - $signed({1'b0, pred_row[8 * k +: 8]}));
     end
   end
@@ -262,20 +270,46 @@ module imd_fwd_xq (
     end
   end
 
-  logic       out_fwd;
-  logic       out_col;
-  logic [1:0] out_shape;
-  logic [3:0] out_index;
+  logic        out_fwd;
+  logic        out_col;
+  logic [1:0]  out_shape;
+  logic [3:0]  out_index;
+  logic        f4_fire;
+  logic        f4_fire_next;
+  logic        square_corner;
+  logic        square_corner_next;
+  logic [15:0] out_vertical;
+  logic [15:0] round_vertical;
 
-  // kinds leaving the 16-point stage, decoded a cycle ahead because they
-  // select the quantizer input
+  // kinds and corner events leaving the 16-point stage, decoded a cycle
+  // ahead because they select the quantizer and secondary-transform inputs
+  assign f4_fire_next = f16_valid[1] && f16_kind[1] == KIND_FWD && f16_shape[1] != 2'd0 && f16_index[1][1:0] == 2'd3;
+  assign square_corner_next = f16_valid[1] && f16_kind[1] == KIND_COL && f16_index[1] == 4'd3;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       out_fwd <= 1'b0;
       out_col <= 1'b0;
+      f4_fire <= 1'b0;
+      square_corner <= 1'b0;
     end else begin
       out_fwd <= f16_valid[1] && f16_kind[1] == KIND_FWD;
       out_col <= f16_valid[1] && f16_kind[1] == KIND_COL;
+      f4_fire <= f4_fire_next;
+      square_corner <= square_corner_next;
+    end
+  end
+
+  // direction of the strip in the 4-point stage, with kept copies a
+  // position for the output select and for the rounding, which enters the
+  // adders at their first level
+  for (genvar j = 0; j < 16; j++) begin : vertical_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (fwd_token || f16_valid != 2'b00) begin
+        out_vertical[j] <= f16_shape[1] == 2'd2;
+        round_vertical[j] <= f16_shape[1] == 2'd2;
+      end
     end
   end
 
@@ -294,13 +328,10 @@ module imd_fwd_xq (
   logic signed [17:0] f4_in [4][16];
   logic signed [15:0] block_group [16];
   logic signed [15:0] block_corner [16];
-  logic               f4_fire;
   logic [1:0]         block_shape;
   logic               block_cand;
   logic [1:0]         block_sec;
   logic [2:0]         block_phase;
-
-  assign f4_fire = out_fwd && out_shape != 2'd0 && out_index[1:0] == 2'd3;
 
   always_ff @(posedge clk) begin
     for (int v = 0; v < 3; v++) begin
@@ -317,11 +348,29 @@ module imd_fwd_xq (
     end
   end
 
+  // load and advance of the 4-point queue, one kept copy a position
+  logic [15:0] queue_load;
+  logic [15:0] queue_advance;
+
+  for (genvar n = 0; n < 16; n++) begin : queue_select_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        queue_load[n] <= 1'b0;
+        queue_advance[n] <= 1'b0;
+      end else begin
+        queue_load[n] <= f4_fire_next;
+        queue_advance[n] <= f4_fire || block_phase == 3'd0;
+      end
+    end
+  end
+
   imd_rdo_fwd4 u_fwd4 (
     .clk(clk),
-    .load(f4_fire),
-    .advance(block_phase == 3'd0 || block_phase == 3'd1),
-    .vertical(out_shape == 2'd2),
+    .load(queue_load),
+    .advance(queue_advance),
+    .vertical(out_vertical),
+    .vertical_round(round_vertical),
     .x(f4_in),
     .group(block_group),
     .corner(block_corner)
@@ -349,9 +398,6 @@ module imd_fwd_xq (
   // 4x4 corner of the square, gathered from its first three columns; the
   // fourth joins them on the way into the secondary transform
   logic signed [15:0] corner_gather [16];
-  logic               square_corner;
-
-  assign square_corner = out_col && out_index == 4'd3;
 
   always_ff @(posedge clk) begin
     for (int n = 0; n < 16; n++) begin
@@ -367,6 +413,7 @@ module imd_fwd_xq (
   logic signed [15:0] sec_out [16];
   logic signed [15:0] sec_row [16];
   logic               sec_apply;
+  logic               sec_apply_next;
   logic               sec_start;
   logic               sec_col_valid;
   logic               sec_row_valid;
@@ -375,26 +422,71 @@ module imd_fwd_xq (
   logic [1:0]         sec_flags;
   logic [1:0]         sec_shape;
 
-  always_ff @(posedge clk) begin
-    if (f4_fire) begin
-      for (int n = 0; n < 16; n++) sec_in[n] <= block_corner[n];
-      sec_apply <= f16_sec[2][0];
-    end else if (square_corner) begin
-      for (int n = 0; n < 16; n++) sec_in[n] <= (n % 4 == 3) ? 16'(f16_out[n / 4]) : corner_gather[n];
-      sec_apply <= f16_sec[2][0];
-    end else if (sec_start) begin
-      for (int n = 0; n < 16; n++) sec_in[n] <= sec_out[4 * (n % 4) + n / 4];
-      sec_apply <= sec_flags[1];
-    end
+  always_comb begin
+    if (f4_fire || square_corner) sec_apply_next = f16_sec[2][0];
+    else if (sec_start) sec_apply_next = sec_flags[1];
+    else sec_apply_next = sec_apply;
   end
 
+  always_ff @(posedge clk) begin
+    sec_apply <= sec_apply_next;
+  end
+
+  // the unit always transforms, and a pass without the transform takes the
+  // transposed input instead of the unit's output
   imd_rdo_sec #(
     .INVERSE(1'b0)
   ) u_sec (
-    .apply(sec_apply),
+    .apply(1'b1),
     .x(sec_in),
     .y(sec_out)
   );
+
+  // register selects, one-hot in the order of priority of the loads, with a
+  // kept copy for every word. They are decoded a cycle ahead so that each
+  // word's mux sees flops of low fanout.
+  logic [15:0] in_strip;
+  logic [15:0] in_square;
+  logic [15:0] in_pass;
+  logic [15:0] in_bypass;
+  logic [15:0] row_pass;
+  logic [15:0] row_bypass;
+
+  for (genvar n = 0; n < 16; n++) begin : sec_select_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        in_strip[n] <= 1'b0;
+        in_square[n] <= 1'b0;
+        in_pass[n] <= 1'b0;
+        in_bypass[n] <= 1'b0;
+        row_pass[n] <= 1'b0;
+        row_bypass[n] <= 1'b0;
+      end else begin
+        in_strip[n] <= f4_fire_next;
+        in_square[n] <= !f4_fire_next && square_corner_next;
+        in_pass[n] <= !f4_fire_next && !square_corner_next && (f4_fire || square_corner) && sec_apply_next;
+        in_bypass[n] <= !f4_fire_next && !square_corner_next && (f4_fire || square_corner) && !sec_apply_next;
+        row_pass[n] <= sec_start && sec_apply_next;
+        row_bypass[n] <= sec_start && !sec_apply_next;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int n = 0; n < 16; n++) begin
+      if (in_strip[n] || in_square[n] || in_pass[n] || in_bypass[n]) begin
+        sec_in[n] <= ({16{in_strip[n]}} & block_corner[n])
+                     | ({16{in_square[n]}} & ((n % 4 == 3) ? 16'(f16_out[n / 4]) : corner_gather[n]))
+                     | ({16{in_pass[n]}} & sec_out[4 * (n % 4) + n / 4])
+                     | ({16{in_bypass[n]}} & sec_in[4 * (n % 4) + n / 4]);
+      end
+      if (row_pass[n] || row_bypass[n]) begin
+        sec_row[n] <= ({16{row_pass[n]}} & sec_out[4 * (n % 4) + n / 4])
+                      | ({16{row_bypass[n]}} & sec_in[4 * (n % 4) + n / 4]);
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (f4_fire || square_corner) begin
@@ -402,9 +494,6 @@ module imd_fwd_xq (
       sec_cand <= f16_cand[2];
       sec_flags <= f16_sec[2];
       sec_shape <= f4_fire ? out_shape : 2'd0;
-    end
-    for (int n = 0; n < 16; n++) begin
-      if (sec_col_valid) sec_row[n] <= sec_out[4 * (n % 4) + n / 4];
     end
   end
 
@@ -434,25 +523,31 @@ module imd_fwd_xq (
   logic [15:0]        quant_mask;
 
   // source of the quantizer input, one select for each source, decoded a
-  // cycle ahead (out_col is the select of a square column)
-  logic take_corner;
-  logic take_group;
+  // cycle ahead, with a kept copy for every coefficient
+  logic [15:0] take_column;
+  logic [15:0] take_corner;
+  logic [15:0] take_group;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      take_corner <= 1'b0;
-      take_group <= 1'b0;
-    end else begin
-      take_corner <= !(f16_valid[1] && f16_kind[1] == KIND_COL) && sec_col_valid;
-      take_group <= !(f16_valid[1] && f16_kind[1] == KIND_COL) && !sec_col_valid && (f4_fire || (block_phase != 3'd4 && block_phase != 3'd3));
+  for (genvar n = 0; n < 16; n++) begin : quant_select_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        take_column[n] <= 1'b0;
+        take_corner[n] <= 1'b0;
+        take_group[n] <= 1'b0;
+      end else begin
+        take_column[n] <= f16_valid[1] && f16_kind[1] == KIND_COL;
+        take_corner[n] <= !(f16_valid[1] && f16_kind[1] == KIND_COL) && sec_col_valid;
+        take_group[n] <= !(f16_valid[1] && f16_kind[1] == KIND_COL) && !sec_col_valid && (f4_fire || (block_phase != 3'd4 && block_phase != 3'd3));
+      end
     end
   end
 
   always_comb begin
     for (int n = 0; n < 16; n++) begin
-      quant_in[n] = ({16{out_col}} & 16'(f16_out[n]))
-                    | ({16{take_corner}} & sec_row[n])
-                    | ({16{take_group}} & block_group[n]);
+      quant_in[n] = ({16{take_column[n]}} & 16'(f16_out[n]))
+                    | ({16{take_corner[n]}} & sec_row[n])
+                    | ({16{take_group[n]}} & block_group[n]);
     end
   end
 
