@@ -314,6 +314,7 @@ module imd_pred_row #(
   logic signed [4:0] s1_along_offset;
   logic signed [4:0] s1_across_offset;
   logic [3:0] s1_near_weight;
+  logic [3:0] s1_bilinear_weight;
 
   always_ff @(posedge clk) begin
     if (en) begin
@@ -340,6 +341,7 @@ module imd_pred_row #(
       s1_along_offset <= along_offset;
       s1_across_offset <= across_offset;
       s1_near_weight <= 4'((5'd1 << log2_along) - {1'b0, start} - 5'd1);
+      s1_bilinear_weight <= 4'((5'd1 << log2_across) - {1'b0, line} - 5'd1);
     end
   end
 
@@ -434,12 +436,28 @@ module imd_pred_row #(
                                       + (16'd1 << s1_log2_across))} << s1_log2_along)
                     + $signed({12'd0, far_along} << s1_log2_across);
 
+  // filter multiplier of each sample, zero where the filter product is not used
+  logic [4:0] next_multiplier [N];
+
+  for (genvar c = 0; c < N; c++) begin : g_multiplier
+    always_comb begin
+      if (s1_copy || s1_plane || s1_dc)
+        next_multiplier[c] = '0;
+      else if (s1_bilinear)
+        next_multiplier[c] = {1'b0, s1_bilinear_weight};
+      else
+        next_multiplier[c] = s1_fraction[c];
+    end
+  end
+
   logic [7:0] s2_tap [N][4];
-  logic [4:0] s2_fraction [N];
+  logic [4:0] s2_multiplier [N];
+  logic [2:0] s2_operand_pick;
+  logic s2_base_copy;
+  logic s2_base_sum;
   logic s2_dc;
   logic s2_plane;
   logic s2_bilinear;
-  logic s2_copy;
   logic s2_column;
   logic [3:0] s2_line;
   logic [5:0] s2_line_triple;
@@ -456,12 +474,15 @@ module imd_pred_row #(
     if (en) begin
       for (int c = 0; c < N; c++) begin
         for (int e = 0; e < 4; e++) s2_tap[c][e] <= tap[c][e];
-        s2_fraction[c] <= s1_fraction[c];
+        s2_multiplier[c] <= next_multiplier[c];
       end
+      s2_operand_pick <= {s1_bilinear && (s1_log2_along == 3'd4), s1_bilinear && (s1_log2_along != 3'd4),
+                          !s1_bilinear};
+      s2_base_copy <= s1_copy;
+      s2_base_sum <= !(s1_copy || s1_bilinear || s1_plane || s1_dc);
       s2_dc <= s1_dc;
       s2_plane <= s1_plane;
       s2_bilinear <= s1_bilinear;
-      s2_copy <= s1_copy;
       s2_column <= s1_column;
       s2_line <= s1_line;
       s2_line_triple <= s1_line_triple;
@@ -480,35 +501,21 @@ module imd_pred_row #(
 
   // four-tap filter (32-f)a + (64-f)b + (32+f)c + fd as 32(a+2b+c) + f(c+d-a-b)
   logic signed [12:0] operand [N];
-  logic [4:0] multiplier [N];
   logic [9:0] base [N];
-
-  logic [3:0] bilinear_weight;
-
-  assign bilinear_weight = 4'((5'd1 << s2_log2_across) - {1'b0, s2_line} - 5'd1);
 
   for (genvar c = 0; c < N; c++) begin : g_filter
     logic signed [9:0] slope;
+    logic [9:0] sum;
 
     assign slope = $signed({2'd0, s2_tap[c][2]} + {2'd0, s2_tap[c][3]})
                  - $signed({2'd0, s2_tap[c][0]} + {2'd0, s2_tap[c][1]});
+    assign sum = {2'd0, s2_tap[c][0]} + {1'b0, s2_tap[c][1], 1'b0} + {2'd0, s2_tap[c][2]};
 
-    always_comb begin
-      operand[c] = 13'(slope);
-      multiplier[c] = s2_fraction[c];
-      base[c] = {2'd0, s2_tap[c][0]} + {1'b0, s2_tap[c][1], 1'b0} + {2'd0, s2_tap[c][2]};
-      if (s2_copy) begin
-        multiplier[c] = '0;
-        base[c] = {s2_tap[c][0], 2'd0};
-      end else if (s2_bilinear) begin
-        operand[c] = $signed({1'b0, 12'({4'd0, s2_tap[c][0]} << s2_log2_along)});
-        multiplier[c] = {1'b0, bilinear_weight};
-        base[c] = '0;
-      end else if (s2_plane || s2_dc) begin
-        multiplier[c] = '0;
-        base[c] = '0;
-      end
-    end
+    // bilinear modes multiply the near reference, shifted by log2 along
+    assign operand[c] = ({13{s2_operand_pick[0]}} & 13'(slope))
+                      | ({13{s2_operand_pick[1]}} & {3'd0, s2_tap[c][0], 2'd0})
+                      | ({13{s2_operand_pick[2]}} & {1'b0, s2_tap[c][0], 4'd0});
+    assign base[c] = ({10{s2_base_sum}} & sum) | ({10{s2_base_copy}} & {s2_tap[c][0], 2'd0});
   end
 
   // bilinear value is first_value + step * c + (weight * reference << log2 along)
@@ -538,6 +545,13 @@ module imd_pred_row #(
                      + plane_along * s2_along_offset
                      + plane_across * s2_across_offset;
 
+  // final shift of 5, 7 or 9, as a one-hot pick
+  logic [3:0] shift;
+  logic [2:0] next_shift_pick;
+
+  assign shift = s2_plane ? 4'd5 : s2_bilinear ? 4'(s2_log2_along + s2_log2_across + 3'd1) : 4'd7;
+  assign next_shift_pick = {shift == 4'd9, shift == 4'd7, shift == 4'd5};
+
   logic signed [18:0] s3_product [N];
   logic [9:0] s3_base [N];
   logic signed [19:0] s3_first;
@@ -545,12 +559,12 @@ module imd_pred_row #(
   logic signed [19:0] s3_step3;
   logic s3_dc;
   logic s3_ramp;
-  logic [3:0] s3_shift;
+  logic [2:0] s3_shift_pick;
 
   always_ff @(posedge clk) begin
     if (en) begin
       for (int c = 0; c < N; c++) begin
-        s3_product[c] <= operand[c] * $signed({1'b0, multiplier[c]});
+        s3_product[c] <= operand[c] * $signed({1'b0, s2_multiplier[c]});
         s3_base[c] <= base[c];
       end
       s3_first <= s2_bilinear ? bilinear_first : s2_plane ? plane_first : 20'sd64;
@@ -558,7 +572,7 @@ module imd_pred_row #(
       s3_step3 <= s2_bilinear ? bilinear_step3 : 20'(plane_along) + 20'(plane_along <<< 1);
       s3_dc <= s2_dc;
       s3_ramp <= s2_plane || s2_bilinear;
-      s3_shift <= s2_plane ? 4'd5 : s2_bilinear ? 4'(s2_log2_along + s2_log2_across + 3'd1) : 4'd7;
+      s3_shift_pick <= next_shift_pick;
     end
   end
 
@@ -577,7 +591,7 @@ module imd_pred_row #(
     logic signed [19:0] low_term;
     logic signed [19:0] high_term;
     logic signed [19:0] value;
-    logic signed [19:0] shifted;
+    logic [7:0] clipped [3];
 
     // c * step from step and 3 * step, four samples at a time
     always_comb begin
@@ -600,8 +614,15 @@ module imd_pred_row #(
     end
 
     assign value = 20'(s3_product[c]) + first_value + low_term + high_term;
-    assign shifted = value >>> s3_shift;
-    assign sample[c] = shifted < 0 ? 8'd0 : shifted > 255 ? 8'd255 : shifted[7:0];
+
+    // every shift is clipped, and the pick comes last
+    for (genvar k = 0; k < 3; k++) begin : g_clip
+      localparam int SHIFT = 5 + 2 * k;
+      assign clipped[k] = value[19] ? 8'd0 : (|value[18:SHIFT+8]) ? 8'd255 : value[SHIFT+7:SHIFT];
+    end
+    assign sample[c] = ({8{s3_shift_pick[0]}} & clipped[0])
+                     | ({8{s3_shift_pick[1]}} & clipped[1])
+                     | ({8{s3_shift_pick[2]}} & clipped[2]);
   end
 
   always_ff @(posedge clk) begin
