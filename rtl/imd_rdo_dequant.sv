@@ -12,11 +12,17 @@ module imd_rdo_dequant (
   // in magnitude, so only 14 bits enter the multipliers. twice doubles the
   // product after the multiplier, because the shape select comes late and
   // fans out to every lane.
+  //
+  // the rounding offset enters the multiplier's adder tree, halved where
+  // the product is doubled, so that the second cycle has no carry chain.
+  // an increment there was mapped as a ripple of 28 bits.
   logic signed [38:0] product [16];
   logic signed [38:0] product_q [16];
 
   always_comb begin
-    for (int n = 0; n < 16; n++) product[n] = $signed(level[n][13:0]) * $signed({1'b0, scale});
+    for (int n = 0; n < 16; n++) begin
+      product[n] = $signed(level[n][13:0]) * $signed({1'b0, scale}) + (twice ? 39'sd1024 : 39'sd2048);
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -25,26 +31,14 @@ module imd_rdo_dequant (
     end
   end
 
-  // adding the rounding offset 2048 and shifting by 12 is the same as
-  // adding one to the product shifted by 11 and halving that, so the
-  // second cycle needs an increment instead of a full add
-  logic signed [28:0] halves [16];
-  logic signed [27:0] scaled [16];
-  logic               keep [16];
-
-  always_comb begin
-    for (int n = 0; n < 16; n++) begin
-      halves[n] = 29'($signed(product_q[n][38:11])) + 29'sd1;
-      scaled[n] = halves[n][28:1];
-      keep[n] = (scaled[n][27:15] == '0) || (scaled[n][27:15] == '1);
-    end
-  end
-
   // the caller registers the clipped result
+  logic keep [16];
+
   always_comb begin
     for (int n = 0; n < 16; n++) begin
-      if (keep[n]) coef[n] = scaled[n][15:0];
-      else if (scaled[n][27]) coef[n] = -16'sd32768;
+      keep[n] = (product_q[n][38:27] == '0) || (product_q[n][38:27] == '1);
+      if (keep[n]) coef[n] = product_q[n][27:12];
+      else if (product_q[n][38]) coef[n] = -16'sd32768;
       else coef[n] = 16'sd32767;
     end
   end
