@@ -12,9 +12,10 @@ module imd_rdo_inv4 #(
   // shift 5 and clip to 16 bits.
   //
   // lines 0 and 3 take 42 x1 + 17 x3, lines 1 and 2 take 17 x1 - 42 x3.
-  // Every shifted term is inverted where the line subtracts it, and the
-  // ones that complete the negations are added with the rounding offset,
-  // so that one carry-save tree and one carry-propagate add make a line.
+  // Each input that a line subtracts is inverted once, before its shifts,
+  // and the offset adds back its coefficient (42, 17 or 32), so that one
+  // carry-save tree and one carry-propagate add make a line and the row
+  // select drives one inverter per input bit.
   logic               minus_third;
   logic               minus_17;
   logic               minus_42;
@@ -30,28 +31,30 @@ module imd_rdo_inv4 #(
   always_comb begin
     case (row)
       2'd0: offset = 24'sd0;
-      2'd1: offset = 24'sd4;
-      2'd2: offset = 24'sd3;
-      default: offset = 24'sd5;
+      2'd1: offset = 24'sd74;
+      2'd2: offset = 24'sd49;
+      default: offset = 24'sd59;
     endcase
     offset = offset + (second ? 24'sd2048 : 24'sd16);
   end
 
   always_comb begin
     for (int j = 0; j < N; j++) begin
-      logic signed [23:0] near;
-      logic signed [23:0] far;
-      logic signed [23:0] third;
-      near = minus_third ? 24'(x[3][j]) : 24'(x[1][j]);
-      far = minus_third ? 24'(x[1][j]) : 24'(x[3][j]);
-      third = 24'(x[2][j]) <<< 5;
+      logic signed [15:0] near;
+      logic signed [15:0] far;
+      logic signed [15:0] third;
+      near = minus_third ? x[3][j] : x[1][j];
+      far = minus_third ? x[1][j] : x[3][j];
+      near = minus_42 ? ~near : near;
+      far = minus_17 ? ~far : far;
+      third = minus_third ? ~x[2][j] : x[2][j];
       sum[j] = (24'(x[0][j]) <<< 5)
-               + (minus_third ? ~third : third)
-               + (minus_17 ? ~(far <<< 4) : (far <<< 4))
-               + (minus_17 ? ~far : far)
-               + (minus_42 ? ~(near <<< 5) : (near <<< 5))
-               + (minus_42 ? ~(near <<< 3) : (near <<< 3))
-               + (minus_42 ? ~(near <<< 1) : (near <<< 1))
+               + (24'(third) <<< 5)
+               + (24'(far) <<< 4)
+               + 24'(far)
+               + (24'(near) <<< 5)
+               + (24'(near) <<< 3)
+               + (24'(near) <<< 1)
                + offset;
       high[j] = 12'(sum[j] >>> 12);
       low[j] = 19'(sum[j] >>> 5);
