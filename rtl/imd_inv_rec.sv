@@ -993,19 +993,27 @@ module imd_inv_rec (
   // slices of five, five and four in the cycle that selects the candidate,
   // because the depth of a product grows with its multiplier's width. The
   // next cycle adds the slices and applies the exponent.
+  //
+  // the rounding offset 8 of the final shift by 4 is added to the slices
+  // ahead of the exponent, as 8 >> exponent, which is exact because the
+  // sum shifted by 4 or more has zeros below bit 4. an increment after
+  // the shift was mapped as a ripple of 35 bits.
+  logic [3:0] lambda_round;
+
   always_ff @(posedge clk) begin
     if (rst) term_cand <= 1'b0;
     else term_cand <= !term_cand;
   end
 
-  assign shifted = (lambda_product + 39'd8) >> 4;
+  assign lambda_round = 4'd8 >> lambda_exp;
+  assign shifted = lambda_product >> 4;
 
   always_ff @(posedge clk) begin
     product_part[0] <= lambda_mant * cand_bits[term_cand][4:0];
     product_part[1] <= lambda_mant * cand_bits[term_cand][9:5];
     product_part[2] <= lambda_mant * cand_bits[term_cand][13:10];
     bits_cand <= term_cand;
-    lambda_product <= ((39'(product_part[2]) << 10) + (39'(product_part[1]) << 5) + 39'(product_part[0])) << lambda_exp;
+    lambda_product <= ((39'(product_part[2]) << 10) + (39'(product_part[1]) << 5) + 39'(product_part[0]) + 39'(lambda_round)) << lambda_exp;
     product_cand <= bits_cand;
     for (int c = 0; c < 2; c++) begin
       if (product_cand == c[0]) lambda_bits[c] <= (shifted[38:35] != 4'd0) ? '1 : shifted[34:0];
