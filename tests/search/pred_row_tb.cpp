@@ -11,6 +11,19 @@ extern "C" {
 #include "imd_model.h"
 }
 
+// cycle of each row input and of pred, counted from the line's cycle t
+constexpr int REF_AT = 1;
+constexpr int BILINEAR_AT = 2;
+constexpr int PLANE_AT = 2;
+constexpr int DC_AT = 3;
+constexpr int PRED_AT = 4;
+
+// cycle of each parameter output, counted from the references' cycle u
+constexpr int PARAMS_BILINEAR_AT = 1;
+constexpr int PARAMS_PLANE_AT = 1;
+constexpr int PARAMS_DC_AT = 2;
+constexpr int PARAMS_LAST = PARAMS_DC_AT > PARAMS_PLANE_AT ? PARAMS_DC_AT : PARAMS_PLANE_AT;
+
 struct Line {
     int pu;
     int mode;
@@ -110,11 +123,11 @@ int main(int argc, char **argv)
     const int lines = argc > 1 ? atoi(argv[1]) : 200000;
     std::deque<Line> narrow_queue;
     std::deque<Line> wide_queue;
-    static Unit units[2][4];
-    Unit *narrow_unit[4] = {nullptr, nullptr, nullptr, nullptr};
-    Unit *wide_unit[4] = {nullptr, nullptr, nullptr, nullptr};
-    Unit *params_unit[3] = {nullptr, nullptr, nullptr};
-    static Unit params_units[3];
+    static Unit units[2][PRED_AT + 1];
+    static Unit params_units[PARAMS_LAST + 1];
+    Unit *narrow_unit[PRED_AT + 1] = {};
+    Unit *wide_unit[PRED_AT + 1] = {};
+    Unit *params_unit[PARAMS_LAST + 1] = {};
     long errors = 0;
     long checked = 0;
     long params_checked = 0;
@@ -122,19 +135,19 @@ int main(int argc, char **argv)
     top.en = 1;
     top.clk = 0;
     top.eval();
-    for (int cycle = 0; cycle < lines + 4; cycle++) {
+    for (int cycle = 0; cycle < lines + PRED_AT + 1; cycle++) {
         // new unit for each line, so that references and parameters change every cycle
-        Unit *narrow_now = &units[0][cycle % 4];
-        Unit *wide_now = &units[1][cycle % 4];
+        Unit *narrow_now = &units[0][cycle % (PRED_AT + 1)];
+        Unit *wide_now = &units[1][cycle % (PRED_AT + 1)];
         Line narrow_line = random_line(next_random() % IMD_NUM_PU, 0);
         Line wide_line = random_line(next_random() % IMD_NUM_PU, 1);
-        Unit *params_now = &params_units[cycle % 3];
+        Unit *params_now = &params_units[cycle % (PARAMS_LAST + 1)];
 
         make_unit(narrow_now, narrow_line.pu);
         make_unit(wide_now, wide_line.pu);
         make_unit(params_now, next_random() % IMD_NUM_PU);
 
-        // cycle t: line
+        // line
         top.narrow_mode = narrow_line.mode;
         top.narrow_column = narrow_line.column;
         top.narrow_line = narrow_line.line;
@@ -148,29 +161,35 @@ int main(int argc, char **argv)
         narrow_unit[0] = narrow_now;
         wide_unit[0] = wide_now;
 
-        // cycle t+1: references and bilinear weight of the line before
-        if (narrow_unit[1]) {
-            set_ref(top.narrow_ref, &narrow_unit[1]->ref);
-            top.narrow_bilinear_t = narrow_unit[1]->params.bilinear_t & 0x3ff;
+        // references
+        if (narrow_unit[REF_AT])
+            set_ref(top.narrow_ref, &narrow_unit[REF_AT]->ref);
+        if (wide_unit[REF_AT])
+            set_ref(top.wide_ref, &wide_unit[REF_AT]->ref);
+
+        // bilinear weight
+        if (narrow_unit[BILINEAR_AT])
+            top.narrow_bilinear_t = narrow_unit[BILINEAR_AT]->params.bilinear_t & 0x3ff;
+        if (wide_unit[BILINEAR_AT])
+            top.wide_bilinear_t = wide_unit[BILINEAR_AT]->params.bilinear_t & 0x3ff;
+
+        // plane
+        if (narrow_unit[PLANE_AT]) {
+            top.narrow_plane_a = narrow_unit[PLANE_AT]->params.plane_a;
+            top.narrow_plane_b = narrow_unit[PLANE_AT]->params.plane_b & 0x1fff;
+            top.narrow_plane_c = narrow_unit[PLANE_AT]->params.plane_c & 0x1fff;
         }
-        if (wide_unit[1]) {
-            set_ref(top.wide_ref, &wide_unit[1]->ref);
-            top.wide_bilinear_t = wide_unit[1]->params.bilinear_t & 0x3ff;
+        if (wide_unit[PLANE_AT]) {
+            top.wide_plane_a = wide_unit[PLANE_AT]->params.plane_a;
+            top.wide_plane_b = wide_unit[PLANE_AT]->params.plane_b & 0x1fff;
+            top.wide_plane_c = wide_unit[PLANE_AT]->params.plane_c & 0x1fff;
         }
 
-        // cycle t+2: dc and plane
-        if (narrow_unit[2]) {
-            top.narrow_dc = narrow_unit[2]->params.dc;
-            top.narrow_plane_a = narrow_unit[2]->params.plane_a;
-            top.narrow_plane_b = narrow_unit[2]->params.plane_b & 0x1fff;
-            top.narrow_plane_c = narrow_unit[2]->params.plane_c & 0x1fff;
-        }
-        if (wide_unit[2]) {
-            top.wide_dc = wide_unit[2]->params.dc;
-            top.wide_plane_a = wide_unit[2]->params.plane_a;
-            top.wide_plane_b = wide_unit[2]->params.plane_b & 0x1fff;
-            top.wide_plane_c = wide_unit[2]->params.plane_c & 0x1fff;
-        }
+        // dc
+        if (narrow_unit[DC_AT])
+            top.narrow_dc = narrow_unit[DC_AT]->params.dc;
+        if (wide_unit[DC_AT])
+            top.wide_dc = wide_unit[DC_AT]->params.dc;
 
         // parameter unit
         set_ref(top.params_ref, &params_now->ref);
@@ -180,13 +199,14 @@ int main(int argc, char **argv)
         top.params_avail_above = params_now->ref.avail_above;
         params_unit[0] = params_now;
 
-        // pred of the line from t-3 is visible now
-        if (narrow_unit[3]) {
+        // narrow prediction
+        if (narrow_unit[PRED_AT]) {
+            const Unit *unit = narrow_unit[PRED_AT];
             const Line &l = narrow_queue.front();
             for (int c = 0; c < 4; c++) {
                 int x = l.column ? l.line : l.first + c;
                 int y = l.column ? l.first + c : l.line;
-                int want = (uint8_t)imd_predict_sample(&narrow_unit[3]->ref, &narrow_unit[3]->params, l.mode, x, y);
+                int want = (uint8_t)imd_predict_sample(&unit->ref, &unit->params, l.mode, x, y);
                 int got = (top.narrow_pred >> (8 * c)) & 0xff;
                 checked++;
                 if (want != got && errors++ < 20)
@@ -195,16 +215,17 @@ int main(int argc, char **argv)
             }
             narrow_queue.pop_front();
         }
-        if (wide_unit[3]) {
+
+        // wide prediction
+        if (wide_unit[PRED_AT]) {
+            const Unit *unit = wide_unit[PRED_AT];
             const Line &l = wide_queue.front();
             for (int c = 0; c < 16; c++) {
-                int width = wide_unit[3]->ref.width;
-                int height = wide_unit[3]->ref.height;
                 int x = l.column ? l.line : c;
                 int y = l.column ? c : l.line;
-                if (x >= width || y >= height)
+                if (x >= unit->ref.width || y >= unit->ref.height)
                     continue;
-                int want = (uint8_t)imd_predict_sample(&wide_unit[3]->ref, &wide_unit[3]->params, l.mode, x, y);
+                int want = (uint8_t)imd_predict_sample(&unit->ref, &unit->params, l.mode, x, y);
                 int got = (top.wide_pred[c / 4] >> (8 * (c % 4))) & 0xff;
                 checked++;
                 if (want != got && errors++ < 20)
@@ -213,23 +234,32 @@ int main(int argc, char **argv)
             }
             wide_queue.pop_front();
         }
-        if (params_unit[1]) {
-            int want = params_unit[1]->params.bilinear_t;
+
+        // parameter outputs
+        if (params_unit[PARAMS_BILINEAR_AT]) {
+            int want = params_unit[PARAMS_BILINEAR_AT]->params.bilinear_t;
             int got = ((int)top.params_bilinear_t << 22) >> 22;
             params_checked++;
             if (want != got && errors++ < 20)
                 printf("MISS bilinear_t %d, model %d\n", got, want);
         }
-        if (params_unit[2]) {
-            const imd_params *p = &params_unit[2]->params;
+        if (params_unit[PARAMS_PLANE_AT]) {
+            const Unit *unit = params_unit[PARAMS_PLANE_AT];
+            const imd_params *p = &unit->params;
             int plane_b = ((int)top.params_plane_b << 19) >> 19;
             int plane_c = ((int)top.params_plane_c << 19) >> 19;
             params_checked++;
-            if ((p->dc != top.params_dc || p->plane_a != top.params_plane_a || p->plane_b != plane_b
-                 || p->plane_c != plane_c) && errors++ < 20)
-                printf("MISS params %dx%d: dc %d/%d a %d/%d b %d/%d c %d/%d\n",
-                       params_unit[2]->ref.width, params_unit[2]->ref.height, top.params_dc, p->dc,
+            if ((p->plane_a != top.params_plane_a || p->plane_b != plane_b || p->plane_c != plane_c)
+                && errors++ < 20)
+                printf("MISS plane %dx%d: a %d/%d b %d/%d c %d/%d\n", unit->ref.width, unit->ref.height,
                        top.params_plane_a, p->plane_a, plane_b, p->plane_b, plane_c, p->plane_c);
+        }
+        if (params_unit[PARAMS_DC_AT]) {
+            const Unit *unit = params_unit[PARAMS_DC_AT];
+            params_checked++;
+            if (unit->params.dc != top.params_dc && errors++ < 20)
+                printf("MISS dc %dx%d left %d above %d: %d, model %d\n", unit->ref.width, unit->ref.height,
+                       unit->ref.avail_left, unit->ref.avail_above, top.params_dc, unit->params.dc);
         }
 
         narrow_queue.push_back(narrow_line);
@@ -239,18 +269,18 @@ int main(int argc, char **argv)
         top.clk = 0;
         top.eval();
 
-        // copy units forward: each stage keeps its own copy, because slots are reused
-        for (int s = 3; s > 0; s--) {
+        // each slot of units is reused once the line has left the pipeline
+        for (int s = PRED_AT; s > 0; s--) {
             narrow_unit[s] = narrow_unit[s - 1];
             wide_unit[s] = wide_unit[s - 1];
         }
-        for (int s = 2; s > 0; s--)
+        for (int s = PARAMS_LAST; s > 0; s--)
             params_unit[s] = params_unit[s - 1];
     }
     printf("FIGURE pred_row_samples %ld\n", checked);
     printf("FIGURE pred_params_checks %ld\n", params_checked);
     printf("FIGURE pred_row_misses %ld\n", errors);
-    if (errors || checked == 0) {
+    if (errors || checked == 0 || params_checked == 0) {
         printf("FAIL pred_row\n");
         return 1;
     }
