@@ -345,7 +345,7 @@ by wiring.
    * - ``clk``, ``en``
      - in
      -
-     - ``en`` advances all three register stages.
+     - ``en`` advances all four register stages.
    * - ``mode[5:0]``
      - in
      - *t*
@@ -372,30 +372,67 @@ by wiring.
      - Reference line of the unit.
    * - ``bilinear_t[9:0]``
      - in
-     - *t* + 1
+     - *t* + 2
      - Bilinear weight, signed.
-   * - ``dc[7:0]``, ``plane_a[12:0]``, ``plane_b[12:0]``, ``plane_c[12:0]``
+   * - ``plane_a[12:0]``, ``plane_b[12:0]``, ``plane_c[12:0]``
      - in
      - *t* + 2
-     - DC value, plane offset (unsigned) and slopes (signed).
+     - Plane offset (unsigned) and slopes (signed).
+   * - ``dc[7:0]``
+     - in
+     - *t* + 3
+     - DC value.
    * - ``pred[8N-1:0]``
      - out
-     - *t* + 3
+     - *t* + 4
      - Sample ``c`` in bits ``[8c+7:8c]``, registered.
 
-A line presented in cycle *t* is registered at the end of cycles *t*, *t* + 1
-and *t* + 2, so ``pred`` holds it in cycle *t* + 3 and a new line can be
+A line presented in cycle *t* is registered at the end of cycles *t* to
+*t* + 3, so ``pred`` holds it in cycle *t* + 4 and a new line can be
 presented every cycle. Each input is sampled only in its own cycle, so the
 reference line and the parameters may change between lines at that skew.
+
+.. list-table:: ``imd_pred_row`` pipeline, for a line presented in cycle *t*
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - cycle
+     - inputs read
+     - work
+   * - *t*
+     - line, ``mode``, ``shape``
+     - Angle steps, window offsets, tap fractions and the plane and bilinear
+       sizes of the line.
+   * - *t* + 1
+     - ``ref_line``
+     - Both reference windows cut and four taps picked for each sample. The
+       bilinear terms that need only the references.
+   * - *t* + 2
+     - ``bilinear_t``, ``plane_*``
+     - Filter products, and the first value and step of the plane or
+       bilinear ramp.
+   * - *t* + 3
+     - ``dc``
+     - Sample values, shifted and clipped, registered into ``pred``.
 
 ``imd_pred_params`` takes ``ref_line`` and ``shape`` as above with
 ``avail_left`` and ``avail_above`` (the availability that decides the DC
 rule) in cycle *u*, with ``en`` high in *u* and *u* + 1. It gives
-``bilinear_t`` in cycle *u* + 1 and ``dc``, ``plane_a``, ``plane_b`` and
-``plane_c`` in cycle *u* + 2, all registered. In the strip loop the reference
-select of cycle 23 is presented to both modules in cycle 24. The first row is
-issued in cycle 24, reads ``ref_line`` and ``bilinear_t`` in 25 and the
-other parameters in 26, and is registered at the end of cycle 26.
+``bilinear_t``, ``plane_a``, ``plane_b`` and ``plane_c`` in cycle *u* + 1
+and ``dc`` in cycle *u* + 2. ``bilinear_t`` and ``dc`` come straight from
+registers. The plane outputs are a shift and a shape select of the sums
+registered at the end of *u*, and the row registers them again in its third
+stage.
+
+In ``imd_pred_rdo`` both modules read one reference register, which is
+loaded once a unit, and a row reaches ``imd_pred_row`` a cycle after its
+issue. The parameters that a line reads in *t* + 2 and *t* + 3 are
+therefore those of the reference line that it reads in *t* + 1
+(*u* = *t* + 1). Row 0 of a strip is presented to the row in every cycle in
+which the comparison of the strip before is awaited. The comparison cycle
+(``strip_done``) loads the reference register, so the row reads the new
+references in the next cycle and is registered at the end of the third
+cycle after the comparison.
 
 Search lane
 -----------
