@@ -112,9 +112,8 @@ resets it while it sleeps. ``tests/lanes`` measures cycles per CU at 6, 8
 and 12 lanes and compares the turnaround counter with a probe of the RDO
 predictor's row strobe. ``tests/xcheck`` is a four-state Icarus simulation in which no
 control output may be unknown after reset. ``scripts/run_ci.sh`` runs the
-function checks of signoff, tests/lanes, tests/xcheck, the model's own check
-and the flow through global placement. tests/search, tests/rdo and
-tests/ctrl are run by hand with make. ``tests/scan`` simulates the placed
+function checks of signoff, tests/lanes, tests/xcheck, the model's own check,
+tests/search, tests/rdo, tests/ctrl and the flow through global placement. ``tests/scan`` simulates the placed
 or final netlist in shift with the engine idle and checks that every one of the 16
 chains delivers its input at ``scan_out`` after exactly its length, with its
 parity of inversions, and that a chain runs through a leaf-gated register
@@ -126,7 +125,7 @@ misses on 100,000 lines. Commit cf4a292 gave ``imd_pred_row`` a fourth
 register stage, which moved ``bilinear_t`` to *t* + 2, ``dc`` to *t* + 3
 and ``pred`` to *t* + 4, and moved the plane outputs of ``imd_pred_params``
 to *u* + 1. Neither the test nor :doc:`units` was updated, and the failure
-went unseen because CI does not run the test, while the main bench and
+went unseen because CI did not run the unit tests then, while the main bench and
 tests/rdo reach both modules only through ``imd_pred_rdo`` and passed. The
 test now names each latency once and uses those of :doc:`units`. It still
 compares every sample of every line, in all 33 modes and at both widths,

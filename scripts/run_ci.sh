@@ -55,6 +55,9 @@ step function signoff_run build/ci/function.log --only lock,design,bench,mutants
 step lanes tests/run_tests.sh lanes
 step xcheck tests/run_tests.sh xcheck
 step model make -C model check
+step search make -C tests/search
+step rdo make -C tests/rdo
+step ctrl make -C tests/ctrl
 step flow flow_result
 
 echo "listed misses: $listed"
