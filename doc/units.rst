@@ -181,8 +181,9 @@ RDO internal wires
 
 ``grison_imd`` connects the three RDO modules by the wires below. The
 predictor issues one token a cycle. A token is seen three times: as
-``lead_*`` in its issue cycle, as ``early_*`` two cycles later, and as
-``tok_*`` with its prediction row three cycles after issue. The token kind
+``lead_*`` in its issue cycle, as ``early_*`` three cycles later, and as
+``tok_*`` with its prediction row four cycles after issue (``pipe[0]``,
+``pipe[3]`` and ``pipe[4]`` of the token pipe). The token kind
 is 0 for a forward row, 1 for a forward column of the square read from the
 transpose store, 2 for an inverse column of the square and 3 for a
 reconstruction row. ``shape`` and ``strip`` name the unit as in
