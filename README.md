@@ -77,8 +77,22 @@ reason from a report or a failing test:
   `u_rec_out/active`): a register write made while the engine sleeps now acts
   one edge later.
 
-The freeze now stands at commit e29e818 with the same LANES, die and core.
-r14 synthesized the RTL of 9290e53 to 494,688 cells.
+- commit 1aba1ce, the busy terms reach the early wake registers through one
+  register at the mean clock arrival (`u_work`), from trial r14n, where the
+  wake registers' inputs missed by 371.4 ps; `imd_wake` reloads its hold
+  count one lower for that copy, so no cycle of the interface changes;
+- merges a64e39e, 0b418d8 and a839e64, logic depth in the forward transform,
+  the prediction rows and the inverse path, from run r14's placed report
+  (`u_fwd_xq/sec_in` -145.4 ps, `u_pred_rdo/u_row.s3_base` -145.5 ps,
+  `u_fwd_xq/u_fwd16.part_q` -142.9 ps, and r14's ripple carry into
+  `u_inv_rec/feed_line`): selects registered a cycle ahead as one-hot flops
+  with kept copies, odd-row constants of the 16-point transform as two terms
+  of x, 3x and 5x, the dequantizer's rounding inside the multiplier, and the
+  row filter's multiplier picked a stage earlier. No cycle changes.
+
+The freeze now stands at commit a839e64 with the same LANES, die and core.
+Run r15 synthesized the RTL of 1aba1ce to 494,284 cells and run r16 that of
+a839e64 to 502,534.
 
 ## What is closed and what is open
 
