@@ -439,24 +439,35 @@ module imd_decision
     command_seen <= command_toggle;
   end
 
+  // packets sent are counted one edge late, because ec_ready reaches the count
+  // from the east edge with half the cycle gone. the register holds the count
+  // without the last edge's packet, and the read value adds it back, so
+  // CU_COUNT reads exactly as if counted at that edge
+  logic [31:0] count_base;
+  logic        packet_late;
+
+  assign cu_count = count_base + {31'b0, packet_late};
+
   always_ff @(posedge clk) begin
     if (rst) begin
       desc_set_q <= 1'b0;
       sync_set_q <= 1'b0;
       status_desc_error <= 1'b0;
       status_sync_error <= 1'b0;
-      cu_count <= '0;
+      count_base <= '0;
+      packet_late <= 1'b0;
       turnaround_max <= '0;
     end else begin
       desc_set_q <= cu_desc_error;
       sync_set_q <= cu_sync_error;
       status_desc_error <= (status_desc_error & ~(command_now & command_clear_desc & ~desc_set_q)) | cu_desc_error;
       status_sync_error <= (status_sync_error & ~(command_now & command_clear_sync & ~sync_set_q)) | cu_sync_error;
+      packet_late <= ec_packet_sent;
       if (command_now & command_clear_stats) begin
-        cu_count <= {31'b0, ec_packet_sent};
+        count_base <= '0;
         turnaround_max <= rdo_turn_valid ? rdo_turn : 8'd0;
       end else begin
-        cu_count <= cu_count + {31'b0, ec_packet_sent};
+        count_base <= cu_count;
         if (rdo_turn_valid & (rdo_turn > turnaround_max)) turnaround_max <= rdo_turn;
       end
     end
