@@ -128,7 +128,9 @@ if {$mode eq "shift"} {
 # flow only: scan_en changes under shift timing alone (held at 0 in func, a 10 ns period in shift),
 # so the flow gives its paths the shift period. At 1 GHz the repair after run r14's tree chased
 # scan_en into the split gates' SE pins (-675 ps), a path that no sign-off mode times.
+# The hold multicycle counts capture periods (-end), so that the hold edge is the launch edge
+# for clk_cfg too; counted in clk_core periods it asked 9 ns of hold at clk_cfg's SE pins (run r15).
 if {$mode eq "flow"} {
   set_multicycle_path -setup 10 -from [get_ports scan_en]
-  set_multicycle_path -hold 9 -from [get_ports scan_en]
+  set_multicycle_path -hold 9 -end -from [get_ports scan_en]
 }
