@@ -157,3 +157,35 @@ something has its own record.
      -
      -
      - 69,616 with taps (tree)
+   * - :doc:`r14n-routed` (r14n)
+     - detailed routing, first round (tree of r14 without repair)
+     -
+     -
+     -
+     - 0, 3,962 mm
+     - 152,595
+     -
+   * - :doc:`r15-wake-register-inputs` (r15)
+     - clock tree stopped in its hold repair (RTL of 1aba1ce)
+     - -164 (placed)
+     - -258 (placed)
+     - -21 (placed)
+     -
+     -
+     -
+   * - :doc:`r16-depth-and-tree` (r16)
+     - detailed placement (RTL of a839e64)
+     - -141 (placed)
+     - -291 (placed)
+     - -21 (placed)
+     -
+     -
+     -
+   * - :doc:`r16-depth-and-tree` (r16c)
+     - clock tree of r16 with hold repair
+     - -403 (tree)
+     - -828 (tree)
+     - -5 (tree)
+     -
+     -
+     - 70,786 with taps (tree)

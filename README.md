@@ -11,42 +11,44 @@ specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and the function is in
 [doc/algorithm.rst](doc/algorithm.rst).
 
-![Placed layout of run r14: the line and CU RAMs in the west column, the reconstruction and level RAMs in the east corners, power straps in green](runs/r14-placement.png)
+![Routed layout of trial r14n after the router's first round: the line and CU RAMs in the west column, the reconstruction and level RAMs in the east corners, power straps in green, router violations in red](runs/r14n-routed.png)
 
 **The block is not signed off.** The RTL is complete and passes its testbench,
 its mutant check and the project's own tests, but it synthesizes to about ten
-times its planned cell count and misses 1.0 GHz by 145.5 ps after placement
-(run r14). No routed database exists: run r08's was lost with an earlier
-machine, and runs r09 to r14 stop at the clock tree. No whole sign-off run
-has been made.
+times its planned cell count and misses 1.0 GHz by 140.9 ps after placement
+(run r16). The only routed database, trial r14n, is of older RTL with an
+unrepaired tree and was held to the router's first round (152,595
+violations). No GDS and no whole sign-off run exist.
 
 ## Targets and results
 
 Function figures are from `signoff run --only lock,design,bench,mutants,coverage`
-on commit e27594c and from the project's tests on the same commit. Layout
+on commit ccf2c12 and from the project's tests on the same commit. Layout
 figures name their run, and the runs' records in [runs/](runs/README.rst) give
 the commits and reports. r14 ran the RTL of commit 9290e53 with the flow of
-commit 5f68d17 at 12 threads; the RTL has changed once since (commit e29e818,
-below), and no layout run has seen that change. "Open" means not measured yet.
+commit 5f68d17 at 12 threads; r15 ran the RTL of 1aba1ce and r16 that of
+a839e64 with the flow of 8466ec9, and trial r16c built r16's tree with the
+SDC of e0d8984. The RTL of ccf2c12 (CU counter, below) has not been placed.
+"Open" means not measured yet.
 
 | target | specification | result | source |
 |---|---|---|---|
 | throughput | cycles per CU x lanes at most 9,216 | 1,114 x 6 = 6,684 | bench workload, tests/lanes |
 | strip turnaround | at most 28 cycles | 28 (horizontal strips 25, vertical 28) | bench workload; tests/rdo |
 | lanes | 6 to 12 | 6 | CAPABILITY register, bench workload |
-| cells | about 50,000 planned; at most 150,000 in the synthesized netlist (1.5 times the locked 100,000) | 494,688 | r14 synthesis |
-| setup at SS, func, 1.0 GHz, OCV 5% | slack at least 0; -50 ps (5% of the period) after placement | -145.5 ps, TNS -339.3 ns, 5,383 endpoints, after placement with 26.0% SLVT (r14); -623.1 ps with the tree built and no repair after it, on the root gate's enable, and -371.4 ps on the wake registers' inputs (r14n, RTL of 9290e53) | r14 |
-| hold at FF | slack at least 0 | -488.2 ps with r14's tree before any hold repair (r14n); the repair after r14's tree was stopped unfinished | r14 |
-| clk_cfg 500 MHz | slack at least 0 | -11.8 ps after placement (r14) | r14 |
+| cells | about 50,000 planned; at most 150,000 in the synthesized netlist (1.5 times the locked 100,000) | 502,534 | r16 synthesis |
+| setup at SS, func, 1.0 GHz, OCV 5% | slack at least 0; -50 ps (5% of the period) after placement | -140.9 ps, TNS -290.8 ns, 4,687 endpoints, after placement with 22.7% SLVT (r16); -403.1 ps and TNS -828.2 ns with the tree and its hold repair, worst on unit and leaf gate enables (r16c) | r16, r16c |
+| hold at FF | slack at least 0 | -5.3 ps after the tree's hold repair (8,477 buffers; -376.9 ps before it) | r16c |
+| clk_cfg 500 MHz | slack at least 0 | -54.4 ps after placement (r16), on the BUSY bit's read path from the output ports; -161.9 ps with the tree (r16c) | r16, r16c |
 | port budgets | 400, 450, 500 ps and 1.0 ns | constrained; `signoff --early` passes sdc, constrained and exceptions | CI flow |
-| outline | rectangle 3:2 at 54% starting utilization | core 416.88 x 278.64 um (1.496:1); 62.7% after the clock tree | r14, scripts/check_targets.tcl |
-| gated flops | at least 90% | 99.8% (37,553 of 37,613) after the clock tree | r14, scripts/check_targets.tcl |
-| SLVT share | at most 28% of cells | 26.0% (150,157 of 576,467) after placement; 25.6% (150,159 of 585,430) after the clock tree | r14, place_repair.tcl, scripts/check_targets.tcl |
-| clock insertion | clk_cfg within 50 ps of clk_core | clk_cfg 730.9 against clk_core 750.5 ps at SS (19.7 apart), 416.9 against 444.5 ps at FF (27.6 apart); clk_core setup skew 697.8 ps at SS | r14, scripts/check_targets.tcl |
-| global route | no overflow | 0 on every layer, 4,200 mm of wire (r08); not run since | r08 |
+| outline | rectangle 3:2 at 54% starting utilization | core 416.88 x 278.64 um (1.496:1); 63.7% after the tree and its hold repair | r16c, scripts/check_targets.tcl |
+| gated flops | at least 90% | 99.8% (38,093 of 38,154) after the clock tree | r16c, scripts/check_targets.tcl |
+| SLVT share | at most 28% of cells | 22.7% (131,633 of 580,908) after placement; 22.0% (131,635 of 598,519) after the tree | r16, place_repair.tcl, scripts/check_targets.tcl |
+| clock insertion | clk_cfg within 50 ps of clk_core | clk_cfg 777.4 against clk_core 770.0 ps at SS (7.3 apart), 443.7 against 456.6 ps at FF (12.9 apart); clk_core setup skew 576.0 ps at SS | r16c, scripts/check_targets.tcl |
+| global route | no overflow | 0 on every layer, 3,962 mm of wire | r14n |
 | idle power | at most 15% of full-load power | 0.28% (0.500 against 181.6 mW of standard-cell power at TT), not a verdict: the script fails because 448 of the 81,837 pins of the activity files were not matched | r09 tree database, tests/power |
 | static IR drop | at most 3% per rail | open | |
-| detailed route | no violations | 168,278 after the router's first round (r08) | r08 |
+| detailed route | no violations | 152,595 after the router's first round (r14n; 168,278 in r08) | r14n |
 | DRC, LVS | clean | DRC: 21 of 24 rule items fail in the windows read; LVS: 11,240 shorts (r08's GDS) | r08, signoff --only decks |
 
 ## RTL freeze
@@ -90,7 +92,12 @@ reason from a report or a failing test:
   of x, 3x and 5x, the dequantizer's rounding inside the multiplier, and the
   row filter's multiplier picked a stage earlier. No cycle changes.
 
-The freeze now stands at commit a839e64 with the same LANES, die and core.
+- commit ccf2c12, the CU counter takes the packet strobe through one
+  register and adds it back on the read side, from run r15's placed report
+  (`u_decision/cu_count` -164.3 ps from the `ec_ready` port); `CU_COUNT`
+  reads as before.
+
+The freeze now stands at commit ccf2c12 with the same LANES, die and core.
 Run r15 synthesized the RTL of 1aba1ce to 494,284 cells and run r16 that of
 a839e64 to 502,534.
 
@@ -103,13 +110,13 @@ Closed:
 - The full RTL of every unit of the plan, at full size, integrated. Every run
   of the self-checking testbench passes under `signoff run --only bench`, with
   every output beat compared with the reference model's vectors, and the
-  mutant check passes (93.3% of all mutants; 90.0% of the control-logic mutants by the main bench alone).
+  mutant check passes (86.7% of all mutants and 90.0% of the control-logic mutants by the main bench alone, on commit ccf2c12).
 - The project's own tests: the search and RDO unit harnesses (tests/search,
   tests/rdo), the control test (tests/ctrl, now with the root enable, the
   sleep and wake, and register writes while asleep), the sleep bench at the
   ports (tests/wake), cycles per CU at 6, 8 and 12 lanes (tests/lanes), the
   four-state Icarus simulation (tests/xcheck) and coverage in CI (96.2% of
-  lines and 92.5% of branches on commit e27594c).
+  lines and 92.7% of branches on commit ccf2c12).
 - Constraints for the func and shift modes, the flow through the clock tree
   with the floorplan of the plan, scan stitching (16 chains, ordered along
   clock branches), the bulk SLVT swap and setup repair before detailed
@@ -130,22 +137,34 @@ Open, with their figures in [signoff/pending](signoff/pending) and the runs in
   two thirds: every stage of the 28-cycle strip loop handles 16 coefficients a
   cycle (scripts/unit_sizes.sh, r08 record). Meeting the limit needs another
   architecture of the loop, which is not started.
-- Timing. After placement, SLVT on every cell 200 ps short (26% of cells) and
-  the repair leave -145.5 ps (r14); SLVT alone stops at about -168 ps on the
-  worst paths (r13), so the rest is arithmetic depth in the RDO stage and the
-  prediction rows (`u_pred_rdo/u_row`, `u_fwd_xq`, `u_inv_rec`). With r14's tree (mean insertion 750.5 ps at SS, against 983.1 ps with the gates whole in r13a) the root gate's enable still missed by 623.1 ps with the RTL of 9290e53, and the wake registers, clocked 357 ps early, missed by 371.4 ps on their inputs from the engine's busy terms, which cross about 700 ps of logic and wire (r14n). The RTL of e29e818 takes the root enable from the wake registers alone but feeds them the same busy terms, so those terms must be registered near the wake registers, which is not started. The repair after r14's tree ran 620 of 45,983 endpoints in 35 minutes and was stopped, and hold before any repair is -488.2 ps.
-- Utilization: 62.7% after the clock tree against 51 to 57%.
-- Routing and sign-off: no routed database exists. r08's router was held to
-  its first round (168,278 violations), and its sign-off reports were lost
-  with that machine. The idle-power script (tests/power) has one figure,
-  0.28% on r09's tree, which is not a verdict because 448 of the 81,837 pins
-  in the activity files were not matched. The scan shift simulation passes on
-  r08's global-route netlist and has not been run on a final netlist.
-- Synthesis of the same RTL is not repeatable: `imd_inv_rec`, unchanged
-  between runs r13 and r14, mapped to 174,509 and 174,161 cells, and r14's
-  worst path before the repair was a ripple carry of 1,732 ps (-792.3 ps)
-  where r13's was -452.9 ps. The cause has not been traced.
-- Two mutants survive the bench (see signoff/pending).
+- Timing. After placement the repair leaves every unit between -120 and
+  -141 ps (r16, 22.7% SLVT), after three attempts: SLVT by slack (r13), bulk
+  SLVT with the repair (r14) and logic depth in the forward transform, the
+  prediction rows and the inverse path (r16, large gains before wires that
+  did not carry over). With r16's tree (trial r16c) the root enable and the
+  wake registers no longer miss, hold is -5.3 ps after its repair, and setup
+  is -403.1 ps on unit and leaf gate enables, which are clocked early on
+  their branches; setup is not repaired after the tree yet. The CU counter
+  fix (ccf2c12) has not been placed. `clk_cfg` misses by 54.4 ps on the
+  `BUSY` read path, which the interface defines to the cycle.
+- Utilization: 63.7% after the tree and its hold repair against 51 to 57%.
+- Routing and sign-off: trial r14n (RTL of 9290e53, tree without repair) is
+  routed to the router's first round, with no overflow in global routing
+  and 152,595 violations left; its GDS was not written and no sign-off group
+  has run on it, because the disk filled during the timing group. The
+  idle-power script (tests/power) has one figure, 0.28% on r09's tree, which
+  is not a verdict because 448 of the 81,837 pins in the activity files were
+  not matched. The scan shift simulation passes on r08's global-route
+  netlist and has not been run on a final netlist.
+- Synthesis: the cell counts of units whose RTL did not change move by up to
+  1,600 cells between runs whose other RTL differs (r14, r15), and r14's
+  worst path before the repair was a ripple carry of 1,732 ps. Whether the
+  cause is the order in which ABC sees a changed design has not been
+  checked by synthesizing one RTL twice.
+- Four mutants survive the bench on ccf2c12, two of them new with the depth
+  changes and without a test yet (see signoff/pending).
+- The prediction-row unit test had failed unseen from cf4a292 to 0e91284
+  because CI did not run the unit tests; it now does (doc/verification.rst).
 
 ## Tools
 
