@@ -142,7 +142,11 @@ repair, gives the paths from ``scan_en`` a multicycle of 10 for setup and 9
 for hold. ``scan_en`` changes only under shift timing (0 by case analysis in
 func, a 10 ns period in shift), so at 1 GHz these paths are not real: after
 run r14's tree the repair began on ``scan_en`` into the SE pin of a split
-gate at -675.2 ps, which neither sign-off mode times.
+gate at -675.2 ps, which neither sign-off mode times. Both multicycles count
+capture periods (``-end``): the hold multicycle counted by default in periods
+of the launching ``clk_core`` left the hold edge of ``clk_cfg`` captures about
+9 ns after launch, and run r15's hold repair chased -8,782.5 ps on their SE
+pins.
 
 Synthesis
 ---------
