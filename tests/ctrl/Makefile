@@ -5,6 +5,7 @@ RTL := $(addprefix $(ROOT)/rtl/,imd_pkg.sv imd_clock_gate.sv imd_reset_reg.sv im
   imd_decision.sv grison_imd.sv)
 STANDINS := imd_ref_builder.sv imd_pred_array.sv imd_satd_search.sv imd_pred_rdo.sv imd_fwd_xq.sv imd_inv_rec.sv
 MACROS := $(ROOT)/tb/macros/fakeram7_128x64.sv $(ROOT)/tb/macros/fakeram_256x128.sv
+FLOW_HOME ?= /opt/orfs/flow
 CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 .PHONY: run clean
