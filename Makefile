@@ -34,7 +34,7 @@ floorplan: synth
 
 global_place: floorplan
 	$(STAGE) global_place --after floorplan --sections placement \
-	  --inputs flow/tcl/setup.tcl flow/tcl/scan_stitch.tcl \
+	  --inputs flow/tcl/setup.tcl flow/tcl/scan_stitch.tcl flow/tcl/port_buffers.tcl \
 	  --outputs $(RESULTS)/3_3_place_gp.odb \
 	  -- $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 

@@ -302,5 +302,10 @@ stitch $core_chains [snake $cfg_flops]
 lappend lengths [llength $cfg_flops]
 puts "scan: chain lengths $lengths"
 
+# scan ports that the placer's repair left without a buffer get one (port_buffers.tcl)
+source [file join [file dirname [info script]] port_buffers.tcl]
+set added [buffer_bare_ports {scan_in* scan_out*}]
+puts "scan: [llength $added] scan ports without a buffer got one: $added"
+
 # port buffers and repair cells from this stage join the supplies
 global_connect

@@ -1,0 +1,93 @@
+# Scan ports with no buffer of their own.
+#
+# The flow buffers every port before global placement, while the RTL still ties scan_out low and
+# leaves scan_in unread. The timing-driven placer's repair then removes buffers, and in runs r14,
+# r17p and r18 three or four scan ports came out of placement with no buffer (for example
+# scan_in[10], scan_in[15] and scan_out[6] in r18), so that stitching joined them straight to a
+# flop. This pass runs after stitching: a scan port whose net reaches anything other than one
+# buffer gets a BUFx2 of its own next to the port, between the port and what its net reached.
+
+proc port_buffer_master {} {
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  if {$master eq "NULL"} {
+    error "port buffers: no BUFx2_ASAP7_75t_R in the libraries"
+  }
+  return $master
+}
+
+# true where the port's net holds exactly one instance pin, a buffer's A (input) or Y (output)
+proc port_is_buffered {bterm} {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1 || [llength [$net getBTerms]] != 1} {
+    return 0
+  }
+  set iterm [lindex $iterms 0]
+  set pin [[$iterm getMTerm] getName]
+  if {![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+    return 0
+  }
+  if {[$bterm getIoType] eq "INPUT"} {
+    return [expr {$pin eq "A"}]
+  }
+  return [expr {$pin eq "Y"}]
+}
+
+# a buffer between the port and its net, placed at the port and clamped into the core
+proc buffer_port {bterm} {
+  set block [ord::get_db_block]
+  set port [$bterm getName]
+  set tag [string map {"\[" _ "\]" ""} $port]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    error "port buffers: $port has no net"
+  }
+  set master [port_buffer_master]
+  set inst [odb::dbInst_create $block $master "${tag}_port_buffer"]
+  if {$inst eq "NULL"} {
+    error "port buffers: cannot create ${tag}_port_buffer"
+  }
+  set side [odb::dbNet_create $block "${tag}_port"]
+  $bterm disconnect
+  $bterm connect $side
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$inst findITerm A] connect $side
+    [$inst findITerm Y] connect $net
+  } else {
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $side
+  }
+  set pin [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], $x))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], $y))}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# every port that matches one of the patterns and is not buffered gets a buffer; returns their names
+proc buffer_bare_ports {patterns} {
+  set block [ord::get_db_block]
+  set added {}
+  foreach bterm [$block getBTerms] {
+    set port [$bterm getName]
+    set match 0
+    foreach pattern $patterns {
+      if {[string match $pattern $port]} {
+        set match 1
+      }
+    }
+    if {!$match || [port_is_buffered $bterm]} {
+      continue
+    }
+    buffer_port $bterm
+    lappend added $port
+  }
+  return $added
+}
