@@ -1,11 +1,13 @@
 # Scan ports with no buffer of their own.
 #
-# The flow buffers every port before global placement, while the RTL still ties scan_out low and
-# leaves scan_in unread. The timing-driven placer's repair then removes buffers, and in runs r14,
-# r17p and r18 three or four scan ports came out of placement with no buffer (for example
-# scan_in[10], scan_in[15] and scan_out[6] in r18), so that stitching joined them straight to a
-# flop. This pass runs after stitching: a scan port whose net reaches anything other than one
-# buffer gets a BUFx2 of its own next to the port, between the port and what its net reached.
+# The flow buffers its ports before global placement, while the RTL still leaves scan_in unread
+# and ties scan_out low, and buffer_ports skips unread inputs and constant outputs: in run r18 it
+# buffered 238 of 258 data inputs and 187 of 206 outputs, none of them a scan port. Stitching
+# then joined each scan port straight to its chain, and only the long-wire repair after placement
+# put a buffer (wire*, max_cap*) on 29 of the 32; scan_in[10], scan_in[15] and scan_out[6], whose
+# chain ends lay near their ports, stayed bare. This pass runs after stitching: a scan port whose
+# net reaches anything other than one buffer gets a BUFx2 of its own next to the port, between
+# the port and what its net reached.
 
 proc port_buffer_master {} {
   set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
