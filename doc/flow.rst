@@ -357,9 +357,17 @@ wire: a leaf branch's flops can lie far apart. On r08's placement the
 against 200.9 mm for every flop from the driver of its scan input with r08's
 own order (leaf branches by centre, 2 um columns inside), and 59.0 mm for
 all flops in 16 bands as in r07 (a script run for the r08 record).
-Each chain starts at its ``scan_in`` (behind the
-port buffer) and ends on its ``scan_out``, which replaces the tie cell that
-the RTL gives it. A chain no longer covers one band of the die, so the wires
+Each chain starts at its ``scan_in`` and ends on its ``scan_out``, which
+replaces the tie cell that the RTL gives it. The flow's port buffering before
+global placement skips unread inputs and constant outputs, so no scan port
+has a buffer of its own at that point (run r18: 238 of 258 data inputs and
+187 of 206 outputs buffered, none of them a scan port), and until commit
+7636890 only the long-wire repair after placement put one on most of them;
+scan_in[10], scan_in[15] and scan_out[6] stayed bare in r18, and sign-off's
+electrical check fails a port that meets logic without a buffer. Since then
+``port_buffers.tcl`` gives every scan port whose net reaches anything other
+than one buffer a ``BUFx2`` of its own beside the port, after stitching (on
+r18's placement it adds the three and, run again, none). A chain no longer covers one band of the die, so the wires
 from the ports to the first and last flop of a chain can be long; they carry
 only shift data, timed at the 10 ns shift period. The shift paths get hold
 repair with the rest, because the flow leaves ``scan_en`` free.
