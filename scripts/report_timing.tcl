@@ -21,6 +21,23 @@ switch $parasitics {
   global_route {
     estimate_parasitics -global_routing
   }
+  spef {
+    # the routed database's extraction, read once for each corner, as sign-off reads it
+    set spef [file rootname $::env(REPORT_ODB)].spef
+    if {![file exists $spef]} {
+      puts "FAIL no $spef beside the database"
+      exit 1
+    }
+    foreach corner {slow fast} {
+      read_spef -corner $corner $spef
+    }
+  }
+  none {
+  }
+  default {
+    puts "FAIL unknown REPORT_PARASITICS $parasitics"
+    exit 1
+  }
 }
 
 report_worst_slack -max -digits 1
