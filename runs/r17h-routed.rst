@@ -131,3 +131,29 @@ worst on the ``above`` line RAM's write data (``u_above_in/ram_wdata``,
   fast clk_core: mean insertion 446.5 ps, setup skew 336.4 ps
   fast clk_cfg: mean insertion 428.7 ps, setup skew 74.1 ps
   fast: clk_core and clk_cfg insertion 17.7 ps apart
+
+Clock arrivals
+--------------
+
+``scripts/clock_survey.tcl`` on the final database with its SPEF (the
+signoff SDC helper's own measure of each register's arrival) gives, at
+SS::
+
+  clk_core: 38032 registers, mean 763.8 ps; min 1% 10% 50% 90% 99% max: 409.1 689.2 714.5 758.3 824.9 874.1 962.9
+  clk_cfg: 123 registers, mean 769.4 ps; min 1% 10% 50% 90% 99% max: 763.7 763.9 765.1 767.8 776.5 777.6 777.7
+  u_cg_core.u_icg/CLK clk_core slow 179.1 ps
+  rst_core$_DFF_P_/CLK clk_core slow 831.2 ps
+  clock cells by name: clkbuf 5580 clkload 2527 wire 332 delaybuf 475 clk_cfg_delay 37 clk_wake_delay 21 hold 4907
+
+Four fifths of the ``clk_core`` registers arrive within 110 ps of each
+other (714.5 to 824.9 ps), and the slowest 1% lie from 874 to 963 ps; the
+minimum is the wake branch, which the flow clocks 350 ps early on purpose.
+The root gate's clock pin, six microns from the port, is reached only at
+179.1 ps: the tree builder gave the port net a tree of its own, because
+besides the root gate it clocks the core reset register (``rst_core``),
+which sits among its loads in the die and ends at 831.2 ps. Those 179 ps
+are common to every ``clk_core`` register and cost nothing inside the
+clock, but ``clk_cfg`` has to be delayed by as much (37 delay buffers), and
+the crossings between the two clocks carry the derate on both. The tree
+holds 475 balancing delay buffers, 21 of them in one run behind the root
+gate for the registers that it clocks directly.
