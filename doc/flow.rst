@@ -394,7 +394,13 @@ arrives within 12 ps of ``clk_core``, so that the crossings keep their hold
 margin. Clock wires are estimated on M5 (``set_wire_rc -clock -layer M5``),
 and the tree uses ``BUFx12f``, ``BUFx8`` and ``BUFx4f`` in LVT. Before the
 tree is built, ``clock.tcl`` places the root gate beside the ``clk_core`` port
-and gives the root and unit gates ``ICGx2`` in LVT. ``gate_clone.tcl`` then
+and gives the root and unit gates ``ICGx2`` in LVT. The tree builder moves
+clock gates towards the middle of their sinks, and up to run r17 it took the
+root gate to the die's centre (x = 201.3 um on r17's tree), so that the port
+net crossed half the die ungated and the root gate was clocked 179 ps after
+the port on r17h's routed database. Since commit 0dc69ec's successor the gate is
+``FIRM`` once placed, and a trial of the tree builder on r17's placement
+left it at the port (x = 6.3 um). ``gate_clone.tcl`` then
 splits every gate below the root whose sinks span more than 100 um
 (``GRISON_GATE_TILE``): each 100 um tile that holds at least eight of its
 sinks gets a copy of the gate, with the same clock, enable and test enable,

@@ -62,3 +62,9 @@ while {[llength $port_buffers] && $rounds < 4} {
   }
 }
 detailed_placement
+
+# the tree builder moves clock gates towards the middle of their sinks: on r17's placement it took
+# the root gate from beside the port (x = 6.3 um) to the die's centre (x = 201.3 um), so that the
+# port net crossed half the die ungated and the gate was clocked 179 ps after the port (r17h record,
+# Clock arrivals). FIRM holds it at the clock entry through the tree and the repairs after it.
+$root setPlacementStatus FIRM
