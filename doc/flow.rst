@@ -398,7 +398,7 @@ and gives the root and unit gates ``ICGx2`` in LVT. The tree builder moves
 clock gates towards the middle of their sinks, and up to run r17 it took the
 root gate to the die's centre (x = 201.3 um on r17's tree), so that the port
 net crossed half the die ungated and the root gate was clocked 179 ps after
-the port on r17h's routed database. Since commit 0dc69ec's successor the gate is
+the port on r17h's routed database. Since commit 7e0c5ef the gate is
 ``FIRM`` once placed, and a trial of the tree builder on r17's placement
 left it at the port (x = 6.3 um). ``gate_clone.tcl`` then
 splits every gate below the root whose sinks span more than 100 um

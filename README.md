@@ -11,16 +11,18 @@ specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and the function is in
 [doc/algorithm.rst](doc/algorithm.rst).
 
-![Routed layout of trial r14n after the router's first round: the line and CU RAMs in the west column, the reconstruction and level RAMs in the east corners, power straps in green, router violations in red](runs/r14n-routed.png)
+![Routed layout of trial r17h, the frozen RTL after the router's first round: the line and CU RAMs in the west column, the reconstruction and level RAMs in the east corners, power straps in green, router markers in red](runs/r17h-routed.png)
 
 **The block is not signed off.** The RTL is complete and passes its testbench,
 its mutant check and the project's own tests, but it synthesizes to about ten
 times its planned cell count. The frozen RTL meets the placement target
 (-46.0 ps at SS after `make place`, run r18) and misses 1.0 GHz by 147.9 ps
-with its clock tree (run r17). The only routed database, trial r14n, is of
-older RTL with an unrepaired tree and was held to the router's first round;
-its GDS has been streamed and sign-off has run on it group by group, except
-gatesim, power, IR and the whole-run checks.
+with its clock tree (run r17). Trial r17h, the frozen RTL's tree with its
+setup and hold repair, is routed to the router's first round (159,545
+violations) and streamed to GDS; with the extracted parasitics it misses by
+475.2 ps at SS and by 83.4 ps of hold at FF. Sign-off has run group by group
+on an older routed trial (r14n) and in part on r17h; no whole sign-off run
+has been made.
 
 ## Targets and results
 
