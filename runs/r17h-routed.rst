@@ -157,3 +157,14 @@ clock, but ``clk_cfg`` has to be delayed by as much (37 delay buffers), and
 the crossings between the two clocks carry the derate on both. The tree
 holds 475 balancing delay buffers, 21 of them in one run behind the root
 gate for the registers that it clocks directly.
+
+Scan shift on the routed netlist
+--------------------------------
+
+``tests/scan/run_scan.sh`` on r17h's ``6_final.odb`` (netlist written from
+the database, Verilator at ``-O0``) passed in 1,627 seconds::
+
+  chains: lengths 2535 2535 2536 2535 2536 2535 2536 2535 2536 2535 2536 2535 2536 2535 2536 123, 38155 of 38155 scan flops, 977 leaf gates
+  chain 14 holds u_above_in/word_col[0]$_DFF_P_ behind leaf gate u_above_in/_4627_, enable 0 in every shift cycle
+  chain 15 holds u_cfg_regs/cfg_rdata[0]$_DFF_P_ behind leaf gate u_cfg_regs/_984_, enable 0 in every shift cycle
+  SCAN PASS 16 chains, 38155 flops, 2792 cycles

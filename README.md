@@ -139,6 +139,10 @@ Closed:
   as trials from r09's unrouted databases (doc/integration.rst).
 - The outline frozen with the RTL is a goal on `die_area_um2` in
   signoff/grison_imd.toml.
+- The scan shift simulation (tests/scan) passes on the frozen RTL's routed
+  netlist (trial r17h's `6_final.odb`): 16 chains, 38,155 flops, 2,792
+  shift cycles, with a leaf-gated register whose enable is 0 on chains 14
+  and 15 (1,627 s).
 - Setup at SS in func after placement within 5% of the period on the frozen
   RTL: -46.0 ps from `make place` (run r18), with a second setup repair
   after legalization.
@@ -181,8 +185,7 @@ Open, with their figures in [signoff/pending](signoff/pending) and the runs in
   globally without overflow and not in detail. The idle-power script
   (tests/power) has one figure, 0.28% on r09's tree, which is not a verdict
   because 448 of the 81,837 pins in the activity files were not matched.
-  The scan shift simulation passes on r08's global-route netlist and has
-  not been run on a final netlist.
+
 - Synthesis: the cell counts of units whose RTL did not change move by up to
   1,600 cells between runs whose other RTL differs (r14, r15), and r14's
   worst path before the repair was a ripple carry of 1,732 ps. Whether the
