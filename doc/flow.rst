@@ -399,8 +399,12 @@ clock gates towards the middle of their sinks, and up to run r17 it took the
 root gate to the die's centre (x = 201.3 um on r17's tree), so that the port
 net crossed half the die ungated and the root gate was clocked 179 ps after
 the port on r17h's routed database. Since commit 7e0c5ef the gate is
-``FIRM`` once placed, and a trial of the tree builder on r17's placement
-left it at the port (x = 6.3 um). ``gate_clone.tcl`` then
+``FIRM`` once placed. Two trials of ``clock.tcl`` and the tree builder on
+r17's placement, without the steps after the tree, with the placement
+estimate at SS: held, the gate stayed at the port (x = 6.3 um), its clock
+pin arrived at 58.6 ps instead of 178.3, and the mean ``clk_core``
+insertion fell from 755.3 to 724.8 ps, with the middle 80% of the
+registers within 84.5 ps of each other in both. ``gate_clone.tcl`` then
 splits every gate below the root whose sinks span more than 100 um
 (``GRISON_GATE_TILE``): each 100 um tile that holds at least eight of its
 sinks gets a copy of the gate, with the same clock, enable and test enable,

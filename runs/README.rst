@@ -229,3 +229,11 @@ something has its own record.
      - 0
      -
      - 70,786 with taps (tree)
+   * - :doc:`r17h-routed` (r17h)
+     - detailed routing (first round), fill and GDS of r17h
+     - -475 (extracted)
+     - -656 (extracted)
+     - -83 (extracted)
+     - 0
+     - 159,545
+     - 70,786 with taps

@@ -168,3 +168,36 @@ the database, Verilator at ``-O0``) passed in 1,627 seconds::
   chain 14 holds u_above_in/word_col[0]$_DFF_P_ behind leaf gate u_above_in/_4627_, enable 0 in every shift cycle
   chain 15 holds u_cfg_regs/cfg_rdata[0]$_DFF_P_ behind leaf gate u_cfg_regs/_984_, enable 0 in every shift cycle
   SCAN PASS 16 chains, 38155 flops, 2792 cycles
+
+Commit 7e0c5ef holds the root gate at the port (``FIRM``) through the tree,
+since the tree builder had moved it from x = 6.3 um, where ``clock.tcl``
+put it, to x = 201.3 um. Two trials of ``clock.tcl`` and
+``clock_tree_synthesis`` on r17's placement, with nothing after the tree
+and the placement estimate at SS, one with the old ``clock.tcl`` and one
+with the new:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - tree only, r17's placement, SS
+     - root gate free
+     - root gate held
+   * - root gate after the tree (x, um)
+     - 201.3
+     - 6.3
+   * - root gate clock pin (ps)
+     - 178.3
+     - 58.6
+   * - ``clk_core`` mean insertion (ps)
+     - 755.3
+     - 724.8
+   * - 10%, 50%, 90% of the registers (ps)
+     - 709.7, 753.7, 794.3
+     - 679.4, 723.4, 763.9
+
+The held gate saves 30.5 ps of mean insertion, not the 120 ps that it
+gains at its own pin, because the gated tree then runs its own trunk from
+the port to the middle of the die; the spread is unchanged. The gain is
+that the trunk is gated with the rest, as the plan has it, and that
+``clk_cfg`` needs that much less delay to match.
