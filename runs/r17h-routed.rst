@@ -201,3 +201,31 @@ gains at its own pin, because the gated tree then runs its own trunk from
 the port to the middle of the die; the spread is unchanged. The gain is
 that the trunk is gated with the rest, as the plan has it, and that
 ``clk_cfg`` needs that much less delay to match.
+
+Sign-off
+--------
+
+``signoff run signoff/grison_imd.toml --only decks -D
+results=build/flow_r17/results/asap7/grison_imd/r17h -j 4``, beside the
+timing group and the scan test, took 52 minutes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - check
+     - verdict
+     - figures
+   * - drc
+     - fail
+     - 20 rule items fail with 2,272 markers in the 250 windows read (M4.S.2
+       839, M6.W.2 425, M4.S.1 344, M4.AUX.3 287, V4.S.1-2-3 162), besides
+       77,404 markers in rules that stock blocks break too; the GDS equals
+       the database (wires, vias, pins and cells)
+   * - lvs
+     - fail
+     - 11,096 shorts, VDD to VSS among them; 0 of 596,533 nets open, and
+       wells, devices and the 468 port labels pass
+
+The classes are r14n's (19 items, 2,153 markers; 10,546 shorts): what the
+router's later rounds would work on is still there.
