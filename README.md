@@ -47,19 +47,19 @@ results=build/flow_r14/results/asap7/grison_imd/r14n` at commit 644adfb.
 | strip turnaround | at most 28 cycles | 28 (horizontal strips 25, vertical 28) | bench workload; tests/rdo |
 | lanes | 6 to 12 | 6 | CAPABILITY register, bench workload |
 | cells | about 50,000 planned; at most 150,000 in the synthesized netlist (1.5 times the locked 100,000) | 502,559 (469,170 by sign-off's count, buffers and ties aside, on r14n) | r17 synthesis, signoff size |
-| setup at SS, func, 1.0 GHz, OCV 5% | slack at least 0; -50 ps (5% of the period) after placement | -46.0 ps, TNS -69.3 ns, 3,220 endpoints, after placement with 24.3% SLVT (r18, within the placement target); -147.9 ps and TNS -415.8 ns with the tree and its setup repair, worst on input-port registers, the core at -118 to -122 ps (r17); -622.6 ps on r14n's unrepaired tree by sign-off | r18, r17, signoff on r14n |
-| hold at FF | slack at least 0 | +10.0 ps after hold repair on r17's tree (trial r17h, 509 buffers); -313.9 ps by sign-off on r14n's unrepaired tree | r17h, signoff on r14n |
-| clk_cfg 500 MHz | slack at least 0 | -33.6 ps after placement (r18), on the BUSY bit's read path from the output ports; -71.5 ps with the tree (r17) | r18, r17 |
+| setup at SS, func, 1.0 GHz, OCV 5% | slack at least 0; -50 ps (5% of the period) after placement | -46.0 ps, TNS -69.3 ns, 3,220 endpoints, after placement with 24.3% SLVT (r18, within the placement target); -147.9 ps and TNS -415.8 ns with the tree and its setup repair, worst on input-port registers, the core at -118 to -122 ps (r17); -475.2 ps, TNS -656.3 ns, 8,387 endpoints with the extracted parasitics after the router's first round (r17h, `scripts/report_timing.tcl`); -622.6 ps on r14n's unrepaired tree by sign-off | r18, r17, r17h, signoff on r14n |
+| hold at FF | slack at least 0 | +10.0 ps after hold repair on r17's tree (trial r17h, 509 buffers); -83.4 ps on 492 endpoints after routing with the extracted parasitics, worst on the `above` line RAM's write data (r17h); -313.9 ps by sign-off on r14n's unrepaired tree | r17h, signoff on r14n |
+| clk_cfg 500 MHz | slack at least 0 | -33.6 ps after placement (r18), on the BUSY bit's read path from the output ports; -71.5 ps with the tree (r17); -94.9 ps after routing with the extracted parasitics (r17h) | r18, r17, r17h |
 | port budgets | 400, 450, 500 ps and 1.0 ns | constrained; `signoff --early` passes sdc, constrained and exceptions | CI flow |
-| outline | rectangle 3:2 at 54% starting utilization | core 416.88 x 278.64 um (1.496:1); 61.5% after placement (r18), 63.7% after the tree and its repair (r17h) | r18, r17h, scripts/check_targets.tcl |
-| gated flops | at least 90% | 99.8% (38,094 of 38,155) after the clock tree | r17, scripts/check_targets.tcl |
+| outline | rectangle 3:2 at 54% starting utilization | core 416.88 x 278.64 um (1.496:1); 61.5% after placement (r18), 63.7% after the tree and its repair and on the routed database (r17h) | r18, r17h, scripts/check_targets.tcl |
+| gated flops | at least 90% | 99.8% (38,094 of 38,155) after the clock tree and on the routed database | r17, r17h, scripts/check_targets.tcl |
 | SLVT share | at most 28% of cells | 24.3% (141,214 of 581,023) after placement (r18); 23.6% (140,937 of 598,350) after the tree (r17h) | r18, r17h, scripts/check_targets.tcl |
-| clock insertion | clk_cfg within 50 ps of clk_core | clk_cfg 791.3 against clk_core 760.4 ps at SS (30.9 apart), 450.3 against 450.5 ps at FF (0.2 apart); clk_core setup skew 541.0 ps at SS; sign-off on r14n: port registers up to 83.0 ps from the mean at SS (69 of 481 over 50 ps) | r17, scripts/check_targets.tcl, signoff on r14n |
+| clock insertion | clk_cfg within 50 ps of clk_core | clk_cfg 791.3 against clk_core 760.4 ps at SS (30.9 apart), 450.3 against 450.5 ps at FF (0.2 apart); clk_core setup skew 541.0 ps at SS; on the routed database with its SPEF: clk_cfg 769.4 against clk_core 763.8 ps at SS (5.6 apart), 428.7 against 446.5 ps at FF (17.7 apart), clk_core setup skew 537.0 ps at SS (r17h); sign-off on r14n: port registers up to 83.0 ps from the mean at SS (69 of 481 over 50 ps) | r17, r17h, scripts/check_targets.tcl, signoff on r14n |
 | global route | no overflow | 0 on every layer, 4,072 mm of wire on the frozen RTL's repaired tree (r17h); 3,962 mm on r14n | r17h, r14n |
 | idle power | at most 15% of full-load power | 0.28% (0.500 against 181.6 mW of standard-cell power at TT), not a verdict: the script fails because 448 of the 81,837 pins of the activity files were not matched | r09 tree database, tests/power |
 | static IR drop | at most 3% per rail | open | |
-| detailed route | no violations | 152,595 after the router's first round (r14n; 168,278 in r08); sign-off on r14n: 0 opens, 19,435 shorts, 113,464 markers in 40 rule items | r14n, signoff on r14n |
-| DRC, LVS | clean | DRC: 19 of 22 items fail with 2,153 markers in the windows read; LVS: 10,546 shorts, no opens (r14n's GDS, the router's first round) | signoff --only drc,lvs on r14n |
+| detailed route | no violations | 159,545 after the router's first round on the frozen RTL (r17h; 152,595 on r14n, 168,278 in r08); sign-off on r14n: 0 opens, 19,435 shorts, 113,464 markers in 40 rule items | r17h, r14n, signoff on r14n |
+| DRC, LVS | clean | DRC: 20 of 23 items fail with 2,272 markers in the windows read; LVS: 11,096 shorts, no opens (r17h's GDS, the router's first round; r14n: 19 items, 2,153 markers, 10,546 shorts) | signoff --only decks on r17h |
 
 ## RTL freeze
 
@@ -174,17 +174,33 @@ Open, with their figures in [signoff/pending](signoff/pending) and the runs in
   left global routing unable to clear its overflow. The target has been missed by three
   attempts at placement and is now met there; after the tree it is open.
 - Utilization: 61.5% after placement and 63.7% after the tree against 51 to 57%.
-- Routing and sign-off: trial r14n (RTL of 9290e53, tree without repair) is
-  routed to the router's first round. Sign-off on it: routing 19,435 shorts
-  and 113,464 markers, DRC 2,153 markers in 19 rule items, LVS 10,546
-  shorts, setup -622.6 ps and hold -483.1 ps at SS, slew over the limit on
-  442 pins, port registers up to 83.0 ps from the mean arrival, and four
-  scan ports without a buffer (three in the frozen RTL's placements, cause
-  not traced). The rtl check was stopped for memory, and gatesim, power
-  and IR have not run at this size. The frozen RTL's tree (r17h) is routed
-  globally without overflow and not in detail. The idle-power script
-  (tests/power) has one figure, 0.28% on r09's tree, which is not a verdict
-  because 448 of the 81,837 pins in the activity files were not matched.
+- Routing and sign-off: trial r17h, the frozen RTL's tree with its setup
+  and hold repair, is routed to the router's first round (159,545
+  violations, 2 hours 36 minutes, about 85 GB of memory and swap), filled
+  and streamed. With its extracted parasitics it reads -475.2 ps at SS
+  (a routed net of 49.7 fF behind a `BUFx2` in the prediction array, and
+  122 ps of clock skew; the flow skips repair at global routing) and -83.4
+  ps of hold at FF on the `above` line RAM's inputs. Sign-off's decks on
+  its GDS: DRC 2,272 markers in 20 rule items, LVS 11,096 shorts and no
+  opens. The older trial r14n (RTL of 9290e53, tree without repair) has
+  sign-off's routing, timing and logic groups: routing 19,435 shorts and
+  113,464 markers, setup -622.6 ps and hold -483.1 ps at SS, slew over the
+  limit on 442 pins, port registers up to 83.0 ps from the mean arrival,
+  and four scan ports without a buffer; the flow's port buffering skips the
+  scan ports, and since commit 7636890 a pass after stitching buffers
+  them, which no database has yet. The rtl check was stopped for memory on
+  r14n, and gatesim, power and IR have not run at this size; no whole
+  sign-off run has been made. The flow's own IR analysis in r17h's final
+  report gave a worst drop of 232 mV (36.8%) and an average of 19.7 mV with
+  its default sources, not the specification's bumps. The idle-power
+  script (tests/power) has one figure, 0.28% on r09's tree, which is not a
+  verdict because 448 of the 81,837 pins in the activity files were not
+  matched; its workload simulation (about two hours at this size) has not
+  run on r17h.
+- The tree builder moved the root clock gate from the port to the die's
+  centre in every run up to r17, against the plan; commit 7e0c5ef holds it
+  at the port, which trials of the tree alone show to cut the mean
+  insertion by 30.5 ps. No tree has been built with it in a full run.
 
 - Synthesis: the cell counts of units whose RTL did not change move by up to
   1,600 cells between runs whose other RTL differs (r14, r15), and r14's
