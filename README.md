@@ -37,7 +37,8 @@ SDC of e0d8984. Runs r17 and r18 ran the frozen RTL of ccf2c12: r17 placed it
 with the flow of 202b993 and built its tree with that of f12ee97, trial r17p
 repaired r17's placement once more (caf72f6), run r18 is `make place` with
 the flow of a9c7f68, and trial r17h repaired hold on r17's tree and routed it
-globally. Sign-off figures of r14n come from `signoff run --only GROUPS -D
+globally, then in detail (router's first round) with the configuration of
+0facb72, whose routing section is r17's; its decks ran at commit 8ed36ba. Sign-off figures of r14n come from `signoff run --only GROUPS -D
 results=build/flow_r14/results/asap7/grison_imd/r14n` at commit 644adfb.
 "Open" means not measured yet.
 
