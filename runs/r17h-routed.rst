@@ -229,3 +229,40 @@ timing group and the scan test, took 52 minutes:
 
 The classes are r14n's (19 items, 2,153 markers; 10,546 shorts): what the
 router's later rounds would work on is still there.
+
+``signoff run signoff/grison_imd.toml --only timing -D
+results=build/flow_r17/results/asap7/grison_imd/r17h -j 4`` started with
+the decks and ran beside them and the scan test (its extraction took 5
+minutes, each corner's timing 13 to 15 minutes). The checks that had ended
+when this record was written, after about 92 minutes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - check
+     - verdict
+     - figures
+   * - corners, parasitics
+     - pass
+     - 11 and 3 items
+   * - slack
+     - fail
+     - 26 of 36 items pass. Setup at SS in func -475.2 ps (the prediction
+       array's ``s2_edge_select`` to ``s3_tap``, as in the project's own
+       report), 8,389 of 77,765 endpoints, TNS -656.1 ns; at TT -115.9 ps
+       on one endpoint; met at FF. Hold -61.0 ps at SS (a scan input in
+       ``u_ref_builder``, 184 endpoints), -77.0 at TT and -96.0 at FF
+       (``above_data[42]`` into ``u_above_in/ram_wdata``, 517 endpoints at
+       FF); output hold -3.7 ps at FF on ``above_ready`` from
+       ``u_wake/awake``. Shift mode gives the same hold figures.
+   * - electrical
+     - fail
+     - 6 of 13 items pass. Slew over the limit on 1,291 pins at SS, 481 at
+       TT and 362 at FF (worst 960 ps at SS on ``u_pred_array/_164231_``,
+       against 320 ps); ``scan_out[6]`` meets logic with no buffer, the
+       port that the pass of commit 7636890 now buffers
+
+The project's report and sign-off agree on setup at SS to the tenth of a
+picosecond; sign-off's hold at FF (-96.0 ps) is 12.6 ps worse than the
+project's (-83.4 ps).
