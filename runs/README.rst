@@ -237,3 +237,8 @@ something has its own record.
      - 0
      - 159,545
      - 70,786 with taps
+
+Run r19, ``make place`` on commit 5c11d54 in ``build/flow_r19`` with the
+synthesis and floorplan of r18, was started at the end of r17h's record;
+its global placement's stitching gave all 32 scan ports a buffer of their
+own. It has no record yet.
