@@ -234,7 +234,9 @@ router's later rounds would work on is still there.
 results=build/flow_r17/results/asap7/grison_imd/r17h -j 4`` started with
 the decks and ran beside them and the scan test (its extraction took 5
 minutes, each corner's timing 13 to 15 minutes). The checks that had ended
-when this record was written, after about 92 minutes:
+when this record was written, after about 92 minutes (clocks, sdc,
+constrained and exceptions were still running 132 minutes in, when this
+record was landed, and have no verdict here):
 
 .. list-table::
    :header-rows: 1
