@@ -89,7 +89,8 @@
       "+test=single4",
       "+test=axi",
       "+test=idle",
-      "+test=line"
+      "+test=line",
+      "+test=corner_left"
     ]
   },
   "spec": "doc/spec.rst",

@@ -102,8 +102,11 @@ and their schedule are given in `Search lane`_.
        mode and ``[12p+11:12p+6]`` the second. Ties go to the lower mode.
    * - ``search_above[263:0]``
      - out
-     - The RDO predictor's above references after availability and padding:
-       sample 0 is the corner, samples 1 to 32 the above and above-right row.
+     - The square's above references after availability and padding, as the
+       search resolved them: sample 0 is E[0], samples 1 to 32 the above and
+       above-right row. With left available and above not, sample 0 is the
+       left neighbour's original sample at row 0, which only the search may
+       use.
 
 Rate-distortion stage
 ---------------------
@@ -167,7 +170,10 @@ each) and the four vertical strips (two candidates each), in that order.
      - Pulse with the turnaround of each strip after the first, in cycles.
 
 Bit 2 of ``rdo_avail`` is not used by the RDO stage. The above-right rule is
-already applied in ``rdo_above``, which the reference builder pads.
+already applied in ``rdo_above``, which the reference builder pads. E[0] of
+the square and of the first horizontal and vertical strip is
+``rdo_above`` sample 0, except with left available and above not, where it
+is ``rdo_left`` row 0, the left neighbour's reconstruction.
 
 The predictor's token strobe (``pred_row_valid`` with ``tok_kind``,
 ``tok_shape``, ``tok_strip``, ``tok_cand`` and ``tok_index``, see `RDO

@@ -182,7 +182,7 @@ static void set_qp_typical(picture *pic, int low, int high)
     }
 }
 
-static void push_word(stream *out, const picture *pic, int row, int col)
+static void push_line(stream *out, int column, const uint8_t samples[IMD_CU_SIZE])
 {
     int half;
     int k;
@@ -194,11 +194,27 @@ static void push_word(stream *out, const picture *pic, int row, int col)
             exit(1);
         }
         for (k = 0; k < 8; k++)
-            word |= (uint64_t)pic->rec[16 * row - 1][16 * col + 8 * half + k] << (8 * k);
-        out->above_tag[out->above_beats] = (uint16_t)((half << 8) | (pic->first_column + col));
+            word |= (uint64_t)samples[8 * half + k] << (8 * k);
+        out->above_tag[out->above_beats] = (uint16_t)((half << 8) | column);
         out->above_data[out->above_beats] = word;
         out->above_beats++;
     }
+}
+
+static void push_word(stream *out, const picture *pic, int row, int col)
+{
+    push_line(out, pic->first_column + col, &pic->rec[16 * row - 1][16 * col]);
+}
+
+static void push_cu(stream *out, const imd_cu_input *input)
+{
+    if (out->cus >= MAX_CUS) {
+        fprintf(stderr, "imd_vectors: too many CUs\n");
+        exit(1);
+    }
+    out->input[out->cus] = *input;
+    imd_cu(input, &out->result[out->cus]);
+    out->cus++;
 }
 
 /* code the whole window in raster order and keep the rows of one engine */
@@ -499,6 +515,137 @@ static void set_single(const char *folder, const char *name, const char *seed, i
     write_stream(folder, name, &out);
 }
 
+/* the CU that one partition codes exactly, its first PU in the given mode and
+   every later strip copying the strip before */
+static void paint_exact(const imd_neighbours *nb, int part, int mode, uint8_t orig[IMD_CU_SIZE][IMD_CU_SIZE])
+{
+    int strips = part == IMD_PART_SQUARE ? 1 : 4;
+    int first_pu = part == IMD_PART_SQUARE ? IMD_PU_SQUARE : part == IMD_PART_HOR ? IMD_PU_HOR0 : IMD_PU_VER0;
+    int copy_mode = part == IMD_PART_HOR ? IMD_MODE_VERTICAL : IMD_MODE_HORIZONTAL;
+    int strip;
+
+    memset(orig, 0, IMD_CU_SAMPLES);
+    for (strip = 0; strip < strips; strip++) {
+        int pu = first_pu + strip;
+        int x0;
+        int y0;
+        int width;
+        int height;
+        int x;
+        int y;
+        imd_ref ref;
+        imd_params params;
+        uint8_t pred[IMD_CU_SIZE][IMD_CU_SIZE];
+
+        imd_ref_build(nb, orig, pu, &ref);
+        imd_params_compute(&ref, &params);
+        imd_predict_pu(&ref, &params, strip == 0 ? mode : copy_mode, pred);
+        imd_pu_shape(pu, &x0, &y0, &width, &height);
+        for (y = 0; y < height; y++)
+            for (x = 0; x < width; x++)
+                orig[y0 + y][x0 + x] = pred[y][x];
+    }
+}
+
+/* whether the first PU's prediction changes when E[0] is the given sample */
+static int reads_corner(const imd_neighbours *nb, int part, int mode, int corner)
+{
+    static const uint8_t inner[IMD_CU_SIZE][IMD_CU_SIZE];
+    int pu = part == IMD_PART_SQUARE ? IMD_PU_SQUARE : part == IMD_PART_HOR ? IMD_PU_HOR0 : IMD_PU_VER0;
+    imd_ref ref;
+    imd_params params;
+    uint8_t pred[IMD_CU_SIZE][IMD_CU_SIZE];
+    uint8_t other[IMD_CU_SIZE][IMD_CU_SIZE];
+
+    imd_ref_build(nb, inner, pu, &ref);
+    imd_params_compute(&ref, &params);
+    imd_predict_pu(&ref, &params, mode, pred);
+    ref.corner = (uint8_t)corner;
+    imd_params_compute(&ref, &params);
+    imd_predict_pu(&ref, &params, mode, other);
+    return memcmp(pred, other, sizeof(pred)) != 0;
+}
+
+/* a coarsely coded noise CU, then a CU with only that left neighbour, which the
+   given partition codes exactly */
+static void push_corner_pair(stream *out, int column, int above_right, int part, int mode)
+{
+    static picture pic;
+    static imd_cu_input left_cu;
+    static imd_cu_input input;
+    uint8_t line[IMD_CU_SIZE];
+    imd_neighbours nb;
+    imd_desc desc;
+    const imd_cu_result *left_result;
+    const imd_cu_result *result;
+    int x;
+    int y;
+    int k;
+
+    memset(line, 0, sizeof(line));
+    if (above_right) {
+        for (k = 0; k < IMD_CU_SIZE; k++)
+            line[k] = (uint8_t)random_range(0, 255);
+        push_line(out, column + 1, line);
+    }
+
+    memset(&left_cu, 0, sizeof(left_cu));
+    memset(&desc, 0, sizeof(desc));
+    desc.column = (unsigned)(column - 1);
+    desc.qp = 63;
+    desc.lambda_mant = 1;
+    desc.lambda_exp = 0;
+    left_cu.desc = imd_desc_pack(&desc);
+    paint_cu(&pic, 0, 0, 4);
+    for (y = 0; y < IMD_CU_SIZE; y++)
+        for (x = 0; x < IMD_CU_SIZE; x++)
+            left_cu.orig[y][x] = pic.orig[y][x];
+    push_cu(out, &left_cu);
+    left_result = &out->result[out->cus - 1];
+
+    memset(&input, 0, sizeof(input));
+    memset(&desc, 0, sizeof(desc));
+    desc.column = (unsigned)column;
+    desc.qp = 20;
+    desc.left_avail = 1;
+    desc.above_right_avail = (unsigned)above_right;
+    lambda_for_qp(20, &desc.lambda_mant, &desc.lambda_exp);
+    input.desc = imd_desc_pack(&desc);
+    for (k = 0; k < IMD_CU_SIZE; k++) {
+        input.above[1 + IMD_CU_SIZE + k] = line[k];
+        input.left_orig[k] = left_cu.orig[k][IMD_CU_SIZE - 1];
+        input.left_rec[k] = left_result->rec[k][IMD_CU_SIZE - 1];
+    }
+
+    memset(&nb, 0, sizeof(nb));
+    nb.left_avail = 1;
+    nb.above_right_avail = (unsigned)above_right;
+    memcpy(nb.above, input.above, sizeof(nb.above));
+    memcpy(nb.left, input.left_rec, sizeof(nb.left));
+    paint_exact(&nb, part, mode, input.orig);
+    push_cu(out, &input);
+    result = &out->result[out->cus - 1];
+
+    /* the search stage's E[0] is the left neighbour's original, and it must give another prediction */
+    if (result->partition != part || result->modes[0] != mode || result->cost != 0
+        || !reads_corner(&nb, part, mode, input.left_orig[0])) {
+        fprintf(stderr, "imd_vectors: the corner CU at column %d is not coded exactly in mode %d from E[0]\n", column, mode);
+        exit(1);
+    }
+}
+
+static void set_corner_left(const char *folder)
+{
+    static stream out;
+
+    memset(&out, 0, sizeof(out));
+    random_seed("corner left 6");
+    push_corner_pair(&out, 40, 1, IMD_PART_SQUARE, 11);
+    push_corner_pair(&out, 42, 1, IMD_PART_HOR, 11);
+    push_corner_pair(&out, 44, 0, IMD_PART_VER, IMD_MODE_PLANE);
+    write_stream(folder, "corner_left", &out);
+}
+
 int main(int argc, char **argv)
 {
     const char *folder = argc > 1 ? argv[1] : ".";
@@ -510,5 +657,6 @@ int main(int argc, char **argv)
     set_single(folder, "single4", "single4", 4, 20);
     /* mode 3 stays the best of the third horizontal strip, and its second mode wins it */
     set_single(folder, "directed", "directed 226", 1, 53);
+    set_corner_left(folder);
     return 0;
 }

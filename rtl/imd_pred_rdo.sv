@@ -268,10 +268,15 @@ module imd_pred_rdo (
   logic [7:0]   left [16];
   logic [7:0]   edge_in [16];
   logic [7:0]   build [65];
+  logic [7:0]   corner;
 
+  // E[0] of the square and of the first strips. rdo_above[0] is the corner that the search
+  // resolved; with left available and above not, that is the left neighbour's original sample,
+  // and this stage takes its final reconstruction at row 0 instead
   always_comb begin
     for (int k = 0; k < 33; k++) above[k] = rdo_above[8 * k +: 8];
     for (int k = 0; k < 16; k++) left[k] = rdo_avail[0] ? rdo_left[8 * k +: 8] : 8'd128;
+    corner = (rdo_avail[0] && !rdo_avail[1]) ? left[0] : above[0];
     for (int k = 0; k < 16; k++) edge_in[k] = strip_edge[8 * k +: 8];
   end
 
@@ -308,7 +313,7 @@ module imd_pred_rdo (
           else if (k <= 8) build[32 - k] = left[4 * next_strip + 2'd3];
           else build[32 - k] = build[24];
         end
-        if (next_strip == 2'd0) build[32] = above[0];
+        if (next_strip == 2'd0) build[32] = corner;
         else if (rdo_avail[0]) build[32] = left[4 * next_strip - 4'd1];
         else build[32] = edge_in[0];
       end
@@ -321,12 +326,13 @@ module imd_pred_rdo (
           if (next_strip == 2'd0) build[32 - k] = left[(k <= 16) ? k - 1 : 15];
           else build[32 - k] = edge_in[(k <= 16) ? k - 1 : 15];
         end
-        if (next_strip == 2'd0) build[32] = above[0];
+        if (next_strip == 2'd0) build[32] = corner;
         else if (rdo_avail[1]) build[32] = above[4 * next_strip];
         else build[32] = edge_in[0];
       end
       default: begin
-        for (int k = 0; k <= 32; k++) build[32 + k] = above[k];
+        build[32] = corner;
+        for (int k = 1; k <= 32; k++) build[32 + k] = above[k];
         for (int k = 1; k <= 32; k++) build[32 - k] = left[(k <= 16) ? k - 1 : 15];
       end
     endcase

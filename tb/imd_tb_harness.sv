@@ -2202,6 +2202,10 @@ module imd_tb_harness (
         $display("// review 1, 6: one CU alone and four back to back against the model");
         run_stream(test, 0, test);
       end
+      "corner_left": begin
+        $display("// E[0] of the first PUs from the left reconstruction with above unavailable, against the model");
+        run_stream("corner_left", 0, "corner_left");
+      end
       "axi": run_axi();
       "idle": run_idle();
       "line": run_line();
