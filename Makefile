@@ -69,7 +69,7 @@ route: grt
 	  -- $(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 finish: route
-	$(STAGE) finish --after route \
+	$(STAGE) finish --after route --sections reports \
 	  --inputs flow/tcl/setup.tcl \
 	  --outputs $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds \
 	  -- $(ORFS) do-finish do-gds

@@ -5,7 +5,7 @@ export PLATFORM = asap7
 export PROJECT_ROOT := $(abspath $(dir $(DESIGN_CONFIG))..)
 FLOW_TCL = $(PROJECT_ROOT)/flow/tcl
 
-# sources
+# [sources]
 DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(PROJECT_ROOT)/design.json"))["files"]))')
 export VERILOG_FILES ?= $(addprefix $(PROJECT_ROOT)/,$(DESIGN_FILES))
 export SYNTH_HDL_FRONTEND = slang
@@ -14,13 +14,13 @@ export GRISON_SDC = $(SDC_FILE)
 export GRISON_SDC_MODE = flow
 export LAYER_PARASITICS_FILE = $(FLOW_TCL)/setup.tcl
 
-# macros
+# [macros]
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_128x64.lef \
                          $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 
-# corners
+# [corners]
 # SLVT is loaded but held back (Makefile DONT_USE) except in the setup repair after placement
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
@@ -28,7 +28,7 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
-# synthesis
+# [synthesis]
 export SYNTH_SCRIPT = $(PROJECT_ROOT)/flow/synth.tcl
 export ADDER_MAP_FILE =
 
@@ -38,7 +38,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_L
 export SYNTH_WRAPPERS = imd_sram_128x64 imd_sram_256x128 imd_clock_gate imd_reset_reg
 
-# floorplan
+# [floorplan]
 # 54% of the first full synthesis with scan, taps and SRAMs, in steps of 2.16 um
 export CORE_WIDTH ?= 416.880
 export CORE_HEIGHT ?= 278.640
@@ -58,16 +58,16 @@ export PDN_TCL = $(FLOW_TCL)/pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
-# placement
+# [placement]
 export PLACE_DENSITY ?= 0.62
 export SCAN_CHAINS = 16
 export POST_GLOBAL_PLACE_TCL = $(FLOW_TCL)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_TCL)/place_repair.tcl
 
-# repair after legalization
+# [repair after legalization]
 export POST_DETAIL_PLACE_TCL = $(FLOW_TCL)/place_recover.tcl
 
-# clock tree
+# [clock tree]
 export PRE_CTS_TCL = $(FLOW_TCL)/clock.tcl
 export POST_CTS_TCL = $(FLOW_TCL)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -88,16 +88,10 @@ export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
 
-# reports
+# [reports]
 export SKIP_REPORT_METRICS ?= 1
 
-# routing
-# the first full pass runs the router's first round only and leaves out antenna repair after it:
-# at 500,000 cells pin access alone took 34 minutes in global routing, each repair round sweeps
-# the whole die, and what stays goes to the sign-off run
-# the router stops once its iteration count exceeds this bound, so 0 ends it after the
-# first round (run r08: a bound of 1 began a second round)
-export DETAILED_ROUTE_END_ITERATION = 0
+# [routing]
 # the stock repair after global routing may not use SLVT and repairs setup and hold together,
 # so grt_repair.tcl runs slew, setup and hold passes of its own on the routes' parasitics. Trial
 # r17h skipped them and lost 222 ps of setup and 76 ps of hold from the tree to global routing
@@ -106,4 +100,3 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_TCL)/grt_repair.tcl
 export GRISON_GRT_REPAIR ?= design setup hold
 export GRISON_GRT_TNS ?= 20
 export POST_DETAIL_ROUTE_TCL = $(FLOW_TCL)/post_route.tcl
-export SKIP_ANTENNA_REPAIR_POST_DRT = 1

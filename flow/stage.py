@@ -4,22 +4,29 @@
 import argparse
 import hashlib
 import pathlib
+import re
 import subprocess
 import sys
 
 COMMON = ("head", "sources", "macros", "corners")
 
 
+LABEL = re.compile(r"^# \[([a-z][a-z ]*)\]$")
+
+
 def sections(config):
-    """The lines of config.mk under each '# name' label."""
+    """The lines of config.mk from each '# [name]' label to the next, comments included."""
     found = {"head": []}
     current = "head"
     for line in config.read_text().splitlines():
-        if line.startswith("# ") and line[2:].strip():
-            current = line[2:].strip()
-            found.setdefault(current, [])
+        label = LABEL.match(line)
+        if label:
+            current = label.group(1)
+            if current in found:
+                sys.exit(f"stage.py: {config} has two sections '# [{current}]'")
+            found[current] = []
             continue
-        found.setdefault(current, []).append(line)
+        found[current].append(line)
     return found
 
 
@@ -56,7 +63,7 @@ def main():
     wanted = list(COMMON) + [name for name in args.sections.split(",") if name]
     for name in wanted:
         if name not in found:
-            sys.exit(f"{args.stage}: {args.config} has no section '# {name}'")
+            sys.exit(f"{args.stage}: {args.config} has no section '# [{name}]'")
         digest.update(f"[{name}]\n".encode() + "\n".join(found[name]).encode())
 
     for name in sorted(args.inputs):
