@@ -12,7 +12,10 @@ Stages
 Each stage saves its database, and ``make STAGE`` runs every stage up to it.
 A stage runs again only when the content of its inputs changes: its scripts,
 its own section of ``flow/config.mk``, the common settings, the thread count
-and the stamp of the stage before it. ``flow/stage.py`` keeps a SHA-256 stamp
+and the stamp of the stage before it. A section runs from its label line
+(``# [floorplan]``) to the next label, comments included, and every setting
+stands in one; the label-free head and the sources, macros and corners
+sections are common to every stage. ``flow/stage.py`` keeps a SHA-256 stamp
 of these in ``build/flow/stamps``, so that a fresh checkout with new file
 dates reuses a result whose inputs are unchanged, and a changed script
 reruns its stage and every later one. The SDC enters at the floorplan stage,
@@ -398,7 +401,14 @@ unit one leaf branch (the net behind a leaf gate) after another, always on
 to the branch whose centre is nearest to the last flop so far, entered from
 its nearer end. Inside a leaf branch of up to 6,000 flops the walk goes from
 flop to nearest flop; a larger one snakes in columns as wide as its flops'
-spacing. That order is cut into 15 runs of equal count, chains 0 to 14. A
+spacing. The wake registers, which the tree clocks about 350 ps ahead of
+the mean (Clock tree), leave that walk and end the order, so that they end
+chain 14: the link into them gains their lead as hold margin, at the same
+cost in setup on a 10 ns shift path, and only the ``scan_out[14]`` port
+follows them.
+Placed anywhere else, a link out of them into a flop at the mean arrival
+needs about 350 ps of hold delay. That order is cut into 15 runs of equal
+count, chains 0 to 14. A
 shift path then crosses from one gated branch to another only where a branch
 ends: 833 of the 38,182 ``clk_core`` shift paths in run r08 (the script's own
 count). Run r07 stitched bands of the die with no regard to branches, and its
@@ -566,21 +576,20 @@ registers need a buffer of their own for each group, placed with the group
 and fed from an earlier net, rather than a move. That is not written yet,
 and the port-skew miss stays open.
 
-Detailed routing is its own stage in the ``# routing`` section of
+Detailed routing is its own stage in the ``# [routing]`` section of
 ``config.mk`` and runs on ``ROUTE_CORES`` threads (12 by default) rather than
 the 8 of the other stages, since nothing runs beside it; the count is part of
 the stage's stamp, so that a run repeats at the same count. At about 600,000
 cells pin access alone takes over half an hour in each routing stage (run
-r08). For the first full pass the router is held to its first round and
-antenna repair after it is left out (``SKIP_ANTENNA_REPAIR_POST_DRT = 1``):
-what stays is judged by the sign-off run. The router stops once its round
-count exceeds ``DETAILED_ROUTE_END_ITERATION``, so the bound is 0; in run
-r08 a bound of 1 ran the first round and began a second, which was stopped.
-The router writes nothing before it ends, and the stock stage writes
-``5_2_route.odb`` only after its antenna check and its test that every net
-is routed; ``post_route.tcl`` (``POST_DETAIL_ROUTE_TCL``) therefore saves the
-database as soon as the router returns. Both settings are to be lifted once
-timing is near.
+r08). The router runs its full course of rounds, and antenna repair follows
+it, with the stock settings. A trial that only needs the first round sets
+``DETAILED_ROUTE_END_ITERATION=0`` on the command line: the router stops
+once its round count exceeds the bound, and in run r08 a bound of 1 ran the
+first round and began a second. The router writes nothing before it ends,
+and the stock stage writes ``5_2_route.odb`` only after its antenna check
+and its test that every net is routed; ``post_route.tcl``
+(``POST_DETAIL_ROUTE_TCL``) therefore saves the database as soon as the
+router returns.
 
 The router's memory follows the routed design, not its threads: on r08's
 600,000 cells it held 42.9 GB a tenth of the way into its first round at 12

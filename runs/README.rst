@@ -258,7 +258,7 @@ something has its own record.
      - ``make place`` on the synthesis that keeps every register (c3914c3; floorplan on 804febc); tree with its repair
      - -46 (placed), -131 (tree)
      - -90 (placed)
-     - -21 (placed, ideal clocks)
+     - -21 (placed, ideal clocks), -344 (tree and its repair, flow's mode, stage log; scan inputs worst)
      -
      -
      - 72,450 with taps

@@ -81,10 +81,23 @@ on the scan input of ``u_work/work_q``, added 2,328 buffers (+0.5% area)
 and stopped at -404.8 ps on the scan input of ``u_above_in/written[22]``.
 The post-tree script took 6,568 s and ended with setup -130.7 ps and hold
 -344.3 ps in the flow's mode, whose free ``scan_en`` times the shift paths
-too; the worst hold misses are scan inputs, which the func mode that
-sign-off reads does not time. These figures are from the stage's log; the
-tree's database (``4_1_cts.odb``) was written at the end of the session, and no report or
-check has been run on it yet.
+too. The worst hold misses are on scan inputs, and they count: sign-off's
+func mode holds ``scan_en`` at 0 and still checks hold at a scan flop's
+scan input, its shift mode checks it too, and a hold miss on a chain link
+breaks shift at every test clock. These figures are from the stage's log.
+The tree's database (``4_1_cts.odb``) was written at the end of the
+session and was lost with the machine before any report or check was run
+on it, so the cause was not read from a path. The chain order makes one
+likely: the scan stitching after global placement put the seven flops on
+the ungated clock (``u_wake``, ``u_work``, ``u_rst_core``) on one stretch
+at the head of chain 0, ahead of ``u_above_in``, and the tree clocks the
+wake registers about 350 ps ahead of the mean, so a link out of them into
+a flop at the mean arrival needs that much hold delay. The worst endpoint
+before repair (``u_work/work_q``) and the one the pass stopped on
+(``u_above_in/written[22]``) are the flops that such links reach. The
+stitching now ends the last clk_core chain with the wake registers
+(Implementation flow, Scan chains), and the next layout closes hold on every
+chain link or lists the figure.
 
 On the snapshot, ``scripts/try_port_clock.tcl`` ran the post-tree script
 without repair: 556 registers on port paths, worst 89.8 ps from the mean

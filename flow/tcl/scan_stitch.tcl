@@ -178,7 +178,12 @@ proc stitch {chain entries} {
 # reaches few scan inputs
 set leaf_members [dict create]
 set leaf_unit [dict create]
+set wake_flops {}
 foreach entry $core_flops {
+  if {[string match u_wake/* [[lindex $entry 2] getName]]} {
+    lappend wake_flops $entry
+    continue
+  }
   set path [clock_path [[[lindex $entry 2] findITerm CLK] getNet]]
   set leaf [join $path /]
   dict lappend leaf_members $leaf $entry
@@ -268,6 +273,19 @@ foreach unit [lsort [dict keys $unit_leaves]] {
   }
 }
 puts "scan: [llength $ordered] clk_core flops on [dict size $leaf_members] leaf branches under [dict size $unit_leaves] unit branches"
+
+# the tree clocks the wake registers about 350 ps ahead of the rest (post_cts.tcl), so they end
+# the last clk_core chain: the shift path into them then gains that lead as hold margin, where a
+# path out of them into a flop at the mean arrival would need it as hold delay
+if {[llength $wake_flops] == 0} {
+  error "scan: no u_wake scan flops"
+}
+set wake_order [walk $wake_flops]
+if {[distance [lindex $ordered end] [lindex $wake_order end]] < [distance [lindex $ordered end] [lindex $wake_order 0]]} {
+  set wake_order [lreverse $wake_order]
+}
+lappend ordered {*}$wake_order
+puts "scan: [llength $wake_flops] wake registers end chain [expr {$chains - 2}]"
 
 # clk_cfg flops take the last chain, clk_core flops the others in runs of equal count
 set core_chains [expr {$chains - 1}]

@@ -66,7 +66,7 @@ results=build/flow_r14/results/asap7/grison_imd/r14n` at commit 644adfb.
 | lanes | 6 to 12 | 6 | CAPABILITY register, bench workload |
 | cells | about 50,000 planned; at most 150,000 in the synthesized netlist (1.5 times the locked 100,000) | 502,559 in r17's synthesis, 477,080 by sign-off's count (buffers and ties aside) in the whole run on r17h; 540,007 with the synthesis of c6bb92e (r21) | r17 and r21 synthesis, signoff size |
 | setup at SS, func, 1.0 GHz, OCV 5% | slack at least 0; -50 ps (5% of the period) after placement | -46.0 ps, TNS -69.3 ns, 3,220 endpoints, after placement with 24.3% SLVT (r18, within the placement target); -46.2 ps, TNS -90.5 ns with the synthesis that keeps every register (r22, within the placement target); -147.9 ps and TNS -415.8 ns with the tree and its setup repair, worst on input-port registers, the core at -118 to -122 ps (r17); -475.2 ps, TNS -656.3 ns, 8,387 endpoints with the extracted parasitics after the router's first round (r17h, `scripts/report_timing.tcl`), the same by sign-off (-115.9 ps at TT); -622.6 ps on r14n's unrepaired tree by sign-off | r18, r17, r17h, signoff on r14n |
-| hold at FF | slack at least 0 | +10.0 ps after hold repair on r17's tree (trial r17h, 509 buffers); -83.4 ps on 492 endpoints after routing with the extracted parasitics, worst on the `above` line RAM's write data (r17h), -96.0 ps on 517 endpoints by sign-off; -313.9 ps by sign-off on r14n's unrepaired tree | r17h, signoff on r17h and r14n |
+| hold at FF | slack at least 0 | -344.3 ps after r22's tree and its hold repair (flow's mode, stage log), worst on scan inputs, which sign-off times in both modes (the chain links out of the early wake registers, by the chain order; the database was lost before a report was read); +10.0 ps after hold repair on r17's tree (trial r17h, 509 buffers); -83.4 ps on 492 endpoints after routing with the extracted parasitics, worst on the `above` line RAM's write data (r17h), -96.0 ps on 517 endpoints by sign-off; -313.9 ps by sign-off on r14n's unrepaired tree | r22, r17h, signoff on r17h and r14n |
 | clk_cfg 500 MHz | slack at least 0 | -33.6 ps after placement (r18), on the BUSY bit's read path from the output ports; -71.5 ps with the tree (r17); -94.9 ps after routing with the extracted parasitics (r17h) | r18, r17, r17h |
 | port budgets | 400, 450, 500 ps and 1.0 ns | constrained; `signoff --early` passes sdc, constrained and exceptions | CI flow |
 | outline | rectangle 3:2 at 54% starting utilization | core 416.88 x 278.64 um (1.496:1); 61.5% after placement (r18), 65.1% after placement with the synthesis that keeps every register (r22), 63.7% after the tree and its repair and on the routed database (r17h) | r18, r22, r17h, scripts/check_targets.tcl |
