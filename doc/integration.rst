@@ -204,7 +204,7 @@ clocks. Either can be applied alone while the other domain runs. The exact
 cycles at which the ports stop and restart are given in :doc:`interface`.
 
 After a core reset, the SoC must restart the CU row at its first CU and send
-that row's line words again. The configuration registers keep their values.
+that row's line words again. ``CTRL`` and ``SCRATCH`` keep their values.
 A packet cut short at either output by the reset is not completed, so the
 reconstruction and entropy-coder sinks must drop a packet whose last beat
 has not arrived. After a configuration reset ``CTRL.ENABLE`` is 0 and must
@@ -262,9 +262,16 @@ the block open.
 Port budgets of the neighbours
 ------------------------------
 
-The block's budgets count from the clock edge at its own pins. The SoC's
-skew between those pins and a neighbour's flops therefore falls in the
-neighbour's share.
+The block's budgets count every input and output delay, the 0 ps minimum
+included, from the mean clock arrival at the block's registers, near which
+the port registers are clocked. ``clk_core`` reaches it about 764 ps after its
+pin at SS and 447 ps at FF, and ``clk_cfg`` about 769 and 429 ps (mean
+insertion on trial r17h's routed database). The hand-off timing models
+carry the figure of the final run. The SoC must clock the block's pins ahead
+of the neighbours' flops by this insertion delay. A neighbour that budgets
+from the pins loses it on every output (``ec_data`` can reach its pin about
+1,264 ps after the ``clk_core`` edge at the pin at SS) and can miss hold at
+the block's inputs.
 
 .. list-table::
    :header-rows: 1
@@ -275,8 +282,8 @@ neighbour's share.
      - what the neighbour must meet
    * - CU in, row above in
      - 400 ps
-     - Inputs settle at the pins at most 400 ps after the ``clk_core``
-       edge, from a driver at least as strong as BUFx2.
+     - Inputs settle at the pins at most 400 ps after the mean ``clk_core``
+       arrival, from a driver at least as strong as BUFx2.
    * - reconstruction out
      - 450 ps
      - The sink captures with at most 450 ps for wire, setup and skew.
@@ -286,11 +293,12 @@ neighbour's share.
        10 fF.
    * - AXI4-Lite
      - 1.0 ns
-     - Measured from the ``clk_cfg`` edge, in both directions.
+     - Measured from the mean ``clk_cfg`` arrival, in both directions.
 
 The minimum external delay is 0 on every port, so an input may change right
-after the edge and the block repairs its own hold against that. The other
-outputs must see at most 5 fF. Two instances must never be
-joined port to port without a register between them. The reconstruction
-output of one may take up to 520 ps inside the block and the row-above input
-of the other up to 570 ps, which is more than one cycle together.
+after the mean clock arrival and the block repairs its own hold against that.
+The other outputs must see at most 5 fF. Two instances must never be
+joined port to port without a register between them. Counted from the mean
+clock arrival, the reconstruction output of one may take up to 520 ps to reach
+its pin and the row-above input of the other up to 570 ps from its pin, which
+is more than one cycle together.

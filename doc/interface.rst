@@ -129,9 +129,11 @@ Otherwise it sleeps.
    * - work
      - A CU from the edge that takes its beat 0 until the edge that takes
        the last beat of both its outputs, a line word from the edge that
-       takes its second half until it is written, a W1C, ``STATS_CLEAR`` or
-       change of ``CTRL.ENABLE`` until the engine acts on it, and a core
-       reset from edge *k* + 1 to *m*.
+       takes its second half until it is written, a write of 1, with its
+       strobe bit, to ``STATS_CLEAR`` or to a W1C bit, or a change of
+       ``CTRL.ENABLE``, until the engine acts on it, and a core reset from
+       edge *k* + 1 to *m*. Other register writes leave a sleeping engine
+       asleep.
    * - hold count
      - 8 edges (``AWAKE_CYCLES``), so edges *e* - 7 to *e*.
    * - ``cu_ready``, ``above_ready`` while asleep
@@ -141,17 +143,18 @@ Otherwise it sleeps.
        the rules below visible after *e*, so the beat is taken at *e* + 1,
        one edge later than at an awake engine.
    * - register write
-     - A change of ``CTRL.ENABLE``, a W1C or a ``STATS_CLEAR`` that takes
-       effect at ``clk_cfg`` edge *e* is acted on by the engine at edge
-       *e* + 1 if the engine is awake in the cycle after *e* or *e* is one
-       of the edges *k* to *m* - 1 of a core reset. Otherwise it is acted on
-       at edge *e* + 2, because the write first wakes the engine at *e* + 1,
-       and the engine then stays awake up to the cycle after edge *e* + 9.
+     - A register write that is work and takes effect at ``clk_cfg`` edge
+       *e* is acted on by the engine at edge *e* + 1 if the engine is awake
+       in the cycle after *e* or *e* is one of the edges *k* to *m* - 1 of a
+       core reset. Otherwise it is acted on at edge *e* + 2, because the
+       write first wakes the engine at *e* + 1, and the engine then stays
+       awake up to the cycle after edge *e* + 9.
 
 A stream with gaps shorter than the hold count, a stream to an engine that
 holds work, and the cycles after a core reset therefore see no change.
 Throughput and strip turnaround do not depend on sleep. Only a register write
-made while the engine sleeps waits one edge more than at an awake engine.
+that is work, made while the engine sleeps, waits one edge more than at an
+awake engine.
 
 CU input
 --------
@@ -198,9 +201,13 @@ others.
 
 A beat with ``cu_first`` = 1 always starts a new CU. If it arrives before the
 previous CU has its 32 beats, the partial CU is dropped, the new CU takes the
-same slot and ``STATUS.SYNC_ERR`` is set. After a core reset the port discards
-beats until one with ``cu_first`` = 1. The engine holds up to four CUs: two in
-process (search and rate-distortion stages) and two buffered.
+same slot and ``STATUS.SYNC_ERR`` is set. A CU cut short reads no line words,
+and the words sent for it would block the next row's words at their columns.
+The CU that cuts it short must therefore be the same CU sent again, or the SoC
+must apply a core reset. After a core reset the port discards beats until one
+with ``cu_first`` = 1. The four CU slots hold two CUs in process (search and
+rate-distortion stages) and two buffered. With both outputs held, up to six
+CUs are accepted and not yet sent.
 
 Outside a core reset and while the engine is awake, ``cu_ready`` is 1 while
 a CU is partly received, up to and including its last beat, and otherwise
@@ -220,10 +227,10 @@ Row-above input
 
 A line word is the bottom row of the CU above, 16 samples. It is sent as two
 beats with the same ``above_col``, ``above_half`` = 0 first. The word is
-written into the line RAM after its second beat. ``above_ready`` is 0 while an
-assembled word waits to be written, while the line RAM word at that column
-still holds a word that no CU has read, during a core reset and while the
-engine sleeps.
+written into the line RAM after its second beat. ``above_ready`` is 0 from the
+edge that takes the second beat of a word until the edge that writes it, and a
+word waits while its column holds a word that no CU has read. It is also 0
+during a core reset and while the engine sleeps.
 
 Each line word is read from the RAM once. A CU reads word ``column + 1`` if
 ``above_right_avail`` is 1. It takes its above word from the previous CU's
@@ -346,7 +353,8 @@ its strobe bit. Bits that the table does not list read 0 and ignore writes.
      - ``CU_COUNT``
      - RO
      - 0
-     - CUs whose entropy-coder packet has been sent.
+     - CUs whose entropy-coder packet has been sent. A packet counts at the
+       edge that takes its last ``ec`` beat.
    * - 0x010
      - ``TURNAROUND_MAX``
      - RO
@@ -357,7 +365,7 @@ its strobe bit. Bits that the table does not list read 0 and ignore writes.
      - RO
      - 0
      - Cycles of the gated engine clock between the last two starts of the
-       rate-distortion stage.
+       rate-distortion stage. 0 until the second start after a core reset.
    * - 0x018
      - ``SCRATCH``
      - RW
@@ -471,10 +479,12 @@ reset that starts while the engine sleeps gives the same cycles.
 A core reset drops every accepted CU, every line word and written flag, any
 half-assembled word and every pending output. Both outputs restart at a packet
 boundary with the next CU, and the CU port waits for ``cu_first``.
-Configuration registers keep their values.
+``CTRL`` and ``SCRATCH`` keep their values.
 
-A configuration reset returns every configuration register to its reset value
-and drops an AXI transfer in progress without a response. ``CTRL.ENABLE``
-becomes 0, so the engine finishes the CUs that it has accepted and then keeps
-``cu_ready`` at 0. ``ENABLE`` falls at ``clk_cfg`` edge *k* + 1, and the
-engine acts on it as on a write that takes effect at that edge.
+A configuration reset returns ``CTRL`` and ``SCRATCH`` to their reset values,
+and the four core status registers keep theirs. It drops an AXI transfer in
+progress without a response. ``CTRL.ENABLE`` becomes 0, so the engine
+finishes the CUs that it has accepted and then keeps ``cu_ready`` at 0.
+``ENABLE`` falls at ``clk_cfg`` edge *k* + 1, and the engine acts on it as on
+a write that takes effect at that edge. Whether the engine acts on a W1C or
+``STATS_CLEAR`` write that takes effect at edge *k* is free.

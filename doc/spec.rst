@@ -222,27 +222,27 @@ faster than 8 and 10.
      - run
      - 9,216 / LANES
    * - 6
-     - 1,106
-     - tests/lanes
+     - 1,114
+     - tests/lanes at commit 7019991
      - 1,536
    * - 8
-     - 842
-     - tests/lanes
+     - 850
+     - tests/lanes at commit 7019991
      - 1,152
    * - 8
      - 845
      - workload run, signoff bench run of commit 44d2865
      - 1,152
    * - 12
-     - 627
-     - tests/lanes
+     - 628
+     - tests/lanes at commit 7019991
      - 768
 
 At 6 and 8 lanes the measured period is within two cycles of the measured
-search (1,108 and 844 cycles, see the search schedule in :doc:`units`), so
-the search sets it. At 12 lanes the period is longer than the search (580
-cycles) and is set by the RDO stage, whose 566 cycles (see the RDO stage
-table below) come with the left-column load and the hand-off.
+search (see the search schedule in :doc:`units`), so the search sets it. At
+12 lanes the period is longer than the search and is set by the
+RDO stage, whose 566 cycles (see the RDO stage table below) come with the
+left-column load and the hand-off.
 
 .. list-table:: RDO stage (cycles, the same at every lane count)
    :header-rows: 1
@@ -558,9 +558,10 @@ input ports are masked by the wake register, which the pin clears. A reset
 of one domain leaves the other running. A core reset
 drops every accepted CU, every line word with its written flag and every
 pending output, and the SoC then restarts the CU row at its first CU. A
-configuration reset returns the registers to their defaults, so
-``CTRL.ENABLE`` falls and the engine finishes the CUs that it holds. The
-cycle-exact behaviour is given in :doc:`interface`.
+configuration reset returns ``CTRL`` and ``SCRATCH`` to their defaults, so
+``CTRL.ENABLE`` falls and the engine finishes the CUs that it holds. The core
+status registers keep their values. The cycle-exact behaviour is given in
+:doc:`interface`.
 
 .. list-table:: Modes
    :header-rows: 1
@@ -636,7 +637,8 @@ enable must be in ``imd_wake``, and nothing else is placed there.
      - Normal work.
    * - a command not yet acted on, or ``CTRL.ENABLE`` differing from the
        engine-side copy
-     - A W1C, ``STATS_CLEAR`` or change of ``ENABLE`` made while asleep.
+     - A write of 1 to ``STATS_CLEAR`` or a W1C bit, or a change of
+       ``ENABLE``, made while asleep.
    * - ``gate_reset``
      - The engine stays awake after edge *m*.
 
@@ -671,11 +673,12 @@ count, which overlaps the search, the result waiting for the RDO, the RDO
 sequencer, the start pulse of the outputs and the output ports with their
 valid flops. A line word is work from its second beat until its write. A busy
 term can therefore rise from an idle engine only at an edge that takes a beat.
-A register write is the exception, because it takes effect at a ``clk_cfg``
-edge without a valid at the core ports. A write made while the engine sleeps
-wakes it at the next edge and is acted on one edge later than at an awake
-engine. tests/ctrl checks every cycle that the root gate never blocks an edge
-while a busy term is 1, and that a write finds it closed for at most one edge.
+A register write that is work is the exception, because it takes effect at a
+``clk_cfg`` edge without a valid at the core ports. Such a write made while
+the engine sleeps wakes it at the next edge and is acted on one edge later
+than at an awake engine. tests/ctrl checks every cycle that the root gate
+never blocks an edge while a busy term is 1, and that a write finds it closed
+for at most one edge.
 
 The output gate ``u_cg_out`` takes ``out_enable`` alone. In any state that
 the engine reaches after a reset, a ``rec_valid`` or ``ec_valid`` flop that
@@ -846,9 +849,12 @@ Port budgets
 Every port is registered inside the block, and no input reaches an output
 without a register. The external delay is the neighbour's share of the
 cycle. The block's share is the period less the external delay and the 30 ps
-setup uncertainty. For an input it covers the pin route and the first flop's
-setup, less the clock insertion delay at that flop. For an output it covers
-the clock insertion delay, the clock-to-output delay and the pin route.
+setup uncertainty. Both count from the mean clock arrival at the block's
+registers (``at_mean_arrival``), and the SoC clocks the block's pins ahead of
+the neighbours' flops by the insertion delay (see :doc:`integration`). For an
+input the block's share covers the pin route and the first flop's setup, and
+for an output the clock-to-output delay and the pin route. Of the clock tree
+only the port register's offset from the mean arrival enters them.
 
 .. list-table::
    :header-rows: 1
@@ -890,10 +896,10 @@ and the row-above path are adjacent to the block and get 400 ps. The
 entropy coder is the farthest neighbour and gets 500 ps, which leaves the
 block its smallest share, so those output flops sit in the east strip
 directly behind their pins and drive the 10 fF pin load of the
-specification. The minimum external delay is 0 on every port. Because the
-root gate adds to the insertion delay of every port flop, each input needs
-hold delay of about that insertion delay, and these buffers are placed in
-the west strip and the macro channels.
+specification. The minimum external delay is 0 on every port, counted from
+the same arrival, so an input needs hold delay only for its register's
+lateness against the mean arrival and the 8 ps hold uncertainty. These
+buffers are placed in the west strip and the macro channels.
 
 Known risks
 -----------
@@ -922,7 +928,8 @@ Known risks
        the logic, and the reference builder sits beside the line RAM.
      - signoff timing (estimate, typical SRAM model)
    * - Root-level gates lengthen latency into the gated flops.
-     - The port budgets count the full insertion delay, both trees are
+     - The port budgets count from the mean clock arrival, the SoC clocks
+       the block's pins ahead by the insertion delay, both trees are
        balanced to the same insertion delay, and inputs get hold buffers in
        the west strip.
      - signoff timing at SS and FF

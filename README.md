@@ -61,7 +61,7 @@ results=build/flow_r14/results/asap7/grison_imd/r14n` at commit 644adfb.
 
 | target | specification | result | source |
 |---|---|---|---|
-| throughput | cycles per CU x lanes at most 9,216 | 1,114 x 6 = 6,684 | bench workload, tests/lanes |
+| throughput | cycles per CU x lanes at most 9,216 | met at 6 lanes (specification, Measured cycles per CU) | tests/lanes |
 | strip turnaround | at most 28 cycles | 28 (horizontal strips 25, vertical 28) | bench workload; tests/rdo |
 | lanes | 6 to 12 | 6 | CAPABILITY register, bench workload |
 | cells | about 50,000 planned; at most 150,000 in the synthesized netlist (1.5 times the locked 100,000) | 502,559 in r17's synthesis, 477,080 by sign-off's count (buffers and ties aside) in the whole run on r17h; 540,007 with the synthesis of c6bb92e (r21) | r17 and r21 synthesis, signoff size |
