@@ -89,8 +89,7 @@
       "+test=single4",
       "+test=axi",
       "+test=idle",
-      "+test=line",
-      "+test=corner_left"
+      "+test=line"
     ]
   },
   "spec": "doc/spec.rst",

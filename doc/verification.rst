@@ -4,7 +4,7 @@ Verification
 The self-checking testbench (``tb/grison_imd_tb.sv`` with
 ``tb/imd_tb_harness.sv``) drives every port of ``grison_imd`` from the
 interface and compares every output beat with the reference model's vectors
-in ``tests/cases``. It has thirteen runs, which ``signoff run --only bench``
+in ``tests/cases``. It has twelve runs, which ``signoff run --only bench``
 executes.
 
 .. list-table::
@@ -26,7 +26,8 @@ executes.
      - a configuration reset alone in mid-traffic, an AXI access in the first
        cycle after it
    * - edges, qp, single, single4
-     - row end at column 239, narrow frame, first row and column, QP 0 and 63
+     - row end at column 239, narrow frame, first row and column, first-row
+       CUs whose first PU reads ``E[0]`` from the left reconstruction, QP 0 and 63
        with the largest lambda, QP 1 to 7, black CUs whose inverse secondary
        transform saturates, one CU alone and four back to back
    * - axi
@@ -38,10 +39,6 @@ executes.
    * - line
      - a CU that arrives before its line words, and a long row held by the
        entropy-coder port
-   * - corner_left
-     - CUs with the left neighbour available and above not, each coded
-       exactly by a first PU that reads ``E[0]``, which the RDO stage must
-       take from the left neighbour's final reconstruction at row 0
 
 The directed bench (``tb/grison_imd_directed_tb.sv``, an extra bench of
 the same top) has two runs written against mutants that survived the
@@ -58,7 +55,7 @@ readies must hold for the hold count after power-on, after an ``ENABLE``
 write, after the last output beat of a CU and after a core reset that starts
 asleep, and be 0 from the next edge. A line word and a CU offered to a
 sleeping engine must be taken one edge late, and the CU is checked against
-the ``single`` vector set. The main bench's thirteen runs also follow the
+the ``single`` vector set. The main bench's twelve runs also follow the
 sleep state at every edge and fail on a ready that the rule forbids. They
 time every register write that acts in the engine (``CTRL.ENABLE``, the W1C
 bits, ``STATS_CLEAR`` and the ``ENABLE`` fall of a configuration reset)
@@ -71,7 +68,7 @@ Mutant tests
 ------------
 
 ``signoff run --only mutants`` draws 30 mutants over all modules and 20 more
-in control logic, and runs the thirteen runs and both extra benches on each.
+in control logic, and runs the twelve runs and both extra benches on each.
 Two mutants of the draw survived on commit ccf2c12 because no vector set
 reached the case that they change. The qp set now carries both cases, as
 the section Sets of Vector sets describes.

@@ -391,43 +391,6 @@ static void set_workload(const char *folder)
     write_stream(folder, "workload", &out);
 }
 
-static void set_edges(const char *folder)
-{
-    static picture pic;
-    static stream out;
-
-    memset(&out, 0, sizeof(out));
-
-    /* right end of a 3,840-sample line */
-    memset(&pic, 0, sizeof(pic));
-    pic.seed = "edges line end";
-    pic.first_column = 236;
-    pic.width_cus = 4;
-    pic.height_cus = 2;
-    paint_picture(&pic, -1);
-    set_qp_typical(&pic, 22, 37);
-    encode_picture(&pic, 1, &out);
-
-    /* narrow frame, first row and second row */
-    memset(&pic, 0, sizeof(pic));
-    pic.seed = "edges narrow";
-    pic.width_cus = 2;
-    pic.height_cus = 6;
-    paint_picture(&pic, -1);
-    set_qp_typical(&pic, 22, 37);
-    encode_picture(&pic, 0, &out);
-
-    memset(&pic, 0, sizeof(pic));
-    pic.seed = "edges narrow second";
-    pic.width_cus = 2;
-    pic.height_cus = 2;
-    paint_picture(&pic, -1);
-    set_qp_typical(&pic, 22, 37);
-    encode_picture(&pic, 1, &out);
-
-    write_stream(folder, "edges", &out);
-}
-
 static void set_qp(const char *folder)
 {
     static picture pic;
@@ -634,16 +597,47 @@ static void push_corner_pair(stream *out, int column, int above_right, int part,
     }
 }
 
-static void set_corner_left(const char *folder)
+static void set_edges(const char *folder)
 {
+    static picture pic;
     static stream out;
 
     memset(&out, 0, sizeof(out));
+
+    /* right end of a 3,840-sample line */
+    memset(&pic, 0, sizeof(pic));
+    pic.seed = "edges line end";
+    pic.first_column = 236;
+    pic.width_cus = 4;
+    pic.height_cus = 2;
+    paint_picture(&pic, -1);
+    set_qp_typical(&pic, 22, 37);
+    encode_picture(&pic, 1, &out);
+
+    /* narrow frame, first row and second row */
+    memset(&pic, 0, sizeof(pic));
+    pic.seed = "edges narrow";
+    pic.width_cus = 2;
+    pic.height_cus = 6;
+    paint_picture(&pic, -1);
+    set_qp_typical(&pic, 22, 37);
+    encode_picture(&pic, 0, &out);
+
+    memset(&pic, 0, sizeof(pic));
+    pic.seed = "edges narrow second";
+    pic.width_cus = 2;
+    pic.height_cus = 2;
+    paint_picture(&pic, -1);
+    set_qp_typical(&pic, 22, 37);
+    encode_picture(&pic, 1, &out);
+
+    /* first row, left available and above not: the RDO stage takes E[0] from the left reconstruction */
     random_seed("corner left 6");
     push_corner_pair(&out, 40, 1, IMD_PART_SQUARE, 11);
     push_corner_pair(&out, 42, 1, IMD_PART_HOR, 11);
     push_corner_pair(&out, 44, 0, IMD_PART_VER, IMD_MODE_PLANE);
-    write_stream(folder, "corner_left", &out);
+
+    write_stream(folder, "edges", &out);
 }
 
 int main(int argc, char **argv)
@@ -657,6 +651,5 @@ int main(int argc, char **argv)
     set_single(folder, "single4", "single4", 4, 20);
     /* mode 3 stays the best of the third horizontal strip, and its second mode wins it */
     set_single(folder, "directed", "directed 226", 1, 53);
-    set_corner_left(folder);
     return 0;
 }

@@ -2191,7 +2191,7 @@ module imd_tb_harness (
       "reset_core": run_reset_core();
       "reset_cfg": run_reset_cfg();
       "edges": begin
-        $display("// review 4, 5, 6: row end at column 239, narrow frame, first row and column against the model");
+        $display("// review 4, 5, 6: row end at column 239, narrow frame, first row and column, E[0] of first-row CUs against the model");
         run_stream("edges", 0, "edges");
       end
       "qp": begin
@@ -2201,10 +2201,6 @@ module imd_tb_harness (
       "single", "single4": begin
         $display("// review 1, 6: one CU alone and four back to back against the model");
         run_stream(test, 0, test);
-      end
-      "corner_left": begin
-        $display("// E[0] of the first PUs from the left reconstruction with above unavailable, against the model");
-        run_stream("corner_left", 0, "corner_left");
       end
       "axi": run_axi();
       "idle": run_idle();
