@@ -254,6 +254,14 @@ something has its own record.
      - 0
      -
      -
+   * - :doc:`r23-layout` (r23)
+     - ``make cts`` from a clean build at commit 7019991 (RTL of e12c11c, wake registers ending chain 14)
+     - -75 (placed)
+     - -130 (placed)
+     - -21 (placed, ideal clocks); -274 (tree before repair, flow's mode)
+     -
+     -
+     - 72,493 with taps
    * - :doc:`r22-placement` (r22)
      - ``make place`` on the synthesis that keeps every register (c3914c3; floorplan on 804febc); tree with its repair
      - -46 (placed), -131 (tree)

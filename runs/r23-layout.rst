@@ -1,0 +1,117 @@
+r23: layout with the RDO corner mend, full stage stamps and the wake registers at a chain's end
+==============================================================================================
+
+Run r23 is ``make cts`` on 12 threads in a clean ``build/flow`` from
+committed files: the RTL of commit e12c11c (E[0] of the RDO stage's first
+units from the left neighbour's reconstruction), the stage stamps of
+dba299a, whose sections run from one ``# [name]`` label to the next, and
+the scan stitching of 7019991, which ends chain 14 with the five wake
+registers. The machine had been replaced, so nothing of run r22 was left.
+
+.. image:: r23-placement.png
+   :alt: run r23 after placement: cells, flops, SRAMs, power straps and pins
+
+Stages and figures
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - stage
+     - time
+     - figure
+   * - synthesis
+     - 37 min, 21.7 GB
+     - 65,276.7 um2 of cells and macros (r22: 65,258)
+   * - floorplan
+     - 4 min
+     - 68,709 um2 with taps, 59% utilization by the flow's count
+   * - global placement and scan stitching
+     - 36 min
+     - 39,744 clk_core flops on 892 leaf branches, 5 wake registers at the
+       end of chain 14, chains of 2,649 and 2,650 flops and 125 on
+       ``clk_cfg``; ``make check-floorplan`` passes (chains, ports, macros)
+   * - repair after placement (``place_repair.tcl``)
+     - 50 min
+     - -497.3 ps at the start; 145,129 cells below -200 ps made SLVT,
+       -199.6 ps; repair -77.7 ps on 4,500 endpoints
+   * - legalization and second repair (``place_recover.tcl``)
+     - 48 min
+     - -87.1 ps after legalization; -75.1 ps and TNS -130.0 ns after the
+       second repair; 26.0% SLVT (161,167 of 620,384)
+
+Placement
+---------
+
+``scripts/report_timing.tcl`` on ``3_place.odb`` (placement parasitics,
+ideal clocks) gives -75.1 ps at SS on one endpoint, 25 ps beyond the
+placement target of 5% of the period, where run r22 ended at -46.2 ps. The
+rest of the 3,863 failing endpoints lie at -72 ps and better, spread over
+the coefficient units as in r22. The worst path runs from ``ec_ready`` to
+``u_decision/packet_late``:
+
+.. code-block:: text
+
+                      500.0  500.0 ^ input external delay
+     1   23.4  182.5   94.4  594.4 ^ ec_ready (in)
+     2    1.2   17.2   26.2  620.6 ^ input1544/Y (BUFx12f_ASAP7_75t_SL)
+     1    1.3   24.5   26.0  646.6 ^ u_ec_out/_1778_/Y (AND3x1_ASAP7_75t_SL)
+     1   24.9   23.6   28.6  675.2 ^ u_decision/place207453/Y (BUFx10_ASAP7_75t_SL)
+     1    4.8   23.4   69.7  744.9 ^ u_decision/_5378_/Y (AND2x4_ASAP7_75t_SL)
+     1   51.1   26.1   30.1  775.0 ^ place199928/Y (BUFx16f_ASAP7_75t_SL)
+               548.3  181.6  956.6 ^ u_decision/packet_late$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+                             -75.1   slack (VIOLATED)
+
+The port is at the south end of the east edge (420.5, 6.6 um), its buffer
+62 um north of it, and the register at (180.1, 275.9 um) beside the CU
+count that it feeds, so one unbuffered net of about 290 um carries the last
+181.6 ps with a slew of 548 ps. The repair held on this endpoint for the
+whole of its second pass. The register belongs in the east port strip
+(Implementation flow, Floorplan), which nothing in the flow enforces; in r22
+the placer put it nearer its port.
+
+Hold at FF with ideal clocks: -20.8 ps from ``u_cfg_regs/command_toggle``
+(``clk_cfg``) to ``u_decision/command_seen``, as in r22. ``clk_cfg`` meets
+setup by 88.5 ps. ``make check-targets``: gated flops 39,814 of 39,874
+(99.8%), SLVT 26.0%, utilization 65.2% (fails 51 to 57%).
+
+Clock tree
+----------
+
+``make cts`` ran with ``CTS_SNAPSHOTS=1``. ``clock.tcl`` and the tree
+builder took about 10 minutes. ``post_cts.tcl`` hung the two west SRAMs on
+a leaf at 768.5 ps against 762.3 and 757.1 ps for their input registers and
+the four east SRAMs on delay nets within 4 ps of theirs, put 35 delay
+buffers on ``clk_cfg`` (mean 192.3 to 732.4 ps against 734.0 ps for
+``clk_core`` at SS), and clocked the five wake registers 353.2 ps ahead of
+the mean behind 21 buffers.
+
+On the snapshot before the post-tree script, ``scripts/try_port_clock.tcl``
+ran that script without repair (placement parasitics): worst setup
+-285.7 ps and worst hold -273.6 ps before any repair, where r22's tree read
+-426.9 and -479.8 ps the same way. Of 555 registers on port paths, 2 are
+early and 257 late by more than 20 ps at SS, worst 109.0 ps from the mean,
+34 over 50 ps; at FF 2 are over 50 ps (worst 71.5 ps). The over-50 ps
+registers fall in three groups (``port_clock.tcl``'s report, SS):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 54
+
+   * - registers
+     - from the mean
+     - clock branch
+   * - ``rst_core``, ``u_work/work_q``
+     - +109 ps
+     - the ungated ``clk_core`` branch, which serves only these two, behind
+       the tree's delay-buffer chain (``delaybuf_690`` to ``692``,
+       ``clkbuf_regs_0``, ``clkbuf_0`` and a leaf, 785 to 852 ps)
+   * - ``u_cu_in/desc[0..31]``
+     - +69 to +70 ps
+     - gate ``u_cu_in/_376_`` (ICGx1) at 763 ps, then two buffer levels for
+       32 flops (788 and 811 ps); the gate is clocked at about the mean, so
+       its subtree's two levels come on top
+   * - ``u_fwd_xq/orig[14][28]``
+     - -54.7 ps
+     - a BUFx8 leaf at 686 ps

@@ -34,10 +34,22 @@ r22 repeats it from committed files. On r22's synthesis, sign-off's rtl
 and gatesim checks pass (run on its floorplan database, not yet on a routed
 one), and their pending rows are gone.
 
+Run r23 rebuilds the block from a clean checkout at commit 7019991: the RDO
+stage takes E[0] of its first units from the left neighbour's
+reconstruction when above is unavailable (e12c11c), every setting of
+`flow/config.mk` is in a stage's stamp (dba299a), the committed
+configuration runs the detailed router to its end with antenna repair, and
+the wake registers end scan chain 14 (7019991)
+([runs/r23-layout.rst](runs/r23-layout.rst)). It is placed (-75.1 ps at
+SS) and its tree is built; no layout with these changes has been routed or
+been through a whole sign-off run yet.
+
 ## Targets and results
 
 Function figures are from `signoff run --only lock,design,bench,mutants,coverage`
-on commit a6505b9 and from the project's tests on the same commit. The
+on commit a6505b9 and from the project's tests on the same commit; the bench
+figures also from `signoff run --only lock,design,bench` at 6c1c308, whose
+RTL holds the E[0] mend (mutants and coverage not run on it outside CI). The
 whole sign-off run on trial r17h started at commit ca6475e
 (`signoff run signoff/grison_imd.toml -D
 results=build/flow_r17/results/asap7/grison_imd/r17h --record`, signoff
@@ -52,6 +64,7 @@ repaired r17's placement once more (caf72f6), run r18 is `make place` with
 the flow of a9c7f68, and trial r17h repaired hold on r17's tree and routed it
 globally, then in detail (router's first round) with the configuration of
 0facb72, whose routing section is r17's; its decks ran at commit 8ed36ba.
+Run r23 is `make cts` at commit 7019991 on 12 threads from a clean build.
 Run r22 synthesized commit c3914c3 and placed it with the flow of 804febc
 (`make place`, 12 threads); sign-off's rtl and gatesim checks ran on its
 floorplan database at 804febc (`signoff run --only rtl,gatesim -D
@@ -65,13 +78,13 @@ results=build/flow_r14/results/asap7/grison_imd/r14n` at commit 644adfb.
 | strip turnaround | at most 28 cycles | 28 (horizontal strips 25, vertical 28) | bench workload; tests/rdo |
 | lanes | 6 to 12 | 6 | CAPABILITY register, bench workload |
 | cells | about 50,000 planned; at most 150,000 in the synthesized netlist (1.5 times the locked 100,000) | 502,559 in r17's synthesis, 477,080 by sign-off's count (buffers and ties aside) in the whole run on r17h; 540,007 with the synthesis of c6bb92e (r21) | r17 and r21 synthesis, signoff size |
-| setup at SS, func, 1.0 GHz, OCV 5% | slack at least 0; -50 ps (5% of the period) after placement | -46.0 ps, TNS -69.3 ns, 3,220 endpoints, after placement with 24.3% SLVT (r18, within the placement target); -46.2 ps, TNS -90.5 ns with the synthesis that keeps every register (r22, within the placement target); -147.9 ps and TNS -415.8 ns with the tree and its setup repair, worst on input-port registers, the core at -118 to -122 ps (r17); -475.2 ps, TNS -656.3 ns, 8,387 endpoints with the extracted parasitics after the router's first round (r17h, `scripts/report_timing.tcl`), the same by sign-off (-115.9 ps at TT); -622.6 ps on r14n's unrepaired tree by sign-off | r18, r17, r17h, signoff on r14n |
+| setup at SS, func, 1.0 GHz, OCV 5% | slack at least 0; -50 ps (5% of the period) after placement | -75.1 ps, TNS -130.0 ns after placement in run r23 (misses the placement target on one path, `ec_ready` to `u_decision/packet_late` across the die; the rest at -72 ps and better); -46.0 ps, TNS -69.3 ns, 3,220 endpoints, after placement with 24.3% SLVT (r18, within the placement target); -46.2 ps, TNS -90.5 ns with the synthesis that keeps every register (r22, within the placement target); -147.9 ps and TNS -415.8 ns with the tree and its setup repair, worst on input-port registers, the core at -118 to -122 ps (r17); -475.2 ps, TNS -656.3 ns, 8,387 endpoints with the extracted parasitics after the router's first round (r17h, `scripts/report_timing.tcl`), the same by sign-off (-115.9 ps at TT); -622.6 ps on r14n's unrepaired tree by sign-off | r23, r18, r17, r17h, signoff on r14n |
 | hold at FF | slack at least 0 | -344.3 ps after r22's tree and its hold repair (flow's mode, stage log), worst on scan inputs, which sign-off times in both modes (the chain links out of the early wake registers, by the chain order; the database was lost before a report was read); +10.0 ps after hold repair on r17's tree (trial r17h, 509 buffers); -83.4 ps on 492 endpoints after routing with the extracted parasitics, worst on the `above` line RAM's write data (r17h), -96.0 ps on 517 endpoints by sign-off; -313.9 ps by sign-off on r14n's unrepaired tree | r22, r17h, signoff on r17h and r14n |
 | clk_cfg 500 MHz | slack at least 0 | -33.6 ps after placement (r18), on the BUSY bit's read path from the output ports; -71.5 ps with the tree (r17); -94.9 ps after routing with the extracted parasitics (r17h) | r18, r17, r17h |
 | port budgets | 400, 450, 500 ps and 1.0 ns | constrained; `signoff --early` passes sdc, constrained and exceptions | CI flow |
-| outline | rectangle 3:2 at 54% starting utilization | core 416.88 x 278.64 um (1.496:1); 61.5% after placement (r18), 65.1% after placement with the synthesis that keeps every register (r22), 63.7% after the tree and its repair and on the routed database (r17h) | r18, r22, r17h, scripts/check_targets.tcl |
+| outline | rectangle 3:2 at 54% starting utilization | core 416.88 x 278.64 um (1.496:1); 65.2% after placement (r23); 61.5% after placement (r18), 65.1% after placement with the synthesis that keeps every register (r22), 63.7% after the tree and its repair and on the routed database (r17h) | r23, r18, r22, r17h, scripts/check_targets.tcl |
 | gated flops | at least 90% | 99.8% (38,094 of 38,155) after the clock tree and on the routed database | r17, r17h, scripts/check_targets.tcl |
-| SLVT share | at most 28% of cells | 24.3% (141,214 of 581,023) after placement (r18); 24.3% (150,998 of 620,270) after placement (r22); 23.6% (140,937 of 598,350) after the tree (r17h) | r18, r22, r17h, scripts/check_targets.tcl |
+| SLVT share | at most 28% of cells | 26.0% (161,167 of 620,384) after placement (r23); 24.3% (141,214 of 581,023) after placement (r18); 24.3% (150,998 of 620,270) after placement (r22); 23.6% (140,937 of 598,350) after the tree (r17h) | r23, r18, r22, r17h, scripts/check_targets.tcl |
 | clock insertion | clk_cfg within 50 ps of clk_core | clk_cfg 791.3 against clk_core 760.4 ps at SS (30.9 apart), 450.3 against 450.5 ps at FF (0.2 apart); clk_core setup skew 541.0 ps at SS; on the routed database with its SPEF: clk_cfg 769.4 against clk_core 763.8 ps at SS (5.6 apart), 428.7 against 446.5 ps at FF (17.7 apart), clk_core setup skew 537.0 ps at SS (r17h); sign-off on r14n: port registers up to 83.0 ps from the mean at SS (69 of 481 over 50 ps); whole sign-off run on r17h: port registers up to 199.1 ps from the mean arrival at SS (105 of 451 over 50 ps, `u_above_in/ram_wdata` on a late leaf), clock slew 170.4 ps at TT on 37 pins | r17, r17h, scripts/check_targets.tcl, signoff on r14n, whole sign-off run on r17h |
 | global route | no overflow | 0 on every layer, 4,072 mm of wire on the frozen RTL's repaired tree (r17h); 3,962 mm on r14n | r17h, r14n |
 | idle power | at most 15% of full-load power | 0.28% (0.500 against 181.6 mW of standard-cell power at TT), not a verdict: the script fails because 448 of the 81,837 pins of the activity files were not matched | r09 tree database, tests/power |
@@ -179,6 +192,11 @@ Closed:
   [runs/r22-placement.rst](runs/r22-placement.rst)).
 - Sign-off's rtl and gatesim checks on the synthesis of c6bb92e (run r22's
   floorplan database standing in for a final one).
+- The RDO stage's E[0] with left available and above not: the first units
+  now predict from the left neighbour's reconstruction (e12c11c). The
+  edges vector set ends with three CU pairs whose winning first PU reads
+  E[0]; bench run edges fails on the old RTL and all twelve runs pass
+  (`signoff run --only lock,design,bench` at 6c1c308).
 - The first whole sign-off run, on trial r17h's final database
   ([runs/r17h-signoff.rst](runs/r17h-signoff.rst)): lock, design, bench,
   coverage, mutants, structure, equiv, crossings, placement, grid, macros,
@@ -218,7 +236,9 @@ Open, with their figures in [signoff/pending](signoff/pending) and the runs in
   57%; the synthesis of c6bb92e starts run r21 at 59.1% at the floorplan,
   where run r20 started at 55.6%. CI judges it in a step of its own, a
   listed miss.
-- Routing and sign-off: trial r17h, the frozen RTL's tree with its setup
+- Routing and sign-off: the committed configuration now runs the detailed
+  router to its end with antenna repair after it; no database has been
+  routed that way yet. Trial r17h, the frozen RTL's tree with its setup
   and hold repair, is routed to the router's first round (159,545
   violations, 2 hours 36 minutes, about 85 GB of memory and swap), filled
   and streamed. With its extracted parasitics it reads -475.2 ps at SS
