@@ -256,9 +256,9 @@ something has its own record.
      -
    * - :doc:`r23-layout` (r23)
      - ``make cts`` from a clean build at commit 7019991 (RTL of e12c11c, wake registers ending chain 14)
-     - -75 (placed)
+     - -75 (placed), -139 (tree)
      - -130 (placed)
-     - -21 (placed, ideal clocks); -274 (tree before repair, flow's mode)
+     - -21 (placed, ideal clocks); -274 (tree before repair), -6 (tree and its repair), flow's mode
      -
      -
      - 72,493 with taps

@@ -115,3 +115,49 @@ registers fall in three groups (``port_clock.tcl``'s report, SS):
    * - ``u_fwd_xq/orig[14][28]``
      - -54.7 ps
      - a BUFx8 leaf at 686 ps
+
+In the flow, the post-tree script's setup pass (1,758 of 8,791 failing
+endpoints, 90 minutes) took setup from -285.7 to -138.3 ps, held from about
+its 700th move on ``u_pred_rdo/u_params.s1_slope_h[23]`` and
+``u_inv_rec/ver_line``. The hold pass found 2,977 endpoints, worst
+-296.3 ps on the D input of ``u_cu_in/used[1]``, then ``rst_core`` and
+``u_cu_in/desc``, the late input-port registers of the table above, whose
+0 ps minimum input delay counts from the mean arrival. It added 7,639
+buffers (+0.7% area) in 8 minutes and ended at +10.0 ps, the hold margin,
+where r22's pass stopped at -404.8 ps on a scan input. No scan input
+was among its worst endpoints. The stage took 2 hours 21 minutes (16.6 GB)
+and ended, after detailed placement, with setup -139.2 ps and hold -5.9 ps
+in the flow's mode.
+
+``scripts/report_timing.tcl`` on ``4_cts.odb`` (func mode, the tree built,
+placement parasitics): setup -139.2 ps at SS from
+``u_pred_rdo/ref_line[302]`` to ``u_pred_rdo/u_params.s1_slope_h[23]``,
+TNS -436.6 ns on 7,270 endpoints of 362 registers (``u_inv_rec/feed_line``
+-137.6 ps, ``u_fwd_xq/slot_level`` -133.0 ps); ``clk_cfg`` -110.4 ps from
+``rst_core``, one of the two registers 109 ps late on the ungated branch,
+to ``u_cfg_regs/cfg_rdata[16]``; hold -5.9 ps at FF from
+``u_decision/cu_period[1]`` to ``u_cfg_regs/cfg_rdata[1]``. The shift mode
+was not reported on this database. ``make check-targets``: mean insertion
+742.7 ps for ``clk_core`` and 763.3 ps for ``clk_cfg`` at SS (20.6 ps apart),
+445.3 and 434.6 ps at FF (10.8 ps apart), 26.1% SLVT, utilization 67.4%
+(fails). ``scripts/report_port_clock.tcl`` reads the port registers as on
+the snapshot (worst 109.0 ps at SS, 34 over 50 ps; 71.5 ps at FF, 2 over):
+the repairs after the tree moved no clock.
+
+A variant of ``port_clock.tcl`` that moved a late register only to a net
+of its own branch whose driver lay within 40 um, charged 0.25 ps/um, and
+moved a clock gate only when every register below it was late, ran on the
+snapshot through ``scripts/try_port_clock.tcl``. It moved no gate and 220
+registers, and left the worst at 201.5 ps (``u_cu_in/wr_last`` at 931.7 ps
+against a mean of 734.0 ps), because the moves pile onto the same few
+nets, whose extra load the estimate leaves out. It is not kept. The three
+groups need fixes of their own: fewer delay buffers ahead of the two
+ungated registers, one buffer level under ``u_cu_in/_376_`` or a gate
+clocked earlier, and one stage less in front of the early leaf.
+
+What was not run
+----------------
+
+The session ended after the tree, so r23 has no global or detailed route,
+no final database and no sign-off run. Shift-mode timing was not reported
+on the tree.

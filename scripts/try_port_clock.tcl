@@ -48,6 +48,7 @@ foreach corner {slow fast} {
   }
   puts [format "try_port_clock: %s: %d port registers, worst %.1f ps from the mean, %d over 50 ps, means %s" \
     $corner [llength $registers] $worst $over $means]
+  ::port_clock::report $registers $means
 }
 report_worst_slack -max
 report_worst_slack -min

@@ -20,7 +20,9 @@
 # (107 over), because a moved register hangs at the far end of a trunk net and loads it, so that
 # the net's other sinks arrive later too. The late half needs a buffer of its own at each late
 # group, fed from an earlier net, rather than a move; until then the flow does not call this
-# step (grt_repair.tcl names it only on request).
+# step (grt_repair.tcl names it only on request). On r23's tree a variant that moved a register
+# only to a net whose driver lay within 40 um, charged 0.25 ps/um, moved 220 and left the worst
+# at 201.5 ps against 109.0: the moves pile onto the same few nets, which the estimate ignores.
 
 namespace eval ::port_clock {
   # picoseconds from the mean that a register may keep; the rest of the 50 ps is left to routing
@@ -256,3 +258,41 @@ proc ::port_clock::run {} {
     puts [format "port_clock: %s on %s at %.1f ps against a mean of %.1f ps" $name $clock $ps $mean]
   }
 }
+
+# one line for each register beyond the tolerance: its offset, place, clock net and the drivers
+# above it up to the first clock gate, with their arrivals
+proc ::port_clock::report {registers means} {
+  variable corner
+  set ::sram_clock::corner $corner
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [survey $registers $means] early late worst
+  foreach entry [concat $early $late] {
+    lassign $entry name clock ps mean
+    set inst [db_inst $name]
+    set net [[$inst findITerm CLK] getNet]
+    lassign [$inst getLocation] x y
+    set above {}
+    set level $net
+    while {[llength $above] < 8} {
+      set driver [::sram_clock::driver $level]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set driver_inst [$driver getInst]
+      set master [[$driver_inst getMaster] getName]
+      set at [::sram_clock::arrival_ps [sta::find_pin "[$driver_inst getName]/[[$driver getMTerm] getName]"] $clock]
+      lappend above [format "%s %s %.0f" [$driver_inst getName] $master $at]
+      if {[string match ICG* $master] || [$driver_inst findITerm A] eq "NULL"} {
+        break
+      }
+      set level [[$driver_inst findITerm A] getNet]
+      if {$level eq "NULL"} {
+        break
+      }
+    }
+    puts [format "port_clock: %s %s %+.1f ps at (%.1f, %.1f) on %s (%d pins), above: %s" $corner $name \
+      [expr {$ps - $mean}] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [$net getName] \
+      [llength [$net getITerms]] [join $above ", "]]
+  }
+}
+

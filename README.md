@@ -41,8 +41,11 @@ reconstruction when above is unavailable (e12c11c), every setting of
 configuration runs the detailed router to its end with antenna repair, and
 the wake registers end scan chain 14 (7019991)
 ([runs/r23-layout.rst](runs/r23-layout.rst)). It is placed (-75.1 ps at
-SS) and its tree is built; no layout with these changes has been routed or
-been through a whole sign-off run yet.
+SS) and its tree is built and repaired: setup -139.2 ps, hold -5.9 ps in
+the flow's mode (func: setup -139.2 ps, hold -5.9 ps at FF by
+`scripts/report_timing.tcl`), and no scan input among the tree's hold
+misses before repair. No layout with these changes has been routed or been through a
+whole sign-off run yet.
 
 ## Targets and results
 
@@ -78,11 +81,11 @@ results=build/flow_r14/results/asap7/grison_imd/r14n` at commit 644adfb.
 | strip turnaround | at most 28 cycles | 28 (horizontal strips 25, vertical 28) | bench workload; tests/rdo |
 | lanes | 6 to 12 | 6 | CAPABILITY register, bench workload |
 | cells | about 50,000 planned; at most 150,000 in the synthesized netlist (1.5 times the locked 100,000) | 502,559 in r17's synthesis, 477,080 by sign-off's count (buffers and ties aside) in the whole run on r17h; 540,007 with the synthesis of c6bb92e (r21) | r17 and r21 synthesis, signoff size |
-| setup at SS, func, 1.0 GHz, OCV 5% | slack at least 0; -50 ps (5% of the period) after placement | -75.1 ps, TNS -130.0 ns after placement in run r23 (misses the placement target on one path, `ec_ready` to `u_decision/packet_late` across the die; the rest at -72 ps and better); -46.0 ps, TNS -69.3 ns, 3,220 endpoints, after placement with 24.3% SLVT (r18, within the placement target); -46.2 ps, TNS -90.5 ns with the synthesis that keeps every register (r22, within the placement target); -147.9 ps and TNS -415.8 ns with the tree and its setup repair, worst on input-port registers, the core at -118 to -122 ps (r17); -475.2 ps, TNS -656.3 ns, 8,387 endpoints with the extracted parasitics after the router's first round (r17h, `scripts/report_timing.tcl`), the same by sign-off (-115.9 ps at TT); -622.6 ps on r14n's unrepaired tree by sign-off | r23, r18, r17, r17h, signoff on r14n |
-| hold at FF | slack at least 0 | -344.3 ps after r22's tree and its hold repair (flow's mode, stage log), worst on scan inputs, which sign-off times in both modes (the chain links out of the early wake registers, by the chain order; the database was lost before a report was read); +10.0 ps after hold repair on r17's tree (trial r17h, 509 buffers); -83.4 ps on 492 endpoints after routing with the extracted parasitics, worst on the `above` line RAM's write data (r17h), -96.0 ps on 517 endpoints by sign-off; -313.9 ps by sign-off on r14n's unrepaired tree | r22, r17h, signoff on r17h and r14n |
+| setup at SS, func, 1.0 GHz, OCV 5% | slack at least 0; -50 ps (5% of the period) after placement | -75.1 ps, TNS -130.0 ns after placement in run r23 (misses the placement target on one path, `ec_ready` to `u_decision/packet_late` across the die; the rest at -72 ps and better); -139.2 ps with r23's tree and its setup repair (flow's mode, stage log); -46.0 ps, TNS -69.3 ns, 3,220 endpoints, after placement with 24.3% SLVT (r18, within the placement target); -46.2 ps, TNS -90.5 ns with the synthesis that keeps every register (r22, within the placement target); -147.9 ps and TNS -415.8 ns with the tree and its setup repair, worst on input-port registers, the core at -118 to -122 ps (r17); -475.2 ps, TNS -656.3 ns, 8,387 endpoints with the extracted parasitics after the router's first round (r17h, `scripts/report_timing.tcl`), the same by sign-off (-115.9 ps at TT); -622.6 ps on r14n's unrepaired tree by sign-off | r23, r18, r17, r17h, signoff on r14n |
+| hold at FF | slack at least 0 | -5.9 ps after r23's tree and its hold repair (flow's mode, both corners, stage log; 2,977 endpoints before repair, none a scan input, 7,639 buffers); -344.3 ps after r22's tree and its hold repair (flow's mode, stage log), worst on scan inputs, which sign-off times in both modes (the chain links out of the early wake registers, by the chain order; the database was lost before a report was read); +10.0 ps after hold repair on r17's tree (trial r17h, 509 buffers); -83.4 ps on 492 endpoints after routing with the extracted parasitics, worst on the `above` line RAM's write data (r17h), -96.0 ps on 517 endpoints by sign-off; -313.9 ps by sign-off on r14n's unrepaired tree | r23, r22, r17h, signoff on r17h and r14n |
 | clk_cfg 500 MHz | slack at least 0 | -33.6 ps after placement (r18), on the BUSY bit's read path from the output ports; -71.5 ps with the tree (r17); -94.9 ps after routing with the extracted parasitics (r17h) | r18, r17, r17h |
 | port budgets | 400, 450, 500 ps and 1.0 ns | constrained; `signoff --early` passes sdc, constrained and exceptions | CI flow |
-| outline | rectangle 3:2 at 54% starting utilization | core 416.88 x 278.64 um (1.496:1); 65.2% after placement (r23); 61.5% after placement (r18), 65.1% after placement with the synthesis that keeps every register (r22), 63.7% after the tree and its repair and on the routed database (r17h) | r23, r18, r22, r17h, scripts/check_targets.tcl |
+| outline | rectangle 3:2 at 54% starting utilization | core 416.88 x 278.64 um (1.496:1); 65.2% after placement and 67.4% after the tree (r23); 61.5% after placement (r18), 65.1% after placement with the synthesis that keeps every register (r22), 63.7% after the tree and its repair and on the routed database (r17h) | r23, r18, r22, r17h, scripts/check_targets.tcl |
 | gated flops | at least 90% | 99.8% (38,094 of 38,155) after the clock tree and on the routed database | r17, r17h, scripts/check_targets.tcl |
 | SLVT share | at most 28% of cells | 26.0% (161,167 of 620,384) after placement (r23); 24.3% (141,214 of 581,023) after placement (r18); 24.3% (150,998 of 620,270) after placement (r22); 23.6% (140,937 of 598,350) after the tree (r17h) | r23, r18, r22, r17h, scripts/check_targets.tcl |
 | clock insertion | clk_cfg within 50 ps of clk_core | clk_cfg 791.3 against clk_core 760.4 ps at SS (30.9 apart), 450.3 against 450.5 ps at FF (0.2 apart); clk_core setup skew 541.0 ps at SS; on the routed database with its SPEF: clk_cfg 769.4 against clk_core 763.8 ps at SS (5.6 apart), 428.7 against 446.5 ps at FF (17.7 apart), clk_core setup skew 537.0 ps at SS (r17h); sign-off on r14n: port registers up to 83.0 ps from the mean at SS (69 of 481 over 50 ps); whole sign-off run on r17h: port registers up to 199.1 ps from the mean arrival at SS (105 of 451 over 50 ps, `u_above_in/ram_wdata` on a late leaf), clock slew 170.4 ps at TT on 37 pins | r17, r17h, scripts/check_targets.tcl, signoff on r14n, whole sign-off run on r17h |
