@@ -101,7 +101,7 @@ results=build/flow_r14/results/asap7/grison_imd/r14n` at commit 644adfb.
 The RTL was frozen at commit cf4a292 with LANES = 6 (506,598 cells and
 61,688 um2 in synthesis, run r07), on a die of 420.768 x 282.960 um with a
 core of 416.88 x 278.64 um (margins of 1.944 um at the sides and 2.160 um at
-top and bottom). Since the freeze it has changed five times, each with a
+top and bottom). Since the freeze it has changed with each of the commits below, each with a
 reason from a report or a failing test:
 
 - commit 7c822ae, timing of the RDO stage, from run r09's placed timing
@@ -151,8 +151,14 @@ reason from a report or a failing test:
   ccf2c12 (starts 5 and 8 of 16) and passes with the change. No cycle of
   the interface changes.
 
-The freeze now stands at commit a6505b9 with the same LANES, die and core;
-run r20 synthesizes it.
+- commit e12c11c, E[0] of the RDO stage's square and first strips from
+  the left neighbour's reconstruction when left is available and above is
+  not, as the algorithm's Fill and padding asks; the edges vector set holds
+  the case, and bench run edges fails on a6505b9. Run r23 synthesizes it to
+  65,276.7 um2.
+
+The freeze now stands at commit e12c11c with the same LANES, die and core;
+run r23 synthesizes it.
 Run r15 synthesized the RTL of 1aba1ce to 494,284 cells, run r16 that of
 a839e64 to 502,534, and run r17 the frozen RTL of ccf2c12 to 502,559.
 
