@@ -60,13 +60,18 @@ grt: cts
 ROUTE_CORES ?= 12
 # memory and swap together that the router needs (about 93 GB at its peak in run r08)
 ROUTE_MEMORY_GB ?= 96
+# a trial's bound on the router, given on the command line and kept in the route stamp, so that a
+# later 'make route' without it routes again in full, e.g.
+#   make route finish ROUTE_TRIAL='DETAILED_ROUTE_END_ITERATION=0 SKIP_ANTENNA_REPAIR_POST_DRT=1'
+ROUTE_TRIAL ?=
 route: grt
 	scripts/check_memory.sh $(ROUTE_MEMORY_GB)
-	$(PYTHON) flow/stage.py --stamps $(STAMPS) --settings 'NUM_CORES=$(ROUTE_CORES) DONT_USE_CELLS=$(DONT_USE)' \
+	$(PYTHON) flow/stage.py --stamps $(STAMPS) \
+	  --settings 'NUM_CORES=$(ROUTE_CORES) DONT_USE_CELLS=$(DONT_USE)$(if $(ROUTE_TRIAL), ROUTE_TRIAL=$(ROUTE_TRIAL))' \
 	  route --after grt --sections routing \
 	  --inputs flow/tcl/setup.tcl flow/tcl/post_route.tcl \
 	  --outputs $(RESULTS)/5_route.odb \
-	  -- $(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	  -- $(ORFS) NUM_CORES=$(ROUTE_CORES) $(ROUTE_TRIAL) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 finish: route
 	$(STAGE) finish --after route --sections reports \

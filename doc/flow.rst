@@ -582,10 +582,16 @@ the 8 of the other stages, since nothing runs beside it; the count is part of
 the stage's stamp, so that a run repeats at the same count. At about 600,000
 cells pin access alone takes over half an hour in each routing stage (run
 r08). The router runs its full course of rounds, and antenna repair follows
-it, with the stock settings. A trial that only needs the first round sets
-``DETAILED_ROUTE_END_ITERATION=0`` on the command line: the router stops
-once its round count exceeds the bound, and in run r08 a bound of 1 ran the
-first round and began a second. The router writes nothing before it ends,
+it, with the stock settings. A trial that only needs the first round gives
+its bound in ``ROUTE_TRIAL`` on the command line of every target from
+``route`` on, for example ``make route finish NUM_CORES=12
+ROUTE_TRIAL='DETAILED_ROUTE_END_ITERATION=0 SKIP_ANTENNA_REPAIR_POST_DRT=1'``:
+the words go to the router's stage and into its stamp, so that a later
+``make route`` without them routes again in full, and ``finish`` follows
+whichever route ran. The router stops once its round count exceeds
+``DETAILED_ROUTE_END_ITERATION``, and in run r08 a bound of 1 ran the first
+round and began a second; antenna repair after the router would route again,
+so a trial skips it too. The router writes nothing before it ends,
 and the stock stage writes ``5_2_route.odb`` only after its antenna check
 and its test that every net is routed; ``post_route.tcl``
 (``POST_DETAIL_ROUTE_TCL``) therefore saves the database as soon as the

@@ -3,6 +3,8 @@ source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(REPORT_ODB)
 source $::env(LAYER_PARASITICS_FILE)
+# func mode only: with scan_en held at 1 (shift), OpenSTA passes no rising edge through a clock
+# gate held open, so registers behind gates would go untimed; sign-off times shift mode
 set ::env(SIGNOFF_MODE) func
 if {[info exists ::env(REPORT_TREE_BUILT)] && $::env(REPORT_TREE_BUILT)} {
   set ::clock_tree_built 1
@@ -82,5 +84,7 @@ puts "== violating setup endpoints at slow by register"
 by_register max slow
 puts "== violating hold endpoints at fast by register"
 by_register min fast
+puts "== violating hold endpoints at slow by register"
+by_register min slow
 puts "== worst hold path at fast"
 report_checks -path_delay min -scenes fast -fields {fanout capacitance slew} -digits 1
