@@ -255,11 +255,11 @@ something has its own record.
      -
      -
    * - :doc:`r23-layout` (r23)
-     - ``make cts`` from a clean build at commit 7019991 (RTL of e12c11c, wake registers ending chain 14)
-     - -75 (placed), -139 (tree)
-     - -130 (placed)
-     - -21 (placed, ideal clocks); -274 (tree before repair), -6 (tree and its repair), flow's mode
-     -
+     - ``make cts`` from a clean build at commit 7019991 (RTL of e12c11c, wake registers ending chain 14), then ``make grt``
+     - -75 (placed), -139 (tree), -187 (global routes)
+     - -130 (placed), -649 (global routes)
+     - -21 (placed, ideal clocks); -274 (tree before repair), -6 (tree and its repair), flow's mode; -0.2 (global routes, after 774 hold buffers)
+     - 0
      -
      - 72,493 with taps
    * - :doc:`r22-placement` (r22)

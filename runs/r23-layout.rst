@@ -155,9 +155,92 @@ groups need fixes of their own: fewer delay buffers ahead of the two
 ungated registers, one buffer level under ``u_cu_in/_376_`` or a gate
 clocked earlier, and one stage less in front of the early leaf.
 
+Global routing
+--------------
+
+``make grt NUM_CORES=12`` continued from the stamps of the tree in the same
+build, with the committed routing section (``grt_repair.tcl`` passes
+``design setup hold``). The stage took 2 hours 56 minutes (10,534 s, peak
+22.2 GB): pin access 13 minutes, global routing 10.5 minutes, and the
+repair 2 hours 29 minutes (8,931 s).
+
+Global routing left no overflow on any layer: 634,842 nets, 4,446.5 mm of
+wire, usage M2 61.6%, M3 47.6%, M4 43.1%, M5 17.7%, M6 17.8% and M7 4.3%
+of the derated resources. The incremental routes after each repair pass
+wrote no congestion report, which the router writes only where
+congestion remains.
+
+The repair passes, each followed by legalization and an incremental route
+of the nets it touched, with the global routes' parasitics, in the flow's
+mode (stage log):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - pass
+     - time
+     - result
+   * - before repair
+     -
+     - setup -358.8 ps, TNS -743.3 ns; hold -66.4 ps; 420 slew violations
+   * - slew and capacitance
+     - 6 min
+     - 116 buffers in 62 nets, 6 cells resized; setup -312.5 ps, 28 slew
+       violations
+   * - setup, 1,989 of 9,949 failing endpoints (20%)
+     - 77 min
+     - 234 buffers, 4,089 cells resized (3,869 of them to SLVT), 360 pin
+       swaps; from about move 580 it held at -183 to -186 ps on
+       ``u_inv_rec/feed_line[162]`` and
+       ``u_pred_rdo/u_params.s1_slope_h[18]`` and ``[19]``; setup
+       -187.1 ps, TNS -648.8 ns, 61 slew violations
+   * - hold, 1,185 endpoints (worst ``u_above_in/low_valid`` D)
+     - 52 min
+     - 774 hold buffers (RSZ-0032); the worst held at -35.0 ps on
+       ``u_pred_array`` lane 5 ``s2_edge_index[2][1]`` from move 70 to
+       move 1,180 while the rest closed, and then closed in 70 moves;
+       +10.0 ps at the end of the pass
+   * - after the last reroute
+     -
+     - setup -187.1 ps, hold -0.1 ps, 61 slew violations
+
+``scripts/report_timing.tcl`` on ``5_1_grt.odb`` (func mode, the tree
+built, global routes' parasitics):
+
+- setup -187.1 ps at SS from ``u_inv_rec/i4_cand`` to
+  ``u_inv_rec/feed_line[162]``: 35 levels of SLVT logic, 1,062 ps of data
+  behind an 879 ps clock arrival. TNS -649.1 ns on 9,333 endpoints of 429
+  registers (9,008 D and 325 clock-gate enables); the worst groups are
+  ``u_inv_rec/feed_line`` (-187.1 ps, 192 endpoints),
+  ``u_pred_rdo/u_params.s1_slope_h`` (-183.4 ps),
+  ``u_inv_rec/u_dequant.product_q`` (-172.6 ps, 420) and the forward
+  transform and quantizer registers of ``u_fwd_xq`` (-160 to -169 ps,
+  several hundred each). The repair reaches none of them by sizing: they
+  are logic depth, against the tree's placement estimate of -139.2 ps.
+- ``clk_cfg`` -162.6 ps from ``rst_core`` to
+  ``u_cfg_regs/cfg_rdata[16]``: ``rst_core`` is clocked at 928.9 ps at SS
+  on the ungated branch and ``cfg_rdata`` at 734.8 ps, and the path runs
+  through the placement's buffer tree of the reset (34 loads on its last
+  buffer).
+- hold at FF -0.2 ps on ``u_cu_in/wr_data[37]`` (from ``cu_data[37]``) and
+  -0.1 ps on one ``s2_edge_index`` register; none at SS. No scan input
+  misses hold at SS or FF in func mode, where sign-off times the check at
+  every scan input with ``scan_en`` at 0.
+
+The flow's timer cannot report the shift mode: with ``scan_en`` held at 1,
+OpenSTA passes no rising edge through a clock gate held open, so the
+registers behind gates go untimed and the mean arrival that the port
+budgets count from is taken over the rest (a trial on ``4_cts.odb`` gave a
+mean of 210.8 ps at FF against a func mean of 445.3 ps, and a hold miss of
+-161.8 ps at ``rst_core``, whose func-mode check counts from the true mean
+and passes). Sign-off times shift mode with
+a Liberty view of the clock gate that passes the edge; its figures come
+from the whole sign-off run.
+
 What was not run
 ----------------
 
-The session ended after the tree, so r23 has no global or detailed route,
-no final database and no sign-off run. Shift-mode timing was not reported
-on the tree.
+Detailed routing of r23 runs as a bounded trial (next section), and the
+whole sign-off run has not been made on it. Shift-mode timing was not
+reported by the flow (see above).
