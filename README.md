@@ -41,11 +41,15 @@ reconstruction when above is unavailable (e12c11c), every setting of
 configuration runs the detailed router to its end with antenna repair, and
 the wake registers end scan chain 14 (7019991)
 ([runs/r23-layout.rst](runs/r23-layout.rst)). It is placed (-75.1 ps at
-SS) and its tree is built and repaired: setup -139.2 ps, hold -5.9 ps in
-the flow's mode (func: setup -139.2 ps, hold -5.9 ps at FF by
-`scripts/report_timing.tcl`), and no scan input among the tree's hold
-misses before repair. No layout with these changes has been routed or been through a
-whole sign-off run yet.
+SS), its tree is built and repaired (-139.2 ps, hold -5.9 ps at FF), and it
+is routed globally without overflow and repaired there (commit 50fa300):
+setup -187.1 ps at SS (TNS -649.1 ns, logic depth in the inverse
+transform, the RDO prediction parameters and the forward transform and
+quantizer), `clk_cfg` -162.6 ps from `rst_core`, hold -0.2 ps at FF and
+none at SS in func mode, no scan input among the hold misses. Its detailed
+routing runs as a bounded trial (the router's first round, given on the
+command line in `ROUTE_TRIAL`); no layout with these changes has been
+through a whole sign-off run yet.
 
 ## Targets and results
 
