@@ -209,7 +209,7 @@ mode (stage log):
 built, global routes' parasitics):
 
 - setup -187.1 ps at SS from ``u_inv_rec/i4_cand`` to
-  ``u_inv_rec/feed_line[162]``: 35 levels of SLVT logic, 1,062 ps of data
+  ``u_inv_rec/feed_line[162]``: 36 cells after the flop, five of them buffers, 1,062 ps of data
   behind an 879 ps clock arrival. TNS -649.1 ns on 9,333 endpoints of 429
   registers (9,008 D and 325 clock-gate enables); the worst groups are
   ``u_inv_rec/feed_line`` (-187.1 ps, 192 endpoints),

@@ -229,7 +229,16 @@ Open, with their figures in [signoff/pending](signoff/pending) and the runs in
   two thirds: every stage of the 28-cycle strip loop handles 16 coefficients a
   cycle (scripts/unit_sizes.sh, r08 record). Meeting the limit needs another
   architecture of the loop, which is not started.
-- Timing with the tree. On r17's tree the setup repair after the tree took
+- Timing with the tree and routes. Run r23 ends its tree's repair at
+  -139.2 ps and its repair at global routing at -187.1 ps (TNS -649.1 ns),
+  held on logic depth: 36 cells (five of them buffers) from `u_inv_rec/i4_cand` to
+  `u_inv_rec/feed_line`, the RDO prediction parameters and the forward
+  transform and quantizer, several hundred endpoints each within 30 ps of
+  the worst. Sizing and SLVT no longer reach them; closing 1.0 GHz needs
+  those paths cut by registers, which no run has tried on the frozen RTL.
+  `clk_cfg` misses by 162.6 ps from `rst_core`, whose ungated branch the
+  tree clocks about 190 ps after `u_cfg_regs` at SS.
+  On r17's tree the setup repair after the tree took
   the worst slack from -379.8 to -147.9 ps (TNS -415.8 ns). The worst paths
   start at input ports, whose budgets count from a reference register
   clocked 117 ps later than the port registers, and the core stops at -118
@@ -245,9 +254,9 @@ Open, with their figures in [signoff/pending](signoff/pending) and the runs in
   while the estimate takes M5, and holding clocks to M5 to M7 (trial r17g)
   left global routing unable to clear its overflow. The target has been missed by three
   attempts at placement and is now met there; after the tree it is open.
-- Utilization: 61.5% after placement and 63.7% after the tree against 51 to
-  57%; the synthesis of c6bb92e starts run r21 at 59.1% at the floorplan,
-  where run r20 started at 55.6%. CI judges it in a step of its own, a
+- Utilization: 65.2% after placement and 67.4% after the tree in run r23
+  against 51 to 57% (61.5% and 63.7% in runs r18 and r17); the synthesis of
+  c6bb92e starts at 59.1% at the floorplan, where run r20 started at 55.6%. CI judges it in a step of its own, a
   listed miss.
 - Routing and sign-off: the committed configuration now runs the detailed
   router to its end with antenna repair after it; no database has been
