@@ -607,7 +607,12 @@ letting the router be killed hours in (seen to fail: asked for 500 GB on a
 machine with 135 GB of memory and swap, it printed ``MEMORY FAIL 135 GB of
 memory and swap, the stage needs 500 GB`` and exited 1). On a machine of 47 GB, a swap file
 makes up the rest; r08's router kept its threads busy with half its pages
-in swap.
+in swap. Run r23's router (649,000 instances after the repair at global
+routing) held 86.5 GB of address space and did not: from about three
+quarters of its first round the swap daemon bound it, and the tenth from
+80 to 90% took 68 minutes against 12 to 16 for each of the first five
+(runs/r23-layout.rst). A machine with memory for the whole router, or a
+smaller netlist, is what shortens the stage; more threads do not.
 
 Checks in continuous integration
 --------------------------------

@@ -7,6 +7,8 @@ units from the left neighbour's reconstruction), the stage stamps of
 dba299a, whose sections run from one ``# [name]`` label to the next, and
 the scan stitching of 7019991, which ends chain 14 with the five wake
 registers. The machine had been replaced, so nothing of run r22 was left.
+The same build then went on with ``make grt`` and a detailed-routing
+trial bounded to the router's first round.
 
 .. image:: r23-placement.png
    :alt: run r23 after placement: cells, flops, SRAMs, power straps and pins
@@ -238,9 +240,60 @@ and passes). Sign-off times shift mode with
 a Liberty view of the clock gate that passes the edge; its figures come
 from the whole sign-off run.
 
+Detailed routing (bounded trial)
+--------------------------------
+
+``make route finish NUM_CORES=12 ROUTE_TRIAL='DETAILED_ROUTE_END_ITERATION=0
+SKIP_ANTENNA_REPAIR_POST_DRT=1'`` started at once after global routing,
+with nothing else beside it after its first quarter of an hour (one
+timing report on ``5_1_grt.odb``). Pin access took 13.9 minutes, and the
+router's first round then reported (router log, elapsed time of the round):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - round done
+     - elapsed
+     - violations so far
+     - router's memory (MB)
+   * - 10%
+     - 0:04:40
+     - 0
+     - 44,793
+   * - 30%
+     - 0:30:41
+     - 41,343
+     - 45,957
+   * - 50%
+     - 0:57:22
+     - 66,677
+     - 41,976
+   * - 70%
+     - 1:37:58
+     - 102,227
+     - 36,833
+   * - 80%
+     - 2:08:10
+     - 112,572
+     - 37,775
+   * - 90%
+     - 3:16:12
+     - 133,062
+     - 35,376
+
+Trial r17h's round took 2 hours 17 minutes in all. Here the process held
+86.5 GB of address space against 47 GB of memory, with up to 46 GB in swap
+(a third swap file of 16 GB was added at 70%, when 15 GB of swap were left),
+and from about 75% it ran against the swap: at one reading the kernel's
+swap daemon took 91% of a core and the router 45% of one; at a reading
+after 90% the router used nine cores again. The tenth from 80 to 90% took 68 minutes
+against 12 to 16 minutes for each of the first five. The violations at 90%
+(133,062) run about as r17h's did at the same point.
+
 What was not run
 ----------------
 
-Detailed routing of r23 runs as a bounded trial (next section), and the
-whole sign-off run has not been made on it. Shift-mode timing was not
-reported by the flow (see above).
+The router's first round had not ended when this record was written, so
+r23 has no routed or final database, no GDS and no sign-off run yet.
+Shift-mode timing was not reported by the flow (see Global routing).
