@@ -1,5 +1,5 @@
 r23: layout with the RDO corner mend, full stage stamps and the wake registers at a chain's end
-==============================================================================================
+===============================================================================================
 
 Run r23 is ``make cts`` on 12 threads in a clean ``build/flow`` from
 committed files: the RTL of commit e12c11c (E[0] of the RDO stage's first
