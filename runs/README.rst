@@ -260,7 +260,7 @@ something has its own record.
      - -130 (placed), -649 (global routes)
      - -21 (placed, ideal clocks); -274 (tree before repair), -6 (tree and its repair), flow's mode; -0.2 (global routes, after 774 hold buffers)
      - 0
-     -
+     - 180,585 (router's first round, bounded trial)
      - 72,493 with taps
    * - :doc:`r22-placement` (r22)
      - ``make place`` on the synthesis that keeps every register (c3914c3; floorplan on 804febc); tree with its repair

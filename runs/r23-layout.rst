@@ -281,6 +281,10 @@ router's first round then reported (router log, elapsed time of the round):
      - 3:16:12
      - 133,062
      - 35,376
+   * - 100%
+     - 4:12:04
+     - 143,537
+     - 40,344
 
 Trial r17h's round took 2 hours 17 minutes in all. Here the process held
 86.5 GB of address space against 47 GB of memory, with up to 46 GB in swap
@@ -288,12 +292,28 @@ Trial r17h's round took 2 hours 17 minutes in all. Here the process held
 and from about 75% it ran against the swap: at one reading the kernel's
 swap daemon took 91% of a core and the router 45% of one; at a reading
 after 90% the router used nine cores again. The tenth from 80 to 90% took 68 minutes
-against 12 to 16 minutes for each of the first five. The violations at 90%
-(133,062) run about as r17h's did at the same point.
+against 12 to 16 minutes for each of the first five. The round ended after 4 hours 16 minutes (peak 47.6 GB by the router's
+count) with 180,585 violations against r17h's 159,545, in the same classes
+and on the same layers::
+
+  Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+  CutSpcTbl            0      0      0      0      0   2215      0   1259      0     95      0     71      0
+  EOL                  0      0  11628      0   3132      0   1688      0    180      0     15      0      7
+  Metal Spacing      959      0   5546      0   6792      0   3019      0    546      0    232      0     18
+  Recheck             99      0  20254      0  12714      0   3143      0    681      0    131      0     26
+  Short                0     19  20070    734   4224     81   2663    118    445     16    172     10     21
+  eolKeepOut           0      0  58383      0  10734      0   7512      0    837      0     66      0     28
+
+(two corner-spacing items on M2 and M3 left out). The wire is 3,568.6 mm
+(M2 840, M3 1,177, M4 962, M5 314, M6 220, M7 56 mm; r17h 3,232 mm) with
+6,432,212 vias. M2's end-of-line keep-out (58,383) and shorts (20,070)
+lead, as on every routed trial of this block: M2 carries 61.6% of its
+resources in the global routes at 67.4% utilization.
 
 What was not run
 ----------------
 
-The router's first round had not ended when this record was written, so
-r23 has no routed or final database, no GDS and no sign-off run yet.
+The router's first round ended at 11:16 by the machine's clock; the stage's
+writes, fill, final report and GDS had not finished when this record was
+written, so r23 has no final database, no GDS and no sign-off run yet.
 Shift-mode timing was not reported by the flow (see Global routing).
