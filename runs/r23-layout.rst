@@ -313,7 +313,9 @@ resources in the global routes at 67.4% utilization.
 What was not run
 ----------------
 
-The router's first round ended at 11:16 by the machine's clock; the stage's
-writes, fill, final report and GDS had not finished when this record was
-written, so r23 has no final database, no GDS and no sign-off run yet.
+After the round the stage's antenna check found 0 net and 0 pin
+violations, the flow counted 78,520 um2 of design area at 68% utilization,
+and ``5_2_route.odb`` was written. Fill, the final report and the GDS had
+not finished when this record was written, so r23 has no final database,
+no GDS and no sign-off run yet.
 Shift-mode timing was not reported by the flow (see Global routing).
