@@ -24,37 +24,60 @@ leaves the 20-minute synthesis alone.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 28 56
+   :widths: 14 22 40 24
 
    * - target
      - database
      - block scripts
+     - time and peak memory (run r23)
    * - ``synth``
      - ``1_2_yosys.v``
      - ``flow/synth.tcl``, ``flow/sdff_map.v``
+     - 37 min, 21.7 GB
    * - ``floorplan``
      - ``2_floorplan.odb``
      - the SDC, ``floorplan.tcl`` (outline, ports), ``scan_swap.tcl``,
        ``macros.tcl``, ``pdn.tcl``
+     - 4 min
    * - ``global_place``
      - ``3_3_place_gp.odb``
-     - ``scan_stitch.tcl``
+     - ``scan_stitch.tcl``, ``port_buffers.tcl``
+     - 36 min
    * - ``place``
      - ``3_place.odb``
-     -
+     - ``place_repair.tcl``, ``place_recover.tcl``
+     - 1 h 38 min
    * - ``cts``
      - ``4_cts.odb``
-     - ``clock.tcl``, ``post_cts.tcl``
-   * - ``grt``, ``route``
-     - ``5_1_grt.odb``, ``5_route.odb``
-     -
+     - ``clock.tcl``, ``gate_clone.tcl``, ``post_cts.tcl``,
+       ``sram_clock.tcl``
+     - 2 h 21 min, 16.6 GB
+   * - ``grt``
+     - ``5_1_grt.odb``
+     - ``grt_repair.tcl``, ``port_clock.tcl``, ``sram_clock.tcl``
+     - 2 h 56 min, 22.2 GB
+   * - ``route``
+     - ``5_route.odb``
+     - ``post_route.tcl``
+     - first round alone 4 h 30 min with pin access, 86.5 GB of memory
+       and swap
    * - ``finish``
      - ``6_final.odb``, ``6_final.gds``
      -
+     - about 45 min (trial r17h)
+
+The times are those of run r23 at 12 threads on a machine of 15 cores and
+47 GB. From a clean build the stages up to global routing take 8 hours
+12 minutes, the router's first round brings that to about 12 hours
+40 minutes, and the final database and GDS to about 13 hours 30 minutes,
+before the router's later rounds, which have not been run on
+this block, and before sign-off's whole run, whose rtl check alone took
+between one and two hours (runs r22 and r17h).
 
 ``flow/tcl/setup.tcl`` replaces the platform's parasitics file in every
-stage. Runs use 8 threads (``NUM_CORES``), and a run repeats exactly at a
-fixed thread count. The flow's per-stage metrics reports are switched off
+stage. Runs use 8 threads by default and 12 from run r13 on (``NUM_CORES``,
+given to every target of a build, since it is in every stamp), and a run
+repeats exactly at a fixed thread count. The flow's per-stage metrics reports are switched off
 (``SKIP_REPORT_METRICS``), because each took several minutes on the full
 netlist. The results that ``signoff/grison_imd.toml`` names are
 ``1_2_yosys.v``, ``6_final.odb`` and ``6_final.gds`` under

@@ -254,6 +254,14 @@ something has its own record.
      - 0
      -
      -
+   * - :doc:`r24-rebuild` (r24)
+     - ``make grt`` from a clean build at commit a315209 (r23's flow inputs); sign-off's rtl and gatesim checks on its synthesis
+     - -75 (placed)
+     - -130 (placed)
+     - -21 (placed, ideal clocks)
+     -
+     -
+     - 72,493 with taps (placed)
    * - :doc:`r23-layout` (r23)
      - ``make cts`` from a clean build at commit 7019991 (RTL of e12c11c, wake registers ending chain 14), then ``make grt``
      - -75 (placed), -139 (tree), -187 (global routes)

@@ -315,7 +315,9 @@ What was not run
 
 After the round the stage's antenna check found 0 net and 0 pin
 violations, the flow counted 78,520 um2 of design area at 68% utilization,
-and ``5_2_route.odb`` was written. Fill, the final report and the GDS had
-not finished when this record was written, so r23 has no final database,
-no GDS and no sign-off run yet.
+and ``5_2_route.odb`` was written. Fill, the final report and the GDS were
+still running when the machine was shut down, and every database of r23
+went with it, so r23 has no final database, no GDS and no sign-off run.
+Run r24 builds the same commit's flow again from a clean build
+(:doc:`r24-rebuild`).
 Shift-mode timing was not reported by the flow (see Global routing).

@@ -47,16 +47,28 @@ setup -187.1 ps at SS (TNS -649.1 ns, logic depth in the inverse
 transform, the RDO prediction parameters and the forward transform and
 quantizer), `clk_cfg` -162.6 ps from `rst_core`, hold -0.2 ps at FF and
 none at SS in func mode, no scan input among the hold misses. Its detailed
-routing runs as a bounded trial (the router's first round, given on the
-command line in `ROUTE_TRIAL`); no layout with these changes has been
-through a whole sign-off run yet.
+routing ran as a bounded trial (the router's first round, given on the
+command line in `ROUTE_TRIAL`) and ended with 180,585 violations by the
+router's count; no layout with these changes has been
+through a whole sign-off run yet. The machine was replaced before r23's
+GDS was written, and its databases went with it. Run r24 builds r23's flow
+again from a clean build at a315209 and repeats its figures
+through placement (-75.1 ps at SS, TNS -130.0 ns)
+([runs/r24-rebuild.rst](runs/r24-rebuild.rst)); sign-off's
+rtl and gatesim checks pass on its synthesis. A clean build to GDS with
+the router's first round alone takes about 13.5 hours at 12 threads
+([doc/flow.rst](doc/flow.rst), Stages) and sign-off's whole run one to two
+hours more, so the next whole sign-off run needs the databases of one
+build kept for that long.
 
 ## Targets and results
 
 Function figures are from `signoff run --only lock,design,bench,mutants,coverage`
 on commit a6505b9 and from the project's tests on the same commit; the bench
 figures also from `signoff run --only lock,design,bench` at 6c1c308, whose
-RTL holds the E[0] mend (mutants and coverage not run on it outside CI). The
+RTL holds the E[0] mend, and the function figures again from the test
+command (`make test`, the same sign-off groups but the lock) in a fresh
+clone of a315209, which has the same RTL (run r24's record). The
 whole sign-off run on trial r17h started at commit ca6475e
 (`signoff run signoff/grison_imd.toml -D
 results=build/flow_r17/results/asap7/grison_imd/r17h --record`, signoff
@@ -84,7 +96,7 @@ results=build/flow_r14/results/asap7/grison_imd/r14n` at commit 644adfb.
 | throughput | cycles per CU x lanes at most 9,216 | met at 6 lanes (specification, Measured cycles per CU) | tests/lanes |
 | strip turnaround | at most 28 cycles | 28 (horizontal strips 25, vertical 28) | bench workload; tests/rdo |
 | lanes | 6 to 12 | 6 | CAPABILITY register, bench workload |
-| cells | about 50,000 planned; at most 150,000 in the synthesized netlist (1.5 times the locked 100,000) | 502,559 in r17's synthesis, 477,080 by sign-off's count (buffers and ties aside) in the whole run on r17h; 540,007 with the synthesis of c6bb92e (r21) | r17 and r21 synthesis, signoff size |
+| cells | about 50,000 planned; at most 150,000 in the synthesized netlist (1.5 times the locked 100,000) | 510,610 by sign-off's count (buffers and ties aside, 540,020 in all) in r24's synthesis of e12c11c; 502,559 in r17's synthesis, 477,080 by sign-off's count in the whole run on r17h; 540,007 with the synthesis of c6bb92e (r21) | r24, r17 and r21 synthesis, signoff size |
 | setup at SS, func, 1.0 GHz, OCV 5% | slack at least 0; -50 ps (5% of the period) after placement | -75.1 ps, TNS -130.0 ns after placement in run r23 (misses the placement target on one path, `ec_ready` to `u_decision/packet_late` across the die; the rest at -72 ps and better); -139.2 ps with r23's tree and its setup repair (flow's mode, stage log); -46.0 ps, TNS -69.3 ns, 3,220 endpoints, after placement with 24.3% SLVT (r18, within the placement target); -46.2 ps, TNS -90.5 ns with the synthesis that keeps every register (r22, within the placement target); -147.9 ps and TNS -415.8 ns with the tree and its setup repair, worst on input-port registers, the core at -118 to -122 ps (r17); -475.2 ps, TNS -656.3 ns, 8,387 endpoints with the extracted parasitics after the router's first round (r17h, `scripts/report_timing.tcl`), the same by sign-off (-115.9 ps at TT); -622.6 ps on r14n's unrepaired tree by sign-off | r23, r18, r17, r17h, signoff on r14n |
 | hold at FF | slack at least 0 | -5.9 ps after r23's tree and its hold repair (flow's mode, both corners, stage log; 2,977 endpoints before repair, none a scan input, 7,639 buffers); -344.3 ps after r22's tree and its hold repair (flow's mode, stage log), worst on scan inputs, which sign-off times in both modes (the chain links out of the early wake registers, by the chain order; the database was lost before a report was read); +10.0 ps after hold repair on r17's tree (trial r17h, 509 buffers); -83.4 ps on 492 endpoints after routing with the extracted parasitics, worst on the `above` line RAM's write data (r17h), -96.0 ps on 517 endpoints by sign-off; -313.9 ps by sign-off on r14n's unrepaired tree | r23, r22, r17h, signoff on r17h and r14n |
 | clk_cfg 500 MHz | slack at least 0 | -33.6 ps after placement (r18), on the BUSY bit's read path from the output ports; -71.5 ps with the tree (r17); -94.9 ps after routing with the extracted parasitics (r17h) | r18, r17, r17h |
@@ -204,7 +216,11 @@ Closed:
   keeps every register (run r22,
   [runs/r22-placement.rst](runs/r22-placement.rst)).
 - Sign-off's rtl and gatesim checks on the synthesis of c6bb92e (run r22's
-  floorplan database standing in for a final one).
+  floorplan database standing in for a final one), and on run r24's
+  synthesis of e12c11c, which holds the RDO E[0] mend, the same way
+  ([runs/r24-rebuild.rst](runs/r24-rebuild.rst)): rtl proves every output
+  and 36,548 of 39,875 registers' next states, with 0 differences in 64
+  random runs; gatesim passes all 24 items.
 - The RDO stage's E[0] with left available and above not: the first units
   now predict from the left neighbour's reconstruction (e12c11c). The
   edges vector set ends with three CU pairs whose winning first PU reads
