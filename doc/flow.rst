@@ -453,7 +453,13 @@ scan_in[10], scan_in[15] and scan_out[6] stayed bare in r18, and sign-off's
 electrical check fails a port that meets logic without a buffer. Since then
 ``port_buffers.tcl`` gives every scan port whose net reaches anything other
 than one buffer a ``BUFx2`` of its own beside the port, after stitching (on
-r18's placement it adds the three and, run again, none). A chain no longer covers one band of the die, so the wires
+r18's placement it adds the three and, run again, none). The port keeps
+its own net and the chain's cells move to a new one, because
+``write_verilog`` names a port's net after the port; from commit 7636890
+to 644fe8f the pass moved the port to a new net instead, and the netlist
+written from the database drove the input ``scan_in[1]`` from its buffer
+(found by ``tests/scan`` on run r24's placement, whose Verilator build
+stopped on 16 assignments to an input). A chain no longer covers one band of the die, so the wires
 from the ports to the first and last flop of a chain can be long; they carry
 only shift data, timed at the 10 ns shift period. The shift paths get hold
 repair with the rest, because the flow leaves ``scan_en`` free.
@@ -659,7 +665,8 @@ threads, and then:
      - the outline ratio, utilization outside 51 to 57%, an SLVT share of
        28% or more, a macro that is not fixed, in its column and orientation,
        abutted, flush, on the grid and clear of the others, a row in a halo or
-       under 14 um, a macro in a pin channel, a port on the wrong edge, half
+       under 14 um, a macro in a pin channel, a port on a net of another name
+       or on the wrong edge, half
        or layer, a supply pin left open, block supply pins off M9, a grid that
        does not reach its pins, routing layers other than M2 to M7, and a scan
        chain that is broken, spans domains, is unbalanced or leaves a scan

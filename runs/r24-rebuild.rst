@@ -119,6 +119,37 @@ bench runs, lines 97.0% and branches 94.3% by the bench alone, mutants
 was not compared there, since the clone has no lock beside it; the check
 passes in the project's own checkout.
 
+Scan shift test on the placed database
+--------------------------------------
+
+``tests/scan/run_scan.sh`` on r24's ``3_place.odb`` failed before any
+cycle ran, in the Verilator build of the netlist that it writes from the
+database::
+
+  %Error-ASSIGNIN: build/scan/3_place/netlist.v:649389:8: Assigning to input/const variable: 'scan_in'
+  649389 |     .Y(scan_in[1]));
+  %Error: Exiting due to 16 error(s)
+
+``port_buffers.tcl`` (commit 7636890) gave each bare scan port its buffer
+by moving the port to a new net (``scan_in_1_port``) and leaving the
+chain on the port's old net, ``scan_in[1]``. In the database the port and
+the buffer are joined as meant, and every check that reads the database
+passes (``make check-floorplan`` on r23 and r24), but ``write_verilog``
+names a port's net after the port, so the netlist drove the input port
+from the buffer's output and left the buffer's input on a dangling wire,
+for all 16 scan inputs, and drove each of the 16 scan outputs straight
+from its chain, with the buffer's output left unconnected. Every database
+built since 7636890 writes such a netlist, r23's routed one among them; no
+whole sign-off run has read one.
+
+The pass now leaves the port on its own net and moves the chain's cells to
+a new net (``scan_in_1_port_inner``), and ``scripts/check_floorplan.tcl``
+fails a port whose net has another name. On r24's global placement the
+check fails the 32 scan ports and no other (``FAIL port scan_in[1] is on
+net scan_in_1_port``, 32 failures).
+
+SCAN_TRIAL
+
 What was not run
 ----------------
 

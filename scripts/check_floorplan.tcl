@@ -207,6 +207,16 @@ foreach {pattern edge half layer} {
   }
 }
 
+# every port on a net of its own name, since write_verilog names a port's net after the port
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    fail "port [$bterm getName] has no net"
+  } elseif {[$net getName] ne [$bterm getName]} {
+    fail "port [$bterm getName] is on net [$net getName]"
+  }
+}
+
 # supplies: every cell on VDD and VSS, the block pins on M9
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {

@@ -38,7 +38,10 @@ proc port_is_buffered {bterm} {
   return [expr {$pin eq "Y"}]
 }
 
-# a buffer between the port and its net, placed at the port and clamped into the core
+# a buffer between the port and its net, placed at the port and clamped into the core.
+# The port keeps its own net and the cells move to a new one, because write_verilog names a
+# port's net after the port: with the port moved to a new net instead, the netlist drove the
+# input port scan_in[1] from the buffer and left the real port net dangling.
 proc buffer_port {bterm} {
   set block [ord::get_db_block]
   set port [$bterm getName]
@@ -52,15 +55,20 @@ proc buffer_port {bterm} {
   if {$inst eq "NULL"} {
     error "port buffers: cannot create ${tag}_port_buffer"
   }
-  set side [odb::dbNet_create $block "${tag}_port"]
-  $bterm disconnect
-  $bterm connect $side
+  set inner [odb::dbNet_create $block "${tag}_port_inner"]
+  if {$inner eq "NULL"} {
+    error "port buffers: cannot create net ${tag}_port_inner"
+  }
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner
+  }
   if {[$bterm getIoType] eq "INPUT"} {
-    [$inst findITerm A] connect $side
-    [$inst findITerm Y] connect $net
-  } else {
     [$inst findITerm A] connect $net
-    [$inst findITerm Y] connect $side
+    [$inst findITerm Y] connect $inner
+  } else {
+    [$inst findITerm A] connect $inner
+    [$inst findITerm Y] connect $net
   }
   set pin [$bterm getBBox]
   set core [$block getCoreArea]
