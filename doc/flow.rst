@@ -453,13 +453,16 @@ scan_in[10], scan_in[15] and scan_out[6] stayed bare in r18, and sign-off's
 electrical check fails a port that meets logic without a buffer. Since then
 ``port_buffers.tcl`` gives every scan port whose net reaches anything other
 than one buffer a ``BUFx2`` of its own beside the port, after stitching (on
-r18's placement it adds the three and, run again, none). The port keeps
-its own net and the chain's cells move to a new one, because
-``write_verilog`` names a port's net after the port; from commit 7636890
-to 644fe8f the pass moved the port to a new net instead, and the netlist
-written from the database drove the input ``scan_in[1]`` from its buffer
-(found by ``tests/scan`` on run r24's placement, whose Verilator build
-stopped on 16 assignments to an input). A chain no longer covers one band of the die, so the wires
+r18's placement it adds the three and, run again, none). The net on the
+port's side of the buffer bears the port's name: an input keeps its net
+and its loads move to a new one, and an output, which stitching joins to
+the net of its chain's last flop, moves to a new net of its own name.
+``write_verilog`` names an input port's net after the port and joins an
+output to a net of another name only by an ``assign``. From commit
+7636890 to 644fe8f the pass moved every scan port to a new net of another
+name, and the netlist written from the database drove the input
+``scan_in[1]`` from its buffer (found by ``tests/scan`` on run r24's
+placement, whose Verilator build stopped on 16 assignments to an input). A chain no longer covers one band of the die, so the wires
 from the ports to the first and last flop of a chain can be long; they carry
 only shift data, timed at the 10 ns shift period. The shift paths get hold
 repair with the rest, because the flow leaves ``scan_en`` free.

@@ -142,11 +142,20 @@ from its chain, with the buffer's output left unconnected. Every database
 built since 7636890 writes such a netlist, r23's routed one among them; no
 whole sign-off run has read one.
 
-The pass now leaves the port on its own net and moves the chain's cells to
-a new net (``scan_in_1_port_inner``), and ``scripts/check_floorplan.tcl``
-fails a port whose net has another name. On r24's global placement the
-check fails the 32 scan ports and no other (``FAIL port scan_in[1] is on
-net scan_in_1_port``, 32 failures).
+``scripts/check_floorplan.tcl`` now fails a port whose net bears another
+name. On r24's global placement it fails the 32 scan ports and no other
+(``FAIL port scan_in[1] is on net scan_in_1_port``, 32 failures).
+
+The first mend (commit 032fd7a) left each port on its net and moved the
+chain's cells to a new one. Global placement with it (trial r24p, ``make
+global_place`` in a build of its own from r24's synthesis and floorplan,
+44 minutes) gave the same chains, and the check then failed the 16 scan
+outputs alone (``FAIL port scan_out[0] is on net u_inv_rec/_002954_``),
+since stitching joins each output port to the net of its chain's last
+flop; ``write_verilog`` joins such a port by an ``assign``, which is
+correct but not what the check asks. The pass now gives the port's side
+of the buffer a net of the port's own name in both directions: an input
+keeps its net, and an output moves to a new one.
 
 SCAN_TRIAL
 

@@ -39,9 +39,11 @@ proc port_is_buffered {bterm} {
 }
 
 # a buffer between the port and its net, placed at the port and clamped into the core.
-# The port keeps its own net and the cells move to a new one, because write_verilog names a
-# port's net after the port: with the port moved to a new net instead, the netlist drove the
-# input port scan_in[1] from the buffer and left the real port net dangling.
+# The net on the port's side bears the port's name, because write_verilog names an input
+# port's net after the port and joins an output to another net only by an assign: with the port
+# moved to a net of another name, the netlist drove the input port scan_in[1] from its buffer.
+# An input keeps its net and its loads move to a new one; an output, which stitching joined to
+# the net of its chain's last flop, moves to a new net of its own name.
 proc buffer_port {bterm} {
   set block [ord::get_db_block]
   set port [$bterm getName]
@@ -55,20 +57,33 @@ proc buffer_port {bterm} {
   if {$inst eq "NULL"} {
     error "port buffers: cannot create ${tag}_port_buffer"
   }
-  set inner [odb::dbNet_create $block "${tag}_port_inner"]
-  if {$inner eq "NULL"} {
-    error "port buffers: cannot create net ${tag}_port_inner"
+
+  if {[$net getName] eq $port} {
+    set outer $net
+    set inner [odb::dbNet_create $block "${tag}_port_inner"]
+    if {$inner eq "NULL"} {
+      error "port buffers: cannot create net ${tag}_port_inner"
+    }
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+  } else {
+    set inner $net
+    set outer [odb::dbNet_create $block $port]
+    if {$outer eq "NULL"} {
+      error "port buffers: $port is on net [$net getName] and a net named $port exists"
+    }
+    $bterm disconnect
+    $bterm connect $outer
   }
-  foreach iterm [$net getITerms] {
-    $iterm disconnect
-    $iterm connect $inner
-  }
+
   if {[$bterm getIoType] eq "INPUT"} {
-    [$inst findITerm A] connect $net
+    [$inst findITerm A] connect $outer
     [$inst findITerm Y] connect $inner
   } else {
     [$inst findITerm A] connect $inner
-    [$inst findITerm Y] connect $net
+    [$inst findITerm Y] connect $outer
   }
   set pin [$bterm getBBox]
   set core [$block getCoreArea]

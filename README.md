@@ -290,7 +290,11 @@ Open, with their figures in [signoff/pending](signoff/pending) and the runs in
   limit on 442 pins, port registers up to 83.0 ps from the mean arrival,
   and four scan ports without a buffer; the flow's port buffering skips the
   scan ports, and since commit 7636890 a pass after stitching buffers
-  them, which no database has yet (r17h: `scan_out[6]`). The flow's own IR
+  them, which no routed database has yet (r17h: `scan_out[6]`). Until
+  032fd7a that pass put each scan port on a new net, so that the netlist
+  written from the database drove the `scan_in` ports from their buffers
+  (`tests/scan` on r24's placement, [runs/r24-rebuild.rst](runs/r24-rebuild.rst));
+  `make check-floorplan` now fails a port on a net of another name. The flow's own IR
   analysis in r17h's final report gave a worst drop of 232 mV (36.8%) with
   its default sources and activity; sign-off's IR check, with the block's
   M9 pins as sources and the workload's power, gave 3.20%. The idle-power
