@@ -157,7 +157,17 @@ correct but not what the check asks. The pass now gives the port's side
 of the buffer a net of the port's own name in both directions: an input
 keeps its net, and an output moves to a new one.
 
-SCAN_TRIAL
+``tests/scan/run_scan.sh`` on r24p's global placement database (the
+first mend) passed in 2,667 s, 2,376 of them building the model beside
+other runs::
+
+  SCAN PASS 16 chains, 39874 flops, 2906 cycles
+
+Every chain shifted its bits through, chain 14 with the five wake
+registers at its end, and chains 14 and 15 each hold a register behind a
+leaf gate whose enable was 0 in every shift cycle. The second mend changes
+only the names of the output ports' nets, not the connections, and has not
+been through the scan test. GP2_RESULT
 
 What was not run
 ----------------

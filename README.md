@@ -209,7 +209,9 @@ Closed:
 - The scan shift simulation (tests/scan) passes on the frozen RTL's routed
   netlist (trial r17h's `6_final.odb`): 16 chains, 38,155 flops, 2,792
   shift cycles, with a leaf-gated register whose enable is 0 on chains 14
-  and 15 (1,627 s).
+  and 15 (1,627 s), and on the global placement of trial r24p, whose
+  chains end with the wake registers on chain 14 and whose scan inputs keep
+  nets of their own names (2,906 cycles, 39,874 flops).
 - Setup at SS in func after placement within 5% of the period on the frozen
   RTL: -46.0 ps from `make place` (run r18), with a second setup repair
   after legalization, and -46.2 ps (TNS -90.5 ns) with the synthesis that
