@@ -167,13 +167,17 @@ Every chain shifted its bits through, chain 14 with the five wake
 registers at its end, and chains 14 and 15 each hold a register behind a
 leaf gate whose enable was 0 in every shift cycle. The second mend changes
 only the names of the output ports' nets, not the connections, and has not
-been through the scan test. GP2_RESULT
+been through the scan test. Global placement with the
+second mend (trial r24q, the same way, 40 minutes) gave the same chains,
+and ``scripts/check_floorplan.tcl`` passes on it with the utilization
+bounds opened, as CI runs it (utilization 65.0%).
 
 What was not run
 ----------------
 
-The tree (``make cts``) started at 15:29 on the same build, after
-placement, and was still running when this record was written; global
+The tree (``make cts``) started after placement on the same build and was
+still running when this record was written, on a database with the old
+port buffers; global
 routing, detailed routing, the final database, the GDS and the whole
 sign-off run were not run. r24's databases therefore add nothing beyond
 r23's record from the tree on.
