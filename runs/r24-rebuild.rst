@@ -137,8 +137,9 @@ the buffer are joined as meant, and every check that reads the database
 passes (``make check-floorplan`` on r23 and r24), but ``write_verilog``
 names a port's net after the port, so the netlist drove the input port
 from the buffer's output and left the buffer's input on a dangling wire,
-for all 16 scan inputs, and drove each of the 16 scan outputs straight
-from its chain, with the buffer's output left unconnected. Every database
+for all 16 scan inputs. The 16 scan outputs, also on nets of other names,
+were joined to their buffers by ``assign`` statements and are correct in
+the netlist. Every database
 built since 7636890 writes such a netlist, r23's routed one among them; no
 whole sign-off run has read one.
 
