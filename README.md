@@ -11,55 +11,41 @@ specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and the function is in
 [doc/algorithm.rst](doc/algorithm.rst).
 
-![Routed layout of trial r17h, the frozen RTL after the router's first round: the line and CU RAMs in the west column, the reconstruction and level RAMs in the east corners, power straps in green, router markers in red](runs/r17h-routed.png)
+![Routed layout of trial r17h, a layout of the RTL of ccf2c12 (before the freeze moved to e12c11c) after the router's first round: the line and CU RAMs in the west column, the reconstruction and level RAMs in the east corners, power straps in green, router markers in red](runs/r17h-routed.png)
 
-**The block is not signed off.** The RTL is complete and passes its testbench,
-its mutant check and the project's own tests, but it synthesizes to about ten
-times its planned cell count. The frozen RTL meets the placement target
-(-46.0 ps at SS after `make place`, run r18) and misses 1.0 GHz by 147.9 ps
-with its clock tree (run r17). Trial r17h, the frozen RTL's tree with its
-setup and hold repair, is routed to the router's first round (159,545
-violations) and streamed to GDS. The first whole sign-off run was made on
-it ([runs/r17h-signoff.rst](runs/r17h-signoff.rst)): the function, equiv,
-structure, crossings, placement, grid, macros, power, corners, parasitics,
-sdc and constrained checks pass, and size, gatesim, rtl, ir, drc, lvs,
-electrical, slack and clocks are open with their figures in
-[signoff/pending](signoff/pending). It found a power-up fault of the
-output valids, fixed in the RTL (a6505b9), and a synthesis that its rtl
-check cannot match to the RTL, changed in c6bb92e at a cost of 6.4% of
-synthesized area. The run ended before its routing, exceptions, goals
-and record checks reported, when its machine was replaced, so it has no
-verdict; run r21, which placed the new synthesis, ended with it, and run
-r22 repeats it from committed files. On r22's synthesis, sign-off's rtl
-and gatesim checks pass (run on its floorplan database, not yet on a routed
-one), and their pending rows are gone.
+**The block is not signed off.** The RTL is complete and passes its
+testbench, its mutant check and the project's own tests, but it
+synthesizes to about ten times its planned cell count: 510,610 cells by
+sign-off's count (540,020 in all) against 150,000, in run r24's synthesis.
+The RTL freeze stands at commit e12c11c, and the frozen RTL misses the
+placement target: `make place` ends at -75.1 ps at SS in func (TNS
+-130.0 ns) against -50 ps in runs r23 and r24, which agree to the digit
+([runs/r23-layout.rst](runs/r23-layout.rst),
+[runs/r24-rebuild.rst](runs/r24-rebuild.rst)). Run r23's tree and its
+repair end at -139.2 ps (hold -5.9 ps at FF), and its global routing,
+without overflow and repaired there with the flow of 50fa300, at
+-187.1 ps (TNS -649.1 ns), with `clk_cfg` at -162.6 ps and hold at
+-0.2 ps at FF. r23's detailed routing ran as a trial bounded to the
+router's first round (180,585 violations by the router's count), and its
+databases were lost with its machine before fill and GDS. No layout of
+e12c11c has been routed to GDS, and none has been through a whole
+sign-off run. Sign-off's rtl and gatesim checks pass on run r24's
+synthesis of e12c11c, with its floorplan database standing in for a final
+one.
 
-Run r23 rebuilds the block from a clean checkout at commit 7019991: the RDO
-stage takes E[0] of its first units from the left neighbour's
-reconstruction when above is unavailable (e12c11c), every setting of
-`flow/config.mk` is in a stage's stamp (dba299a), the committed
-configuration runs the detailed router to its end with antenna repair, and
-the wake registers end scan chain 14 (7019991)
-([runs/r23-layout.rst](runs/r23-layout.rst)). It is placed (-75.1 ps at
-SS), its tree is built and repaired (-139.2 ps, hold -5.9 ps at FF), and it
-is routed globally without overflow and repaired there (commit 50fa300):
-setup -187.1 ps at SS (TNS -649.1 ns, logic depth in the inverse
-transform, the RDO prediction parameters and the forward transform and
-quantizer), `clk_cfg` -162.6 ps from `rst_core`, hold -0.2 ps at FF and
-none at SS in func mode, no scan input among the hold misses. Its detailed
-routing ran as a bounded trial (the router's first round, given on the
-command line in `ROUTE_TRIAL`) and ended with 180,585 violations by the
-router's count; no layout with these changes has been
-through a whole sign-off run yet. The machine was replaced before r23's
-GDS was written, and its databases went with it. Run r24 builds r23's flow
-again from a clean build at a315209 and repeats its figures
-through placement (-75.1 ps at SS, TNS -130.0 ns)
-([runs/r24-rebuild.rst](runs/r24-rebuild.rst)); sign-off's
-rtl and gatesim checks pass on its synthesis. A clean build to GDS with
-the router's first round alone takes about 13.5 hours at 12 threads
-([doc/flow.rst](doc/flow.rst), Stages) and sign-off's whole run one to two
-hours more, so the next whole sign-off run needs the databases of one
-build kept for that long.
+The newest GDS of the block is trial r17h's, a layout of the RTL of
+ccf2c12, which lacks the output-valid mask of a6505b9 and the RDO stage's
+E[0] mend of e12c11c, so that it behaves unlike the frozen RTL at power-up
+and for CUs with left available and above not. It is routed to the
+router's first round (159,545 violations) and went through the first whole
+sign-off run ([runs/r17h-signoff.rst](runs/r17h-signoff.rst)), which
+ended before its routing, exceptions, goals and record checks reported,
+so it has no verdict; the items that it reported as failing are in
+[signoff/pending](signoff/pending) with their figures. A clean build to
+GDS with the router's first round alone takes about 13.5 hours at 12
+threads ([doc/flow.rst](doc/flow.rst), Stages) and sign-off's whole run
+one to two hours more, so the next whole sign-off run needs the databases
+of one build kept for that long.
 
 ## Targets and results
 
@@ -77,17 +63,25 @@ figures name their run, and the runs' records in [runs/](runs/README.rst) give
 the commits and reports. r14 ran the RTL of commit 9290e53 with the flow of
 commit 5f68d17 at 12 threads; r15 ran the RTL of 1aba1ce and r16 that of
 a839e64 with the flow of 8466ec9, and trial r16c built r16's tree with the
-SDC of e0d8984. Runs r17 and r18 ran the frozen RTL of ccf2c12: r17 placed it
+SDC of e0d8984. Runs r17 and r18 ran the RTL of ccf2c12, before the
+output-valid mask (a6505b9) and the RDO E[0] mend (e12c11c): r17 placed it
 with the flow of 202b993 and built its tree with that of f12ee97, trial r17p
 repaired r17's placement once more (caf72f6), run r18 is `make place` with
 the flow of a9c7f68, and trial r17h repaired hold on r17's tree and routed it
 globally, then in detail (router's first round) with the configuration of
 0facb72, whose routing section is r17's; its decks ran at commit 8ed36ba.
-Run r23 is `make cts` at commit 7019991 on 12 threads from a clean build.
 Run r22 synthesized commit c3914c3 and placed it with the flow of 804febc
 (`make place`, 12 threads); sign-off's rtl and gatesim checks ran on its
 floorplan database at 804febc (`signoff run --only rtl,gatesim -D
-results=build/r22fp`). Sign-off figures of r14n come from `signoff run --only GROUPS -D
+results=build/r22fp`). Runs r23 and r24 ran the frozen RTL of e12c11c: run
+r23 is `make cts` at commit 7019991 on 12 threads from a clean build, then
+`make grt` with the flow of 50fa300 and a detailed-routing trial bounded
+to the router's first round; run r24 is `make grt` with the same flow
+inputs from a clean build at a315209, whose figures reach placement (its
+tree was running when the run ended), and sign-off's rtl and gatesim
+checks ran on its floorplan database (`signoff run --only rtl,gatesim -D
+results=build/r24fp`, signoff 1.6d). Sign-off figures of r14n come from
+`signoff run --only GROUPS -D
 results=build/flow_r14/results/asap7/grison_imd/r14n` at commit 644adfb.
 "Open" means not measured yet.
 
@@ -96,21 +90,21 @@ results=build/flow_r14/results/asap7/grison_imd/r14n` at commit 644adfb.
 | throughput | cycles per CU x lanes at most 9,216 | met at 6 lanes (specification, Measured cycles per CU) | tests/lanes |
 | strip turnaround | at most 28 cycles | 28 (horizontal strips 25, vertical 28) | bench workload; tests/rdo |
 | lanes | 6 to 12 | 6 | CAPABILITY register, bench workload |
-| cells | about 50,000 planned; at most 150,000 in the synthesized netlist (1.5 times the locked 100,000) | 510,610 by sign-off's count (buffers and ties aside, 540,020 in all) in r24's synthesis of e12c11c; 502,559 in r17's synthesis, 477,080 by sign-off's count in the whole run on r17h; 540,007 with the synthesis of c6bb92e (r21) | r24, r17 and r21 synthesis, signoff size |
-| setup at SS, func, 1.0 GHz, OCV 5% | slack at least 0; -50 ps (5% of the period) after placement | -75.1 ps, TNS -130.0 ns after placement in run r23 (misses the placement target on one path, `ec_ready` to `u_decision/packet_late` across the die; the rest at -72 ps and better); -139.2 ps with r23's tree and its setup repair (flow's mode, stage log); -46.0 ps, TNS -69.3 ns, 3,220 endpoints, after placement with 24.3% SLVT (r18, within the placement target); -46.2 ps, TNS -90.5 ns with the synthesis that keeps every register (r22, within the placement target); -147.9 ps and TNS -415.8 ns with the tree and its setup repair, worst on input-port registers, the core at -118 to -122 ps (r17); -475.2 ps, TNS -656.3 ns, 8,387 endpoints with the extracted parasitics after the router's first round (r17h, `scripts/report_timing.tcl`), the same by sign-off (-115.9 ps at TT); -622.6 ps on r14n's unrepaired tree by sign-off | r23, r18, r17, r17h, signoff on r14n |
-| hold at FF | slack at least 0 | -5.9 ps after r23's tree and its hold repair (flow's mode, both corners, stage log; 2,977 endpoints before repair, none a scan input, 7,639 buffers); -344.3 ps after r22's tree and its hold repair (flow's mode, stage log), worst on scan inputs, which sign-off times in both modes (the chain links out of the early wake registers, by the chain order; the database was lost before a report was read); +10.0 ps after hold repair on r17's tree (trial r17h, 509 buffers); -83.4 ps on 492 endpoints after routing with the extracted parasitics, worst on the `above` line RAM's write data (r17h), -96.0 ps on 517 endpoints by sign-off; -313.9 ps by sign-off on r14n's unrepaired tree | r23, r22, r17h, signoff on r17h and r14n |
-| clk_cfg 500 MHz | slack at least 0 | -33.6 ps after placement (r18), on the BUSY bit's read path from the output ports; -71.5 ps with the tree (r17); -94.9 ps after routing with the extracted parasitics (r17h) | r18, r17, r17h |
+| cells | about 50,000 planned; at most 150,000 in the synthesized netlist (1.5 times the locked 100,000) | 510,610 by sign-off's count (buffers and ties aside, 540,020 in all) in r24's synthesis of the frozen RTL of e12c11c; 502,559 in r17's synthesis of ccf2c12, 477,080 by sign-off's count in the whole run on r17h (ccf2c12); 540,007 with the synthesis of c6bb92e (r21) | r24, r17 and r21 synthesis, signoff size |
+| setup at SS, func, 1.0 GHz, OCV 5% | slack at least 0; -50 ps (5% of the period) after placement | frozen RTL of e12c11c: -75.1 ps, TNS -130.0 ns after placement in runs r23 and r24, which misses the placement target (one path, `ec_ready` to `u_decision/packet_late` across the die; the rest at -72 ps and better); -139.2 ps with r23's tree and its setup repair (flow's mode, stage log); -187.1 ps, TNS -649.1 ns with r23's global routes after the repair there (`scripts/report_timing.tcl` on `5_1_grt.odb`). Earlier RTL: -46.0 ps, TNS -69.3 ns, 3,220 endpoints, after placement with 24.3% SLVT (r18, RTL of ccf2c12, within the placement target); -46.2 ps, TNS -90.5 ns with the synthesis that keeps every register (r22, RTL of c3914c3, within the placement target); -147.9 ps and TNS -415.8 ns with the tree and its setup repair, worst on input-port registers, the core at -118 to -122 ps (r17, ccf2c12); -475.2 ps, TNS -656.3 ns, 8,387 endpoints with the extracted parasitics after the router's first round (r17h, ccf2c12, `scripts/report_timing.tcl`), the same by sign-off (-115.9 ps at TT); -622.6 ps on r14n's unrepaired tree by sign-off (9290e53) | r23, r24, r22, r18, r17, r17h, signoff on r14n |
+| hold at FF | slack at least 0 | frozen RTL of e12c11c: -5.9 ps after r23's tree and its hold repair (flow's mode, both corners, stage log; 2,977 endpoints before repair, none a scan input, 7,639 buffers); -0.2 ps (2 endpoints, no scan input) with r23's global routes after the repair there. Earlier RTL: -344.3 ps after r22's tree (c3914c3) and its hold repair (flow's mode, stage log), worst on scan inputs, which sign-off times in both modes (the chain links out of the early wake registers, by the chain order; the database was lost before a report was read); +10.0 ps after hold repair on r17's tree (trial r17h, ccf2c12, 509 buffers); -83.4 ps on 492 endpoints after routing with the extracted parasitics, worst on the `above` line RAM's write data (r17h), -96.0 ps on 517 endpoints by sign-off; -313.9 ps by sign-off on r14n's unrepaired tree (9290e53) | r23, r22, r17h, signoff on r17h and r14n |
+| clk_cfg 500 MHz | slack at least 0 | frozen RTL of e12c11c: -162.6 ps with r23's global routes after the repair there, from `rst_core`, which the tree clocks on its ungated branch about 190 ps after `u_cfg_regs` at SS. RTL of ccf2c12: -33.6 ps after placement (r18), on the BUSY bit's read path from the output ports; -71.5 ps with the tree (r17); -94.9 ps after routing with the extracted parasitics (r17h) | r23, r18, r17, r17h |
 | port budgets | 400, 450, 500 ps and 1.0 ns | constrained; `signoff --early` passes sdc, constrained and exceptions | CI flow |
-| outline | rectangle 3:2 at 54% starting utilization | core 416.88 x 278.64 um (1.496:1); 65.2% after placement and 67.4% after the tree (r23); 61.5% after placement (r18), 65.1% after placement with the synthesis that keeps every register (r22), 63.7% after the tree and its repair and on the routed database (r17h) | r23, r18, r22, r17h, scripts/check_targets.tcl |
-| gated flops | at least 90% | 99.8% (38,094 of 38,155) after the clock tree and on the routed database | r17, r17h, scripts/check_targets.tcl |
-| SLVT share | at most 28% of cells | 26.0% (161,167 of 620,384) after placement (r23); 24.3% (141,214 of 581,023) after placement (r18); 24.3% (150,998 of 620,270) after placement (r22); 23.6% (140,937 of 598,350) after the tree (r17h) | r23, r18, r22, r17h, scripts/check_targets.tcl |
-| clock insertion | clk_cfg within 50 ps of clk_core | clk_cfg 791.3 against clk_core 760.4 ps at SS (30.9 apart), 450.3 against 450.5 ps at FF (0.2 apart); clk_core setup skew 541.0 ps at SS; on the routed database with its SPEF: clk_cfg 769.4 against clk_core 763.8 ps at SS (5.6 apart), 428.7 against 446.5 ps at FF (17.7 apart), clk_core setup skew 537.0 ps at SS (r17h); sign-off on r14n: port registers up to 83.0 ps from the mean at SS (69 of 481 over 50 ps); whole sign-off run on r17h: port registers up to 199.1 ps from the mean arrival at SS (105 of 451 over 50 ps, `u_above_in/ram_wdata` on a late leaf), clock slew 170.4 ps at TT on 37 pins | r17, r17h, scripts/check_targets.tcl, signoff on r14n, whole sign-off run on r17h |
-| global route | no overflow | 0 on every layer, 4,072 mm of wire on the frozen RTL's repaired tree (r17h); 3,962 mm on r14n | r17h, r14n |
-| idle power | at most 15% of full-load power | 0.28% (0.500 against 181.6 mW of standard-cell power at TT), not a verdict: the script fails because 448 of the 81,837 pins of the activity files were not matched | r09 tree database, tests/power |
-| workload power | the signed-off power check | passes: 80.6 mW of standard-cell power at TT over the workload's load window | whole sign-off run on r17h |
-| static IR drop | at most 3% per rail | VDD 3.20% (22.4 mV at 0.70 V, at the supply node of the SRAM `u_lvl_best_ram`), VSS within the limit, from the block's M9 pins; the SRAM macro grid of 804febc read 1.24% against 2.27% for the old grid at that node in a comparison at the slow corner with a flat activity (scripts/try_pdn.tcl, not sign-off's power) | whole sign-off run on r17h; scripts/try_pdn.tcl on r22's floorplan |
-| detailed route | no violations | 159,545 after the router's first round on the frozen RTL (r17h; 152,595 on r14n, 168,278 in r08); sign-off on r14n: 0 opens, 19,435 shorts, 113,464 markers in 40 rule items | r17h, r14n, signoff on r14n |
-| DRC, LVS | clean | DRC: 20 of 23 items fail with 2,272 markers in the windows read; LVS: 11,096 shorts, no opens (r17h's GDS, the router's first round; r14n: 19 items, 2,153 markers, 10,546 shorts) | signoff --only decks on r17h |
+| outline | rectangle 3:2 at 54% starting utilization | core 416.88 x 278.64 um (1.496:1); 65.2% after placement (r23, r24) and 67.4% after the tree (r23) on the frozen RTL of e12c11c; 61.5% after placement (r18, ccf2c12), 65.1% after placement with the synthesis that keeps every register (r22, c3914c3), 63.7% after the tree and its repair and on the routed database (r17h, ccf2c12) | r23, r24, r18, r22, r17h, scripts/check_targets.tcl |
+| gated flops | at least 90% | 99.8% (38,094 of 38,155) after the clock tree and on the routed database of the RTL of ccf2c12; not read on a tree of e12c11c | r17, r17h, scripts/check_targets.tcl |
+| SLVT share | at most 28% of cells | 26.0% (161,167 of 620,384) after placement on the frozen RTL of e12c11c (r23, r24); 24.3% (141,214 of 581,023) after placement (r18, ccf2c12); 24.3% (150,998 of 620,270) after placement (r22, c3914c3); 23.6% (140,937 of 598,350) after the tree (r17h, ccf2c12) | r23, r24, r18, r22, r17h, scripts/check_targets.tcl |
+| clock insertion | clk_cfg within 50 ps of clk_core | RTL of ccf2c12 (no figure yet on e12c11c): clk_cfg 791.3 against clk_core 760.4 ps at SS (30.9 apart), 450.3 against 450.5 ps at FF (0.2 apart); clk_core setup skew 541.0 ps at SS; on the routed database with its SPEF: clk_cfg 769.4 against clk_core 763.8 ps at SS (5.6 apart), 428.7 against 446.5 ps at FF (17.7 apart), clk_core setup skew 537.0 ps at SS (r17h); sign-off on r14n: port registers up to 83.0 ps from the mean at SS (69 of 481 over 50 ps); whole sign-off run on r17h: port registers up to 199.1 ps from the mean arrival at SS (105 of 451 over 50 ps, `u_above_in/ram_wdata` on a late leaf), clock slew 170.4 ps at TT on 37 pins | r17, r17h, scripts/check_targets.tcl, signoff on r14n, whole sign-off run on r17h |
+| global route | no overflow | 0 on every layer, 4,446.5 mm of wire on the frozen RTL's repaired tree (r23, e12c11c); 4,072 mm on r17h's repaired tree (ccf2c12); 3,962 mm on r14n | r23, r17h, r14n |
+| idle power | at most 15% of full-load power | 0.28% (0.500 against 181.6 mW of standard-cell power at TT) on r09's tree, not a verdict: the script fails because 448 of the 81,837 pins of the activity files were not matched | r09 tree database, tests/power |
+| workload power | the signed-off power check | passes on r17h (RTL of ccf2c12): 80.6 mW of standard-cell power at TT over the workload's load window; not run on e12c11c | whole sign-off run on r17h |
+| static IR drop | at most 3% per rail | r17h (RTL of ccf2c12): VDD 3.20% (22.4 mV at 0.70 V, at the supply node of the SRAM `u_lvl_best_ram`), VSS within the limit, from the block's M9 pins; the SRAM macro grid of 804febc read 1.24% against 2.27% for the old grid at that node in a comparison at the slow corner with a flat activity (scripts/try_pdn.tcl, not sign-off's power) | whole sign-off run on r17h; scripts/try_pdn.tcl on r22's floorplan |
+| detailed route | no violations | 180,585 after the router's first round on the frozen RTL of e12c11c (r23, bounded trial, by the router's count); 159,545 after the same round on the RTL of ccf2c12 (r17h; 152,595 on r14n, 168,278 in r08); sign-off on r14n: 0 opens, 19,435 shorts, 113,464 markers in 40 rule items | r23, r17h, r14n, signoff on r14n |
+| DRC, LVS | clean | DRC: 20 of 23 items fail with 2,272 markers in the windows read; LVS: 11,096 shorts, no opens (r17h's GDS, RTL of ccf2c12, the router's first round; r14n: 19 items, 2,153 markers, 10,546 shorts) | signoff --only decks on r17h |
 
 ## RTL freeze
 
@@ -174,9 +168,10 @@ reason from a report or a failing test:
   65,276.7 um2.
 
 The freeze now stands at commit e12c11c with the same LANES, die and core;
-run r23 synthesizes it.
-Run r15 synthesized the RTL of 1aba1ce to 494,284 cells, run r16 that of
-a839e64 to 502,534, and run r17 the frozen RTL of ccf2c12 to 502,559.
+runs r23 and r24 synthesize it to 65,276.7 um2 and 510,610 cells by
+sign-off's count (540,020 in all, run r24). Run r15 synthesized the RTL of
+1aba1ce to 494,284 cells, run r16 that of a839e64 to 502,534, and run r17
+that of ccf2c12 to 502,559.
 
 ## What is closed and what is open
 
@@ -187,7 +182,7 @@ Closed:
 - The full RTL of every unit of the plan, at full size, integrated. Every run
   of the self-checking testbench passes under `signoff run --only bench`, with
   every output beat compared with the reference model's vectors, and the
-  mutant check passes (90.0% of all mutants and 95.0% of the control-logic mutants by the main bench alone, on commit eaacf36).
+  mutant check passes (90.0% of all mutants and 95.0% of the control-logic mutants by the main bench alone, on commit eaacf36, and the same shares in the test command at a315209, whose RTL is the frozen RTL of e12c11c, run r24's record).
 - The project's own tests: the search and RDO unit harnesses (tests/search,
   tests/rdo), the control test (tests/ctrl, now with the root enable, the
   sleep and wake, and register writes while asleep), the sleep bench at the
@@ -206,17 +201,14 @@ Closed:
   as trials from r09's unrouted databases (doc/integration.rst).
 - The outline frozen with the RTL is a goal on `die_area_um2` in
   signoff/grison_imd.toml.
-- The scan shift simulation (tests/scan) passes on the frozen RTL's routed
-  netlist (trial r17h's `6_final.odb`): 16 chains, 38,155 flops, 2,792
-  shift cycles, with a leaf-gated register whose enable is 0 on chains 14
-  and 15 (1,627 s), and on the global placement of trial r24p, whose
-  chains end with the wake registers on chain 14 and whose scan inputs keep
-  nets of their own names (2,906 cycles, 39,874 flops).
-- Setup at SS in func after placement within 5% of the period on the frozen
-  RTL: -46.0 ps from `make place` (run r18), with a second setup repair
-  after legalization, and -46.2 ps (TNS -90.5 ns) with the synthesis that
-  keeps every register (run r22,
-  [runs/r22-placement.rst](runs/r22-placement.rst)).
+- The scan shift simulation (tests/scan) passes on the global placement
+  of trial r24p (the frozen RTL of e12c11c, whose chains end with the wake
+  registers on chain 14 and whose scan inputs keep nets of their own
+  names): 16 chains, 39,874 flops, 2,906 shift cycles. It also passed on
+  trial r17h's routed netlist (RTL of ccf2c12, `6_final.odb`): 16 chains,
+  38,155 flops, 2,792 shift cycles, with a leaf-gated register whose
+  enable is 0 on chains 14 and 15 (1,627 s). It has not run on a routed
+  netlist of e12c11c.
 - Sign-off's rtl and gatesim checks on the synthesis of c6bb92e (run r22's
   floorplan database standing in for a final one), and on run r24's
   synthesis of e12c11c, which holds the RDO E[0] mend, the same way
@@ -228,7 +220,8 @@ Closed:
   edges vector set ends with three CU pairs whose winning first PU reads
   E[0]; bench run edges fails on the old RTL and all twelve runs pass
   (`signoff run --only lock,design,bench` at 6c1c308).
-- The first whole sign-off run, on trial r17h's final database
+- The first whole sign-off run, on trial r17h's final database (RTL of
+  ccf2c12)
   ([runs/r17h-signoff.rst](runs/r17h-signoff.rst)): lock, design, bench,
   coverage, mutants, structure, equiv, crossings, placement, grid, macros,
   power, corners, parasitics, sdc and constrained pass (the decks group
@@ -243,11 +236,16 @@ Closed:
 Open, with their figures in [signoff/pending](signoff/pending) and the runs in
 [runs/](runs/README.rst):
 
-- Size: 502,559 cells against 150,000 (469,170 by sign-off's count). The two coefficient units hold about
+- Size: 510,610 cells by sign-off's count, buffers and ties aside (540,020
+  in all), in run r24's synthesis of e12c11c, against 150,000. The two coefficient units hold about
   two thirds: every stage of the 28-cycle strip loop handles 16 coefficients a
   cycle (scripts/unit_sizes.sh, r08 record). Meeting the limit needs another
   architecture of the loop, which is not started.
-- Timing with the tree and routes. Run r23 ends its tree's repair at
+- Timing. The frozen RTL of e12c11c misses the placement target: `make
+  place` ends at -75.1 ps at SS in func (TNS -130.0 ns) against -50 ps in
+  runs r23 and r24, on one path from `ec_ready` to `u_decision/packet_late`
+  across the die, with the rest of the 3,863 failing endpoints at -72 ps
+  and better. Run r23 ends its tree's repair at
   -139.2 ps and its repair at global routing at -187.1 ps (TNS -649.1 ns),
   held on logic depth: 36 cells (five of them buffers) from `u_inv_rec/i4_cand` to
   `u_inv_rec/feed_line`, the RDO prediction parameters and the forward
@@ -255,31 +253,37 @@ Open, with their figures in [signoff/pending](signoff/pending) and the runs in
   the worst. Sizing and SLVT no longer reach them; closing 1.0 GHz needs
   those paths cut by registers, which no run has tried on the frozen RTL.
   `clk_cfg` misses by 162.6 ps from `rst_core`, whose ungated branch the
-  tree clocks about 190 ps after `u_cfg_regs` at SS.
-  On r17's tree the setup repair after the tree took
+  tree clocks about 190 ps after `u_cfg_regs` at SS. Hold ends at -5.9 ps
+  at FF after the tree's repair and at -0.2 ps after the repair at global
+  routing. Earlier RTL met the placement target: -46.0 ps after `make place`
+  on ccf2c12 (run r18) and -46.2 ps (TNS -90.5 ns) on c3914c3 (run r22,
+  [runs/r22-placement.rst](runs/r22-placement.rst)).
+  On the tree of ccf2c12 (run r17) the setup repair after the tree took
   the worst slack from -379.8 to -147.9 ps (TNS -415.8 ns). The worst paths
   start at input ports, whose budgets count from a reference register
   clocked 117 ps later than the port registers, and the core stops at -118
-  to -122 ps, about 50 ps behind r17's placement. Hold closes after its
-  repair (trial r17h, +10.0 ps); the flow's own hold pass in r17 ran on 20%
+  to -122 ps, about 50 ps behind r17's placement. Hold closed after its
+  repair there (trial r17h, +10.0 ps); the flow's own hold pass in r17 ran on 20%
   of the endpoints by a fault of the setup pass, fixed in f6e853e. No tree
-  has been built on r18's placement. `clk_cfg` misses by 33.6 ps placed and
+  has been built on r18's placement. On ccf2c12 `clk_cfg` missed by 33.6 ps placed and
   71.5 ps with the tree on the `BUSY` read path, which the interface
   defines to the cycle. With the global routes' parasitics r17h reads
   -369.5 ps and hold -66.3 ps at FF, because the clock arrivals spread by
   far more than the placement estimate gave (one `clk_cfg` path: 1,037 ps
   at launch, 764 ps at capture): 74% of the clock routes lie on M1 to M4,
   while the estimate takes M5, and holding clocks to M5 to M7 (trial r17g)
-  left global routing unable to clear its overflow. The target has been missed by three
-  attempts at placement and is now met there; after the tree it is open.
-- Utilization: 65.2% after placement and 67.4% after the tree in run r23
-  against 51 to 57% (61.5% and 63.7% in runs r18 and r17); the synthesis of
+  left global routing unable to clear its overflow.
+- Utilization: on the frozen RTL of e12c11c 65.2% after placement (runs
+  r23 and r24) and 67.4% after the tree (r23) against 51 to 57% (61.5% and
+  63.7% in runs r18 and r17 on ccf2c12); the synthesis of
   c6bb92e starts at 59.1% at the floorplan, where run r20 started at 55.6%. CI judges it in a step of its own, a
   listed miss.
 - Routing and sign-off: the committed configuration now runs the detailed
   router to its end with antenna repair after it; no database has been
-  routed that way yet. Trial r17h, the frozen RTL's tree with its setup
-  and hold repair, is routed to the router's first round (159,545
+  routed that way yet. Run r23's global routes of e12c11c went through the
+  router's first round only (180,585 violations by the router's count,
+  4 hours 16 minutes), and its databases were lost before fill. Trial
+  r17h, the tree of ccf2c12 with its setup and hold repair, is routed to the router's first round (159,545
   violations, 2 hours 36 minutes, about 85 GB of memory and swap), filled
   and streamed. With its extracted parasitics it reads -475.2 ps at SS
   (a routed net of 49.7 fF behind a `BUFx2` in the prediction array, and
